@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Every
+finding below was shown with a concrete failing case, and the plan was
+corrected for each without easing a requirement. R1 to R7 and L1 to L5 are the
+findings of that review. S1 to S3 came from a second reading of the plan and
+are answered by the design as specified. Where the covering test or script
+does not exist yet, it is marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1 port budgets against clock insertion
+     - Counted from the clock port, with port registers at about 550 ps
+       insertion, a symbol output arrives at about 640 ps against
+       941 - 420 - 30 = 491 ps, and a sample input fails hold by about 170 ps.
+     - high
+     - Port delays are counted from the mean clock arrival at the registers,
+       with the channelizer and framer clocked at the same insertion (stated
+       in the integration notes). Port registers sit within 30 ps of the mean,
+       and sample inputs get hold padding.
+     - * sign-off ``sdc``, ``clocks`` and ``slack`` at both levels
+       * planned: ``scripts/flat_timing.tcl`` on the ``smp_`` and ``sym_``
+         ports
+   * - R2 trunk wire width and trunk delay
+     - A double-width wire on M6 and M7 (0.064 um) breaks M6.W.3 and M7.W.3.
+       At minimum width with LVT buffers the 880 um trunk, multiplexer and
+       gate take 385 to 420 ps, and insertion reaches 605 to 640 ps against
+       600.
+     - high
+     - Trunk wires at 0.16 um width and 0.072 um spacing from the width table.
+       SLVT trunk buffers, multiplexer and gates (about 60 cells). Budget of
+       340 ps trunk, 200 ps lane tree, 60 ps margin. Estimates use the trunk
+       layers' RC.
+     - * planned: the trunk's arrival report at the lane clock pins (25 ps
+         spread)
+       * planned: ``scripts/clock_report.tcl`` (insertion at SS)
+       * sign-off ``drc`` on the top's GDS
+   * - R3 gate enable register on the tap
+     - A register clocked at the tap sees its clock at about 300 ps while
+       every other ``dsp_clk`` register is at about 550 ps, 250 ps of skew
+       against 100. Its scan neighbours fail hold by 160 to 190 ps in shift
+       mode.
+     - medium
+     - The enable register is on the register tree, placed beside its gate.
+       The gating check is timed as it is and has about 500 ps of slack.
+     - * sign-off ``slack`` at the top (gating in ``func``, hold in
+         ``shift``)
+       * planned: ``scripts/clock_report.tcl`` (domain skew)
+   * - R4 settings sampled torn or metastable
+     - A 16-bit setting changed from 0x00FF to 0x0100 in two ring writes
+       10 ns apart is taken as 0x0000 or 0x01FF by a slot start between them.
+       A single changing bit can go metastable in the sampling register.
+       Status tears the same way.
+     - medium
+     - Holding registers, a committed set and a handshake through two-flop
+       synchronizers. The dsp side copies the whole set, and the lane applies
+       it at its next slot start. A pending bit refuses writes until the copy
+       is done. Status crosses as a snapshot.
+     - * planned: ``bmrx_tb +test=cfg_race`` (every burst uses a whole old
+         or new set)
+       * sign-off ``crossings`` with these schemes listed
+   * - R5 LMS loop reserve
+     - Counting the older sample of a symbol and the Y output, which waits a
+       cycle while the multipliers serve the X output, the schedule closed in
+       exactly 10 cycles, so any stage added in timing closure broke the
+       limit.
+     - medium
+     - The schedule is counted for the worst case, and decision and error
+       fall in the derotation cycle. It takes 9 cycles, with one in reserve.
+     - planned: ``bmrx_lane_tb +test=lms_loop``, an assertion on the worst
+       sample and output at every ``EQ_TAPS`` that is synthesized
+   * - R6 gate closes while the lane needs its clock
+     - Closing the gate when no grant is held freezes the last symbols, tap
+       updates and writeback. A registered ``sym_valid`` can freeze at 1 and
+       be repeated by the top's output register every cycle, and the stale
+       writeback delays the next seed load to 13 cycles.
+     - high
+     - The enable is high while a grant starts within N cycles, while the
+       lane's registered ``busy`` is high, during dsp reset and in shift mode.
+       The minimum slot gap is derived from ``busy``.
+     - * planned: ``bmrx_tb +test=min_gap``
+       * planned: ``bmrx_tb +test=single_burst``
+       * both check that no symbol repeats, the writeback is written and the
+         seed load takes at most 12 cycles
+   * - R7 grant FIFO flush replays grants
+     - After a 4-cycle dsp reset the read pointer is 0 while the write pointer
+       is still 5 for up to 1.3 ns, so five used grants are decoded again.
+       The write pointer then jumps from 5 to 0 across the synchronizer with
+       three Gray bits changing.
+     - medium
+     - Each side holds its flush until a synchronized acknowledgement shows
+       the other side's pointer cleared, and ``gnt_ready`` stays low
+       throughout. A reset must last at least 8 cycles of its clock.
+     - planned: ``bmrx_tb +test=reset_dsp``, ``+test=reset_mac`` and
+       ``+test=reset_ring`` (each reset alone, short and long, in mid-traffic,
+       a grant offered in the first cycle after release)
+   * - L1 default seed tap
+     - The default seed named a centre tap, which an even ``EQ_TAPS`` lacks.
+     - low
+     - The unit tap is at index ``EQ_TAPS/2`` rounded down.
+     - planned: ``bmrx_lane_tb +test=default_seed`` at each accepted
+       ``EQ_TAPS``
+   * - L2 untrained writeback
+     - A burst whose preamble was missed, or that ended early, wrote back
+       untrained taps and set its leaf's flag.
+     - medium
+     - Such a burst writes nothing and is marked on ``sym_error``.
+     - planned: ``bmrx_lane_tb +test=missed_preamble``
+   * - L3 timebase after dsp reset
+     - A dsp reset clears the timebase, and grants decoded after it would
+       start at the wrong time.
+     - medium
+     - Grants are dropped as unaligned until the MAC aligns the timebase
+       again.
+     - planned: ``bmrx_tb +test=reset_dsp``
+   * - L4 seed and writeback buses
+     - The buses are 40 to 85 um long, not 10, because of the SRAM's pin
+       positions, and the SRAM's 50 ps hold needs padding on its 138 inputs
+       at the fast corner.
+     - low
+     - Lengths corrected in the floorplan, hold padding placed in the leaf
+       store's area.
+     - sign-off ``slack`` (hold at the fast corner) at the top
+   * - L5 top cell estimate
+     - The top's units add to 14,400 cells.
+     - low
+     - None needed, because this is within the estimate of about 14,000.
+     - sign-off ``size``
+   * - S1 settings for an idle lane
+     - Settings written to a lane whose clock is gated were never copied,
+       because the synchronizer and copy registers sit on the gated clock and
+       no enable term covered a pending commit. Pending stayed set and every
+       later write was refused.
+     - high
+     - Each lane's ``cfg_pending`` is synchronized into the top's ungated
+       ``dsp_clk`` and held in the gate enable until the copy is done.
+     - * planned: ``bmrx_tb +test=cfg_idle_lane``
+       * sign-off ``crossings``
+   * - S2 reset between grant words
+     - A reset between the two words of a grant left the decoder pairing
+       words of different commands.
+     - high
+     - Every grant word carries a first-word marker in bit 31. The decoder
+       discards words until a marker and drops a partial command on a marker
+       or a flush.
+     - * planned: ``bmrx_tb +test=reset_mac`` and
+         ``bmrx_tb +test=reset_dsp``, with a reset between the words
+       * planned: ``bmrx_tb +test=grant_framing``
+   * - S3 settings after a reset of one domain
+     - With a toggle handshake, the lane settings after a reset of one domain
+       alone depended on whether the number of earlier commits was odd or
+       even.
+     - medium
+     - The committed set is kept apart from the holding writes, and a
+       four-phase handshake restarts on both sides after a reset. The ring
+       side commits the defaults again after a ring reset, and the dsp side
+       asks for a resend after a dsp reset.
+     - planned: ``bmrx_tb +test=reset_ring`` and ``bmrx_tb +test=reset_dsp``
+       after odd and even numbers of commits
