@@ -1,0 +1,491 @@
+Lane
+====
+
+A lane turns the bursts of one subcarrier into payload decisions. Its front
+end finds each burst's preamble, measures the symbol timing, the frequency
+offset and the polarization order, and hands derotated samples with symbol
+tags to the back end, which equalizes, tracks the carrier and slices (*Lane
+back end*, lane_backend.rst). A burst controller steps the lane through the
+slot, takes the leaf's seed words, writes them back at the end and drives
+``busy``. Settings and status reach the lane through its ring node. The ports
+are listed in *Interface*, "Lane ports".
+
+``model/lane_frontend.py`` is the bit-accurate model of the front end, and
+``model/lane.py`` models the whole lane, cycle by cycle, at its ports.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input registers
+     - ``lane_input``
+     - port registers of the samples, slot events, seed words and
+       ``dsp_rst_n``
+   * - delay line
+     - ``lane_acq_delay_line``
+     - 63 entries of each polarization, one sample a cycle
+   * - correlators
+     - ``lane_acq_correlator``, four
+     - received X and Y against the X and Y preamble halves
+   * - peak search
+     - ``lane_acq_peak``
+     - metric and search over the timing window
+   * - decision
+     - ``lane_acq_polarization``
+     - detection, timing and polarization order
+   * - frequency estimate
+     - ``lane_acq_frequency``
+     - products of the two preamble halves and their angle
+   * - derotator
+     - ``lane_derotator``, ``lane_fe_rotator``
+     - NCO, sine and cosine table, one complex multiplier for each
+       polarization
+   * - burst controller
+     - ``lane_burst_ctrl``
+     - phases, sample tags, seed word 3, settings, writeback and status
+   * - output registers
+     - ``lane_output``
+     - registers of the ``sym_``, ``wb_`` and ``busy`` ports
+   * - back end
+     - ``lane_backend``
+     - equalizer, LMS update, carrier recovery and slicer
+   * - ring node
+     - ``lane_ring_node``
+     - settings and status on the register ring
+
+Sample timing
+-------------
+
+Samples and events are counted in cycles from ``slot_start`` at the lane's
+pins. The sample that arrives together with ``slot_start`` is sample 0, and
+"cycle k" below means k cycles after ``slot_start`` at the pins. A sample
+whose ``smp_valid`` is 0 counts as zero, so time always advances by one
+sample a cycle.
+
+The on-time sample of the first preamble symbol is sample d, with d from 0 to
+64. The lane works from p = d + 62, the on-time sample of the last symbol of
+the first preamble half. Symbol k of the burst then has its on-time sample at
+d + 2k, the first training symbol at p + 66 and the first payload symbol at
+p + 578. The last payload sample of a burst with L payload symbols is
+p + 577 + 2L, which is at most the slot's last cycle.
+
+Pipeline
+--------
+
+A sample is registered at the pins and enters the delay line in the next
+cycle. The delay line keeps, for each polarization, the sum I+Q and the
+difference I-Q of the last 63 samples. The correlators add the even entries,
+which are 32 samples one symbol apart, in two halves of 16. The data path
+leaves the delay line at entry 36, which gives the acquisition time to finish
+before the first sample of the stream needs its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the sample reached the pins
+     - stage
+   * - 1
+     - input register
+   * - 2
+     - delay line entry 0
+   * - 3
+     - half sums of the correlations
+   * - 4
+     - correlations
+   * - 5
+     - metric, compared with the best so far in this cycle
+   * - 38
+     - delay line entry 36: I and Q recovered, NCO phase
+   * - 39
+     - polarization order applied, table values
+   * - 40
+     - sine and cosine
+   * - 41
+     - products
+   * - 42
+     - sums, at the back end's inputs
+
+Acquisition
+-----------
+
+Correlation
+~~~~~~~~~~~
+
+Each correlator compares 32 on-time samples of one received polarization with
+one preamble half (*Specification*, "Lane", for the sequences). For received
+polarization a and sequence b, with q_b(m) the QPSK point of symbol m and
+r_a(n) sample n,
+
+    C_ab(n) = sum over m = 0 to 31 of r_a(n - 62 + 2m) conj(q_b(m)).
+
+The points of q have components of 1 or -1, so the real and imaginary parts
+of every product are plus or minus I+Q or I-Q of the sample. The delay line
+therefore stores those two values and the correlators only add.
+
+Peak search
+~~~~~~~~~~~
+
+The metric of position n is M(n) = D(n) + X(n), where the direct part D is
+the sum of the absolute real and imaginary parts of C_xX and C_yY, and the
+cross part X is the same sum over C_xY and C_yX. The sum over all four
+correlators makes the metric nearly independent of the polarization.
+
+The search runs over positions 62 to 126, which are the values of p for d = 0
+to 64. Position 62 is taken first, and a later position replaces the best one
+only when its metric is strictly greater. A burst at d = 0 shows its first
+half's peak again at position 126, with the second half. At position 126 the
+best position therefore stays at 62 or 63 when twice its metric is at least
+M(126).
+
+The burst is found when the best metric is at least the threshold (settings
+bytes 2 and 3). The timing is d = best position - 62, and the received
+polarizations are swapped when X exceeds D at the best position, so that the
+back end's direct filters start on the stronger paths. With stored state in
+use (word 3 bit 127 set and settings byte 4 bit 1), the stored polarization
+order is used, and a stored timing within one sample of the measured one is
+kept. The seeded taps were trained with that order and timing.
+
+Frequency estimate
+~~~~~~~~~~~~~~~~~~
+
+The four correlations at the best position (C1) and 64 samples later (C2, the
+second preamble half) give
+
+    F = sum over the four correlators of C2 conj(C1).
+
+Every component of C1 and C2 is shifted right by s and saturated to 9 bits,
+where s is the bit length of the best metric less 8, and at least 0. F is
+summed in 16 products on two multipliers. Its angle is found by 12 vectoring
+steps of a CORDIC after a half-turn fold into the right half plane, in units
+of 2^-14 turn, with the step angles 2048, 1209, 639, 324, 163, 81, 41, 20, 10,
+5, 3 and 1. That angle is the phase advance over 64 samples, so in units of
+2^-20 turn per sample it is the frequency itself.
+
+The measured angle is taken modulo 2^14 around the seed (word 3 bits 15:0):
+
+    frequency = seed + ((angle - seed) modulo 2^14, as a signed 14-bit value).
+
+With settings byte 4 bit 0 clear the seed is used unchanged.
+
+Ranges
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - range
+   * - timing window
+     - first preamble on-time sample 0 to 64 cycles after ``slot_start``
+   * - timing
+     - within one sample of the on-time instant
+   * - frequency offset
+     - 7.2 x 10^-3 turn per sample either side of the seed (7.6 MHz at
+       1.0625 GHz); the estimate wraps at 1/128 turn per sample
+   * - polarization
+     - any rotation; the received polarizations are swapped when the cross
+       paths are the stronger
+   * - detection
+     - best metric at least the threshold, 384 by default
+
+A burst at 12 steps per component gives a best metric of about 1,300 to
+3,000. Noise alone, at 3 steps per component, gives up to about 320.
+
+Derotator
+---------
+
+The NCO's phase accumulator holds 20 bits of a turn. It is loaded with 2^11,
+half a table step, on the first sample of the stream, so that the table index
+is rounded, and it advances by the frequency (sign-extended) every cycle. The
+table index is phase bits 19:12. A quarter-wave table holds
+floor(127 cos(2 pi j / 256) + 0.5) for j = 0 to 64, and the other quadrants
+follow by symmetry. Each polarization is multiplied by exp(-j phase):
+
+    out_i = (i cos + q sin + 32) >> 6,
+    out_q = (q cos - i sin + 32) >> 6.
+
+The gain is 127/64, about twice the input scale. The outputs stay within
+plus or minus 90, so they need no saturation.
+
+Fixed-point formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - format
+   * - input sample
+     - 6 + 6
+     - signed
+   * - delay-line entry
+     - 13
+     - I+Q (7 bits, signed) and bits 6:1 of I-Q; bit 0 of I-Q equals that of
+       I+Q
+   * - correlation
+     - 13 + 13
+     - signed
+   * - metric
+     - 15
+     - unsigned; D and X 14 bits each
+   * - product operand
+     - 9
+     - signed, shifted and saturated as above
+   * - product
+     - 18
+     - signed
+   * - F
+     - 21 + 21
+     - signed
+   * - CORDIC vector
+     - 23 + 23
+     - signed
+   * - angle
+     - 14
+     - 2^-14 turn
+   * - frequency
+     - 16
+     - signed, 2^-20 turn per sample
+   * - NCO phase
+     - 20
+     - 2^-20 turn
+   * - sine, cosine
+     - 8
+     - signed, 127 for 1.0
+   * - derotated sample
+     - 8 + 8
+     - signed, 127/64 of the input scale
+
+Burst phases
+------------
+
+The controller's phase is idle, acquisition, training, tracking or drain. A
+slot start always begins acquisition. Training begins when the first
+training sample leaves the delay line at entry 36, tracking when the first
+payload sample does, and drain when the last payload sample does. The lane
+returns to idle when its last symbol and its last writeback word have left,
+or at once after a failure beat.
+
+The stream to the back end begins with sample p + 58, four symbols before the
+training, so that the equalizer's delay line is full when training starts. It
+runs to the last payload sample and then on for 8 more samples of kind 0,
+which the back end needs to finish its last update. Every sample carries
+``in_phase`` (0 on on-time samples), ``in_kind`` (0 preamble or tail, 1
+training, 2 payload), ``in_first`` on both samples of the first training and
+first payload symbols, and ``in_last`` on both samples of the last payload
+symbol.
+
+.. list-table:: normal burst, EQ_TAPS 5
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - ``slot_start`` at the pins
+     - 0
+   * - settings sampled, stored state cleared
+     - 1
+   * - ``busy`` high
+     - 2
+   * - all four seed words received
+     - 12 at the latest
+   * - last position of the search compared
+     - 131
+   * - sample n at the back end
+     - n + 42
+   * - ``sym_last``
+     - last payload sample + 49
+   * - writeback words 0 to 3
+     - last payload sample + 54 to + 57
+   * - ``busy`` low
+     - last payload sample + 58
+
+``sym_last`` follows the back end's output latency and comes 48, 49, 49 and 50
+cycles after the last payload sample for ``EQ_TAPS`` of 3, 4, 5 and 6. The
+other figures do not depend on ``EQ_TAPS``.
+
+A burst fails in two cases, and then puts out a single beat with
+``sym_valid``, ``sym_first``, ``sym_last`` and ``sym_error`` set,
+``sym_data`` 0 and ``sym_leaf`` the slot's leaf, and writes nothing back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - failure beat
+     - ``busy`` low
+   * - best metric below the threshold
+     - cycle 134
+     - cycle 135
+   * - ``slot_end`` before the first payload sample has arrived
+     - 2 cycles after ``slot_end``
+     - when the stream's tail has left the derotator
+
+After an early ``slot_end`` the stream stops with the sample then at entry 36,
+followed by the 8 tail samples.
+
+Seed load and writeback
+-----------------------
+
+The leaf store sends the four seed words after ``slot_start``. Words 0 to 2
+pass to the back end one cycle after they reach the pins. The lane keeps the
+fields of word 3 that it uses, cleared at the slot start, so a burst that
+receives no word 3 runs with a seed frequency of 0 and no stored state. An
+assertion in ``lane_burst_ctrl`` fails when fewer than four seed words have
+arrived by cycle 12.
+
+A burst that reached tracking writes back on four consecutive cycles, with
+``wb_index`` 0 to 3 and ``wb_leaf`` the slot's leaf. Words 0 to 2 are the back
+end's ``taps_word0`` to ``taps_word2`` of the cycle before each word. The
+first word is taken 11 cycles after the last payload sample reached the back
+end, when the LMS loop (10 cycles at most) has applied its update.
+
+.. list-table:: word 3
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - frequency, signed, 2^-20 turn per sample; the NCO seed of the next burst
+   * - 22:16
+     - timing d, 0 to 64
+   * - 23
+     - 0
+   * - 24
+     - polarization order, 1 when received X carries the Y sequence
+   * - 31:25
+     - 0
+   * - 47:32
+     - direct metric D at the best position
+   * - 63:48
+     - cross metric X at the best position
+   * - 126:64
+     - 0
+   * - 127
+     - 1, the word was written by a lane
+
+The frequency field always seeds the NCO. The timing and order are used only
+when bit 127 is set and settings byte 4 bit 1 is 1. The word 3 of 0 that a
+leaf without a valid flag receives therefore means no stored state and a seed
+of 0.
+
+Busy and the slot gap
+---------------------
+
+``busy`` is registered. It rises 2 cycles after ``slot_start`` and falls in
+the cycle after the last symbol beat, the last writeback word and the last
+sample of the derotator have left. Every output register holds 0 whenever
+its valid is 0, so every output is at 0 when ``busy`` falls and stays there
+while the clock is gated.
+
+With d = 64 the last payload sample arrives in the slot's last cycle. The
+lane takes the next ``slot_start`` from 56 cycles after ``slot_end``, its last
+writeback word leaves at 57 and ``busy`` is low from 58. The guard of *Interface*, "Burst
+format", puts the next ``slot_start`` 65 cycles after ``slot_end`` at the
+earliest, so the lane needs no wider gap than the guard. An assertion in
+``lane_burst_ctrl`` fails if ``slot_start`` arrives while the lane is not
+idle.
+
+Settings
+--------
+
+The lane samples the ring node's ``dsp_clk`` copy of the settings one cycle
+after ``slot_start`` and keeps them to the end of the burst. The step size
+and gain codes go to the back end unchanged, and their meaning is given in
+*Lane back end*. ``CFG_DEFAULTS`` is 0x0000_0003_0180_0496.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - name
+     - default
+     - meaning
+   * - 0
+     - 3:0
+     - ``mu_train``
+     - 6
+     - LMS step size code in training (``cfg_mu_train``)
+   * - 0
+     - 7:4
+     - ``mu_track``
+     - 9
+     - LMS step size code in tracking (``cfg_mu_track``)
+   * - 1
+     - 3:0
+     - ``cr_gain``
+     - 4
+     - carrier loop gain code (``cfg_cr_gain``)
+   * - 2, 3
+     - 15:0
+     - ``threshold``
+     - 384
+     - detection threshold on the best metric, byte 2 low
+   * - 4
+     - 0
+     - ``refine``
+     - 1
+     - 1 refines the seed frequency by the estimate, 0 keeps the seed
+   * - 4
+     - 1
+     - ``use_stored``
+     - 1
+     - 1 uses the stored timing and polarization order of a written word 3
+
+The other bits of bytes 1 and 4, and bytes 5 to 7, are reserved and read back
+as written.
+
+Status
+------
+
+The status bytes are live ``dsp_clk`` registers, captured by the ring node as
+a snapshot. Values of two bytes have the low byte first. A dsp reset clears
+them. The fields of the last burst are updated with its failure beat or its
+last writeback word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - bits 2:0 phase: 0 idle, 1 acquisition, 2 training, 3 tracking, 4 drain
+   * - 1
+     - last burst: bit 0 found, bit 1 written back, bit 2 failed, bit 3
+       polarizations swapped, bit 4 stored state used, bit 5 slot ended early
+   * - 2, 3
+     - best metric of the last burst
+   * - 4, 5
+     - frequency of the last burst
+   * - 6
+     - timing d of the last burst
+   * - 7
+     - leaf of the last burst
+   * - 8, 9
+     - bursts written back, modulo 2^16
+   * - 10, 11
+     - failed bursts, modulo 2^16
+   * - 12, 13
+     - the back end's error power (``stat_error_power``)
+   * - 14
+     - slots whose four seed words had not all arrived by cycle 12, held at
+       255
+   * - 15
+     - 0
+
+Resets
+------
+
+The lane registers ``dsp_rst_n`` once. The strobes of the input registers
+(``smp_valid``, ``slot_start``, ``slot_end``, ``seed_valid``) are cleared by
+the pin itself, so an event in a cycle with ``dsp_rst_n`` low is ignored and
+one in the first cycle after it rises is taken. The rest of the lane is reset
+one cycle later. A burst in progress is dropped without a failure beat or a
+writeback, and every output is 0 from two cycles after ``dsp_rst_n`` falls. The
+ring-side ports belong to the ring node (*Interface*, "Register ring").

@@ -1,0 +1,66 @@
+module lane_acq_peak (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire [7:0]    age,
+    input  wire [103:0]  corr,
+    output reg  [14:0]   best,
+    output reg  [6:0]    position,
+    output reg  [13:0]   best_direct,
+    output reg  [13:0]   best_cross,
+    output reg  [103:0]  held,
+    output wire [14:0]   metric,
+    output wire          take_first,
+    output wire          take_second
+);
+
+    // correlation at position n is compared when age is n + 4
+    localparam [7:0] SEARCH_FIRST_AGE = 8'd66;
+    localparam [7:0] SEARCH_LAST_AGE = 8'd130;
+
+    function [12:0] magnitude;
+        input [12:0] value;
+        begin
+            magnitude = value[12] ? (~value + 13'd1) : value;
+        end
+    endfunction
+
+    // metric stage
+    reg [13:0] direct_metric;
+    reg [13:0] cross_metric;
+
+    always @(posedge clk) begin
+        direct_metric <= magnitude(corr[12:0]) + magnitude(corr[25:13]) + magnitude(corr[90:78]) + magnitude(corr[103:91]);
+        cross_metric <= magnitude(corr[38:26]) + magnitude(corr[51:39]) + magnitude(corr[64:52]) + magnitude(corr[77:65]);
+        held <= corr;
+    end
+
+    // search over positions 62 to 126
+    assign metric = direct_metric + cross_metric;
+    wire        searching = (age >= SEARCH_FIRST_AGE) && (age <= SEARCH_LAST_AGE);
+    wire [6:0]  candidate = age[6:0] - SEARCH_FIRST_AGE[6:0];
+
+    // a burst at offset 0 repeats its peak at the last position, so a near peak at the first two stays
+    wire        window_end_hold = (age == SEARCH_LAST_AGE) && (position <= 7'd1) && ({best, 1'b0} >= {1'b0, metric});
+    wire        replace = (age == SEARCH_FIRST_AGE) || (searching && (metric > best) && !window_end_hold);
+    wire [6:0]  position_next = replace ? candidate : position;
+
+    assign take_first = replace;
+    assign take_second = ({1'b0, age} == {2'b00, position_next} + 9'd130);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            position <= 7'd0;
+        end else if (replace) begin
+            position <= candidate;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (replace) begin
+            best <= metric;
+            best_direct <= direct_metric;
+            best_cross <= cross_metric;
+        end
+    end
+
+endmodule

@@ -1,0 +1,165 @@
+module lane_acquisition #(
+    parameter TAP_DEPTH = 36
+) (
+    input  wire          clk,
+    input  wire          rst_n,
+    input  wire          slot_start,
+    input  wire          in_valid,
+    input  wire [5:0]    in_xi,
+    input  wire [5:0]    in_xq,
+    input  wire [5:0]    in_yi,
+    input  wire [5:0]    in_yq,
+    input  wire [15:0]   threshold,
+    input  wire          refine,
+    input  wire          use_stored,
+    input  wire          stored_valid,
+    input  wire [15:0]   stored_frequency,
+    input  wire [6:0]    stored_timing,
+    input  wire          stored_swap,
+    output wire [12:0]   x_tap,
+    output wire [12:0]   y_tap,
+    output wire          done,
+    output wire          found,
+    output wire [6:0]    timing,
+    output wire          swap,
+    output wire          stored_used,
+    output wire [14:0]   metric,
+    output wire [13:0]   metric_direct,
+    output wire [13:0]   metric_cross,
+    output wire [15:0]   frequency,
+    output wire          frequency_ready
+);
+
+    // cycles since the registered slot start
+    reg [7:0] age;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            age <= 8'hff;
+        end else if (slot_start) begin
+            age <= 8'd1;
+        end else if (age != 8'hff) begin
+            age <= age + 8'd1;
+        end
+    end
+
+    wire [13*63-1:0] x_line;
+    wire [13*63-1:0] y_line;
+
+    lane_acq_delay_line #(
+        .DEPTH(63)
+    ) u_delay_line (
+        .clk(clk),
+        .in_valid(in_valid),
+        .in_xi(in_xi),
+        .in_xq(in_xq),
+        .in_yi(in_yi),
+        .in_yq(in_yq),
+        .x_line(x_line),
+        .y_line(y_line)
+    );
+
+    assign x_tap = x_line[13*TAP_DEPTH +: 13];
+    assign y_tap = y_line[13*TAP_DEPTH +: 13];
+
+    // correlators in the order xx, xy, yx, yy (received polarization, sequence)
+    localparam [63:0] SEQUENCE_X = 64'h1C2F95CD13C50C10;
+    localparam [63:0] SEQUENCE_Y = 64'h9DD2C6F6B648E17C;
+
+    wire [103:0] corr;
+
+    lane_acq_correlator #(
+        .SEQUENCE(SEQUENCE_X)
+    ) u_corr_xx (
+        .clk(clk),
+        .line(x_line),
+        .corr_real(corr[12:0]),
+        .corr_imag(corr[25:13])
+    );
+
+    lane_acq_correlator #(
+        .SEQUENCE(SEQUENCE_Y)
+    ) u_corr_xy (
+        .clk(clk),
+        .line(x_line),
+        .corr_real(corr[38:26]),
+        .corr_imag(corr[51:39])
+    );
+
+    lane_acq_correlator #(
+        .SEQUENCE(SEQUENCE_X)
+    ) u_corr_yx (
+        .clk(clk),
+        .line(y_line),
+        .corr_real(corr[64:52]),
+        .corr_imag(corr[77:65])
+    );
+
+    lane_acq_correlator #(
+        .SEQUENCE(SEQUENCE_Y)
+    ) u_corr_yy (
+        .clk(clk),
+        .line(y_line),
+        .corr_real(corr[90:78]),
+        .corr_imag(corr[103:91])
+    );
+
+    wire [6:0]   position;
+    // only the upper bits of the running metric set the frequency operands' scale
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [14:0]  metric_now;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [103:0] held;
+    wire         take_first;
+    wire         take_second;
+
+    lane_acq_peak u_peak (
+        .clk(clk),
+        .rst_n(rst_n),
+        .age(age),
+        .corr(corr),
+        .best(metric),
+        .position(position),
+        .best_direct(metric_direct),
+        .best_cross(metric_cross),
+        .held(held),
+        .metric(metric_now),
+        .take_first(take_first),
+        .take_second(take_second)
+    );
+
+    lane_acq_polarization u_polarization (
+        .clk(clk),
+        .rst_n(rst_n),
+        .age(age),
+        .best(metric),
+        .position(position),
+        .best_direct(metric_direct),
+        .best_cross(metric_cross),
+        .threshold(threshold),
+        .use_stored(use_stored),
+        .stored_valid(stored_valid),
+        .stored_timing(stored_timing),
+        .stored_swap(stored_swap),
+        .done(done),
+        .found(found),
+        .timing(timing),
+        .swap(swap),
+        .stored_used(stored_used)
+    );
+
+    lane_acq_frequency u_frequency (
+        .clk(clk),
+        .rst_n(rst_n),
+        .clear(slot_start),
+        .held(held),
+        .take_first(take_first),
+        .take_second(take_second),
+        .scale(metric_now[14:8]),
+        .seed(stored_frequency),
+        .refine(refine),
+        .frequency(frequency),
+        .ready(frequency_ready)
+    );
+
+endmodule
