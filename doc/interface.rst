@@ -452,3 +452,311 @@ writes its four words back at the end of the slot and sets its leaf's flag.
 At ``slot_start``, as seen at the leaf store, the store sends the four seed
 words to the lane. The lane holds all four at most 12 cycles after
 ``slot_start``.
+
+Register ring
+-------------
+
+The registers of the top and of every lane are reached over a ring that is 8
+bits wide with a valid, on ``ring_clk``. The ring runs from ``ring_in`` through
+the top's node, then through lanes 0 to 7, and back through one more register
+in the top to ``ring_out``. Each node registers every byte once, so a byte
+leaves ``ring_out`` 10 ``ring_clk`` cycles after it enters ``ring_in``. Nodes
+never hold or reorder bytes, and the replies leave in the order in which the
+frames were sent.
+
+Frame format
+~~~~~~~~~~~~
+
+A frame is 4 bytes on 4 consecutive cycles with ``ring_in_valid`` high. Frames
+may follow each other with no idle cycle between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - bits
+     - content
+   * - 0
+     - 7
+     - 1 write, 0 read
+   * - 0
+     - 6:4
+     - 0, passed on unchanged
+   * - 0
+     - 3:0
+     - hop count
+   * - 1
+     - 7:0
+     - register address
+   * - 2
+     - 7:0
+     - write data, or the read result filled in by the addressed node
+   * - 3
+     - 7:0
+     - status, sent as 0 and set by the addressed node
+
+A node that receives a hop count of 0 takes the frame and passes it on with the
+hop count set to 15, so no later node takes it. A node that receives a hop
+count from 1 to 14 passes the frame on with the count reduced by 1, and a count
+of 15 is passed on unchanged. The top's node is therefore reached with hop
+count 0 and lane k with hop count k + 1. A frame sent with a count from 9 to 14
+is taken by no node and leaves the ring with its count reduced by 9 and its
+status byte 0.
+
+The node that takes a read puts the register value into byte 2. The node that
+takes a write passes byte 2 on unchanged. Both set bits 2:0 of byte 3 and pass
+bits 7:3 on unchanged.
+
+.. list-table:: status byte
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - taken
+     - The frame reached the node named by its hop count.
+   * - 1
+     - refused
+     - The register is busy. This is a write to a setting or ``COMMIT`` while
+       a commit is pending, a write to an access register while an access is
+       busy, or a read of ``ACC_RDATA`` while an access is busy. Nothing is
+       changed, and a refused read returns 0.
+   * - 2
+     - no such register
+     - Nothing is at the address, or a write was sent to a read-only
+       register. Nothing is changed, and a read returns 0.
+
+A frame whose valid falls before its fourth byte is cut short. Every node
+passes its bytes on with the hop count handled as above, and the addressed node
+fills in byte 2 of a read, but no node writes a register, starts a commit, a
+snapshot or an access, or sets a status byte.
+
+Settings and commit
+~~~~~~~~~~~~~~~~~~~
+
+Every node holds 8 setting bytes in three copies. Ring writes go to the holding
+registers, which read back at once. A write to ``COMMIT`` copies the whole
+holding set into the committed set and sends the committed set to the
+``dsp_clk`` side, where it is loaded in one ``dsp_clk`` cycle. The ``dsp_clk``
+side therefore only ever shows a whole committed set or the defaults. A lane
+uses its ``dsp_clk`` copy from the next slot start on (doc/lane.rst).
+
+``COMMIT`` reads 1 from the commit until the ``dsp_clk`` side holds the set
+and the transfer has returned to idle. While it reads 1, writes to the settings
+and to ``COMMIT`` are refused. Software therefore writes the settings, writes
+``COMMIT`` and polls ``COMMIT`` until it reads 0 before it writes the next set.
+While ``dsp_clk`` runs, ``COMMIT`` reads 0 again no later than 10 ``ring_clk``
+cycles after the commit frame's last byte has reached the node. A lane whose
+clock is gated keeps the commit pending until its clock runs again.
+
+``COMMIT`` also reads 1 while the node sends the defaults after a ring reset and
+while it sends the committed set again after a ``dsp_rst_n`` reset. Writes to
+the settings are refused during these transfers as well, which includes the
+first frames after a ring reset.
+
+Status snapshots
+~~~~~~~~~~~~~~~~
+
+Status bytes are read from a snapshot that the ``dsp_clk`` side captures as a
+whole in one ``dsp_clk`` cycle and that the node then copies to the ring side.
+A snapshot is requested by a write to ``SNAPSHOT`` (any data) or by a read of
+status byte 0. A status read always returns the last complete snapshot at once
+and never waits for ``dsp_clk``.
+
+``SNAPSHOT`` bit 0 (done) reads 1 when no request is open, and bit 1 (valid)
+reads 1 once a snapshot has been taken since the last ring reset. Status bytes
+read 0 while valid is 0. While ``dsp_clk`` runs, done returns to 1 no later
+than 6 ``ring_clk`` cycles after the request reaches the node, or 12 cycles if
+the request arrives while the previous transfer is still ending. With the lane
+clock gated, the request stays open, done stays 0 and reads return the
+previous snapshot.
+
+The bytes of one pass come from one snapshot when the pass waits for done to
+read 1 and reads the status bytes from the highest down, so that byte 0 is
+read last. The read of byte 0 then requests the snapshot for the next pass.
+
+Indirect access
+~~~~~~~~~~~~~~~
+
+The top's node gives the ring access to the leaf stores. Software writes
+``ACC_LANE``, ``ACC_CMD``, ``ACC_ADDR`` and, for a write, ``ACC_WDATA0`` to
+``ACC_WDATA15`` (byte k is bits 8k+7 to 8k of the word). It then writes
+``ACC_GO`` (any data) and polls ``ACC_GO`` until bit 0 (busy) reads 0. The
+result is then in ``ACC_RDATA0`` to ``ACC_RDATA15``, in the same byte order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ACC_CMD``
+     - access
+     - ``ACC_RDATA`` afterwards
+   * - 0
+     - read SRAM word ``ACC_ADDR`` of lane ``ACC_LANE``
+     - the word
+   * - 1
+     - write ``ACC_WDATA`` to SRAM word ``ACC_ADDR`` of lane ``ACC_LANE``
+     - 0
+   * - 2
+     - clear the 64 leaf valid flags of lane ``ACC_LANE``
+     - 0
+   * - 3
+     - read the 64 leaf valid flags of lane ``ACC_LANE``
+     - flag n in bit n, bytes 8 to 15 are 0
+
+While busy reads 1, writes to the access registers, ``ACC_GO`` included, are
+refused and reads of ``ACC_RDATA`` are refused. The other access registers can
+be read at any time.
+
+On the ``dsp_clk`` side the node raises ``acc_req`` and holds it high until
+the cycle that follows the ``acc_done`` pulse. ``acc_lane``, ``acc_cmd``,
+``acc_addr`` and ``acc_wdata`` come from ``ring_clk`` registers. They are
+stable from at least two ``dsp_clk`` cycles before ``acc_req`` rises until at
+least two ``ring_clk`` cycles after it falls, because the ring refuses writes
+to them until the transfer back to ``ring_clk`` has ended. They are undefined
+while no access is busy. The leaf store pulses ``acc_done`` once for each
+access, with ``acc_rdata`` valid in the same cycle (0 for commands 1 and 2).
+``acc_req`` is low during ``dsp_rst_n``.
+
+Reset behaviour of the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While a node's ``ring_rst_n`` is low, it drops its input bytes and holds
+``ring_out_valid`` low. A frame whose first byte arrives in the first cycle
+after the reset is taken, provided that ``ring_in_valid`` was low in the last
+cycle of the reset. A node that leaves reset in the middle of a frame drops
+bytes until it has seen ``ring_in_valid`` low for one cycle, so it never reads
+a frame from its middle. For this reason the ``ring_rst_n`` of a node must
+rise no later than that of the node before it on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect on the ring nodes
+   * - ``ring_rst_n``
+     - Holding and committed settings return to the defaults, and each node
+       then sends the defaults to its ``dsp_clk`` side by itself. The
+       snapshot is cleared, and each node requests a new one by itself.
+       ``ACC_RDATA`` reads 0 until the next access ends. The access registers
+       return to 0, except while an access that was started before the reset
+       is still running on the ``dsp_clk`` side. That access ends normally and
+       keeps its registers, and ``ACC_GO`` reads busy until it has ended.
+   * - ``dsp_rst_n``
+     - The node's ``dsp_clk`` copy of the settings returns to the defaults
+       during the reset. The committed set is then sent again by itself, so
+       the settings return without a ring access. An open snapshot request is
+       served after the reset ends. An indirect access that the leaf store
+       had not finished is issued again after the reset, so a write or a
+       clear can be done twice. An access started during the reset waits
+       until the reset ends.
+
+Register map of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's node is reached with hop count 0. The meaning of its settings and
+status bytes is given in doc/top.rst. Reset values are those after
+``ring_rst_n``. ``CFG_DEFAULTS`` is the node's parameter, with setting k in
+bits 8k+7 to 8k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00 to 0x07
+     - ``SETTING0`` to ``SETTING7``
+     - read, write
+     - ``CFG_DEFAULTS``
+     - holding registers of the settings
+   * - 0x08
+     - ``COMMIT``
+     - read, write
+     - 0x01
+     - a write commits the holding set, and bit 0 reads 1 while a commit is
+       pending
+   * - 0x09
+     - ``SNAPSHOT``
+     - read, write
+     - 0x00
+     - a write requests a snapshot, bit 0 is done and bit 1 is valid
+   * - 0x0A
+     - ``ACC_LANE``
+     - read, write
+     - 0x00
+     - lane of the access, bits 2:0
+   * - 0x0B
+     - ``ACC_CMD``
+     - read, write
+     - 0x00
+     - command of the access, bits 1:0
+   * - 0x0C
+     - ``ACC_ADDR``
+     - read, write
+     - 0x00
+     - SRAM word address of the access
+   * - 0x0D
+     - ``ACC_GO``
+     - read, write
+     - 0x00
+     - a write starts the access, and bit 0 reads 1 while it is busy
+   * - 0x20 to 0x3F
+     - ``STATUS0`` to ``STATUS31``
+     - read
+     - 0x00
+     - status bytes of the last snapshot, and a read of ``STATUS0`` requests
+       the next one
+   * - 0x40 to 0x4F
+     - ``ACC_WDATA0`` to ``ACC_WDATA15``
+     - read, write
+     - 0x00
+     - write data of the access
+   * - 0x50 to 0x5F
+     - ``ACC_RDATA0`` to ``ACC_RDATA15``
+     - read
+     - 0x00
+     - result of the last access
+
+Register map of a lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane k is reached with hop count k + 1. The meaning of its settings and
+status bytes is given in doc/lane.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00 to 0x07
+     - ``SETTING0`` to ``SETTING7``
+     - read, write
+     - ``CFG_DEFAULTS``
+     - holding registers of the settings
+   * - 0x08
+     - ``COMMIT``
+     - read, write
+     - 0x01
+     - a write commits the holding set, and bit 0 reads 1 while a commit is
+       pending
+   * - 0x09
+     - ``SNAPSHOT``
+     - read, write
+     - 0x00
+     - a write requests a snapshot, bit 0 is done and bit 1 is valid
+   * - 0x10 to 0x1F
+     - ``STATUS0`` to ``STATUS15``
+     - read
+     - 0x00
+     - status bytes of the last snapshot, and a read of ``STATUS0`` requests
+       the next one
+
+Every other address of either node has no register. The ``dsp_clk`` copy of
+the settings is the ``cfg`` port of the node, with setting k in bits 8k+7 to
+8k, and the lane's ``cfg_pending`` port carries the value of ``COMMIT`` bit 0.
