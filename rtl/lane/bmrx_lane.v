@@ -1,5 +1,5 @@
 module bmrx_lane #(
-    parameter EQ_TAPS = 5
+    parameter EQ_TAPS = 3
 ) (
     input  wire          dsp_clk,
     input  wire          ring_clk,
