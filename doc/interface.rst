@@ -277,7 +277,7 @@ polarizations.
    * - acquisition window
      - 32
      - the burst's first preamble sample reaches the lane's sample pins between
-       0 and 64 cycles after ``slot_start``
+       0 and 64 cycles (inclusive) after ``slot_start``
    * - preamble
      - 64
      - the 32-symbol sequence of each polarization sent twice
@@ -297,7 +297,8 @@ slot on the same lane may start no earlier than ``SLOT_CYCLES(L) + 64`` cycles
 after the previous slot start (the guard).
 
 The preamble sequences, the training sequences, their generators and the
-mapping of bits to QPSK points are given in the specification, lane section.
+mapping of bits to QPSK points are given in *Specification*
+(specification.rst), "Lane", and the generators in ``model/sequences.py``.
 
 Symbol output
 -------------
@@ -438,8 +439,8 @@ Each lane has one ``fakeram_256x128``. Leaf n of the lane occupies addresses
      - taps 8w to 8w+7, tap s of the word in bits 16s+15 to 16s (I in the low
        byte, Q in the high byte, signed, 64 is 1.0)
    * - 3
-     - frequency offset, timing phase and polarization state, laid out in the
-       specification, lane section
+     - frequency offset, timing phase and polarization state, laid out in
+       *Lane* (lane.rst), "Seed load and writeback"
 
 Tap t belongs to filter t / 6 (0 ``hxx``, 1 ``hxy``, 2 ``hyx``, 3 ``hyy``)
 at index t mod 6. Indices from ``EQ_TAPS`` to 5 are 0.

@@ -466,17 +466,21 @@ cycle  step
 1      second sample of the symbol enters
 2      X products
 3      Y products
-4      adder tree
-5      carrier derotation, decision and error
-6      error derotated back, step size applied
-7      gradient products
-8      tap accumulate
-9      updated tap in use
+4      Y adder tree
+5      Y carrier derotation, decision and error
+6      Y error derotated back, step size applied
+7      Y gradient products and tap accumulate
+8      spare
+9      updated tap in use (next Y product cycle)
 =====  ===============================================
 
-Decision and error fall in the derotation cycle, and the tap accumulate takes a
-single cycle. If timing closure needs more stages, a transposed polyphase
-form, which takes each sample's products on arrival, is the alternative. The
+Decision and error fall in the derotation cycle. The gradient products and the
+one-cycle tap accumulate share cycle 7, so an update lands one cycle before its
+filter next uses it, and the spare cycle can take an added stage between the
+adder tree and the accumulate without moving the symbol timing. The RTL
+measures the loop at 9 cycles for the Y output and 8 for X. If timing closure
+needs more stages, a transposed polyphase form, which takes each sample's
+products on arrival, is the alternative. The
 stages are specified in *Lane back end*.
 
 Test
