@@ -391,9 +391,20 @@ sticky flag and 8-bit saturating counter.
    * - otherwise
      - queued for its lane
 
+A first word followed by another first word, and a second word with no first
+word before it, are counted as incomplete in their own flag and counter.
+
+An alignment moves the timebase but not the grants already queued: each keeps
+the slot start, in cycles from its decode, that its T meant when it was
+decoded.
+
 ``gnt_ready`` is 0 while either the ``mac_clk`` or the ``dsp_clk`` domain is in
 reset, while the grant FIFO is flushed after either reset, and while the FIFO
-is full. The FIFO holds 8 words.
+is full. The FIFO holds 8 words. A ``dsp_rst_n`` reaches ``gnt_ready`` through
+the reset synchronizer and the flush crossing, so ``gnt_ready`` falls up to
+20 ns after the port falls. Words taken in that time are dropped by the flush.
+A ``mac_rst_n`` clears ``gnt_ready`` once it has passed its synchronizer
+(*Top*, "Grant FIFO").
 
 Reset behaviour
 ---------------

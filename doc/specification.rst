@@ -365,10 +365,11 @@ Grant FIFO
 ~~~~~~~~~~
 
 A reset of either side of the grant FIFO flushes both sides. The side in reset
-clears its pointer and raises its flush, and the other side clears its own
-pointer and acknowledges. Each side holds its flush until a synchronized
-acknowledgement shows that the other side's pointer is cleared, and
-``gnt_ready`` stays low throughout. No used grant is then read again, and no
+holds its pointer and raises its flush request, the other side clears its own
+pointer and acknowledges, and only then does the first side clear its pointer,
+so its pointer cannot be seen to jump before the request. Each side holds its
+flush until a synchronized acknowledgement shows that the other side's pointer
+is cleared, and ``gnt_ready`` stays low throughout (*Top*, "Grant FIFO"). No used grant is then read again, and no
 pointer jumps across a synchronizer. Every grant word carries a first-word
 marker in bit 31. The decoder discards words until it sees a marker and drops
 a partial command on a marker or a flush, so a reset between the two words of
