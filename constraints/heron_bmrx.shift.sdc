@@ -1,0 +1,38 @@
+# clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# in shift mode every multiplexer selects scan_clk, so every tree carries it, and every regional gate is open
+set_case_analysis 1 [get_ports test_mode]
+# in shift mode every scan flop takes its chain input
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAM has a typical view only, so its delays are derated by 10% either way and its checks made 10% harder
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
+# ports
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+source /opt/signoff/sdc.tcl
+
+set scan_outside [at_mean_arrival scan_clk]
+set data_inputs [get_ports {scan_in* smp_* gnt_data* gnt_valid ring_in_*}]
+set_input_delay {*}$scan_outside -max 5500 $data_inputs
+set_input_delay {*}$scan_outside -min 0 $data_inputs
+set_output_delay {*}$scan_outside -max 5500 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]
+
+# the reset ports stay asynchronous in shift mode and enter through the same synchronizers, bounded to 941 ps
+set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n ring_rst_n}]
+# no hold check applies to an asynchronous reset port
+set_false_path -hold -from [get_ports {dsp_rst_n mac_rst_n ring_rst_n}]

@@ -1,0 +1,37 @@
+source flow/common/setup.tcl
+load_stage $build/2_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# mesh: rails on M1 and M2, M5 straps in the spine and channels, M8 across the die, M9 under the bumps; the M8 pairs
+# repeat every 20 um, which keeps their via stacks through M6 and M7 sparse for the trunk and the spine's signals
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 20.0 -offset 2.0
+# M9 pairs repeat every 5 um, so that every 16 um bump on the 50 um grid covers at least two straps of its rail
+add_pdn_stripe -grid top -layer M9 -width 1.5 -pitch 5.0 -offset 1.75 -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+# the stacks pass M6 and M7 with cuts 0.08 um apart, as the V6 spacing rule needs
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# lanes: their M5 strap pins drop from M8
+define_pdn_grid -macro -name lane -cells bmrx_lane -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.08
+
+# SRAMs: M5 straps across the M4 rails, and up to M8
+define_pdn_grid -macro -name sram -cells fakeram_256x128 -voltage_domains CORE -halo 1.0 -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08
+
+pdngen
+run_hook after_pdn
+
+save_stage 3_pdn

@@ -1,0 +1,36 @@
+source flow/common/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $build/5_cts.odb
+source flow/top/scan_paths.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
+
+# the trunk's nets, found by their wide rule, keep to M6 and M7 and each level's branches to one length
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "trunk_wide"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+run_hook trunk_routing
+
+# the lanes cover M1 to M5 of most of the die, so the spine's lower layers are kept a little free for pin access
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute_congestion.rpt
+
+# repair on routed estimates
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -congestion_iterations 50
+
+estimate_parasitics -global_routing
+report_stage 6_groute
+source flow/common/clock_report.tcl
+set trunk_stage 6_groute
+source flow/top/trunk_report.tcl
+save_stage 6_groute
