@@ -83,7 +83,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bmrx_tb",
+    "files": [
+      "tb/bmrx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_dsp",
+      "+test=reset_mac",
+      "+test=reset_ring",
+      "+test=grants",
+      "+test=ring",
+      "+test=same_leaf",
+      "+test=min_gap",
+      "+test=single_burst",
+      "+test=missed_preamble",
+      "+test=cfg_race"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/top.py",
   "macros": [

@@ -29,7 +29,7 @@ class Burst:
 
 
 class Lane:
-    def __init__(self, eq_taps=5, settings=None, backend=None):
+    def __init__(self, eq_taps=3, settings=None, backend=None):
         self.eq_taps = eq_taps
         self.settings = settings or fe.Settings()
         self.backend_class = backend or lane_backend.LaneBackend

@@ -101,7 +101,7 @@ def delay_line_length(eq_taps):
 
 
 class LaneBackend:
-    def __init__(self, eq_taps=5, mu_train=6, mu_track=9, cr_gain=4):
+    def __init__(self, eq_taps=3, mu_train=6, mu_track=9, cr_gain=4):
         if not 3 <= eq_taps <= 6:
             raise ValueError("EQ_TAPS must be 3 to 6")
         self.eq_taps = eq_taps
@@ -366,7 +366,7 @@ class LaneBackend:
         return self.out
 
 
-def run(cycles, eq_taps=5, mu_train=6, mu_track=9, cr_gain=4):
+def run(cycles, eq_taps=3, mu_train=6, mu_track=9, cr_gain=4):
     """Feed a list of per-cycle input dicts and return the output beats as (cycle, data, first, last)."""
     backend = LaneBackend(eq_taps, mu_train, mu_track, cr_gain)
     beats = []
@@ -397,7 +397,7 @@ def default_seed(eq_taps):
     return words
 
 
-def decide(samples, seed_words=None, eq_taps=5, mu_train=6, mu_track=9, cr_gain=4):
+def decide(samples, seed_words=None, eq_taps=3, mu_train=6, mu_track=9, cr_gain=4):
     """Decisions with their tags for one burst of samples (phase, sample, kind, first, last)."""
     if seed_words is None:
         seed_words = default_seed(eq_taps)

@@ -255,7 +255,7 @@ class LeafStore:
     an unknown value.
     """
 
-    def __init__(self, eq_taps=5):
+    def __init__(self, eq_taps=3):
         self.eq_taps = eq_taps
         self.memory = {}
         self.flags = [0] * LEAVES
