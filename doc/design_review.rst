@@ -64,8 +64,8 @@ does not exist yet, it is marked as planned.
        synchronizers. The dsp side copies the whole set, and the lane applies
        it at its next slot start. A pending bit refuses writes until the copy
        is done. Status crosses as a snapshot.
-     - * planned: ``bmrx_tb +test=cfg_race`` (every burst uses a whole old
-         or new set)
+     - * ``bmrx_tb +test=cfg_race`` (every burst uses a whole old or new
+         set)
        * sign-off ``crossings`` with these schemes listed
    * - R5 LMS loop reserve
      - Counting the older sample of a symbol and the Y output, which waits a
@@ -75,8 +75,10 @@ does not exist yet, it is marked as planned.
      - medium
      - The schedule is counted for the worst case, and decision and error
        fall in the derotation cycle. It takes 9 cycles, with one in reserve.
-     - planned: ``bmrx_lane_tb +test=lms_loop``, an assertion on the worst
-       sample and output at every ``EQ_TAPS`` that is synthesized
+     - an assertion in ``lane_lms`` that fails every bench run in which the
+       loop of the worst sample and output exceeds 10 cycles (measured 9 for Y
+       and 8 for X). At ``EQ_TAPS`` 4 to 6 only the back end's unit bench has
+       run it.
    * - R6 gate closes while the lane needs its clock
      - Closing the gate when no grant is held freezes the last symbols, tap
        updates and writeback. A registered ``sym_valid`` can freeze at 1 and
@@ -86,8 +88,8 @@ does not exist yet, it is marked as planned.
      - The enable is high while a grant starts within N cycles, while the
        lane's registered ``busy`` is high, during dsp reset and in shift mode.
        The minimum slot gap is derived from ``busy``.
-     - * planned: ``bmrx_tb +test=min_gap``
-       * planned: ``bmrx_tb +test=single_burst``
+     - * ``bmrx_tb +test=min_gap``
+       * ``bmrx_tb +test=single_burst``
        * both check that no symbol repeats, the writeback is written and the
          seed load takes at most 12 cycles
    * - R7 grant FIFO flush replays grants
@@ -99,28 +101,29 @@ does not exist yet, it is marked as planned.
      - Each side holds its flush until a synchronized acknowledgement shows
        the other side's pointer cleared, and ``gnt_ready`` stays low
        throughout. A reset must last at least 8 cycles of its clock.
-     - planned: ``bmrx_tb +test=reset_dsp``, ``+test=reset_mac`` and
+     - ``bmrx_tb +test=reset_dsp``, ``+test=reset_mac`` and
        ``+test=reset_ring`` (each reset alone, short and long, in mid-traffic,
        a grant offered in the first cycle after release)
    * - L1 default seed tap
      - The default seed named a centre tap, which an even ``EQ_TAPS`` lacks.
      - low
      - The unit tap is at index ``EQ_TAPS/2`` rounded down.
-     - planned: ``bmrx_lane_tb +test=default_seed`` at each accepted
-       ``EQ_TAPS``
+     - ``bmrx_lane_tb +test=bursts`` at the chosen ``EQ_TAPS`` of 3; the
+       other accepted values only in the back end's unit bench
    * - L2 untrained writeback
      - A burst whose preamble was missed, or that ended early, wrote back
        untrained taps and set its leaf's flag.
      - medium
      - Such a burst writes nothing and is marked on ``sym_error``.
-     - planned: ``bmrx_lane_tb +test=missed_preamble``
+     - ``bmrx_lane_tb +test=missed_preamble``, ``bmrx_tb
+       +test=missed_preamble``
    * - L3 timebase after dsp reset
      - A dsp reset clears the timebase, and grants decoded after it would
        start at the wrong time.
      - medium
      - Grants are dropped as unaligned until the MAC aligns the timebase
        again.
-     - planned: ``bmrx_tb +test=reset_dsp``
+     - ``bmrx_tb +test=reset_dsp``
    * - L4 seed and writeback buses
      - The buses are 40 to 85 um long, not 10, because of the SRAM's pin
        positions, and the SRAM's 50 ps hold needs padding on its 138 inputs
@@ -132,7 +135,9 @@ does not exist yet, it is marked as planned.
    * - L5 top cell estimate
      - The top's units add to 14,400 cells.
      - low
-     - None needed, because this is within the estimate of about 14,000.
+     - None in the plan. As built, the top's own logic synthesizes to about
+       25,300 cells, mostly registers of the leaf stores and grant queues;
+       see ``runs/001-first-synthesis.rst``.
      - sign-off ``size``
    * - S1 settings for an idle lane
      - Settings written to a lane whose clock is gated were never copied,
@@ -142,7 +147,7 @@ does not exist yet, it is marked as planned.
      - high
      - Each lane's ``cfg_pending`` is synchronized into the top's ungated
        ``dsp_clk`` and held in the gate enable until the copy is done.
-     - * planned: ``bmrx_tb +test=cfg_idle_lane``
+     - * ``bmrx_tb +test=ring`` (settings committed to a gated lane)
        * sign-off ``crossings``
    * - S2 reset between grant words
      - A reset between the two words of a grant left the decoder pairing
@@ -151,9 +156,9 @@ does not exist yet, it is marked as planned.
      - Every grant word carries a first-word marker in bit 31. The decoder
        discards words until a marker and drops a partial command on a marker
        or a flush.
-     - * planned: ``bmrx_tb +test=reset_mac`` and
-         ``bmrx_tb +test=reset_dsp``, with a reset between the words
-       * planned: ``bmrx_tb +test=grant_framing``
+     - * ``bmrx_tb +test=reset_mac`` and ``bmrx_tb +test=reset_dsp``, with a
+         reset between the words
+       * ``bmrx_tb +test=grants`` (a cut command and a lone second word)
    * - S3 settings after a reset of one domain
      - With a toggle handshake, the lane settings after a reset of one domain
        alone depended on whether the number of earlier commits was odd or
@@ -163,5 +168,5 @@ does not exist yet, it is marked as planned.
        four-phase handshake restarts on both sides after a reset. The ring
        side commits the defaults again after a ring reset, and the dsp side
        asks for a resend after a dsp reset.
-     - planned: ``bmrx_tb +test=reset_ring`` and ``bmrx_tb +test=reset_dsp``
-       after odd and even numbers of commits
+     - ``bmrx_tb +test=reset_ring`` and ``bmrx_tb +test=reset_dsp`` after odd
+       and even numbers of commits
