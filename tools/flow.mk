@@ -1,0 +1,15 @@
+THREADS ?= 4
+
+SYNTH = gatesyn
+PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM = poppy sim
+EQUIV = eqcheck
+
+# synthesis reads its settings from the environment
+SYNTH_SCRIPT = tools/synth.tcl
+
+# equivalence: a reference of the RTL without the scan outputs, and the checker's job, which the Makefile
+# fills in with the level's top, clocks and libraries; $(1) top, $(2) reference, $(3) sources
+synth_reference = $(SYNTH) ref --top $(1) --remove-port scan_out -o $(2) $(3)
+EQUIV_JOB = tools/equiv.yaml
+equiv_run = $(EQUIV) --config $(1)
