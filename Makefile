@@ -1,0 +1,195 @@
+include tools/flow.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD := build
+
+# cells that neither synthesis nor repair may pick
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DFFASRHQN* ICG* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*
+
+# lane
+lane_DESIGN := bmrx_lane
+lane_JSON := designs/bmrx_lane.json
+lane_SDC := constraints/bmrx_lane.func.sdc
+lane_VT := LVT
+lane_SIGNAL_LAYERS := M2-M5
+lane_CLOCK_LAYERS := M4-M5
+lane_FREE_PORTS := scan_en
+lane_SHIFT_INPUTS := scan_en scan_in*
+lane_EXTRA_LEFS :=
+lane_EXTRA_LIBS_SS :=
+lane_EXTRA_LIBS_FF :=
+lane_EXTRA_LIBS_TT :=
+lane_GDS :=
+lane_NEEDS :=
+lane_CLOCKS := dsp_clk ring_clk
+
+# top, with the hardened lane and the SRAMs
+top_DESIGN := heron_bmrx
+top_JSON := design.json
+top_SDC := constraints/heron_bmrx.func.sdc
+top_VT := LVT SLVT
+top_SIGNAL_LAYERS := M2-M7
+top_CLOCK_LAYERS := M4-M7
+top_FREE_PORTS := scan_en
+top_SHIFT_INPUTS := scan_en scan_in*
+top_EXTRA_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/lane/bmrx_lane.lef
+top_EXTRA_LIBS_SS := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_SS.lib
+top_EXTRA_LIBS_FF := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_FF.lib
+top_EXTRA_LIBS_TT := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_TT.lib
+top_GDS := $(BUILD)/lane/final.gds
+top_CLOCKS := dsp_clk mac_clk ring_clk scan_clk
+top_NEEDS := $(BUILD)/lane/final.gds $(BUILD)/lane/bmrx_lane.lef $(BUILD)/lane/bmrx_lane_SS.lib $(BUILD)/lane/bmrx_lane_FF.lib $(BUILD)/lane/bmrx_lane_TT.lib
+
+LEVELS := lane top
+STAGES := floorplan pdn place cts groute route final
+number_floorplan := 2
+number_pdn := 3
+number_place := 4
+number_cts := 5
+number_groute := 6
+number_route := 7
+number_final := 8
+previous_floorplan := 1_synth.v
+previous_pdn := 2_floorplan.odb
+previous_place := 3_pdn.odb
+previous_cts := 4_place.odb
+previous_groute := 5_cts.odb
+previous_route := 6_groute.odb
+previous_final := 7_route.odb
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter RVT,$(1)),R,L))
+cell_lefs = $(foreach vt,$(1),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+cell_gds = $(foreach vt,$(1),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+slow_libs = $(foreach vt,$(1),$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# the settings that every layout session of a level reads
+level_env = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) DESIGN=$($(1)_DESIGN) SDC=$($(1)_SDC) \
+	VT_FLAVOURS="$($(1)_VT)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
+	FLOW_FREE_PORTS="$($(1)_FREE_PORTS)" FLOW_SHIFT_INPUTS="$($(1)_SHIFT_INPUTS)" DONT_USE="$(DONT_USE)" EXTRA_LEFS="$($(1)_EXTRA_LEFS)" \
+	EXTRA_LIBS_SS="$($(1)_EXTRA_LIBS_SS)" EXTRA_LIBS_FF="$($(1)_EXTRA_LIBS_FF)" EXTRA_LIBS_TT="$($(1)_EXTRA_LIBS_TT)"
+settings = $(call level_env,$(1)) $(SYNTH_DONT_USE)
+
+# $(1) level, $(2) script, $(3) log name, $(4) further settings
+run_layout = @mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs && echo "$(1): $(3)" && \
+	$(call level_env,$(1)) $(4) $(PNR) $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
+
+# writes the stamp only when the content of its inputs changes, so that make redoes a stage only then
+define stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all lane top signoff ci-place clean-lane clean-top FORCE \
+	$(foreach level,lane top,$(foreach step,synth $(STAGES) gds equiv,$(level)-$(step))) lane-abstract
+all: lane top
+
+define synth_rules
+$(BUILD)/$(1)/1_synth.stamp: $($(1)_NEEDS) FORCE
+	$$(call stamp,$$(call rtl_files,$($(1)_JSON)) $($(1)_JSON) $(SYNTH_SCRIPT) $($(1)_SDC),$$(call settings,$(1)))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@echo "$(1): synthesis"
+	@DESIGN_TOP=$($(1)_DESIGN) SYNTH_OUT=$(BUILD)/$(1) SYNTH_REPORTS=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
+	SYNTH_FILES="$$(call rtl_files,$($(1)_JSON))" SYNTH_SDC=$($(1)_SDC) \
+	SYNTH_LIBS="$$(call slow_libs,$($(1)_VT)) $($(1)_EXTRA_LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$$(call cell_lefs,$($(1)_VT)) $($(1)_EXTRA_LEFS)" \
+	PLATFORM_RC=$(PLATFORM_DIR)/setRC.tcl \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$(1)/logs/1_synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/1_synth.log; exit 1)
+	cp $($(1)_SDC) $(BUILD)/$(1)/1_synth.sdc
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(number_$(2))_$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)) $($(1)_NEEDS) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(previous_$(2)) flow/$(1)/$(number_$(2))_$(2).tcl $$(wildcard flow/common/*.tcl tools/hooks/*.tcl) $($(1)_SDC) $($(1)_NEEDS),$$(call settings,$(1)))
+
+$(BUILD)/$(1)/$(number_$(2))_$(2).odb: $(BUILD)/$(1)/$(number_$(2))_$(2).stamp
+	$$(call run_layout,$(1),flow/$(1)/$(number_$(2))_$(2).tcl,$(number_$(2))_$(2))
+
+$(1)-$(2): $(BUILD)/$(1)/$(number_$(2))_$(2).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+# stream out: the routed DEF merged with the cells' layouts
+$(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(call cell_lefs,$($*_VT)) $(abspath $($*_EXTRA_LEFS)) \
+		--reference-dir $(abspath $(@D))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/8_final.odb $(BUILD)/%/klayout.lyt
+	@echo "$*: stream out"
+	@klayout -zz -rd design_name=$($*_DESIGN) -rd in_def=$(BUILD)/$*/final.def \
+		-rd in_files="$(call cell_gds,$($*_VT)) $($*_GDS)" -rd seal_file="" -rd out_file=$@ \
+		-rd tech_file=$(BUILD)/$*/klayout.lyt -rd layer_map="" -rd allow_empty="fakeram.*" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$*/logs/gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/gds.log; exit 1)
+
+lane-gds: $(BUILD)/lane/final.gds
+top-gds: $(BUILD)/top/final.gds
+
+# equivalence of the placed netlist with the RTL, run in the build folder's real path because the checker refuses links
+empty :=
+space := $(empty) $(empty)
+comma := ,
+quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+define equiv_rules
+$(1)-equiv: $(BUILD)/$(1)/4_place.odb
+	@mkdir -p $(BUILD)/$(1)/equiv $(BUILD)/$(1)/logs
+	@echo "$(1): equivalence"
+	@$$(call synth_reference,$($(1)_DESIGN),$(BUILD)/$(1)/equiv/ref.v,$$(call rtl_files,$($(1)_JSON))) \
+		> $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1)
+	$$(call run_layout,$(1),flow/common/equiv_netlist.tcl,equiv_netlist,EQUIV_SOURCE=$(BUILD)/$(1)/4_place.odb EQUIV_NETLIST=$(BUILD)/$(1)/equiv/net.v)
+	@sed -e "s|@TOP@|$($(1)_DESIGN)|" -e "s|@THREADS@|$(THREADS)|" \
+		-e "s|@CLOCKS@|$$(call quoted_list,$($(1)_CLOCKS))|" \
+		-e "s|@LIBS@|$$(call quoted_list,$$(call slow_libs,$($(1)_VT)) $$(abspath $($(1)_EXTRA_LIBS_SS)))|" \
+		$(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
+	@cd $$(realpath $(BUILD))/$(1) && $$(call equiv_run,equiv/job.yaml) > logs/equiv.log 2>&1 || (tail -20 logs/equiv.log; exit 1)
+	@tail -3 $(BUILD)/$(1)/logs/equiv.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+# lane abstract, one timing view a corner, each from a session of its own
+LANE_CORNERS := SS FF TT
+
+$(BUILD)/lane/abstract.sdc: $(lane_SDC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(BUILD)/lane/bmrx_lane.lef: $(BUILD)/lane/8_final.odb flow/lane/abstract_lef.tcl
+	$(call run_layout,lane,flow/lane/abstract_lef.tcl,abstract_lef)
+
+$(BUILD)/lane/bmrx_lane_%.lib: $(BUILD)/lane/8_final.odb $(BUILD)/lane/abstract.sdc flow/lane/abstract_lib.tcl
+	$(call run_layout,lane,flow/lane/abstract_lib.tcl,abstract_$*,VIEW_CORNER=$* FLOW_SHIFT_INPUTS=)
+
+lane-abstract: $(BUILD)/lane/bmrx_lane.lef $(foreach corner,$(LANE_CORNERS),$(BUILD)/lane/bmrx_lane_$(corner).lib)
+
+lane: lane-final lane-gds lane-abstract
+top: top-final top-gds
+
+# continuous integration runs the lane through global placement and proves that netlist against the RTL
+ci-place: lane-place lane-equiv
+
+signoff: lane top
+	signoff run signoff/bmrx_lane.toml
+	signoff run signoff/heron_bmrx.toml
+
+clean-lane:
+	rm -rf $(BUILD)/lane
+
+clean-top:
+	rm -rf $(BUILD)/top
+
+.SECONDARY: $(BUILD)/lane/klayout.lyt $(BUILD)/top/klayout.lyt
+
+FORCE:

@@ -1,0 +1,78 @@
+include = "signoff/bmrx_lane.limits.toml"
+design = "designs/bmrx_lane.json"
+
+[files]
+synth = "build/lane/1_synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bmrx_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bmrx_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain passes from the ring_clk tree to the dsp_clk tree"
+
+# port budgets of the lane, as the lane's SDC derives them
+[[timing.port]]
+name = ["smp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["slot_*", "seed_*", "dsp_rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["sym_*", "wb_*", "busy", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_out_*", "cfg_pending"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# crossings between the ring and the lane
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_cfg.req", "u_ring_node.u_cfg.ack", "u_ring_node.u_cfg.resend", "u_ring_node.u_status.req", "u_ring_node.u_status.ack"]
+reason = "request and acknowledge levels of the settings and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_cfg.committed", "u_ring_node.u_status.held"]
+reason = "held words, copied only while the synchronized request or acknowledge shows them stable"
+
+[[mutants.keep]]
+module = "lane_ring_node"
+reason = "Yosys writes the byte write into the holding registers back as a part-select at a negative offset, which Verilator reads as zeros. Setting bytes 1 to 7 are then lost in the RTL as Yosys reads it, so the node is simulated as written."
