@@ -13,3 +13,8 @@ SYNTH_SCRIPT = tools/synth.tcl
 synth_reference = $(SYNTH) ref --top $(1) --remove-port scan_out -o $(2) $(3)
 EQUIV_JOB = tools/equiv.yaml
 equiv_run = $(EQUIV) --config $(1)
+
+# simulator settings for the project's own scan shift and four-state checks
+SIM_FLAGS = --threads $(THREADS) --build-threads $(THREADS)
+NETLIST_SIM_FLAGS = -nospecify
+export SIM SIM_FLAGS NETLIST_SIM_FLAGS
