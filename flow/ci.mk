@@ -1,0 +1,47 @@
+# continuous integration: sources and benches, the lane through global placement, early sign-off and the project's checks
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-sources ci-gate ci-gate-selftest ci-early ci-checks checks checks-lane checks-top
+
+ci: ci-sources ci-place ci-gate ci-gate-selftest ci-early ci-checks
+
+ci-sources:
+	signoff run signoff/bmrx_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lane
+	signoff run signoff/heron_bmrx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/top
+
+# the placed lane must have no unconstrained endpoint, no constraint that matches nothing, no illegal cell or macro and no open supply
+ci-gate: lane-place
+	$(call run_layout,lane,scripts/ci_place_gate.tcl,ci_gate)
+	@! grep -E '\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(BUILD)/lane/logs/ci_gate.log
+	@grep -q 'CHECK PASS place_gate' $(BUILD)/lane/logs/ci_gate.log
+
+ci-early: lane-place top-synth
+	signoff run signoff/bmrx_lane.toml --early $(BUILD)/lane/4_place.def --out $(CI_OUT)/lane-early
+	signoff run signoff/heron_bmrx.toml --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/top-early
+
+ci-checks: lane-place
+	python3 scripts/check_floorplan.py lane
+	sh scripts/selftest.sh
+
+# the gate must refuse a placement timed by constraints without port delays and with a name that matches nothing
+ci-gate-selftest: lane-place
+	@if $(call level_env,lane) SDC=tests/checks/gate/unconstrained.sdc $(PNR) scripts/ci_place_gate.tcl > $(BUILD)/lane/logs/ci_gate_bad.log 2>&1 \
+		&& ! grep -qE '\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(BUILD)/lane/logs/ci_gate_bad.log; then \
+		echo "CHECK FAIL place_gate self-test: the bad constraints passed"; exit 1; \
+	else echo "CHECK PASS place_gate self-test: the bad constraints were refused"; fi
+
+# the project's own measurements on the signed-off layouts, lane first because the top reads its clock figures
+checks: checks-lane checks-top
+
+checks-lane:
+	python3 scripts/check_floorplan.py lane
+	LEVEL=lane sta -no_init -no_splash -exit scripts/clock_report.tcl
+	python3 scripts/scan_shift_sim.py lane
+	python3 scripts/xprop_check.py lane
+
+checks-top: checks-lane
+	python3 scripts/check_floorplan.py top
+	LEVEL=top sta -no_init -no_splash -exit scripts/clock_report.tcl
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	python3 scripts/scan_shift_sim.py top
+	python3 scripts/xprop_check.py top

@@ -1,0 +1,12 @@
+# usage: openroad -exit scripts/layout_picture.tcl with DEF, PNG and LEFS in the environment
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -resolution $::env(RESOLUTION) $::env(PNG)
