@@ -21,7 +21,7 @@ ci-early: lane-place top-synth
 
 ci-checks: lane-place
 	python3 scripts/check_floorplan.py lane
-	sh scripts/selftest.sh
+	bash scripts/selftest.sh
 
 # the gate must refuse a placement timed by constraints without port delays and with a name that matches nothing
 ci-gate-selftest: lane-place
