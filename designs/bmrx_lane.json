@@ -72,7 +72,8 @@
       "+test=settings",
       "+test=reset_dsp",
       "+test=reset_ring",
-      "+test=ring"
+      "+test=ring",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

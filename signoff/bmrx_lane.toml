@@ -76,3 +76,18 @@ reason = "held words, copied only while the synchronized request or acknowledge 
 [[mutants.keep]]
 module = "lane_ring_node"
 reason = "Yosys writes the byte write into the holding registers back as a part-select at a negative offset, which Verilator reads as zeros. Setting bytes 1 to 7 are then lost in the RTL as Yosys reads it, so the node is simulated as written."
+
+[[coverage.exclude]]
+module = "lane_acq_frequency"
+text = ["if (scale[14]) begin", "else if (scale[13]) begin"]
+reason = "The best metric stays below 8192, so its bits 13 and 14 are never set. A correlator's |re| + |im| is at most 32 x 64 = 2048, because |I+Q| + |I-Q| of a 6-bit sample is at most 64, and the four correlators reach 8192 together only if one sample stream matched both preamble sequences at full scale."
+
+[[coverage.exclude]]
+module = "lane_burst_ctrl"
+text = ["if (seed_check && (seeds_seen < 3'd4) && (late_seeds != 8'hff)) begin"]
+reason = "A slot whose four seed words are not all in by cycle 12 fires the seed-load assertion in the same module, which fails the run, so no passing run can count a late seed."
+
+[[coverage.exclude]]
+module = "lane_derotator"
+text = ["default: cosine = 8'sd0;"]
+reason = "The quarter-wave table is read at rest (0 to 63) and at 64 - rest (1 to 64) of a 6-bit rest, so its 7-bit index never exceeds 64."

@@ -1,6 +1,6 @@
 // burst catalogue of tests/cases, written by tests/gen_cases.py
 localparam LANES = 8;
-localparam CATALOGUE = 8;
+localparam CATALOGUE = 12;
 localparam SAMPLE_STRIDE = 16384;
 localparam SYMBOL_STRIDE = 4096;
 localparam NOISE_SAMPLES = 512;
@@ -17,6 +17,10 @@ localparam SHORT_C = 4;
 localparam SHORT_D = 5;
 localparam MISSED = 6;
 localparam SINGLE = 7;
+localparam WEAK = 8;
+localparam STRONG = 9;
+localparam RISING = 10;
+localparam OFFSET = 11;
 
 // the lane's default; the benches never override it
 localparam EQ_TAPS = 3;
@@ -30,6 +34,14 @@ reg [63:0] case_bursts [0:LANES*CATALOGUE-1];
 
 integer errors;
 integer case_index;
+
+// catalogue that each lane plays, its own unless a run says otherwise
+integer data_lane [0:LANES-1];
+
+initial begin
+    for (case_index = 0; case_index < LANES; case_index = case_index + 1)
+        data_lane[case_index] = case_index;
+end
 
 task load_cases;
     begin
@@ -65,7 +77,7 @@ endtask
 function [5:0] burst_leaf(input integer lane, input integer burst);
     reg [63:0] word;
     begin
-        word = case_bursts[lane * CATALOGUE + burst];
+        word = case_bursts[data_lane[lane] * CATALOGUE + burst];
         burst_leaf = word[59:54];
     end
 endfunction
@@ -73,7 +85,7 @@ endfunction
 function [11:0] burst_length(input integer lane, input integer burst);
     reg [63:0] word;
     begin
-        word = case_bursts[lane * CATALOGUE + burst];
+        word = case_bursts[data_lane[lane] * CATALOGUE + burst];
         burst_length = word[53:42];
     end
 endfunction
@@ -81,7 +93,7 @@ endfunction
 function burst_is_noise(input integer lane, input integer burst);
     reg [63:0] word;
     begin
-        word = case_bursts[lane * CATALOGUE + burst];
+        word = case_bursts[data_lane[lane] * CATALOGUE + burst];
         burst_is_noise = word[60];
     end
 endfunction
@@ -90,7 +102,7 @@ endfunction
 function integer burst_on_time(input integer lane, input integer burst);
     reg [63:0] word;
     begin
-        word = case_bursts[lane * CATALOGUE + burst];
+        word = case_bursts[data_lane[lane] * CATALOGUE + burst];
         burst_on_time = word[41:40];
     end
 endfunction
@@ -98,7 +110,7 @@ endfunction
 function integer burst_sample_offset(input integer lane, input integer burst);
     reg [63:0] word;
     begin
-        word = case_bursts[lane * CATALOGUE + burst];
+        word = case_bursts[data_lane[lane] * CATALOGUE + burst];
         burst_sample_offset = word[39:20];
     end
 endfunction
@@ -106,7 +118,7 @@ endfunction
 function integer burst_symbol_offset(input integer lane, input integer burst);
     reg [63:0] word;
     begin
-        word = case_bursts[lane * CATALOGUE + burst];
+        word = case_bursts[data_lane[lane] * CATALOGUE + burst];
         burst_symbol_offset = word[19:0];
     end
 endfunction
@@ -175,6 +187,8 @@ integer play_next [0:LANES-1];
 integer play_address [0:LANES-1];
 integer play_end [0:LANES-1];
 integer noise_address [0:LANES-1];
+integer noise_restart [0:LANES-1];
+integer noise_restart_at [0:LANES-1];
 
 task players_clear;
     integer lane;
@@ -185,6 +199,9 @@ task players_clear;
             play_address[lane] = 0;
             play_end[lane] = 0;
             noise_address[lane] = lane * 61;
+            noise_restart[lane] = 0;
+            noise_restart_at[lane] = -1;
+            data_lane[lane] = lane;
         end
     end
 endtask
@@ -215,6 +232,8 @@ endtask
 task next_sample(input integer lane, input integer now, output [23:0] word);
     integer entry;
     begin
+        if (now == noise_restart_at[lane])
+            noise_address[lane] = noise_restart[lane];
         if (play_next[lane] < play_count[lane] && play_start[lane * PLAYS + play_next[lane]] <= now) begin
             entry = lane * PLAYS + play_next[lane];
             play_address[lane] = burst_sample_offset(lane, play_burst[entry]);
@@ -226,10 +245,10 @@ task next_sample(input integer lane, input integer now, output [23:0] word);
             play_next[lane] = play_next[lane] + 1;
         end
         if (play_address[lane] < play_end[lane]) begin
-            word = case_samples[lane * SAMPLE_STRIDE + play_address[lane]];
+            word = case_samples[data_lane[lane] * SAMPLE_STRIDE + play_address[lane]];
             play_address[lane] = play_address[lane] + 1;
         end else begin
-            word = case_samples[lane * SAMPLE_STRIDE + noise_address[lane]];
+            word = case_samples[data_lane[lane] * SAMPLE_STRIDE + noise_address[lane]];
             noise_address[lane] = (noise_address[lane] + 1) % NOISE_SAMPLES;
         end
     end
@@ -343,7 +362,7 @@ task check_beat(input integer lane, input integer now, input [3:0] data, input [
                 expect_head[lane] = expect_head[lane] + 1;
                 bursts_done[lane] = bursts_done[lane] + 1;
             end else begin
-                expected_data = case_symbols[lane * SYMBOL_STRIDE + burst_symbol_offset(lane, expect_burst[entry]) + symbol_index[lane]];
+                expected_data = case_symbols[data_lane[lane] * SYMBOL_STRIDE + burst_symbol_offset(lane, expect_burst[entry]) + symbol_index[lane]];
                 if (error !== 1'b0) begin
                     $display("ERROR lane %0d cycle %0d: sym_error on payload symbol %0d of leaf %0d", lane, now, symbol_index[lane], leaf);
                     errors = errors + 1;

@@ -20,6 +20,7 @@ module bmrx_lane_tb;
     reg dsp_clk;
     reg ring_clk;
     reg gate_enable;
+    integer gate_open;
     reg gate_latch;
     wire lane_clk;
 
@@ -179,9 +180,14 @@ module bmrx_lane_tb;
     integer slot_seed_delay [0:PLAYS-1];
     integer slot_fail_beat [0:PLAYS-1];
     integer slot_outcome [0:PLAYS-1];
+    integer slot_seed_mode [0:PLAYS-1];
+    integer slot_seed_backwards [0:PLAYS-1];
+    integer slot_noise [0:PLAYS-1];
+    integer slot_invalid [0:PLAYS-1];
     integer slot_next;
     integer slot_current;
     integer seed_step;
+    integer seed_word;
     integer seed_base;
     integer seed_leaf;
     integer seed_from_store;
@@ -217,6 +223,10 @@ module bmrx_lane_tb;
             slot_end_at[slot_count] = start + cycles - 1;
             slot_seed_delay[slot_count] = seed_delay;
             slot_outcome[slot_count] = outcome;
+            slot_seed_mode[slot_count] = -1;
+            slot_seed_backwards[slot_count] = 0;
+            slot_noise[slot_count] = -1;
+            slot_invalid[slot_count] = 0;
             if (outcome == MISSED_PREAMBLE)
                 slot_fail_beat[slot_count] = start + MISSED_BEAT + 1;
             else if (outcome == ENDED_EARLY)
@@ -392,7 +402,7 @@ module bmrx_lane_tb;
         pending_late = pending_second;
         pending_second = pending_first;
         pending_first = (cfg_pending === 1'b1) ? 1 : 0;
-        gate_enable <= (wake || busy_seen || dsp_rst_n !== 1'b1 || dsp_high_count < RESET_SETTLE
+        gate_enable <= (gate_open || wake || busy_seen || dsp_rst_n !== 1'b1 || dsp_high_count < RESET_SETTLE
                         || pending_late) ? 1'b1 : 1'b0;
 
         slot_start <= 1'b0;
@@ -408,18 +418,27 @@ module bmrx_lane_tb;
             seed_step = 0;
             seed_base = cycle + slot_seed_delay[slot_current];
             seed_leaf = burst_leaf_now;
-            seed_from_store = store_valid[burst_leaf_now] ? 1 : 0;
+            if (slot_seed_mode[slot_current] >= 0)
+                seed_from_store = slot_seed_mode[slot_current];
+            else
+                seed_from_store = store_valid[burst_leaf_now] ? 1 : 0;
+            if (slot_noise[slot_current] >= 0)
+                noise_address[source] = slot_noise[slot_current];
             wb_expected_index = 0;
         end
         if (slot_current >= 0 && cycle == slot_end_at[slot_current])
             slot_end <= 1'b1;
         if (slot_current >= 0 && seed_step < 4 && cycle == seed_base + seed_step) begin
+            seed_word = slot_seed_backwards[slot_current] ? 3 - seed_step : seed_step;
             seed_valid <= 1'b1;
-            seed_index <= seed_step[1:0];
-            seed_data <= seed_from_store ? store[4 * seed_leaf + seed_step] : default_seed(seed_step);
+            seed_index <= seed_word[1:0];
+            seed_data <= seed_from_store ? store[4 * seed_leaf + seed_word] : default_seed(seed_word);
             seed_step = seed_step + 1;
         end
 
+        smp_valid <= 1'b1;
+        if (slot_current >= 0 && cycle > slot_at[slot_current] && cycle <= slot_at[slot_current] + slot_invalid[slot_current])
+            smp_valid <= 1'b0;
         next_sample(source, cycle, sample_word);
         smp_xi <= sample_word[23:18];
         smp_xq <= sample_word[17:12];
@@ -434,6 +453,7 @@ module bmrx_lane_tb;
 
     initial begin
         slot_count = 0;
+        gate_open = 0;
         slot_next = 0;
         slot_current = -1;
         seed_step = 4;
@@ -472,6 +492,24 @@ module bmrx_lane_tb;
             if (ring_replies < 4)
                 ring_reply[ring_replies] = ring_out_data;
             ring_replies = ring_replies + 1;
+        end
+    end
+
+    // the node is cleared while its ring reset is low
+    integer ring_low_count;
+
+    initial begin
+        ring_low_count = 0;
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_rst_n === 1'b1)
+            ring_low_count = 0;
+        else
+            ring_low_count = ring_low_count + 1;
+        if (ring_low_count > 2 && (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)) begin
+            $display("ERROR ring output %b %h during a ring reset, expected the cleared node", ring_out_valid, ring_out_data);
+            errors = errors + 1;
         end
     end
 
@@ -801,6 +839,7 @@ module bmrx_lane_tb;
     // dsp reset in a burst: outputs stop, nothing is written, and a slot start in the first cycle after it is taken
     task test_reset_dsp;
         integer start;
+        reg [63:0] settings;
         begin
             watchdog_cycles = 8000;
             start_lane;
@@ -817,6 +856,20 @@ module bmrx_lane_tb;
             @(posedge dsp_clk);
             #(0.1);
             dsp_rst_n = 1'b1;
+            wait_outputs(3000);
+            check_writebacks(1);
+
+            // a reset long enough for the ring side to resend the committed threshold during it
+            settings = 64'h0000_0003_0180_0496;
+            settings[31:16] = 16'hFFFF;
+            lane_settings(settings);
+            dsp_wait(1);
+            dsp_rst_n = 1'b0;
+            dsp_wait(80);
+            dsp_rst_n = 1'b1;
+            wait_not_pending;
+            start = cycle + 20;
+            schedule_slot(start, SHORT_C, arrival(SHORT_C), full_slot(SHORT_C), 8, MISSED_PREAMBLE);
             wait_outputs(3000);
             check_writebacks(1);
         end
@@ -853,6 +906,135 @@ module bmrx_lane_tb;
             schedule_slot(start, SHORT_D, arrival(SHORT_D), full_slot(SHORT_D), 8, RECEIVED);
             wait_outputs(3000);
             check_writebacks(1);
+
+            // a commit cut by a ring reset in its handshake leaves the defaults in force
+            wait_not_pending;
+            ring_access(1, 8'h02, 8'hFF, 0, value);
+            ring_access(1, 8'h03, 8'hFF, 0, value);
+            ring_access(1, COMMIT, 8'h01, 0, value);
+            ring_rst_n = 1'b0;
+            repeat (8) @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            wait_not_pending;
+            start = cycle + 20;
+            schedule_slot(start, SHORT_C, arrival(SHORT_C), full_slot(SHORT_C), 8, RECEIVED);
+            wait_outputs(3000);
+            check_writebacks(2);
+
+            // a frame cut by the end of a ring reset is dropped whole, and the next one is taken
+            @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            repeat (8) @(negedge ring_clk);
+            ring_replies = 0;
+            ring_in_valid = 1'b1;
+            ring_in_data = 8'h00;
+            @(negedge ring_clk);
+            ring_in_data = 8'h08;
+            ring_rst_n = 1'b1;
+            @(negedge ring_clk);
+            ring_in_data = 8'h00;
+            repeat (2) @(negedge ring_clk);
+            ring_in_valid = 1'b0;
+            repeat (12) @(negedge ring_clk);
+            if (ring_replies != 0) begin
+                $display("ERROR ring: %0d bytes came back from a frame cut by the end of a ring reset", ring_replies);
+                errors = errors + 1;
+            end
+            ring_at_edge = 1;
+            ring_access(0, 8'h03, 8'h00, 0, value);
+            if (value !== 8'h01) begin
+                $display("ERROR threshold high byte %h after the cut frame, expected the default 01", value);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Slots of tests/cases/lane_exact.hex, each with the lane status after it and the writeback
+    // words that the lane model gives. The gate stays open, so every snapshot is taken at once.
+    localparam EXACT_SLOTS = 32;
+    reg [767:0] exact_slots [0:EXACT_SLOTS-1];
+
+    task schedule_exact(input integer start, input [767:0] entry);
+        integer burst;
+        integer written;
+        begin
+            burst = entry[79:72];
+            written = entry[137];
+            slot_at[slot_count] = start;
+            slot_burst[slot_count] = burst;
+            slot_leaf_of[slot_count] = entry[87:80];
+            slot_end_at[slot_count] = start + full_slot(burst) - 1;
+            slot_seed_delay[slot_count] = entry[95:88];
+            slot_outcome[slot_count] = written ? RECEIVED : MISSED_PREAMBLE;
+            slot_fail_beat[slot_count] = written ? -1 : start + MISSED_BEAT + 1;
+            slot_seed_mode[slot_count] = entry[96];
+            slot_seed_backwards[slot_count] = entry[98];
+            slot_noise[slot_count] = entry[119:112];
+            slot_invalid[slot_count] = entry[127:120];
+            slot_count = slot_count + 1;
+            play(source, burst, start + entry[71:64] - LEAD_SAMPLES - burst_on_time(source, burst));
+            expect_output(source, burst, entry[87:80], written ? 0 : 1);
+        end
+    endtask
+
+    task test_exact;
+        integer slot;
+        integer index;
+        integer leaf;
+        integer written;
+        integer played;
+        reg [767:0] entry;
+        reg [63:0] settings_now;
+        begin
+            watchdog_cycles = 60000;
+            for (slot = 0; slot < EXACT_SLOTS; slot = slot + 1)
+                exact_slots[slot] = 768'd0;
+            $readmemh("tests/cases/lane_exact.hex", exact_slots);
+            start_lane;
+            gate_open = 1;
+            settings_now = 64'h0000_0003_0180_0496;
+            played = 0;
+            for (slot = 0; slot < EXACT_SLOTS; slot = slot + 1) begin
+                entry = exact_slots[slot];
+                if (entry[63:0] !== 64'd0) begin
+                    if (entry[63:0] !== settings_now) begin
+                        lane_settings(entry[63:0]);
+                        settings_now = entry[63:0];
+                    end
+                    leaf = entry[87:80];
+                    written = wb_bursts;
+                    data_lane[source] = entry[111:104];
+                    schedule_exact(cycle + 40, entry);
+                    wait_outputs(3000);
+                    dsp_wait(20);
+                    snapshot(1);
+                    // a failed burst's frequency is not ready at its failure beat, so its status keeps the last one
+                    for (index = 0; index < 16; index = index + 1) begin
+                        if (status_bytes[index] !== entry[128 + 8 * index +: 8] && !(entry[138] && (index == 4 || index == 5))) begin
+                            $display("ERROR exact slot %0d: status byte %0d is %h, expected %h", slot, index,
+                                     status_bytes[index], entry[128 + 8 * index +: 8]);
+                            errors = errors + 1;
+                        end
+                    end
+                    if (wb_bursts != written + entry[137]) begin
+                        $display("ERROR exact slot %0d: %0d writebacks, expected %0d", slot, wb_bursts - written, entry[137]);
+                        errors = errors + 1;
+                    end else if (entry[137]) begin
+                        for (index = 0; index < 4; index = index + 1) begin
+                            if (store[4 * leaf + index] !== entry[256 + 128 * index +: 128]) begin
+                                $display("ERROR exact slot %0d: writeback word %0d of leaf %0d is %h, expected %h", slot, index,
+                                         leaf, store[4 * leaf + index], entry[256 + 128 * index +: 128]);
+                                errors = errors + 1;
+                            end
+                        end
+                    end
+                    played = played + 1;
+                end
+            end
+            if (played == 0) begin
+                $display("ERROR bench: no exact slot in tests/cases/lane_exact.hex");
+                errors = errors + 1;
+            end
         end
     endtask
 
@@ -930,6 +1112,8 @@ module bmrx_lane_tb;
             test_reset_ring;
         else if (test == "ring")
             test_ring;
+        else if (test == "exact")
+            test_exact;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;

@@ -375,8 +375,9 @@ module bmrx_tb;
             ring_low_count = ring_low_count + 1;
         end
         ring_settled = (ring_high_count > 8) ? 1 : 0;
-        if (ring_low_count > 6 && ring_out_valid === 1'b1) begin
-            $display("ERROR ring_out_valid high during a ring reset");
+        if (ring_low_count > 6 && (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)) begin
+            $display("ERROR ring output %b %h during a ring reset, expected the cleared return register", ring_out_valid,
+                     ring_out_data);
             errors = errors + 1;
         end
         if (ring_settled && $isunknown(ring_out_valid)) begin
@@ -423,6 +424,9 @@ module bmrx_tb;
     integer all_payload;
     integer beats_now;
     reg [23:0] sample_word;
+    reg [7:0] next_valid;
+    integer invalid_from [0:LANES-1];
+    integer invalid_to [0:LANES-1];
     reg [47:0] next_xi;
     reg [47:0] next_xq;
     reg [47:0] next_yi;
@@ -485,12 +489,14 @@ module bmrx_tb;
         end
 
         for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+            next_valid[lane_index] = !(cycle >= invalid_from[lane_index] && cycle <= invalid_to[lane_index]);
             next_sample(lane_index, cycle, sample_word);
             next_xi[6*lane_index +: 6] = sample_word[23:18];
             next_xq[6*lane_index +: 6] = sample_word[17:12];
             next_yi[6*lane_index +: 6] = sample_word[11:6];
             next_yq[6*lane_index +: 6] = sample_word[5:0];
         end
+        smp_valid <= next_valid;
         smp_xi <= next_xi;
         smp_xq <= next_xq;
         smp_yi <= next_yi;
@@ -507,12 +513,14 @@ module bmrx_tb;
             payload_open[lane_index] = 0;
             payload_until[lane_index] = -1;
             lane_free[lane_index] = 0;
+            invalid_from[lane_index] = -1;
+            invalid_to[lane_index] = -1;
         end
     end
 
     // register ring: frames of four bytes sent back to back, replies collected in order
     localparam RING_NODES = 9;
-    localparam RING_FRAMES = 40;
+    localparam RING_FRAMES = 128;
     localparam RING_WRITE = 8'h80;
     localparam RING_TAKEN = 8'h01;
     localparam RING_REFUSED = 8'h02;
@@ -1047,6 +1055,8 @@ module bmrx_tb;
         end
     endtask
 
+    localparam COMMIT_RESET_DELAY = 7;
+
     // ring reset in mid-traffic, short and long; a burst keeps the settings it started with
     task test_reset_ring;
         integer start;
@@ -1097,6 +1107,41 @@ module bmrx_tb;
             ring_read(0, COMMIT, value);
             snapshot(4, 0);
             wait_outputs(6000);
+
+            // A ring reset that reaches lane 7 while its node still requests the copy of a commit
+            // leaves the defaults in force. The commit acts 8 cycles after its last byte enters.
+            wait_not_pending(8);
+            ring_add(8, 1, 8'h02, 8'hFF);
+            ring_add(8, 1, 8'h03, 8'hFF);
+            ring_expect(2, 0);
+            ring_collect = 1;
+            @(negedge ring_clk);
+            ring_in_valid = 1'b1;
+            ring_in_data = RING_WRITE | 8'h08;
+            @(negedge ring_clk);
+            ring_in_data = COMMIT;
+            @(negedge ring_clk);
+            ring_in_data = 8'h01;
+            @(negedge ring_clk);
+            ring_in_data = 8'h00;
+            @(negedge ring_clk);
+            ring_in_valid = 1'b0;
+            repeat (COMMIT_RESET_DELAY) @(negedge ring_clk);
+            ring_rst_n = 1'b0;
+            ring_settled = 0;
+            repeat (8) @(negedge ring_clk);
+            ring_rst_n = 1'b1;
+            repeat (12) @(negedge ring_clk);
+            ring_collect = 0;
+            wait_not_pending(8);
+            ring_read(8, 8'h03, value);
+            if (value !== settings_default[31:24]) begin
+                $display("ERROR ring: lane 7 threshold byte %h after a ring reset in its commit, expected the default %h",
+                         value, settings_default[31:24]);
+                errors = errors + 1;
+            end
+            grant(7, SHORT_C, timebase_now(300), RECEIVED);
+            wait_outputs(3000);
         end
     endtask
 
@@ -1244,6 +1289,184 @@ module bmrx_tb;
         end
     endtask
 
+    // The slots of tests/cases/lane_exact.hex marked for the top, each on every lane at once from
+    // one lane's catalogue. Every lane must end each marked slot with the status that the lane
+    // model gives, and its leaf store must hold the model's writeback. The top keeps every gate open.
+    localparam EXACT_SLOTS = 32;
+    reg [767:0] exact_slots [0:EXACT_SLOTS-1];
+
+    task grant_exact(input integer lane, input integer start, input [767:0] entry);
+        integer burst;
+        integer leaf;
+        integer length;
+        integer slot_start;
+        begin
+            burst = entry[79:72];
+            leaf = entry[87:80];
+            data_lane[lane] = entry[111:104];
+            length = burst_length(lane, burst);
+            push_word(first_word(2'd0, lane[2:0], leaf[5:0], length[11:0], start), 0);
+            push_word(second_word(start), 0);
+            slot_start = start - timebase_offset;
+            noise_restart_at[lane] = slot_start;
+            noise_restart[lane] = entry[119:112];
+            invalid_from[lane] = slot_start + 1;
+            invalid_to[lane] = slot_start + entry[127:120];
+            play(lane, burst, slot_start + entry[71:64] - LEAD_SAMPLES - burst_on_time(lane, burst));
+            expect_output(lane, burst, leaf, entry[137] ? 0 : 1);
+            lane_free[lane] = start + slot_cycles(length) + GUARD_CYCLES;
+        end
+    endtask
+
+    // A snapshot of every lane, read later with byte 0 last. A lane's status stays as it is
+    // until the next read of its byte 0, so it can be read while the next slot runs.
+    reg [7:0] lane_status [0:16*LANES-1];
+
+    task lane_snapshots_take;
+        integer lane;
+        integer tries;
+        integer open;
+        begin
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                ring_add(lane + 1, 1, SNAPSHOT, 8'h01);
+            ring_expect(LANES, 0);
+            open = 1;
+            tries = 0;
+            while (open && tries < 4) begin
+                for (lane = 0; lane < LANES; lane = lane + 1)
+                    ring_add(lane + 1, 0, SNAPSHOT, 8'h00);
+                ring_expect(LANES, 0);
+                open = 0;
+                for (lane = 0; lane < LANES; lane = lane + 1) begin
+                    if (ring_value(lane) !== 8'h03)
+                        open = 1;
+                end
+                tries = tries + 1;
+            end
+            if (open) begin
+                $display("ERROR ring: a lane snapshot was not taken with every gate open");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task lane_snapshots_read;
+        integer lane;
+        integer index;
+        begin
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                for (index = 15; index >= 0; index = index - 1)
+                    ring_add(lane + 1, 0, LANE_STATUS + index, 8'h00);
+            end
+            ring_expect(16 * LANES, 0);
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                for (index = 0; index < 16; index = index + 1)
+                    lane_status[16 * lane + index] = ring_value(16 * lane + 15 - index);
+            end
+        end
+    endtask
+
+    // a failed burst's frequency is not ready at its failure beat, so its status keeps the last one
+    task check_exact_status(input integer slot);
+        integer lane;
+        integer index;
+        reg [767:0] entry;
+        begin
+            entry = exact_slots[slot];
+            lane_snapshots_read;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                for (index = 0; index < 16; index = index + 1) begin
+                    if (lane_status[16 * lane + index] !== entry[128 + 8 * index +: 8]
+                        && !(entry[138] && (index == 4 || index == 5))) begin
+                        $display("ERROR exact slot %0d lane %0d: status byte %0d is %h, expected %h", slot, lane,
+                                 index, lane_status[16 * lane + index], entry[128 + 8 * index +: 8]);
+                        errors = errors + 1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    task test_exact;
+        integer slot;
+        integer lane;
+        integer index;
+        integer leaf;
+        integer start;
+        integer played;
+        integer taken;
+        integer last_written;
+        reg [767:0] entry;
+        reg [63:0] settings_now;
+        reg [63:0] flags;
+        begin
+            watchdog_cycles = 150000;
+            for (slot = 0; slot < EXACT_SLOTS; slot = slot + 1)
+                exact_slots[slot] = 768'd0;
+            $readmemh("tests/cases/lane_exact.hex", exact_slots);
+            start_all;
+            wait_not_pending(0);
+            ring_write(0, 8'h00, 8'h02);
+            ring_write(0, COMMIT, 8'h01);
+            wait_not_pending(0);
+            align(32'h0C00_0000);
+            settings_now = 64'h0000_0003_0180_0496;
+            flags = 64'd0;
+            played = 0;
+            taken = -1;
+            last_written = 0;
+            for (slot = 0; slot < EXACT_SLOTS; slot = slot + 1) begin
+                entry = exact_slots[slot];
+                if (entry[97]) begin
+                    if (entry[63:0] !== settings_now) begin
+                        for (lane = 0; lane < LANES; lane = lane + 1) begin
+                            for (index = 0; index < 8; index = index + 1)
+                                ring_add(lane + 1, 1, index, entry[8 * index +: 8]);
+                            ring_add(lane + 1, 1, COMMIT, 8'h01);
+                        end
+                        ring_expect(9 * LANES, 0);
+                        settings_now = entry[63:0];
+                    end
+                    start = timebase_now(300);
+                    for (lane = 0; lane < LANES; lane = lane + 1)
+                        grant_exact(lane, start + 3 * lane, entry);
+                    if (taken >= 0)
+                        check_exact_status(taken);
+                    taken = -1;
+                    wait_outputs(3000);
+                    dsp_wait(40);
+                    if (entry[99]) begin
+                        lane_snapshots_take;
+                        taken = slot;
+                    end
+                    if (entry[137]) begin
+                        flags[entry[87:80]] = 1'b1;
+                        last_written = slot;
+                    end
+                    played = played + 1;
+                end
+            end
+            if (played == 0) begin
+                $display("ERROR bench: no exact slot in tests/cases/lane_exact.hex");
+                errors = errors + 1;
+            end
+            if (taken >= 0)
+                check_exact_status(taken);
+
+            // word 3 of the last writeback, which no later slot reads as its seed
+            entry = exact_slots[last_written];
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                check_flags(lane, flags);
+                store_access(lane, ACCESS_READ, 4 * entry[87:80] + 3, 128'd0, 16);
+                if (access_data !== entry[256 + 128 * 3 +: 128]) begin
+                    $display("ERROR lane %0d: leaf store word 3 of leaf %0d is %h, expected %h", lane, entry[87:80],
+                             access_data, entry[256 + 128 * 3 +: 128]);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
     // the same leaf twice: back to back on lanes 0 to 3, with a leaf store read between on lanes 4 to 7
     task test_same_leaf;
         integer start;
@@ -1309,18 +1532,100 @@ module bmrx_tb;
     task test_single_burst;
         integer start;
         begin
-            watchdog_cycles = 10000;
+            watchdog_cycles = 60000;
             start_all;
             align(32'h0900_0000);
             start = timebase_now(300);
             round(SHORT_D, start, -1);
+            while (timebase_now(0) < start + 400)
+                dsp_wait(1);
+            snapshot(0, 1);
+            check_gates(8'hFF);
             wait_outputs(3000);
             dsp_wait(600);
             check_flags(7, leaf_bit(7, SHORT_D));
             snapshot(8, 0);
             snapshot(0, 1);
+            check_gates(8'h00);
+            store_patterns;
             check_lane_status(7, SINGLE, 1, 0, RESULT_GOOD, burst_leaf(7, SHORT_D));
             wait_outputs(2000);
+        end
+    endtask
+
+    // busy and gate enable of every lane in top status bytes 16 and 17
+    task check_gates(input [7:0] expected);
+        begin
+            if (status_bytes[16] !== expected || status_bytes[17] !== expected) begin
+                $display("ERROR top status: lane busy %b and gate enables %b, expected %b", status_bytes[16],
+                         status_bytes[17], expected);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Two complementary words written to every leaf store over the ring and read back, at words
+    // 0 and 1 of leaf 63, which the run does not grant. The access registers keep their values,
+    // so each further lane needs only ACC_LANE and ACC_GO.
+    task access_wait;
+        integer tries;
+        reg [7:0] value;
+        begin
+            value = 8'h01;
+            tries = 0;
+            while (value[0] !== 1'b0 && tries < 40) begin
+                ring_read(0, ACC_GO, value);
+                tries = tries + 1;
+            end
+            if (value[0] !== 1'b0) begin
+                $display("ERROR leaf store access still busy");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task store_patterns;
+        integer lane;
+        integer index;
+        integer word;
+        reg [127:0] pattern;
+        begin
+            for (word = 0; word < 2; word = word + 1) begin
+                pattern = word ? ~{4{32'hC3A5_0F69}} : {4{32'hC3A5_0F69}};
+                ring_add(0, 1, ACC_CMD, {6'd0, ACCESS_WRITE});
+                ring_add(0, 1, ACC_ADDR, 4 * 63 + word);
+                for (index = 0; index < 16; index = index + 1)
+                    ring_add(0, 1, ACC_WDATA + index, pattern[8*index +: 8]);
+                ring_expect(18, 0);
+                for (lane = 0; lane < LANES; lane = lane + 1) begin
+                    ring_add(0, 1, ACC_LANE, lane);
+                    ring_add(0, 1, ACC_GO, 8'h01);
+                    ring_expect(2, 0);
+                    access_wait;
+                end
+            end
+            for (word = 0; word < 2; word = word + 1) begin
+                pattern = word ? ~{4{32'hC3A5_0F69}} : {4{32'hC3A5_0F69}};
+                ring_add(0, 1, ACC_CMD, {6'd0, ACCESS_READ});
+                ring_add(0, 1, ACC_ADDR, 4 * 63 + word);
+                ring_expect(2, 0);
+                for (lane = 0; lane < LANES; lane = lane + 1) begin
+                    ring_add(0, 1, ACC_LANE, lane);
+                    ring_add(0, 1, ACC_GO, 8'h01);
+                    ring_expect(2, 0);
+                    access_wait;
+                    for (index = 0; index < 16; index = index + 1)
+                        ring_add(0, 0, ACC_RDATA + index, 8'h00);
+                    ring_expect(16, 0);
+                    for (index = 0; index < 16; index = index + 1)
+                        access_data[8*index +: 8] = ring_value(index);
+                    if (access_data !== pattern) begin
+                        $display("ERROR lane %0d: leaf store word %0d reads %h after a ring write of %h", lane,
+                                 4 * 63 + word, access_data, pattern);
+                        errors = errors + 1;
+                    end
+                end
+            end
         end
     endtask
 
@@ -1490,6 +1795,8 @@ module bmrx_tb;
             test_missed_preamble;
         else if (test == "cfg_race")
             test_cfg_race;
+        else if (test == "exact")
+            test_exact;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;

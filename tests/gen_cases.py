@@ -1,6 +1,7 @@
 """Writes the burst cases of the testbenches into tests/cases."""
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -9,6 +10,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import channel  # noqa: E402
+import lane as lane_model  # noqa: E402
 import sequences  # noqa: E402
 
 LANES = 8
@@ -30,6 +32,25 @@ CATALOGUE = [
     ("missed", 5, SHORT_PAYLOAD, "noise"),
     ("single", 6, 1, "burst"),
 ]
+
+
+# Bursts beyond the leaves' normal range, for the exact slots: a weak and a strong one, one whose
+# level rises sixfold after the first preamble half, and one with five times the largest
+# frequency offset of a leaf. Samples of the normal level are scaled and clipped again. They come
+# from a generator of their own, so the catalogue above is the same with or without them. The
+# weak burst's polarizations are mixed half and half with a quarter turn between them, so that
+# its cross taps are imaginary and too large for the taps' range.
+HALF = math.sqrt(0.5)
+QUARTER_TURN_MIX = ((complex(HALF, 0.0), complex(0.0, HALF)), (complex(0.0, HALF), complex(HALF, 0.0)))
+SPECIAL = [
+    # name, gain of the first preamble half, gain from the second half on, frequency offset, Jones matrix
+    ("weak", 0.25, 0.25, None, QUARTER_TURN_MIX),
+    ("strong", 2.3, 2.3, None, None),
+    ("rising", 0.35, 2.3, None, None),
+    ("offset", 1.0, 1.0, 0.01, None),
+]
+SPECIAL_PAYLOAD = 64
+SPECIAL_SEED = 7919
 
 
 def header(seed, snr_db):
@@ -103,7 +124,46 @@ def generate(seed, snr_db):
             if kind == "burst":
                 symbols.extend(channel.symbol_nibble(x, y) for x, y in zip(payload_x, payload_y))
         lanes.append({"samples": samples, "symbols": symbols, "bursts": bursts})
+    add_special(lanes, seed, snr_db)
     return lanes
+
+
+def scaled(sample, gain):
+    return tuple(max(channel.SAMPLE_MIN, min(channel.SAMPLE_MAX, int(math.floor(value * gain + 0.5))))
+                 for value in sample)
+
+
+def add_special(lanes, seed, snr_db):
+    rng = random.Random(seed + SPECIAL_SEED)
+    for lane, entry in enumerate(lanes):
+        used = {item["leaf"] for item in entry["bursts"]}
+        leaves = [leaf for leaf in range(56, 63) if leaf not in used][:len(SPECIAL)]
+        for (name, first_gain, gain, frequency, jones), leaf_id in zip(SPECIAL, leaves):
+            leaf = channel.Leaf(rng)
+            if frequency is not None:
+                leaf.frequency = frequency
+            if jones is not None:
+                leaf.jones = jones
+            payload_x = channel.random_payload(rng, SPECIAL_PAYLOAD)
+            payload_y = channel.random_payload(rng, SPECIAL_PAYLOAD)
+            block = channel.burst(rng, leaf, payload_x, payload_y, snr_db)
+            second_half = channel.LEAD_SAMPLES + on_time(leaf) + 2 * sequences.PREAMBLE_HALF
+            block = [scaled(sample, first_gain if index < second_half else gain) for index, sample in enumerate(block)]
+            entry["bursts"].append({
+                "name": name,
+                "lane": lane,
+                "leaf": leaf_id,
+                "payload": SPECIAL_PAYLOAD,
+                "kind": "burst",
+                "channel": leaf,
+                "sample_offset": len(entry["samples"]),
+                "symbol_offset": len(entry["symbols"]),
+                "samples": block,
+                "payload_x": payload_x,
+                "payload_y": payload_y,
+            })
+            entry["samples"].extend(block)
+            entry["symbols"].extend(channel.symbol_nibble(x, y) for x, y in zip(payload_x, payload_y))
 
 
 def lane_stimulus(block, payload, noise_block, offset, eq_taps):
@@ -143,13 +203,13 @@ def default_seed(index, eq_taps):
 
 
 def check_with_model(lanes, seed, eq_taps):
-    """Runs the lane model on every burst from the default seed and counts what it got wrong."""
-    import lane as lane_model
+    """Runs the lane model on every catalogue burst from the default seed and counts what it got
+    wrong. The special bursts are checked where the exact slots place them."""
     rng = random.Random(seed + 1000)
     errors = 0
     for entry in lanes:
         noise_block = entry["samples"][:NOISE_SAMPLES]
-        for item in entry["bursts"]:
+        for item in entry["bursts"][:len(CATALOGUE)]:
             offset = rng.randint(4, 60)
             stim = lane_stimulus(item["samples"], item["payload"], noise_block, offset, eq_taps)
             ports = lane_model.Lane(eq_taps).run(stim)
@@ -167,6 +227,135 @@ def check_with_model(lanes, seed, eq_taps):
                     item["lane"], item["name"], offset, wrong, len(expected)))
             errors += wrong
     return errors
+
+
+# Slots of the lane bench's exact run. The bench must use the lane's default EQ_TAPS, so the
+# expected words are made at that value whatever --eq-taps says.
+BENCH_EQ_TAPS = 3
+EXACT_SLOT_AT = 16
+
+
+def settings_word(mu_train=6, mu_track=9, cr_gain=4, threshold=0x0180, refine=1, use_stored=1):
+    return (mu_train | (mu_track << 4) | (cr_gain << 8) | (threshold << 16) | (refine << 32)
+            | (use_stored << 33))
+
+
+# catalogue lane, burst, slot leaf, on-time sample d, seed from the store, seed delay, seed words
+# last to first, settings, noise start, samples with smp_valid low after slot_start. The top bench
+# plays the first TOP_SLOTS on every lane at once, and reads the lane status after each of them
+# but those in TOP_UNREAD.
+EXACT_SLOTS = [
+    (0, 2, 55, 20, 0, 8, 0, settings_word(), 0, 0),
+    (0, 3, 55, 21, 1, 5, 0, settings_word(), 100, 0),
+    (0, 5, 49, 40, 0, 2, 0, settings_word(7, 10, 3), 200, 6),
+    (0, 2, 55, 12, 1, 8, 0, settings_word(refine=0), 300, 0),
+    (2, 7, 35, 50, 0, 8, 1, settings_word(refine=0), 130, 0),
+    (2, 8, 56, 20, 0, 8, 0, settings_word(1, 4), 140, 0),
+    (2, 8, 56, 22, 1, 8, 0, settings_word(1, 4), 145, 0),
+    (2, 8, 56, 24, 1, 8, 0, settings_word(1, 4), 150, 0),
+    (1, 9, 56, 30, 1, 8, 0, settings_word(use_stored=0), 155, 0),
+    (0, 10, 61, 64, 0, 8, 0, settings_word(), 160, 0),
+    (0, 11, 62, 25, 0, 8, 0, settings_word(), 170, 0),
+    (0, 6, 5, 30, 0, 8, 0, settings_word(), 50, 0),
+    (0, 4, 52, 12, 0, 8, 0, settings_word(5, 8, 5, use_stored=0), 0, 0),
+    (0, 7, 17, 64, 0, 8, 0, settings_word(), 60, 0),
+    (0, 5, 55, 11, 1, 8, 1, settings_word(), 70, 0),
+    (7, 2, 39, 0, 0, 6, 1, settings_word(), 80, 0),
+    (7, 3, 39, 1, 1, 8, 1, settings_word(), 90, 0),
+    (3, 4, 53, 33, 0, 4, 0, settings_word(8, 11, 2), 110, 3),
+    (4, 5, 55, 45, 0, 8, 0, settings_word(6, 9, 6), 120, 0),
+]
+TOP_SLOTS = 11
+TOP_UNREAD = (5, 6)
+
+
+def exact_stimulus(entry, item, leaf, d, seeds, seed_delay, backwards, settings, noise_start, invalid):
+    """Port values of one slot as the bench drives them in its exact run: the noise block restarts
+    at noise_start with slot_start and moves on only while the burst's block is not playing."""
+    payload = item["payload"]
+    cycles = EXACT_SLOT_AT + sequences.slot_cycles(payload) + sequences.GUARD_CYCLES + 200
+    block = item["samples"]
+    noise_block = entry["samples"][:NOISE_SAMPLES]
+    begin = EXACT_SLOT_AT + d - channel.LEAD_SAMPLES - on_time(item["channel"])
+    stim = {name: [0] * cycles for name in (
+        "smp_valid", "smp_xi", "smp_xq", "smp_yi", "smp_yq", "slot_start", "slot_leaf", "slot_length",
+        "slot_end", "seed_valid", "seed_index", "seed_data")}
+    stim["cfg"] = [settings] * cycles
+    noise_index = noise_start
+    for t in range(cycles):
+        if begin <= t < begin + len(block):
+            sample = block[t - begin]
+        elif t >= EXACT_SLOT_AT:
+            sample = noise_block[noise_index % NOISE_SAMPLES]
+            noise_index += 1
+        else:
+            continue
+        stim["smp_valid"][t] = 0 if 1 <= t - EXACT_SLOT_AT <= invalid else 1
+        for name, value in zip(("smp_xi", "smp_xq", "smp_yi", "smp_yq"), sample):
+            stim[name][t] = value & 0x3F
+    stim["slot_start"][EXACT_SLOT_AT] = 1
+    stim["slot_leaf"][EXACT_SLOT_AT] = leaf
+    stim["slot_length"][EXACT_SLOT_AT] = payload
+    stim["slot_end"][EXACT_SLOT_AT + sequences.slot_cycles(payload) - 1] = 1
+    for step in range(4):
+        index = 3 - step if backwards else step
+        t = EXACT_SLOT_AT + seed_delay + step
+        stim["seed_valid"][t] = 1
+        stim["seed_index"][t] = index
+        stim["seed_data"][t] = seeds[index]
+    return stim
+
+
+def exact_cases(lanes):
+    """Each exact slot as one 768-bit word: the slot, then the lane status after it and the four
+    writeback words that the lane model gives."""
+    default = [default_seed(index, BENCH_EQ_TAPS) for index in range(3)] + [0]
+    store = {}
+    completed = 0
+    failed = 0
+    words = []
+    for number, (data_lane, burst, leaf, d, stored, seed_delay, backwards, settings, noise_start,
+                 invalid) in enumerate(EXACT_SLOTS):
+        entry = lanes[data_lane]
+        item = entry["bursts"][burst]
+        seeds = store[leaf] if stored else default
+        stim = exact_stimulus(entry, item, leaf, d, seeds, seed_delay, backwards, settings, noise_start, invalid)
+        model = lane_model.Lane(BENCH_EQ_TAPS)
+        ports = model.run(stim)
+        cycles = len(ports["sym_valid"])
+        beats = [(ports["sym_data"][t], ports["sym_first"][t], ports["sym_last"][t], ports["sym_error"][t])
+                 for t in range(cycles) if ports["sym_valid"][t]]
+        writeback = [ports["wb_data"][t] for t in range(cycles) if ports["wb_valid"][t]]
+        if item["kind"] == "noise":
+            good = beats == [(0, 1, 1, 1)]
+        else:
+            good = [beat[0] for beat in beats] == [channel.symbol_nibble(x, y)
+                                                   for x, y in zip(item["payload_x"], item["payload_y"])]
+        if not good:
+            raise ValueError("exact slot %d: the lane model does not recover the payload" % number)
+        acquisition = model.bursts[0].acquisition
+        written = 1 if writeback else 0
+        completed += written
+        failed += 1 - written
+        if writeback:
+            store[leaf] = writeback
+        result = (acquisition.found | (written << 1) | ((1 - written) << 2) | (acquisition.swap << 3)
+                  | (acquisition.stored_used << 4))
+        status = [0, result, acquisition.metric & 0xFF, acquisition.metric >> 8, acquisition.frequency & 0xFF,
+                  (acquisition.frequency >> 8) & 0xFF, acquisition.timing, leaf, completed & 0xFF, completed >> 8,
+                  failed & 0xFF, failed >> 8]
+        power = model.backend_out[-1]["power"]
+        status += [power & 0xFF, power >> 8, 0, 0]
+        word = settings | (d << 64) | (burst << 72) | (leaf << 80) | (seed_delay << 88) | (stored << 96)
+        word |= ((1 if number < TOP_SLOTS else 0) << 97) | (backwards << 98)
+        word |= (1 if number < TOP_SLOTS and number not in TOP_UNREAD else 0) << 99
+        word |= (data_lane << 104) | (noise_start << 112) | (invalid << 120)
+        for index, value in enumerate(status):
+            word |= value << (128 + 8 * index)
+        for index, value in enumerate(writeback):
+            word |= value << (256 + 128 * index)
+        words.append(word)
+    return words
 
 
 def write_cases(lanes, seed, snr_db, folder):
@@ -189,6 +378,11 @@ def write_cases(lanes, seed, snr_db, folder):
                                   on_time(item["channel"]), item["sample_offset"], item["symbol_offset"])
                 out.write("%016x\n" % word)
 
+    with open(os.path.join(folder, "lane_exact.hex"), "w") as out:
+        out.write(header(seed, snr_db))
+        for word in exact_cases(lanes):
+            out.write("%0192x\n" % word)
+
     with open(os.path.join(folder, "index.txt"), "w") as out:
         out.write(header(seed, snr_db)[3:] + "\n")
         out.write("snr %.1f dB, amplitude %.1f, raised cosine roll-off %.2f\n" % (
@@ -202,7 +396,7 @@ def write_cases(lanes, seed, snr_db, folder):
         for entry in lanes:
             for number, item in enumerate(entry["bursts"]):
                 out.write("%-5d %-4d %-5d %-14s %-4d %-7d %-5s %-7d %-7d %+.6f %-6.3f %d\n" % (
-                    item["lane"] * len(CATALOGUE) + number, item["lane"], number, item["name"],
+                    item["lane"] * len(entry["bursts"]) + number, item["lane"], number, item["name"],
                     item["leaf"], item["payload"], item["kind"], item["sample_offset"],
                     item["symbol_offset"], item["channel"].frequency, item["channel"].delay,
                     channel.clipped(item["samples"])))
