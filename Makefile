@@ -41,7 +41,7 @@ top_EXTRA_LIBS_TT := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_TT.l
 top_GDS := $(BUILD)/lane/final.gds
 top_CLOCKS := dsp_clk mac_clk ring_clk scan_clk
 top_NEEDS := $(BUILD)/lane/final.gds $(BUILD)/lane/bmrx_lane.lef $(BUILD)/lane/bmrx_lane_SS.lib $(BUILD)/lane/bmrx_lane_FF.lib $(BUILD)/lane/bmrx_lane_TT.lib
-top_HELPERS := $(addprefix flow/top/,macros.tcl pins.tcl scan_paths.tcl fixed_cells.tcl trunk.tcl trunk_report.tcl balance.tcl power_sources.tcl)
+top_SCRIPTS := $(addprefix flow/top/,macros.tcl pins.tcl scan_paths.tcl fixed_cells.tcl trunk.tcl trunk_report.tcl balance.tcl shift_balance.tcl power_sources.tcl)
 top_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 LEVELS := lane top
@@ -110,7 +110,7 @@ endef
 
 define stage_rules
 $(BUILD)/$(1)/$(number_$(2))_$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)) $($(1)_NEEDS) FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(previous_$(2)) flow/$(1)/$(number_$(2))_$(2).tcl $$(sort $$(wildcard flow/common/*.tcl tools/hooks/after_constraints.tcl) $($(1)_HOOKS)) $($(1)_HELPERS) $($(1)_SDC) $($(1)_NEEDS),$$(call settings,$(1)))
+	$$(call stamp,$(BUILD)/$(1)/$(previous_$(2)) flow/$(1)/$(number_$(2))_$(2).tcl $$(sort $$(wildcard flow/common/*.tcl tools/hooks/after_constraints.tcl) $($(1)_HOOKS)) $($(1)_SCRIPTS) $($(1)_SDC) $($(1)_NEEDS),$$(call settings,$(1)))
 
 $(BUILD)/$(1)/$(number_$(2))_$(2).odb: $(BUILD)/$(1)/$(number_$(2))_$(2).stamp
 	$$(call run_layout,$(1),flow/$(1)/$(number_$(2))_$(2).tcl,$(number_$(2))_$(2))

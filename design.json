@@ -106,7 +106,8 @@
       "+test=min_gap",
       "+test=single_burst",
       "+test=missed_preamble",
-      "+test=cfg_race"
+      "+test=cfg_race",
+      "+test=exact"
     ]
   },
   "spec": "doc/specification.rst",

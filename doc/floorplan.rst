@@ -9,18 +9,18 @@ whose branches all have the same length. The scripts that build it are in
 ``flow/top`` and take every size from the lane abstract and the SRAM view, so
 the outline follows the lane when its outline changes.
 
-The figures in this document were measured on layouts that used a placeholder
-lane abstract (96.0 x 67.2 um, 200 ps of clock insertion at the slow corner)
-with the real top netlist. They are estimates until the lane's own views
-replace it.
+Unless a figure says otherwise, it was measured on the routed and extracted
+layout that ``make top`` builds on the lane's own views (``build/top``, stage
+``8_final``, the flow's own extraction). Figures that involve the SRAM rest on
+its typical-only view and are estimates.
 
 Outline
 -------
 
-Lane origins sit on a grid of 0.432 um in x (a multiple of the 0.054 um site
-and of the 0.048 um M5 track pitch) and of 2.16 um in y (a multiple of the
-0.27 um row and of the 0.048 um M4 track pitch), so that the lanes' pins fall
-on the top's tracks.
+Lane origins sit on a grid of 0.432 um in x (a multiple of the 0.054 um site,
+the 0.036 um M3 pitch and the 0.048 um M5 pitch) and of 2.16 um in y (a
+multiple of the 0.27 um row and of the 0.048 um M4 pitch), so that the lanes'
+pins fall on the top's tracks.
 
 .. list-table::
    :header-rows: 1
@@ -29,23 +29,24 @@ on the top's tracks.
      - size (um)
      - derivation
    * - lane outline
-     - W x H = 96.012 x 67.230
+     - W x H = 109.296 x 76.950
      - from the lane abstract
    * - channel between lanes
-     - 10.260
+     - 10.368
      - 10 um, rounded up so that the lane pitch is a multiple of 0.432 um
    * - lane pitch
-     - 106.272
+     - 119.664
      - W + channel
    * - end margin, west and east
      - 6.048
-     - room for the clock multiplexer and the trunk's rise at the west end
+     - room for the clock multiplexers and the trunk's rise at the west end
    * - strip under the lanes
      - 4.320
      - sample and scan port buffers, hold padding of the sample inputs
    * - clock band over the lanes
-     - 16.0
-     - trunk run, taps, regional gates, column buffers, output registers
+     - 17.754
+     - at least 16 um for the trunk run, taps, regional gates and column
+       buffers, and what the rounding of the die height leaves
    * - SRAM row
      - 84.0
      - ``fakeram_256x128`` height, flush with the core's north edge
@@ -53,22 +54,25 @@ on the top's tracks.
      - 0.54
      - two rows
    * - die width
-     - 852.336
-     - 2 x 6.048 + 7 x 106.272 + W, on the 0.432 um grid
+     - 959.040
+     - 2 x 6.048 + 7 x 119.664 + W, on the 0.432 um grid
    * - die height
-     - 172.800
+     - 183.600
      - 4.32 + H + 16 + 84 + 0.54, rounded up to the 2.16 um grid
 
-The die is 4.9 times as wide as it is tall. With the placeholder lane the
-cells and macros fill 47% of the core, and the top's own cells (34,400 after
-placement, taps included) fill about 7% of the area that the lanes and SRAMs
-leave.
+The die is 5.2 times as wide as it is tall. Cells and macros fill 48.2% of the
+core after placement, and the top's own cells (33,261 after placement,
+5,766 um2) fill about 6% of the area that the lanes and SRAMs leave. The
+routed top holds 61,402 cells. Of these, 15,487 are buffers that the
+electrical repair at global routing puts on nets that are routed into and over
+the lanes (most of them in the band), 5,989 are buffers of setup repair and
+1,055 are hold buffers.
 
 Lanes and channels
 ------------------
 
 Lane k (instance ``u_lane<k>``) is placed unrotated (R0) at
-x = 6.048 + 106.272 k um and y = 4.320 um, so its pin sides hold: samples and
+x = 6.048 + 119.664 k um and y = 4.320 um, so its pin sides hold: samples and
 scan ports south, the spine interface and ``dsp_clk`` north, the ring west and
 east. Rows stop 1.0 um beside and 1.5 um above and below every macro.
 
@@ -81,29 +85,78 @@ Spine
 -----
 
 The spine is the band over the lanes and the SRAM row above it. In each lane's
-column it holds, from east to west, the lane's SRAM, its leaf store with the
-hold padding of the SRAM's 138 inputs, the event pipe of the lane and the
-symbol output registers. The band holds the trunk's horizontal run, the tap
-over each lane with its regional gate and column buffer, and the gate's enable
-register beside it.
+column it holds the lane's SRAM at the east end, its leaf store, the event
+pipe of the lane and the symbol output registers. The band holds the trunk's
+horizontal run, the tap over each lane with its regional gate and column
+buffer, and the gate's enable register beside it.
 
 The grant ingress and decoder, the scheduler and the top's ring node
-(``u_grant_ingress``, ``u_grant_decoder``, ``u_scheduler``, ``u_ring_node``,
-about 4,000 cells) are held by an inclusive placement region at the north-west
-end, from the core's west edge to the middle of lane 0 and from the band to
-the north edge. The event pipes (four stages for every lane) and the leaf
-store access stages carry their traffic east from there.
+(``u_grant_ingress``, ``u_grant_decoder``, ``u_scheduler``, ``u_ring_node``)
+are placed by the global placer, which puts them in the middle of the spine,
+over lanes 2 to 4 (x from about 220 to 530 um). The first layouts held them
+in a region at the north-west end, beside their ports. Global routing then
+overflowed by up to 213% along the region's east edge, where the scheduler's
+lane queues and the ring node's access words leave for the spine, and the
+ring node's held access words, which reach every leaf store as crossings
+bounded to one ``dsp_clk`` period, missed that bound by 68 ps on the way to
+the east end. In the middle of the spine the longest of those paths is half
+as long. The grant and ring ports stay at the north-west end, about 450 um
+from their logic, which their budgets of 1.28 ns and 5.5 ns cover.
+
+While the global placer runs, each regional gate and its enable register stand
+over their lane's clock pin, so that the enable logic (the lane's ``busy``,
+the event pipe's wake and the pending synchronizer) is placed beside them.
+Placed where the placer first put them and moved to the tap afterwards, an
+enable register was reached from ``busy`` over about 800 ps of repeaters.
 
 SRAMs
 -----
 
 Each SRAM is unrotated, so its M4 pins face west towards its leaf store, and
-sits 2 um inside its lane's east edge:
-x = 6.048 + 106.272 k + 76.896 um, y = 88.224 um. Its read data pins lie 0 to
-37 um and its write data pins 39 to 76 um above its south edge. The pins sit
-0.06 um above multiples of 0.288 um, so the SRAM's y is kept on the 0.048 um
-grid to put them on M4 tracks. The SRAM's top is flush with the core, so no
-short rows lie above it.
+sits 2 um inside its lane's east edge, on the 0.432 um grid:
+x = 6.048 + 119.664 k + 90.288 um, y = 99.024 um. Its read data pins lie 0 to
+37 um and its write data pins 39 to 76 um above its south edge, and its clock
+pin 83.6 um above it. The pins sit 0.06 um above multiples of 0.288 um, so the
+SRAM's y is kept on the 0.048 um grid to put them on M4 tracks. The SRAM's
+top is flush with the core, so no short rows lie above it.
+
+The SRAM needs 50 ps of hold (55 ps with the derate of its typical view) at
+every corner. Its clock pin is therefore driven by a buffer of its own beside
+the pin (``dsp_clk_sram<k>``), which hangs on the root of its column's
+register tree. The SRAM takes its clock a tree's depth ahead of the registers
+that drive its inputs, and since those inputs come straight from registers,
+the setup that this costs is spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - hold buffers
+     - on SRAM write data
+   * - placeholder lane, SRAM clocks on the nearest leaf of any register tree
+     - about 8,700
+     - about 1,200
+   * - nearest leaf of the column's own tree
+     - 3,372 at the tree stage alone
+     - 882 pins short by up to 35 ps before repair
+   * - BUFx4 beside the pin on the column tree's root, 5 ps margin at the tree
+     - 1,679
+     - 1,006
+   * - BUFx12f there, no margin at the tree stage
+     - 735
+     - 183
+   * - as above, with 20 ps more on the inputs to the lanes (final)
+     - 1,055
+     - 183
+
+The search for the nearest leaf took any clock net with registers on it, and
+put the clock pins of SRAMs 1 and 3 on the ``ring_clk`` and ``mac_clk`` trees.
+Placement estimates overstate the SRAMs' hold against the extracted layout (a
+write data pin that took one hold buffer of about 15 ps has 24 ps to spare
+once extracted), so hold is repaired to no margin at the tree stage and to
+5 ps at global routing. Of the final hold buffers, 400 are on the sample
+inputs and 24 on the lanes' scan inputs, 147 on the lanes' outputs into the
+leaf stores and the rest on scan and crossing paths in the spine.
 
 Pins
 ----
@@ -131,13 +184,23 @@ Pins
      - south, between the corner and lane 0
      - M5
 
+The sample inputs go straight to the lane pins with a minimum input delay of
+0, so every sample bit takes one to three hold buffers in the strip. Sign-off
+reads the trunk's wide wires at the default width's resistance (see below),
+which puts its lane pins later against the ports' reference register, so the
+flow repairs these inputs and the lanes' scan inputs with 20 ps more hold than
+its own extraction asks for.
+
 Power grid
 ----------
 
 The supply comes from the chip's bumps, each rail on a 50 um grid (VDD bumps
-at 25 + 50 i um in x and y, VSS bumps at 50 + 50 i um), which are the
-sign-off power sources: a point on every M9 strap of the rail under each
-16 um bump.
+at 25 + 50 i um in x and y, VSS bumps at 50 + 50 i um), 16 um square. The
+sign-off power sources are a point on every M9 strap of the rail that lies
+wholly under one of its bumps, at the bump's y. ``flow/top/power_sources.tcl``
+finds them on the routed layout and writes them to
+``build/top/power_sources.toml`` for the sign-off configuration and as source
+files for the flow's own drop analysis: 152 points for VDD and 171 for VSS.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +237,19 @@ sign-off power sources: a point on every M9 strap of the rail under each
 The stacks through M6 and M7 have their cuts 0.08 um apart, as the V6 spacing
 rule needs, and the M8 to M9 vias 0.114 um apart. The M8 pairs repeat every
 20 um, which leaves M6 and M7 between them free for the trunk and the spine's
-horizontal signals. With M9 pairs every 5 um, each bump covers at least two
+horizontal signals. With M9 pairs every 5 um, each bump covers two or three
 straps of its rail.
 
-The drop budget is 2% of the supply for the top (14 mV at the typical 0.7 V)
-and 1% inside each lane, with each SRAM counted as 2 mW. The grid has not yet
-been run through the drop analysis.
+The drop budget is 2% of the supply for the top and 1% inside each lane, with
+each SRAM counted as 2 mW. The platform gives M8 and M9 no resistance, so the
+final stage sets them to the extraction rules' 8.4e-3 and 8.9e-3 before its
+drop analysis. That analysis, at the slow corner (0.63 V) and fed at the bump
+points, counts the top's own cells at the flow's default activity and the
+SRAMs, 40 mW in all, but not the lanes. It reads a worst drop of 9.6 mV
+(1.53%) on VDD and 9.6 mV (1.52%) on VSS, at the scheduler and ring node over
+lane 3 (x = 428 um, y = 103 um), where the top's logic is densest. Sign-off's
+drop analysis, which adds each lane's power from the lane's own run, has not
+been run on this layout.
 
 Clock trunk
 -----------
@@ -193,7 +263,8 @@ and 6|7, and last into eight, each to a tap over the centre of a lane's north
 edge. The layout follows the trunk of the reference "Physical design of a
 2133 Mb/s DDR3 memory interface", section 3.2, in one dimension. Every tap
 has the same wire length and the same buffers from the root, so the near
-lanes' branches are long on purpose.
+lanes' branches are long on purpose. The two buffers of a split stand 2.5 um
+either side of its point, which leaves the wide wires room to pass them.
 
 .. list-table::
    :header-rows: 1
@@ -207,19 +278,19 @@ lanes' branches are long on purpose.
      - AO22x2 (SLVT)
      - 1
    * - root run, rise and east run
-     - 498.9 in 4 equal segments of 124.7
+     - 562.4 in 4 equal segments of 140.6
      - BUFx12 (first), BUFx16f
      - 4
    * - first split, to 1|2 and 5|6
-     - 212.5
+     - 239.3
      - BUFx16f
      - 2
    * - second split, to the quarter points
-     - 106.3
+     - 119.7
      - BUFx16f
      - 4
    * - last split, to the lane centres
-     - 53.1
+     - 59.8
      - BUFx16f
      - 8
    * - tap to regional gate, gate to lane pin
@@ -228,10 +299,10 @@ lanes' branches are long on purpose.
      - 8
 
 Every path from the port to a lane pin therefore passes the multiplexer, seven
-buffers and a gate over 870.8 um of trunk. All trunk cells are SLVT, 35 cells
+buffers and a gate over 981.2 um of trunk. All trunk cells are SLVT, 35 cells
 with the multiplexer, the gates and the column buffers. The horizontal run
-takes the middle of the widest gap between the M8 straps in the band (77.54 um
-with the placeholder lane), where no supply stack crosses M6 or M7.
+takes the middle of the widest gap between the M8 straps in the band, at
+y = 87.54 um, where no supply stack crosses M6 or M7.
 
 At each tap the last branch drives the lane's regional gate and a column
 buffer. The gate's output drives the lane's ``dsp_clk`` pin directly below it.
@@ -241,86 +312,66 @@ gate's enable register is placed beside the gate but is clocked from the
 column's tree.
 
 The trunk's nets have a non-default rule of 0.16 um width and 0.072 um spacing
-on M6 and M7 and are kept to those layers, routed ahead of other nets and
-matched in length within each level (the router's own settings for this are
-in ``tools/hooks``). Routed, the branches of a level came out within 7 um of
-each other: 214 to 218 um at the first split, 116 to 119 um at the second and
-54 to 61 um at the last, jogs into the buffers included.
+on M6 and M7 and are kept to those layers, routed ahead of other nets, each to
+a little over its span, and matched in length within each level (the router's
+own settings for this are in ``tools/hooks``). In the placeholder runs,
+without the layer and length settings, the trunk strayed onto M4 and the lane
+pins spread over 19 to 30 ps.
 
-Wire estimates use the RC of the trunk's own layers. Extracted from the
-routed layout, the 0.16 um wires on M6 and M7 show about 4.3 ohm/um and
-0.24 fF/um, against 51 ohm/um and 0.145 fF/um for the platform's default clock
-wire. The wire's own delay (half of R times C) over each segment is therefore:
+Routed, the branches of the first and second splits came out within 2.6 um
+of each other (244.2 and 245.2 um, 124.8 to 126.8 um), jogs into the buffers
+included, and the root run's segments 139.7 to 143.9 um. The last split's
+west branches came out 80.1 to 82.4 um and its east branches 57.0 to 62.4 um.
+The router lengthened the west branches towards the longest one and left the
+east branches short, which costs a few ps of spread at the lane pins.
 
-.. list-table::
-   :header-rows: 1
+Extracted by the flow, the 0.16 um wires show 4.0 to 4.5 ohm/um on the long
+runs (6.4 on the 120 um branches, whose vias weigh more) and 0.21 to
+0.23 fF/um. Sign-off's extraction reads them at the default width's
+resistance instead (3.40 kohm for a first-split branch, against 1.00 kohm in
+the flow's extraction), so sign-off sees the lane pins about 75 ps later at
+the slow corner than the table below.
 
-   * - segment (um)
-     - trunk wire (ps)
-     - default clock wire (ps)
-   * - 124.7
-     - 8.0
-     - 58
-   * - 212.5
-     - 23.3
-     - 168
-   * - 106.3
-     - 5.8
-     - 42
-   * - 53.1
-     - 1.5
-     - 10
-
-Measured on the routed and extracted layout at the slow corner (late, with
-the 5% derate), the arrival at lane 0's pin builds up as follows:
+Measured at the slow corner (late, with the 5% derate), the arrival at lane
+0's pin builds up as follows (cell and its wire):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - cell (ps)
-     - wire and load (ps)
+     - delay (ps)
      - arrival (ps)
-   * - multiplexer
-     - 21.7
-     - 0.2
-     - 23.3
+   * - port and multiplexer
+     - 23.0
+     - 23.0
    * - first buffer and rise
-     - 29.5
-     - 6.3
-     - 59.1
+     - 30.4
+     - 53.4
    * - root run, three repeaters
-     - 29.1, 29.4, 30.4
-     - 7.2, 8.7, 12.3
-     - 176.2
+     - 37.0, 39.8, 40.2
+     - 170.5
    * - first split
-     - 34.0
-     - 25.2
-     - 235.4
+     - 47.1
+     - 217.6
    * - second split
-     - 34.8
-     - 9.7
-     - 279.9
+     - 59.3
+     - 276.9
    * - last split
+     - 37.1
+     - 314.0
+   * - regional gate and pin
      - 27.5
-     - 4.2
-     - 311.6
-   * - regional gate
-     - 20.8
-     - 0.5
-     - 332.9
+     - 341.5
 
 Insertion and skew
 ------------------
 
 The column buffers' trees are built by the tree builder with a skew target of
 40 ps. Each column's registers are then brought to the arrival of its lane's
-registers (lane pin plus the lane's own insertion from its timing view, at the
-slow corner) by buffers added between the column buffer and its tree, three
-or four for each column with the placeholder lane. The SRAM clock pins are
-taken off the tap before the tree is built and each joins the nearest leaf net
-of its column's register tree afterwards, so they are clocked with the
-registers that drive them.
+registers (lane pin plus the lane's own insertion from its timing view, the
+mean of its minimum and maximum clock tree paths at the pin's slew) by
+buffers added between the column buffer and its tree. With the lane's own
+views, column 0 took one such buffer and the others none.
 
 .. list-table::
    :header-rows: 1
@@ -330,29 +381,32 @@ registers that drive them.
      - measured (ps)
    * - trunk root to each lane pin, multiplexer and gate included
      - 340
-     - 308 to 316 (mean), 334 late
+     - 315.5 to 324.1 (mean), 344.4 latest late
    * - lane pin to lane registers
      - 200
-     - 200 (placeholder view)
+     - 109.7 (lane view)
    * - insertion to every top register and SRAM pin
      - 600
-     - 496 to 539 (mean), 580 latest late
+     - 411.1 to 458.9 (mean by column), 488.8 latest late
    * - spread at the lane pins
      - 25
-     - 7.9 (6.3 at the fast corner)
+     - 8.6 (5.9 at the fast corner)
    * - skew across the domain
      - 100
-     - 43 between top registers, lanes' registers inside that range
+     - 47.8, top registers and lanes' registers together
    * - skew within a lane
      - 80
      - lane's own
    * - top port registers from the mean arrival
      - 30
-     - 8.7
+     - 24.5
 
 The trunk's own arrival table at the lane pins, for each corner of the flow,
 is written by every stage from the tree on to ``build/top/trunk_arrival.rpt``
-with a short summary in ``build/top/trunk_summary.rst``.
+with a short summary in ``build/top/trunk_summary.rst``. The domain figures
+come from that table. The flow's ``clocks.rpt`` counts every clock pin of
+the domain, the regional gates, the SRAMs and the lanes' pins among them, so
+its spread (143.5 ps) is not the skew between registers.
 
 mac_clk and ring_clk
 --------------------
@@ -363,3 +417,38 @@ ring node and to every lane's ``ring_clk`` pin. In shift mode all three
 multiplexers select ``scan_clk``, so every register shifts through its own
 functional tree. The top's second chain passes from one tree to the next
 through lock-up latches.
+
+In shift mode ``scan_clk`` reaches all three trees through their
+multiplexers, and the functional paths between the trees (the grant FIFO and
+the ring node's crossings) then need the trees to reach their registers
+together, which the functional mode never asks. So does each lane, whose two
+clock pins both carry ``scan_clk`` in that mode. The trees' own delays from
+multiplexer to registers differ widely: at global routing 394 ps for
+``dsp_clk`` with the trunk, 202 ps for ``mac_clk`` and 536 ps for
+``ring_clk``, which spans the die from the west edge and waits for the lanes'
+own ring insertion. The global routing stage therefore puts buffers on
+``scan_clk``'s branch into the ``dsp_clk`` and ``mac_clk`` multiplexers (10
+and 19 BUFx2) until every tree's registers see ``scan_clk`` at the same time
+as the ``ring_clk`` tree's, by the flow's estimates at the slow corner
+(``flow/top/shift_balance.tcl``). The functional mode does not see these
+buffers, since ``test_mode`` holds every multiplexer on its own clock.
+
+Sign-off times the shift mode at each corner on its own extraction, which
+puts the ``dsp_clk`` trunk about 75 ps later than the flow does at the slow
+corner and about 100 ps later at the fast one. Paths from the ``ring_clk`` and
+``mac_clk`` trees into ``dsp_clk`` registers and the SRAMs therefore still miss
+hold there, most at the fast corner, where the buffers ahead of the
+multiplexers are also quicker than the wires of the trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift mode hold, sign-off
+     - slow corner
+     - fast corner
+   * - trees as built, no buffers ahead of the multiplexers
+     - 312 endpoints, -236 ps
+     - 527 endpoints, -216 ps
+   * - buffers ahead of the multiplexers (final)
+     - 105 endpoints, -108 ps
+     - 631 endpoints, -142 ps

@@ -58,22 +58,6 @@ for {set lane 0} {$lane < 7} {incr lane} {
 }
 create_blockage -soft -region [list $end_margin $core_margin [expr {$die_width - $end_margin}] $lane_y]
 
-# the grant ingress and decoder, the scheduler and the ring node at the north-west end, beside their ports; the
-# event pipes and access stages carry their traffic east along the spine
-set north_west [odb::dbRegion_create $block north_west]
-odb::dbBox_create $north_west [expr {round($core_margin * $dbu)}] [expr {round(($lane_top + 1.5) * $dbu)}] \
-    [expr {round(($end_margin + $lane_width / 2.0) * $dbu)}] [expr {round(($die_height - $core_margin) * $dbu)}]
-$north_west setRegionType INCLUSIVE
-set north_west_group [odb::dbGroup_create $north_west north_west]
-set members 0
-foreach inst [$block getInsts] {
-    if {[regexp {^\\?(u_grant_ingress|u_grant_decoder|u_scheduler|u_ring_node)\.} [$inst getName]]} {
-        $north_west_group addInst $inst
-        incr members
-    }
-}
-puts "floorplan: $members cells of the grant path, scheduler and ring node held at the north-west end"
-
 # pins
 source flow/top/pins.tcl
 

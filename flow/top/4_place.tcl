@@ -1,10 +1,27 @@
 source flow/common/setup.tcl
 
 load_stage $build/3_pdn.odb
+source flow/top/fixed_cells.tcl
 run_hook before_place
+
+# the regional gates and their enable registers stand over their lanes' clock pins while the placer runs, so that it
+# keeps the enable logic beside them; the trunk moves them to its taps when the clock tree is built
+set held {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    set pin [[$block findInst u_lane$lane] findITerm dsp_clk]
+    set gate [[driver_of [$pin getNet]] getInst]
+    set enable [[driver_of [[$gate findITerm ENA] getNet]] getInst]
+    lassign [pin_centre $pin] x y
+    place_fixed $gate $x [expr {$y + 2.0}]
+    place_fixed $enable [expr {$x + 1.0}] [expr {$y + 2.0}]
+    lappend held $gate $enable
+}
 
 # the spine is sparse, so a moderate density keeps each leaf store close to its lane and SRAM
 global_placement -timing_driven -routability_driven -density 0.6
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # the top's two chains follow the placement
 set ::env(SCAN_CHAINS) {16 17}

@@ -29,37 +29,20 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 40
 
-# each SRAM clock pin joins the nearest leaf of its own column's register tree
-foreach pin $sram_clocks {
+# each SRAM clock pin hangs on the root of its own column's register tree, through a buffer beside the pin. The SRAM
+# then takes its clock a tree's depth ahead of the registers that drive its inputs, which covers most of its 50 ps
+# hold. Those inputs come straight from registers, so the setup that this costs is spare.
+foreach entry $sram_clocks {
+    lassign $entry pin lane
     lassign [pin_centre $pin] x y
-    set best ""
-    set best_distance 1e9
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver [driver_of $net]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set registers 0
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-                incr registers
-            }
-        }
-        if {!$registers} {
-            continue
-        }
-        lassign [pin_centre $driver] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $pin connect $best
-    utl::report "sram clock: [[$pin getInst] getName] on [$best getName], driver [format %.1f $best_distance] um away"
+    set name dsp_clk_sram$lane
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+    [$buffer findITerm A] connect [$block findNet [lindex $column_net_names $lane]]
+    set output [new_net ${name}_out]
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    place_fixed $buffer [expr {$x - 3.0}] $y
+    utl::report "sram clock: [[$pin getInst] getName] on [lindex $column_net_names $lane] through $name"
 }
 detailed_placement
 
@@ -74,7 +57,9 @@ set trunk_stage 5_cts_tree
 source flow/top/trunk_report.tcl
 source flow/top/balance.tcl
 
-repair_timing -setup -hold -hold_margin 5
+# placement estimates overstate the SRAMs' hold against the extracted layout, so hold is repaired to no margin here
+# and the 5 ps margin waits for the estimates of global routing
+repair_timing -setup -hold -hold_margin 0
 detailed_placement
 check_placement
 

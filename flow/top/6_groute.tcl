@@ -23,7 +23,17 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute
 # repair on routed estimates
 estimate_parasitics -global_routing
 repair_design
+
+# sign-off reads the trunk's 0.16 um wires at the default width's resistance, so there the lane pins arrive later and
+# the derate between the ports' reference register and a lane pin grows by about 15 ps at the fast corner; the inputs
+# that go straight to a lane are repaired with 20 ps more hold than they need here
+set lane_inputs [get_ports {smp_* scan_in*}]
+set_input_delay {*}[at_mean_arrival dsp_clk] -min -20 $lane_inputs
 repair_timing -setup -hold -hold_margin 5
+set_input_delay {*}[at_mean_arrival dsp_clk] -min 0 $lane_inputs
+
+source flow/top/fixed_cells.tcl
+source flow/top/shift_balance.tcl
 detailed_placement
 check_placement
 global_route -congestion_iterations 50

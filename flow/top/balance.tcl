@@ -46,7 +46,7 @@ proc mean_arrival {pins scene} {
 # at the slow corner) by buffers between the column's buffer at the tap and its tree, because the tree builder does
 # not see the lanes behind the gates
 set balance_scene [lindex [lmap item [sta::scenes] {$item name}] 0]
-set lane_delay [lane_insertion $balance_scene]
+set lane_delay [lane_insertion $balance_scene $lane_slew]
 for {set lane 0} {$lane < 8} {incr lane} {
     set column_net [$block findNet [lindex $column_net_names $lane]]
     set registers [column_registers $column_net]

@@ -1,74 +1,4 @@
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDefUnits]
-
-proc microns {value} {
-    return [expr {double($value) / $::dbu}]
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# fixed cells that a trunk cell may not overlap: taps, row ends and whatever the trunk has placed
-set fixed_boxes {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-# puts a cell on the row nearest to x y, stepping east by sites past fixed cells, and fixes it there
-proc place_fixed {inst x y} {
-    set master [$inst getMaster]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set ymin [expr {round($y * $::dbu / double($::row_height)) * $::row_height}]
-    set row ""
-    foreach candidate [$::block getRows] {
-        set box [$candidate getBBox]
-        if {[$box yMin] == $ymin && [$box xMin] <= round($x * $::dbu) && [$box xMax] >= round($x * $::dbu) + $width} {
-            set row $candidate
-            break
-        }
-    }
-    if {$row eq ""} {
-        error "no row at [format %.3f $x] [format %.3f $y] for [$inst getName]"
-    }
-    set origin [[$row getBBox] xMin]
-    set xmin [expr {$origin + round(($x * $::dbu - $origin) / double($::site_width)) * $::site_width}]
-    for {set step 0} {$step < 400} {incr step} {
-        set clear 1
-        foreach box $::fixed_boxes {
-            lassign $box bx0 by0 bx1 by1
-            if {$xmin < $bx1 && $xmin + $width > $bx0 && $ymin < $by1 && $ymin + $height > $by0} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            break
-        }
-        set xmin [expr {$xmin + $::site_width}]
-    }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $xmin $ymin
-    $inst setPlacementStatus FIRM
-    lappend ::fixed_boxes [list $xmin $ymin [expr {$xmin + $width}] [expr {$ymin + $height}]]
-}
+source flow/top/fixed_cells.tcl
 
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
@@ -221,6 +151,7 @@ for {set repeater 1} {$repeater < $segments} {incr repeater} {
 }
 
 # three equal splits to the boundaries 3|4, then 1|2 and 5|6, then 0|1 2|3 4|5 6|7, and a last one to the lane centres
+# the two buffers of a split stand 2.5 um either side of its point, which leaves the wide wires room to pass them
 set level_nets [dict create $midpoint $net]
 set spans [list [expr {2 * $pitch}] $pitch [expr {$pitch / 2.0}]]
 set level 1
@@ -229,7 +160,7 @@ foreach span $spans {
     dict for {x input} $level_nets {
         foreach side {west east} direction {-1 1} {
             set name trunk_l${level}_[format %.0f $x]_$side
-            set output [add_buffer $name BUFx16f_ASAP7_75t_SL $input [expr {$x + $direction * 0.8}] $trunk_y]
+            set output [add_buffer $name BUFx16f_ASAP7_75t_SL $input [expr {$x + $direction * 2.5}] $trunk_y]
             dict set next [expr {$x + $direction * $span}] $output
         }
     }
@@ -272,15 +203,15 @@ set column_left [expr {[lindex $tap_x 0] - $pitch / 2.0}]
 set moved [lrepeat 8 0]
 set sram_clocks {}
 foreach iterm $sinks {
-    if {[[$iterm getInst] getMaster] eq [$db findMaster fakeram_256x128]} {
-        lappend sram_clocks $iterm
-        continue
-    }
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         continue
     }
     lassign [pin_centre $iterm] x y
     set lane [expr {min(7, max(0, int(floor(($x - $column_left) / $pitch))))}]
+    if {[[$iterm getInst] getMaster] eq [$db findMaster fakeram_256x128]} {
+        lappend sram_clocks [list $iterm $lane]
+        continue
+    }
     $iterm connect [lindex $column_nets $lane]
     lset moved $lane [expr {[lindex $moved $lane] + 1}]
 }

@@ -6,22 +6,44 @@ proc rising_arrival {pin scene} {
     return {}
 }
 
-# the lane's insertion from its timing view: the max_clock_tree_path arc of its dsp_clk pin
-proc lane_insertion {corner} {
+# the lane's insertion from its timing view: the mean of the min and max clock tree path arcs of its dsp_clk pin, rising,
+# at the given slew
+proc lane_insertion {corner slew} {
     set variable EXTRA_LIBS_[string toupper $corner]
     foreach lib [split [string trim $::env($variable)]] {
         if {![string match *bmrx_lane* $lib]} {
             continue
         }
-        set text [read [set channel [open $lib]]]
+        set channel [open $lib]
+        set text [read $channel]
         close $channel
-        set start [string first "pin (dsp_clk)" $text]
-        if {$start < 0} {
-            set start [string first "pin (\"dsp_clk\")" $text]
+        if {![regexp -indices {pin\s*\(\s*"?dsp_clk"?\s*\)} $text found]} {
+            continue
         }
-        if {$start >= 0 && [regexp -start $start {max_clock_tree_path\s*;[^"]*"\s*([-0-9.e]+)} $text -> value]} {
-            return $value
+        set start [lindex $found 0]
+        set sum 0.0
+        foreach kind {min max} {
+            set arc [string first "${kind}_clock_tree_path" $text $start]
+            if {$arc < 0 || ![regexp -start $arc {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"} $text -> template values]} {
+                return ""
+            }
+            set table [string first "lu_table_template($template)" $text]
+            regexp -start $table {index_1\("([^"]*)"} $text -> slews
+            set slews [split $slews ,]
+            set values [split $values ,]
+            set value [lindex $values end]
+            for {set point 1} {$point < [llength $slews]} {incr point} {
+                set high [lindex $slews $point]
+                if {$slew <= $high} {
+                    set low [lindex $slews $point-1]
+                    set fraction [expr {($slew - $low) / double($high - $low)}]
+                    set value [expr {[lindex $values $point-1] + $fraction * ([lindex $values $point] - [lindex $values $point-1])}]
+                    break
+                }
+            }
+            set sum [expr {$sum + $value}]
         }
+        return [expr {$sum / 2.0}]
     }
     return ""
 }
@@ -49,10 +71,14 @@ foreach pin [all_registers -clock dsp_clk -clock_pins -edge_triggered] {
 }
 
 # arrival at the lane pins, the lanes' registers and the top's registers of each column, at every corner
+set lane_slew 0.0
+for {set lane 0} {$lane < 8} {incr lane} {
+    set lane_slew [expr {max($lane_slew, [get_property [get_pins u_lane$lane/dsp_clk] slew_max])}]
+}
 set lines {}
 set summary {}
 foreach scene [lmap item [sta::scenes] {$item name}] {
-    set insertion [lane_insertion $scene]
+    set insertion [lane_insertion $scene $lane_slew]
     set sums [lrepeat 8 0.0]
     set counts [lrepeat 8 0]
     set mids {}
@@ -67,7 +93,7 @@ foreach scene [lmap item [sta::scenes] {$item name}] {
         lset sums $column [expr {[lindex $sums $column] + $mid}]
         lset counts $column [expr {[lindex $counts $column] + 1}]
     }
-    lappend lines "corner $scene, lane insertion from its view: [expr {$insertion eq {} ? {not given} : "$insertion ps"}]"
+    lappend lines "corner $scene, lane insertion from its view: [expr {$insertion eq {} ? {not given} : [format {%.1f ps at a slew of %.1f ps} $insertion $lane_slew]}]"
     lappend lines [format "%-6s %10s %10s %10s %14s %14s %10s" lane early late mean "lane registers" "top registers" registers]
     set means {}
     set all_registers_mean {}
@@ -116,7 +142,7 @@ foreach row $summary {
     puts $file "     - [format %.1f $low]"
     puts $file "     - [format %.1f $high]"
     puts $file "     - [format %.1f $spread]"
-    puts $file "     - [expr {$insertion eq {} ? {} : $insertion}]"
+    puts $file "     - [expr {$insertion eq {} ? {} : [format %.1f $insertion]}]"
 }
 close $file
 utl::report "trunk report: [join [lmap row $summary {format {%s spread %.1f ps} [lindex $row 0] [lindex $row 3]}] {, }]"
