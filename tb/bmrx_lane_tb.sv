@@ -836,7 +836,8 @@ module bmrx_lane_tb;
         end
     endtask
 
-    // dsp reset in a burst: outputs stop, nothing is written, and a slot start in the first cycle after it is taken
+    // dsp reset in a burst: outputs stop, nothing is written, and a slot start in the first cycle
+    // after it is taken. The committed settings come back after a long reset.
     task test_reset_dsp;
         integer start;
         reg [63:0] settings;
@@ -876,7 +877,8 @@ module bmrx_lane_tb;
     endtask
 
     // ring reset in a burst: a frame in the first cycle after it is taken, the burst keeps its
-    // settings, and the next slot takes the defaults
+    // settings, and the next slot takes the defaults. Then ring resets across a commit and across
+    // a frame.
     task test_reset_ring;
         integer start;
         reg [63:0] settings;

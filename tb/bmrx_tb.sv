@@ -1109,7 +1109,8 @@ module bmrx_tb;
             wait_outputs(6000);
 
             // A ring reset that reaches lane 7 while its node still requests the copy of a commit
-            // leaves the defaults in force. The commit acts 8 cycles after its last byte enters.
+            // leaves the defaults in force. The reset reaches the nodes 3 cycles after the port, so
+            // it is raised COMMIT_RESET_DELAY cycles after the frame to land just after the commit.
             wait_not_pending(8);
             ring_add(8, 1, 8'h02, 8'hFF);
             ring_add(8, 1, 8'h03, 8'hFF);
