@@ -185,6 +185,7 @@ ci-place: lane-place lane-equiv
 signoff: lane top
 	signoff run signoff/bmrx_lane.toml
 	signoff run signoff/heron_bmrx.toml
+	$(MAKE) checks
 
 clean-lane:
 	rm -rf $(BUILD)/lane

@@ -1,4 +1,4 @@
-# continuous integration: sources and benches, the lane through global placement, early sign-off and the project's checks
+# continuous integration: sources, benches, coverage and mutants (the RTL is frozen at 407714a), the lane through global placement, early sign-off and the project's checks
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-sources ci-gate ci-gate-selftest ci-early ci-checks checks checks-lane checks-top
@@ -6,8 +6,8 @@ CI_OUT := $(BUILD)/ci
 ci: ci-sources ci-place ci-gate ci-gate-selftest ci-early ci-checks
 
 ci-sources:
-	signoff run signoff/bmrx_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/lane
-	signoff run signoff/heron_bmrx.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/top
+	signoff run signoff/bmrx_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/lane
+	signoff run signoff/heron_bmrx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/top
 
 # the placed lane must have no unconstrained endpoint, no constraint that matches nothing, no illegal cell or macro and no open supply
 ci-gate: lane-place

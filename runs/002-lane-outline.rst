@@ -30,7 +30,7 @@ the typical corner then read within the lane's 1% (lane sign-off, ``ir``).
      - +8.0
      - 0
      - 10.2% (5.4 um straps)
-   * - derived outline, 07:14
+   * - derived outline (last rerun 07:14)
      - 57.5% placed, 58.6% final
      - +7.4
      - +7.8

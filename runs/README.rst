@@ -1,0 +1,117 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off on the full-size design. Times
+are of the day of the run; setup and hold are the worst slack at the slow
+corner (hold at the worse of SS and FF) in the flow's own report, or in
+sign-off's where the stage says so. Overflow is the number of global-route
+cells over capacity. The record column names the run record that discusses
+the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 05:38 synthesis, EQ_TAPS 5
+     - lane
+     - synthesis
+     - -97 (estimate)
+     - -25,427 (estimate)
+     -
+     -
+     -
+     - 4,746
+     - 001
+   * - 06:13 synthesis, EQ_TAPS 3
+     - lane
+     - synthesis
+     - -94 (estimate)
+     -
+     -
+     -
+     -
+     - 3,918
+     - 001
+   * - 06:24 first outline
+     - lane
+     - final, GDS, abstract
+     - +4.0
+     - 0
+     - +8.0
+     - not recorded
+     - 0 (router)
+     - 4,640 (48%)
+     - 002
+   * - 06:45 placeholder lane
+     - top
+     - final, GDS
+     - +82.4
+     - 0
+     - +6.5
+     - not recorded
+     - 0 (router)
+     - 34,353 cells placed
+     - 003
+   * - 06:55 sign-off 1
+     - lane
+     - sign-off, FAIL
+     - +16.0
+     - 0
+     - +7.8
+     -
+     - 0
+     - 4,665
+     - 004
+   * - 07:14 derived outline, last rerun
+     - lane
+     - final, GDS, abstract
+     - +7.4
+     - 0
+     - +7.8
+     - 680
+     - 0 (router)
+     - 4,665 (58.6%)
+     - 002
+   * - 08:41 sign-off 2
+     - lane
+     - sign-off, PASS
+     - +16.0
+     - 0
+     - +7.8
+     -
+     - 0
+     - 4,665
+     - 005
+   * - 09:21 real lane views
+     - top
+     - final, GDS
+     - +88.4
+     - 0
+     - +8.2
+     - 18
+     - 0 (router)
+     - 85,733 (49%, lanes and SRAMs included)
+     - 006
+   * - 09:48 sign-off 1
+     - top
+     - sign-off
+     - see 006
+     -
+     - see 006
+     -
+     - see 006
+     -
+     - 006
+
+Global-route overflow in the lane (680 cells, each one track over) was cleared
+by detailed routing, which ended with no violation. Figures marked
+"estimate" are synthesis's own, with ideal clocks and fan-out wires.
