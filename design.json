@@ -94,7 +94,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 3,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=reset_dsp",

@@ -264,7 +264,7 @@ EXACT_SLOTS = [
     (7, 3, 39, 1, 1, 8, 1, settings_word(), 90, 0),
     (3, 4, 53, 33, 0, 4, 0, settings_word(8, 11, 2), 110, 3),
     (4, 5, 55, 45, 0, 8, 0, settings_word(6, 9, 6), 120, 0),
-    (1, 5, 40, 28, 0, 8, 0, settings_word(), 180, 0),
+    (1, 3, 39, 28, 0, 8, 0, settings_word(), 180, 0),
 ]
 TOP_SLOTS = 11
 TOP_UNREAD = (5, 6)
