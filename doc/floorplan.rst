@@ -63,10 +63,11 @@ pins fall on the top's tracks.
 The die is 5.2 times as wide as it is tall. Cells and macros fill 48.2% of the
 core after placement, and the top's own cells (33,261 after placement,
 5,766 um2) fill about 6% of the area that the lanes and SRAMs leave. The
-routed top holds 61,402 cells. Of these, 15,487 are buffers that the
-electrical repair at global routing puts on nets that are routed into and over
-the lanes (most of them in the band), 5,989 are buffers of setup repair and
-1,055 are hold buffers.
+routed top holds 50,226 cells (fill, decap and taps left out), which with
+the taps and macros fill 49.0% of the core. Of these cells, 15,487 are
+buffers that the electrical repair at global routing puts on nets that are
+routed into and over the lanes (most of them in the band), 5,989 are buffers
+of setup repair and 1,055 are hold buffers.
 
 Lanes and channels
 ------------------
