@@ -21,15 +21,15 @@ Units
      - function
    * - ``u_grant_ingress``
      - ``top_grant_ingress``
-     - north-west
+     - spine, west half
      - grant FIFO of 8 words from ``mac_clk`` to ``dsp_clk``, flush handshake
    * - ``u_grant_decoder``
      - ``top_grant_decoder``
-     - north-west
+     - spine, west half
      - word pairing, grant rules, drop flags and counters
    * - ``u_scheduler``
      - ``top_scheduler``
-     - north-west
+     - spine, west half
      - timebase, cycle counter, a queue of 4 grants for each lane, slot events
    * - ``u_event_pipe0`` to ``7``
      - ``top_event_pipe``
@@ -57,7 +57,7 @@ Units
      - reset synchronizers and distribution
    * - ``u_ring_node``
      - ``top_ring_node``
-     - north-west
+     - spine, west half
      - top registers, settings and status crossings, access requests
    * - ``u_ring_return``
      - ``top_ring_return``
@@ -67,6 +67,13 @@ Units
 The registers that run along the spine (event stages, access stages, reset
 distribution) are separate for every lane or pair of lanes, so that placement
 can spread them about one stage every 200 um.
+
+The plan puts the grant ingress, the scheduler and the ring node at the
+north-west end. They are placed by the placer in the west half of the spine
+(about x = 220 to 530 um in the layout of 09:21), because a region at the
+north-west end overflowed global routing at its east edge and made the ring
+node's access words miss their 941 ps bound; the ports stay at the
+north-west end (*Floorplan*, floorplan.rst).
 
 Grant path
 ----------
