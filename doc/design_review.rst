@@ -170,3 +170,22 @@ does not exist yet, it is marked as planned.
        asks for a resend after a dsp reset.
      - ``bmrx_tb +test=reset_ring`` and ``bmrx_tb +test=reset_dsp`` after odd
        and even numbers of commits
+   * - A1 top units at the north-west end
+     - With the grant ingress, scheduler and ring node fenced at the
+       north-west end, global routing overflowed by up to 213% at the fence's
+       east edge, and the ring node's access words to the far SRAMs missed
+       their 941 ps crossing bound by 68 ps.
+     - medium
+     - The fence is removed and the placer puts these units in the west half
+       of the spine; the ports stay at the north-west end. Not yet reviewed
+       by reviewers outside the design.
+     - sign-off ``routing`` and ``slack`` (crossing bounds) at the top
+   * - A2 clock trees in shift mode
+     - In shift mode the mac_clk, ring_clk and dsp_clk trees all carry
+       scan_clk, and the grant FIFO's paths between the mac and dsp sides
+       are then paths of one clock. The mac tree reaches its registers about
+       200 ps before the dsp tree, and hold misses by up to 142 ps at FF.
+     - high
+     - Open: the trees must be balanced in shift mode, or hold repaired in a
+       shift-mode view (``signoff/pending``).
+     - sign-off ``slack`` (hold, shift mode) at the top
