@@ -45,4 +45,5 @@ check_placement
 estimate_parasitics -placement
 report_stage 4_place
 source flow/common/summary.tcl
+write_def $build/4_place.def
 save_stage 4_place
