@@ -11,7 +11,9 @@ at 09:48 (``-D layout=build/top-snap``).
 
 Checks that passed, in the order reported: lock, size, structure, design,
 crossings, placement, grid, equiv, bench, rtl, electrical, parasitics,
-corners, coverage, macros, power. Two failed:
+corners, coverage, macros, power, clocks, exceptions, constrained, sdc, lvs
+and routing. DRC had not finished when this record was written. Three
+failed:
 
 ::
 
@@ -22,6 +24,10 @@ corners, coverage, macros, power. Two failed:
    FAIL  gatesim      0 of 24 items passed
            fail synth/test=workload: fails from seed1, seed2, seed3, ones:
            %Error: lane_backend.v:190: Assertion failed in bmrx_tb.dut.u_u_lane4.u_backend
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.2453 % (at most 2), 15.7 mV at u_lane7 (898.293, 42.802)
+           fail drop/VSS: 2.0394 % (at most 2), 14.3 mV at trunk_root (3.456, 1.62)
 
 Shift-mode hold. In shift mode the mac_clk, ring_clk and dsp_clk trees all
 carry scan_clk, so the functional paths of the grant FIFO between the mac
@@ -54,5 +60,17 @@ change and waits for the next round.
      - -107.7 ps (SS), -125.4 ps (TT), -142.1 ps (FF)
    * - lane clock pins, spread
      - 8.6 ps (SS), 5.9 ps (FF)
+
+Static drop. Fed at the bump points of a 50 um grid on M9, the worst drop
+lies at the east end of the die over lane 7 (VDD) and at the trunk root in
+the south-west corner (VSS), 0.245 and 0.039 points over the top's share.
+
+Clock skew. On sign-off's extraction the project's clock script reads the
+lane clock pins at 401 to 415 ps at SS, about 85 ps later than the flow's
+own extraction, which reads the 0.16 um trunk wires at a lower resistance.
+The top's registers and SRAM clock pins, balanced in the flow, then sit 40 to
+90 ps before the lanes' registers: 144.5 ps of skew across the domain at SS
+against 100 (``runs/excerpts/heron_bmrx-checks.txt``). Insertion (593.7 ps)
+and the spread at the lane pins (13.3 ps) stay within their limits.
 
 The summary lines of the run are in ``runs/excerpts/heron_bmrx-signoff.txt``.

@@ -103,13 +103,13 @@ the run.
      - 006
    * - 09:48 sign-off 1
      - top
-     - sign-off
-     - see 006
+     - sign-off, FAIL (slack, gatesim, ir); DRC unfinished at landing
+     - +44.5 (func)
+     - 0 (func)
+     - -142.1 (shift, FF)
      -
-     - see 006
-     -
-     - see 006
-     -
+     - LVS clean
+     - 85,733
      - 006
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
