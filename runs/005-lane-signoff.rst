@@ -36,3 +36,6 @@ project's own checks on the same layout in
 
 The drop check fed the supply at the lane's own M5 pins, so the figure is the
 lane's own share of the drop; the top's mesh adds its own.
+
+The routed lane is drawn in ``doc/img/bmrx_lane.png`` (``scripts/layout_picture.tcl`` on the
+DEF of this run).
