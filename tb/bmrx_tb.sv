@@ -124,6 +124,14 @@ module bmrx_tb;
     integer timebase_offset;
     integer lane_free [0:LANES-1];
 
+    // From a random start the lanes' registered resets hold arbitrary values until the top's reset distribution
+    // reaches them, and the RTL assertions, which are guarded only by those resets, would act on that state.
+    // Assertions are off from time 0 until the first reset has been held for ten ring_clk cycles (start_all);
+    // the resets in mid-traffic that later runs apply keep them on.
+    initial begin
+        $assertoff;
+    end
+
     initial begin
         errors = 0;
         cycle = 0;
@@ -811,6 +819,7 @@ module bmrx_tb;
             players_clear;
             scoreboard_clear;
             repeat (10) @(negedge ring_clk);
+            $asserton;
             dsp_rst_n = 1'b1;
             mac_rst_n = 1'b1;
             ring_rst_n = 1'b1;
