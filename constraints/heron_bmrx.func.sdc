@@ -80,8 +80,3 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks dsp_clk]
 # as above, for the return direction
 set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks ring_clk]
 
-# the only paths from ring_clk to mac_clk are the hop of the top's last scan chain from the ring tree to the mac tree
-# through a lock-up latch, which is quiet in this mode; it is bounded like the crossings above
-set_max_delay 941 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks mac_clk]
-# as for the other crossings, hold between the asynchronous clocks has no meaning
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks mac_clk]

@@ -220,7 +220,7 @@ files for the flow's own drop analysis: 152 points for VDD and 171 for VSS.
      - M5 to M8 in stacks
    * - M8
      - horizontal straps across the die
-     - 1.6, 20 per pair
+     - 3.2, 20 per pair
      - M8 to M9
    * - M9
      - vertical straps under the bumps
@@ -239,7 +239,11 @@ The stacks through M6 and M7 have their cuts 0.08 um apart, as the V6 spacing
 rule needs, and the M8 to M9 vias 0.114 um apart. The M8 pairs repeat every
 20 um, which leaves M6 and M7 between them free for the trunk and the spine's
 horizontal signals. With M9 pairs every 5 um, each bump covers two or three
-straps of its rail.
+straps of its rail. The mesh conducts along x only through M8 (3.2 um of every
+20) and along y through M9 (1.5 um of every 5), so the x direction is the
+weaker one; with 1.6 um M8 straps the sign-off run of 09:48 read 2.245% of
+drop on VDD at the east lane and 2.039% on VSS at the trunk's root, against
+2%, and the straps were widened to 3.2 um.
 
 The drop budget is 2% of the supply for the top and 1% inside each lane, with
 each SRAM counted as 2 mW. The platform gives M8 and M9 no resistance, so the
@@ -417,7 +421,11 @@ trees from the tree builder. ``ring_clk`` runs along the spine to the top's
 ring node and to every lane's ``ring_clk`` pin. In shift mode all three
 multiplexers select ``scan_clk``, so every register shifts through its own
 functional tree. The top's second chain passes from one tree to the next
-through lock-up latches.
+through lock-up latches, in the order ``ring_clk``, ``dsp_clk``, ``mac_clk``,
+so that each hop runs between two clocks whose functional crossings the
+constraints already bound; a hop straight from ``ring_clk`` to ``mac_clk``
+would be the only path between those two clocks and would need exceptions of
+its own, which match nothing in the netlist before the chains are stitched.
 
 In shift mode ``scan_clk`` reaches all three trees through their
 multiplexers, and the functional paths between the trees (the grant FIFO and

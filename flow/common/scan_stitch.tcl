@@ -126,8 +126,11 @@ dict for {name inst} $flops {
     dict lappend units_by_clock [clock_root $inst] $unit
 }
 
-# the largest tree is divided from west to east, and the smaller ones come first in the last chain
+# the largest tree is divided from west to east, and the smaller ones come first in the last chain, but for those
+# named in SCAN_TAIL_CLOCKS, which come after it; the order is chosen so that every hop between two trees is a crossing
+# that the functional constraints already bound, and no hop adds a clock pair of its own
 set chains $::env(SCAN_CHAINS)
+set tail_clocks [expr {[info exists ::env(SCAN_TAIL_CLOCKS)] ? $::env(SCAN_TAIL_CLOCKS) : {}}]
 set count [llength $chains]
 set clocks [lsort -command {apply {{a b} {
     expr {[llength [dict get $::units_by_clock $b]] - [llength [dict get $::units_by_clock $a]]}
@@ -153,13 +156,19 @@ for {set chain 0} {$chain < $count} {incr chain} {
         incr position
     }
     set order {}
+    set tail {}
     if {$last} {
         foreach clock $others {
-            lappend order [list $clock [serpentine [dict get $units_by_clock $clock] 6.0]]
+            set segment [list $clock [serpentine [dict get $units_by_clock $clock] 6.0]]
+            if {$clock in $tail_clocks} {
+                lappend tail $segment
+            } else {
+                lappend order $segment
+            }
         }
     }
     lappend order [list $main [serpentine $part 6.0]]
-    lappend segments $order
+    lappend segments [concat $order $tail]
 }
 
 # stitch
