@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH = gatesyn
 PNR = laypnr -exit -no_init -no_splash -threads $(THREADS)
