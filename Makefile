@@ -45,21 +45,37 @@ top_SCRIPTS := $(addprefix flow/top/,macros.tcl pins.tcl scan_paths.tcl fixed_ce
 top_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 LEVELS := lane top
-STAGES := floorplan pdn place cts groute route final
+STAGES := floorplan pdn place cts groute groute_shift route route_hold route_shift final
+lane_STAGES := floorplan pdn place cts groute route final
+# the top repairs hold in the shift mode at global route, and in both modes on the routed layout, each in a session
+# of its own with that mode's constraints alone
+top_STAGES := floorplan pdn place cts groute groute_shift route route_hold route_shift final
 number_floorplan := 2
 number_pdn := 3
 number_place := 4
 number_cts := 5
 number_groute := 6
+number_groute_shift := 6
 number_route := 7
+number_route_hold := 7
+number_route_shift := 7
 number_final := 8
 previous_floorplan := 1_synth.v
 previous_pdn := 2_floorplan.odb
 previous_place := 3_pdn.odb
 previous_cts := 4_place.odb
 previous_groute := 5_cts.odb
+previous_groute_shift := 6_groute.odb
 previous_route := 6_groute.odb
+previous_route_hold := 7_route.odb
+previous_route_shift := 7_route_hold.odb
 previous_final := 7_route.odb
+top_previous_route := 6_groute_shift.odb
+top_previous_final := 7_route_shift.odb
+# the two routed repairs share their body, and the shift-mode ones read that mode's constraints
+top_groute_shift_DEPS := constraints/heron_bmrx.shift.sdc
+top_route_hold_DEPS := flow/top/routed_hold.tcl
+top_route_shift_DEPS := flow/top/routed_hold.tcl constraints/heron_bmrx.shift.sdc
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter RVT,$(1)),R,L))
@@ -109,8 +125,8 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 endef
 
 define stage_rules
-$(BUILD)/$(1)/$(number_$(2))_$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)) $($(1)_NEEDS) FORCE
-	$$(call stamp,$(BUILD)/$(1)/$(previous_$(2)) flow/$(1)/$(number_$(2))_$(2).tcl $$(sort $$(wildcard flow/common/*.tcl tools/hooks/after_constraints.tcl) $($(1)_HOOKS)) $($(1)_SCRIPTS) $($(1)_SDC) $($(1)_NEEDS),$$(call settings,$(1)))
+$(BUILD)/$(1)/$(number_$(2))_$(2).stamp: $(BUILD)/$(1)/$(or $($(1)_previous_$(2)),$(previous_$(2))) $($(1)_NEEDS) FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(or $($(1)_previous_$(2)),$(previous_$(2))) flow/$(1)/$(number_$(2))_$(2).tcl $($(1)_$(2)_DEPS) $$(sort $$(wildcard flow/common/*.tcl tools/hooks/after_constraints.tcl) $($(1)_HOOKS)) $($(1)_SCRIPTS) $($(1)_SDC) $($(1)_NEEDS),$$(call settings,$(1)))
 
 $(BUILD)/$(1)/$(number_$(2))_$(2).odb: $(BUILD)/$(1)/$(number_$(2))_$(2).stamp
 	$$(call run_layout,$(1),flow/$(1)/$(number_$(2))_$(2).tcl,$(number_$(2))_$(2))
@@ -119,7 +135,7 @@ $(1)-$(2): $(BUILD)/$(1)/$(number_$(2))_$(2).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,$($(level)_STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # stream out: the routed DEF merged with the cells' layouts
 $(BUILD)/%/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $build/6_groute.odb
+load_stage $build/6_groute_shift.odb
 source flow/top/scan_paths.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
 

@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $build/7_route.odb
+load_stage $build/7_route_shift.odb
 source flow/top/scan_paths.tcl
 
 # fill every gap, single sites included, with fillers of each flavour in use
