@@ -41,7 +41,7 @@ top_EXTRA_LIBS_TT := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_TT.l
 top_GDS := $(BUILD)/lane/final.gds
 top_CLOCKS := dsp_clk mac_clk ring_clk scan_clk
 top_NEEDS := $(BUILD)/lane/final.gds $(BUILD)/lane/bmrx_lane.lef $(BUILD)/lane/bmrx_lane_SS.lib $(BUILD)/lane/bmrx_lane_FF.lib $(BUILD)/lane/bmrx_lane_TT.lib
-top_SCRIPTS := $(addprefix flow/top/,macros.tcl pins.tcl scan_paths.tcl fixed_cells.tcl trunk.tcl trunk_report.tcl balance.tcl shift_balance.tcl power_sources.tcl)
+top_SCRIPTS := $(addprefix flow/top/,macros.tcl pins.tcl scan_paths.tcl fixed_cells.tcl trunk.tcl trunk_report.tcl balance.tcl sram_balance.tcl shift_balance.tcl power_sources.tcl)
 top_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 LEVELS := lane top
@@ -75,7 +75,7 @@ top_previous_final := 7_route_shift.odb
 # the two routed repairs share their body, and the shift-mode ones read that mode's constraints
 top_groute_shift_DEPS := constraints/heron_bmrx.shift.sdc
 top_route_hold_DEPS := flow/top/routed_hold.tcl
-top_route_shift_DEPS := flow/top/routed_hold.tcl constraints/heron_bmrx.shift.sdc
+top_route_shift_DEPS := flow/top/routed_hold.tcl flow/top/shift_skew.tcl constraints/heron_bmrx.shift.sdc
 
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 vt_tag = $(if $(filter SLVT,$(1)),SL,$(if $(filter RVT,$(1)),R,L))
@@ -108,7 +108,7 @@ all: lane top
 
 define synth_rules
 $(BUILD)/$(1)/1_synth.stamp: $($(1)_NEEDS) FORCE
-	$$(call stamp,$$(call rtl_files,$($(1)_JSON)) $($(1)_JSON) $(SYNTH_SCRIPT) $($(1)_SDC),$$(call settings,$(1)))
+	$$(call stamp,$$(call rtl_files,$($(1)_JSON)) $($(1)_JSON) $(SYNTH_SCRIPT) $($(1)_SDC) $($(1)_NEEDS),$$(call settings,$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs

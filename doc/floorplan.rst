@@ -220,7 +220,7 @@ files for the flow's own drop analysis: 152 points for VDD and 171 for VSS.
      - M5 to M8 in stacks
    * - M8
      - horizontal straps across the die
-     - 3.2, 20 per pair
+     - 1.6, 10 per pair
      - M8 to M9
    * - M9
      - vertical straps under the bumps
@@ -237,13 +237,14 @@ files for the flow's own drop analysis: 152 points for VDD and 171 for VSS.
 
 The stacks through M6 and M7 have their cuts 0.08 um apart, as the V6 spacing
 rule needs, and the M8 to M9 vias 0.114 um apart. The M8 pairs repeat every
-20 um, which leaves M6 and M7 between them free for the trunk and the spine's
+10 um and leave M6 and M7 between them free for the trunk and the spine's
 horizontal signals. With M9 pairs every 5 um, each bump covers two or three
-straps of its rail. The mesh conducts along x only through M8 (3.2 um of every
-20) and along y through M9 (1.5 um of every 5), so the x direction is the
-weaker one; with 1.6 um M8 straps the sign-off run of 09:48 read 2.245% of
-drop on VDD at the east lane and 2.039% on VSS at the trunk's root, against
-2%, and the straps were widened to 3.2 um.
+straps of its rail. The mesh conducts along x only through M8 (1.6 um of every
+10 for each rail) and along y through M9 (1.5 um of every 5), so the x
+direction is the weaker one; with the M8 pairs every 20 um the sign-off run of
+09:48 read 2.245% of drop on VDD at the east lane and 2.039% on VSS at the
+trunk's root, against 2%. M8 takes no strap wider than 2 um, so the pairs were
+doubled instead.
 
 The drop budget is 2% of the supply for the top and 1% inside each lane, with
 each SRAM counted as 2 mW. The platform gives M8 and M9 no resistance, so the

@@ -6,16 +6,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# mesh: rails on M1 and M2, M5 straps in the spine and channels, M8 across the die, M9 under the bumps; the M8 pairs
-# repeat every 20 um, which keeps their via stacks through M6 and M7 sparse for the trunk and the spine's signals.
-# The M8 straps are 3.2 um wide: at 1.6 um the static drop reached 2.245% on VDD at the east lane and 2.039% on VSS at
-# the trunk's root against the top's 2%, and the wider straps halve the M8 run's resistance and double the cuts of
-# every stack down to the lanes' M5 pins
+# mesh: rails on M1 and M2, M5 straps in the spine and channels, M8 across the die, M9 under the bumps. The M8 pairs
+# repeat every 10 um: every 20 um the static drop reached 2.245% on VDD at the east lane and 2.039% on VSS at the
+# trunk's root against the top's 2%, since the mesh conducts along x through M8 alone, and M8 takes no strap wider
+# than 2 um; twice the pairs halve the M8 run's resistance and double the stacks down to the lanes' M5 pins
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid top -layer M8 -width 3.2 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
 # M9 pairs repeat every 5 um, so that every 16 um bump on the 50 um grid covers at least two straps of its rail
 add_pdn_stripe -grid top -layer M9 -width 1.5 -pitch 5.0 -offset 1.75 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}

@@ -30,8 +30,8 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -max_skew 40
 
 # each SRAM clock pin hangs on the root of its own column's register tree, through a buffer beside the pin. The SRAM
-# then takes its clock a tree's depth ahead of the registers that drive its inputs, which covers most of its 50 ps
-# hold. Those inputs come straight from registers, so the setup that this costs is spare.
+# then takes its clock ahead of the registers that drive its inputs, which covers most of its 50 ps hold;
+# sram_balance.tcl below delays it to no more than the domain's skew allows ahead of the lanes' registers.
 foreach entry $sram_clocks {
     lassign $entry pin lane
     lassign [pin_centre $pin] x y
@@ -56,6 +56,7 @@ estimate_parasitics -placement
 set trunk_stage 5_cts_tree
 source flow/top/trunk_report.tcl
 source flow/top/balance.tcl
+source flow/top/sram_balance.tcl
 
 # placement estimates overstate the SRAMs' hold against the extracted layout, so hold is repaired to no margin here
 # and the 5 ps margin waits for the estimates of global routing

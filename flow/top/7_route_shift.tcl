@@ -10,6 +10,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
 
 set hold_stage 7_route_shift
 set hold_margin 5
+set hold_before_repair {source flow/top/shift_skew.tcl}
 source flow/top/routed_hold.tcl
 run_hook after_route
 

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+if {[info exists hold_before_repair]} {
+    eval $hold_before_repair
+}
 repair_timing -hold -hold_margin $hold_margin
 set added {}
 foreach inst [$block getInsts] {

@@ -39,7 +39,17 @@ proc shift_entry {clock} {
     return [expr {[mean_rising scan_probe $input $::shift_scene] + [dict get $::tree_delay $clock]}]
 }
 estimate_parasitics -global_routing
-set target [tcl::mathfunc::max {*}[lmap clock [dict keys $multiplexers] {shift_entry $clock}]]
+
+# The mac_clk and ring_clk trees are brought to shift_bias after the dsp_clk tree rather than level with it: the
+# functional paths from those trees into dsp_clk registers (the grant FIFO's words into word_q, the ring node's held
+# fields into the leaf stores) share their endpoints with dsp_clk paths that bind setup, so a hold miss there costs
+# functional setup once it is repaired, while the paths back from dsp_clk end on synchronizers and ring_clk registers
+# that have time to spare. The routed layout reads the trunk later than these estimates, and the shift stage on the
+# routed layout tops the difference up at each corner.
+set shift_bias {dsp_clk 0.0 mac_clk 50.0 ring_clk 50.0}
+set target [tcl::mathfunc::max {*}[lmap clock [dict keys $multiplexers] {
+    expr {[shift_entry $clock] - [dict get $shift_bias $clock]}
+}]]
 
 # the dsp_clk multiplexer is held as part of the trunk, so it is freed while a buffer goes in before it
 dict for {clock multiplexer} $multiplexers {
@@ -52,7 +62,7 @@ dict for {clock multiplexer} $multiplexers {
     set y [expr {[$box yMin] / double($dbu)}]
     set added 0
     while {$added < 24} {
-        set gap [expr {$target - [shift_entry $clock]}]
+        set gap [expr {$target + [dict get $shift_bias $clock] - [shift_entry $clock]}]
         if {$gap < 10.0} {
             break
         }
@@ -64,6 +74,6 @@ dict for {clock multiplexer} $multiplexers {
     }
     $cell setDoNotTouch $held
     utl::report [format "shift balance: %s tree %.1f ps, %d buffers ahead of its multiplexer, %.1f ps left" \
-        $clock [dict get $tree_delay $clock] $added [expr {$target - [shift_entry $clock]}]]
+        $clock [dict get $tree_delay $clock] $added [expr {$target + [dict get $shift_bias $clock] - [shift_entry $clock]}]]
 }
 delete_clock [get_clocks scan_probe]
