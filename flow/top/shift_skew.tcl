@@ -72,7 +72,7 @@ foreach clock {mac_clk ring_clk} {
     set multiplexer [$skew_block findInst u_clock_control.[dict get $skew_multiplexers $clock].u_mux]
     set input [get_pins u_clock_control.[dict get $skew_multiplexers $clock].u_mux/B1]
     set box [$multiplexer getBBox]
-    set held [$multiplexer isDoNotTouch]
+    set mux_held [$multiplexer isDoNotTouch]
     $multiplexer setDoNotTouch 0
     set added 0
     while {$added < 24} {
@@ -88,7 +88,7 @@ foreach clock {mac_clk ring_clk} {
         set_dont_touch $delay
         incr added
     }
-    $multiplexer setDoNotTouch $held
+    $multiplexer setDoNotTouch $mux_held
     utl::report "shift skew: $clock, $added buffers ahead of its multiplexer on the routed layout"
 }
 close $skew_report
