@@ -33,7 +33,8 @@ top_VT := LVT SLVT
 top_SIGNAL_LAYERS := M2-M7
 top_CLOCK_LAYERS := M4-M7
 top_FREE_PORTS := scan_en
-top_SHIFT_INPUTS := scan_en scan_in*
+# the top's chain inputs are timed in the functional mode as sign-off times them, against dsp_clk
+top_SHIFT_INPUTS := scan_en
 top_EXTRA_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/lane/bmrx_lane.lef
 top_EXTRA_LIBS_SS := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_SS.lib
 top_EXTRA_LIBS_FF := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_FF.lib

@@ -126,11 +126,13 @@ dict for {name inst} $flops {
     dict lappend units_by_clock [clock_root $inst] $unit
 }
 
-# the largest tree is divided from west to east, and the smaller ones come first in the last chain, but for those
-# named in SCAN_TAIL_CLOCKS, which come after it; the order is chosen so that every hop between two trees is a crossing
-# that the functional constraints already bound, and no hop adds a clock pair of its own
+# the largest tree is divided from west to east, and the smaller ones come first in the last chain. With
+# SCAN_SANDWICH set, each smaller tree stands instead between two pieces of the largest tree's share of that chain,
+# so that every hop runs between the largest tree and another (a crossing that the functional constraints already
+# bound, never a pair of clocks of its own) and the chain starts and ends on the largest tree, the clock that its
+# ports are timed against
 set chains $::env(SCAN_CHAINS)
-set tail_clocks [expr {[info exists ::env(SCAN_TAIL_CLOCKS)] ? $::env(SCAN_TAIL_CLOCKS) : {}}]
+set sandwich [expr {[info exists ::env(SCAN_SANDWICH)] && $::env(SCAN_SANDWICH)}]
 set count [llength $chains]
 set clocks [lsort -command {apply {{a b} {
     expr {[llength [dict get $::units_by_clock $b]] - [llength [dict get $::units_by_clock $a]]}
@@ -156,19 +158,26 @@ for {set chain 0} {$chain < $count} {incr chain} {
         incr position
     }
     set order {}
-    set tail {}
-    if {$last} {
-        foreach clock $others {
-            set segment [list $clock [serpentine [dict get $units_by_clock $clock] 6.0]]
-            if {$clock in $tail_clocks} {
-                lappend tail $segment
-            } else {
-                lappend order $segment
+    if {$last && $sandwich && [llength $others]} {
+        set ordered [serpentine $part 6.0]
+        set pieces [expr {[llength $others] + 1}]
+        set size [expr {int(ceil([llength $ordered] / double($pieces)))}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            lappend order [list $main [lrange $ordered [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]]
+            if {$piece < [llength $others]} {
+                set clock [lindex $others $piece]
+                lappend order [list $clock [serpentine [dict get $units_by_clock $clock] 6.0]]
             }
         }
+    } else {
+        if {$last} {
+            foreach clock $others {
+                lappend order [list $clock [serpentine [dict get $units_by_clock $clock] 6.0]]
+            }
+        }
+        lappend order [list $main [serpentine $part 6.0]]
     }
-    lappend order [list $main [serpentine $part 6.0]]
-    lappend segments [concat $order $tail]
+    lappend segments $order
 }
 
 # stitch

@@ -25,9 +25,10 @@ foreach inst $held {
 
 # the top's two chains follow the placement
 set ::env(SCAN_CHAINS) {16 17}
-# the last chain runs ring_clk, dsp_clk, mac_clk: ring to dsp and dsp to mac are functional crossings with their own
-# bounds, where a hop from ring_clk straight to mac_clk would be the only path between those two clocks
-set ::env(SCAN_TAIL_CLOCKS) {mac_clk}
+# the last chain runs dsp_clk, ring_clk, dsp_clk, mac_clk, dsp_clk: every hop is a functional crossing with its own
+# bound, where a hop from ring_clk straight to mac_clk would be the only path between those two clocks, and the
+# chain's ports, timed against dsp_clk, meet dsp_clk registers
+set ::env(SCAN_SANDWICH) 1
 set ::env(SCAN_CHAIN_FILE) $build/scan_chains.json
 source flow/common/scan_stitch.tcl
 source flow/top/scan_paths.tcl
