@@ -61,9 +61,12 @@ set_input_delay {*}$dsp_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$dsp_outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$dsp_outside -min 0 [get_ports scan_out*]
 # In this mode scan_en is low and the chain inputs are quiet. Each lane's second chain begins on ring_clk registers,
-# so scan_in[1], scan_in[3] and so on to scan_in[15] reach ring_clk registers inside the lanes; those paths carry no
-# data in this mode and shift only in the shift mode, where every tree carries scan_clk and they are timed there
-set_false_path -from [get_ports scan_in*] -to [get_clocks ring_clk]
+# so scan_in[1], scan_in[3] and so on to scan_in[15] reach ring_clk registers inside the lanes, and the dsp_clk to
+# ring_clk bound above, which the inputs' budget from the dsp_clk registers' mean arrival already fills, would apply.
+# Those paths carry no data in this mode and shift only in the shift mode, where every tree carries scan_clk and they
+# are timed there; here they keep the bound of one dsp_clk period, counted with both clocks' latency as the inputs'
+# budget is
+set_max_delay 941 -from [get_ports scan_in*] -to [get_clocks ring_clk]
 
 # the grant FIFO crosses between mac_clk and dsp_clk through Gray pointers and synchronizers, and every crossing path is bounded to one dsp_clk period
 set_max_delay 941 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks dsp_clk]
