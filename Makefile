@@ -199,10 +199,13 @@ top: top-final top-gds
 # continuous integration runs the lane through global placement and proves that netlist against the RTL
 ci-place: lane-place lane-equiv
 
+# every step runs, and the target fails at the end if any of them failed
 signoff: lane top
-	signoff run signoff/bmrx_lane.toml
-	signoff run signoff/heron_bmrx.toml
-	$(MAKE) checks
+	@status=0; \
+	signoff run signoff/bmrx_lane.toml || status=1; \
+	signoff run signoff/heron_bmrx.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 clean-lane:
 	rm -rf $(BUILD)/lane

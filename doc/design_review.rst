@@ -186,6 +186,47 @@ does not exist yet, it is marked as planned.
        are then paths of one clock. The mac tree reaches its registers about
        200 ps before the dsp tree, and hold misses by up to 142 ps at FF.
      - high
-     - Open: the trees must be balanced in shift mode, or hold repaired in a
-       shift-mode view (``signoff/pending``).
-     - sign-off ``slack`` (hold, shift mode) at the top
+     - Hold is repaired in sessions with the shift mode's constraints alone,
+       at global routing and on the extracted routed layout, and the
+       ``mac_clk`` and ``ring_clk`` trees are set after the ``dsp_clk`` tree
+       at both corners so that the buffers go on the paths back into them
+       (``doc/floorplan.rst``). The flow's own extraction then reads +10.2 ps
+       at FF; sign-off's reads -78.7 ps because of A5 (``signoff/pending``).
+     - sign-off ``slack`` (hold, shift mode) at the top, run of 13:23
+   * - A3 lane views without wires
+     - The lane's timing views were written after an extraction that timing
+       never read, so every arc left the wires out; the clock tree path read
+       about 110 ps at SS where the lane's registers sit 170 to 179 ps
+       behind the pin, and the top balanced its registers about 60 ps early.
+     - high
+     - The views read a SPEF of the extraction
+       (``flow/lane/abstract_lib.tcl``).
+     - the views' clock tree path (159.1 ps at SS) against the lane's own
+       clock script (169.6 to 179.1 ps), ``runs/007-top-rounds.rst``
+   * - A4 shift-mode hold buffers on functional paths
+     - With the trees level in the shift mode, hold repair there put 16
+       buffers on the grant FIFO's ``word_q`` inputs, whose other fan-in
+       binds setup in the functional mode, and functional setup fell to
+       -68.7 ps.
+     - high
+     - The ``mac_clk`` and ``ring_clk`` trees reach their registers after the
+       ``dsp_clk`` tree in the shift mode, so that the repair buffers the
+       paths into synchronizers and 10 ns registers instead.
+     - flow's final report (+44.4 ps setup) and sign-off ``slack`` at the top
+   * - A5 trunk width in sign-off's extraction
+     - Sign-off reads the layout from the DEF and extracts the trunk's
+       0.16 um wires at the default 0.032 um, about 3 times the resistance,
+       so it puts the trunk 80 to 100 ps later than the layout has it.
+     - medium
+     - Open as a ``tool:`` row; the flow's extraction of the router's
+       database stands in. Every limit that compares ``dsp_clk`` with
+       another clock is met there.
+     - ``runs/007-top-rounds.rst`` (net-by-net figures)
+   * - A6 chain ends at the top
+     - Ordered ring, dsp, mac, the top's last chain began on a ring_clk
+       synchronizer and ended on a mac_clk register, so its ports, timed
+       against dsp_clk, met other clocks (-464 ps, and an unlisted crossing).
+     - medium
+     - The chain starts and ends on dsp_clk registers, with each smaller
+       tree between two pieces of the dsp_clk share.
+     - sign-off ``crossings`` and ``slack`` at the top, run of 13:23

@@ -124,9 +124,14 @@ top is flush with the core, so no short rows lie above it.
 The SRAM needs 50 ps of hold (55 ps with the derate of its typical view) at
 every corner. Its clock pin is therefore driven by a buffer of its own beside
 the pin (``dsp_clk_sram<k>``), which hangs on the root of its column's
-register tree. The SRAM takes its clock a tree's depth ahead of the registers
-that drive its inputs, and since those inputs come straight from registers,
-the setup that this costs is spare.
+register tree, so that the SRAM takes its clock ahead of the registers that
+drive its inputs. The lead is bounded by the domain's skew: after the column
+trees are balanced, ``flow/top/sram_balance.tcl`` adds buffers ahead of each
+SRAM clock buffer until the pin is no more than 70 ps ahead of its lane's
+registers at SS (placement estimates). In the final layout the SRAM pins
+already stood there (347.5 to 372.9 ps against targets of 347.7 to 349.3 ps)
+and took none. The SRAM's write inputs gain setup from a later clock and its
+read outputs, which have several hundred ps to spare, lose as much.
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +256,13 @@ each SRAM counted as 2 mW. The platform gives M8 and M9 no resistance, so the
 final stage sets them to the extraction rules' 8.4e-3 and 8.9e-3 before its
 drop analysis. That analysis, at the slow corner (0.63 V) and fed at the bump
 points, counts the top's own cells at the flow's default activity and the
-SRAMs, 40 mW in all, but not the lanes. It reads a worst drop of 9.6 mV
-(1.53%) on VDD and 9.6 mV (1.52%) on VSS, at the scheduler and ring node over
-lane 3 (x = 428 um, y = 103 um), where the top's logic is densest. Sign-off's
-drop analysis, which adds each lane's power from the lane's own run, has not
-been run on this layout.
+SRAMs, but not the lanes. With the M8 pairs every 20 um it read 1.53% on VDD
+and 1.52% on VSS; with the pairs every 10 um, on the layout of commit
+ea3cc51, 0.81% and 0.74%. Sign-off's drop analysis, which adds each lane's
+power from the lane's own run and feeds the grid at the same bump points,
+read 2.245% on VDD and 2.039% on VSS with the pairs every 20 um (run of
+09:48) and 1.12% and 0.94% with the pairs every 10 um (run of 12:11, the grid
+of the final layout).
 
 Clock trunk
 -----------
@@ -376,8 +383,13 @@ The column buffers' trees are built by the tree builder with a skew target of
 40 ps. Each column's registers are then brought to the arrival of its lane's
 registers (lane pin plus the lane's own insertion from its timing view, the
 mean of its minimum and maximum clock tree paths at the pin's slew) by
-buffers added between the column buffer and its tree. With the lane's own
-views, column 0 took one such buffer and the others none.
+buffers added between the column buffer and its tree. The lane's views are
+written from its extracted wires (``flow/lane/abstract_lib.tcl``); views
+written before that fix left the wires out and gave 109 ps of insertion at SS
+where the lane's registers sit 170 to 179 ps behind its pin, so the top's
+registers were balanced about 60 ps early. With the views as written now
+(159.1 ps at SS, 96.1 ps at FF), column 0 took two buffers and the others
+one.
 
 .. list-table::
    :header-rows: 1
@@ -387,25 +399,29 @@ views, column 0 took one such buffer and the others none.
      - measured (ps)
    * - trunk root to each lane pin, multiplexer and gate included
      - 340
-     - 315.5 to 324.1 (mean), 344.4 latest late
+     - 356.2 to 363.2 (mean), 386.3 latest late: over by 23 ps
    * - lane pin to lane registers
      - 200
-     - 109.7 (lane view)
+     - 159.1 (lane view)
    * - insertion to every top register and SRAM pin
      - 600
-     - 411.1 to 458.9 (mean by column), 488.8 latest late
+     - 503.1 to 545.1 (mean by column)
    * - spread at the lane pins
      - 25
-     - 8.6 (5.9 at the fast corner)
+     - 7.0 (7.3 at the fast corner)
    * - skew across the domain
      - 100
-     - 47.8, top registers and lanes' registers together
+     - 47.3, top registers and lanes' registers together
    * - skew within a lane
      - 80
      - lane's own
-   * - top port registers from the mean arrival
-     - 30
-     - 24.5
+
+These figures are the flow's own, on its extraction of the final stage
+(``build/top/trunk_arrival.rpt``, layout of commit ea3cc51); the project's
+clock script reads the same quantities on sign-off's extraction, which reads
+the trunk later (see "Trunk wires and sign-off's extraction" below). The
+trunk's budget of 340 ps came from the lane's old views; the insertion
+limit of 600 ps, which the budget served, holds.
 
 The trunk's own arrival table at the lane pins, for each corner of the flow,
 is written by every stage from the tree on to ``build/top/trunk_arrival.rpt``
@@ -430,35 +446,56 @@ its own, which match nothing in the netlist before the chains are stitched.
 
 In shift mode ``scan_clk`` reaches all three trees through their
 multiplexers, and the functional paths between the trees (the grant FIFO and
-the ring node's crossings) then need the trees to reach their registers
-together, which the functional mode never asks. So does each lane, whose two
-clock pins both carry ``scan_clk`` in that mode. The trees' own delays from
-multiplexer to registers differ widely: at global routing 394 ps for
-``dsp_clk`` with the trunk, 202 ps for ``mac_clk`` and 536 ps for
-``ring_clk``, which spans the die from the west edge and waits for the lanes'
-own ring insertion. The global routing stage therefore puts buffers on
-``scan_clk``'s branch into the ``dsp_clk`` and ``mac_clk`` multiplexers (10
-and 19 BUFx2) until every tree's registers see ``scan_clk`` at the same time
-as the ``ring_clk`` tree's, by the flow's estimates at the slow corner
-(``flow/top/shift_balance.tcl``). The functional mode does not see these
-buffers, since ``test_mode`` holds every multiplexer on its own clock.
+the ring node's crossings), which the functional mode bounds without a hold
+check, are then timed for hold. So does each lane, whose two clock pins both
+carry ``scan_clk`` in that mode. The trees' own delays from multiplexer to
+registers differ widely: at global routing 460 ps for ``dsp_clk`` with the
+trunk, 200 ps for ``mac_clk`` and 600 ps for ``ring_clk``, which spans the die
+from the west edge and waits for the lanes' own ring insertion.
 
-Sign-off times the shift mode at each corner on its own extraction, which
-puts the ``dsp_clk`` trunk about 75 ps later than the flow does at the slow
-corner and about 100 ps later at the fast one. Paths from the ``ring_clk`` and
-``mac_clk`` trees into ``dsp_clk`` registers and the SRAMs therefore still miss
-hold there, most at the fast corner, where the buffers ahead of the
-multiplexers are also quicker than the wires of the trunk.
+The paths from the ``mac_clk`` and ``ring_clk`` trees into ``dsp_clk``
+registers share their endpoints with ``dsp_clk`` paths that bind setup (the
+grant FIFO's words into ``word_q``), so hold buffers there cost functional
+setup: in the first layout of this round the repair put 16 buffers on
+``word_q`` and the functional mode lost 68.7 ps. The paths back into the
+``mac_clk`` and ``ring_clk`` registers end on synchronizers and on registers
+with a 10 ns period, where buffers cost nothing. The trees are therefore
+set so that ``mac_clk`` and ``ring_clk`` reach their registers after
+``dsp_clk``, never before:
 
-.. list-table::
-   :header-rows: 1
+- at global routing, buffers on ``scan_clk``'s branch into the ``dsp_clk`` and
+  ``mac_clk`` multiplexers (7 and 22 BUFx2) bring the ``mac_clk`` and
+  ``ring_clk`` trees 50 ps after the ``dsp_clk`` tree by the flow's estimates
+  at SS (``flow/top/shift_balance.tcl``);
+- on the routed layout, extracted, buffers between the last of those and the
+  ``mac_clk`` and ``ring_clk`` multiplexers keep each tree at least 15 ps
+  after ``dsp_clk`` at both corners (``flow/top/shift_skew.tcl``: 6 and 2
+  buffers). The buffers scale with the corner more than the trunk's wires
+  do, so ``mac_clk`` ends 96.5 ps after ``dsp_clk`` at SS and 18.0 ps at FF.
 
-   * - shift mode hold, sign-off
-     - slow corner
-     - fast corner
-   * - trees as built, no buffers ahead of the multiplexers
-     - 312 endpoints, -236 ps
-     - 527 endpoints, -216 ps
-   * - buffers ahead of the multiplexers (final)
-     - 105 endpoints, -108 ps
-     - 631 endpoints, -142 ps
+Hold in the shift mode is then repaired in sessions that read the shift
+mode's constraints alone: at global routing (``6_groute_shift``, 3,285
+buffers, most on the chains' hops and the paths back into ``mac_clk`` and
+``ring_clk`` registers) and on the extracted routed layout
+(``7_route_shift``, 377 buffers, with only the nets that they touch routed
+again). A functional hold repair on the extracted routed layout
+(``7_route_hold``, 45 buffers) comes first. The functional mode does not see
+the buffers ahead of the multiplexers, since ``test_mode`` holds every
+multiplexer on its own clock.
+
+Trunk wires and sign-off's extraction
+-------------------------------------
+
+The trunk's nets carry the rule ``trunk_wide`` (0.16 um on M6 and M7), which
+the router honours, the DEF carries (``NONDEFAULTRULES`` and ``+
+NONDEFAULTRULE`` on each trunk net) and the merged GDS holds (0.16 um M6 and
+M7 shapes). Sign-off builds its database from the DEF and extracts those
+wires at the layers' default width: about 3 times the resistance and two
+thirds of the capacitance of the flow's extraction of the router's own
+database, which uses the same rules (net-by-net figures in
+``runs/007-top-rounds.rst``). The trunk then reads about 80 ps later at SS
+and 100 ps later at FF there. Every figure that compares ``dsp_clk``
+registers with another clock, or with the mean arrival of the ``dsp_clk``
+registers that the port budgets count from, moves by as much; the flow's
+shift-mode stages and the clock figures above are on the flow's extraction,
+and ``signoff/pending`` lists what sign-off reads as a ``tool:`` row.
