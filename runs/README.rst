@@ -112,6 +112,87 @@ the run.
      - 85,733
      - 006
 
+   * - 11:31 sign-off 3 (empty build folder)
+     - lane
+     - sign-off, PASS
+     - +16.0
+     - 0
+     - +7.8
+     -
+     - 0
+     - 4,665
+     - 007
+   * - 11:40 shift-mode stages
+     - top
+     - final, GDS
+     - -68.7
+     -
+     - +9.8
+     -
+     - 0 (router)
+     -
+     - 007
+   * - 12:06 views with wires, shift bias
+     - top
+     - final, GDS
+     - +63.8
+     - 0
+     - +10.0
+     -
+     - 0 (router)
+     -
+     - 007
+   * - 12:11 sign-off 2
+     - top
+     - sign-off, stopped in DRC; FAIL (crossings, slack)
+     - -464 (func, SS)
+     -
+     - -70.8 (shift, FF)
+     -
+     - LVS clean
+     -
+     - 007
+   * - 12:44 chain sandwich
+     - top
+     - final, GDS
+     - -126.5
+     -
+     - +10.2
+     -
+     - 0 (router)
+     -
+     - 007
+   * - 12:54 false path on chain inputs
+     - top
+     - final, GDS
+     - +91.3
+     - 0
+     - +10.2
+     -
+     - 0 (router)
+     -
+     - 007
+   * - 13:16 bound with latency on chain inputs
+     - top
+     - final, GDS
+     - +44.4
+     - 0
+     - +10.0
+     -
+     - 0 (router)
+     - 86,148 (49%, lanes and SRAMs included)
+     - 007
+   * - 13:23 sign-off 3
+     - top
+     - sign-off, FAIL (slack, drc, levels)
+     - -37.0 (func, SS)
+     -
+     - -78.7 (shift, FF)
+     -
+     - LVS clean; 2,425 DRC markers (M6.W.2)
+     -
+     - 007
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.

@@ -13,3 +13,18 @@ bmrx_lane,setup_slack_ns,0.016028
 bmrx_lane,synth_cells,27380
 bmrx_lane,timed_endpoints,19534
 bmrx_lane,wire_length_um,235291
+heron_bmrx,bench_cycles,4073
+heron_bmrx,bench_payload_gbps,17.003
+heron_bmrx,cell_area_um2,7123.03
+heron_bmrx,core_area_um2,174847
+heron_bmrx,die_area_um2,176080
+heron_bmrx,excepted_endpoints,3992
+heron_bmrx,exceptions,17
+heron_bmrx,hold_slack_ns,-0.078742
+heron_bmrx,max_delays_ns,0.941
+heron_bmrx,period_ns,0.941
+heron_bmrx,power_mw,56.6146
+heron_bmrx,setup_slack_ns,-0.037018
+heron_bmrx,synth_cells,27107
+heron_bmrx,timed_endpoints,38872
+heron_bmrx,wire_length_um,812079
