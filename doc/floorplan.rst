@@ -249,7 +249,11 @@ straps of its rail. The mesh conducts along x only through M8 (1.6 um of every
 direction is the weaker one; with the M8 pairs every 20 um the sign-off run of
 09:48 read 2.245% of drop on VDD at the east lane and 2.039% on VSS at the
 trunk's root, against 2%. M8 takes no strap wider than 2 um, so the pairs were
-doubled instead.
+doubled instead. The stacks from M5 to M8 fill the whole 1.6 um overlap with
+cuts, which leaves M6 shapes 1.57 um tall where rule M6.W.2 allows 640 nm
+(2,425 markers in the sign-off run of 13:23); a cap of six rows of cuts
+clears them, and waits, as ``signoff/pending`` says, for the chain inputs'
+timing window that the trial layout with it lost.
 
 The drop budget is 2% of the supply for the top and 1% inside each lane, with
 each SRAM counted as 2 mW. The platform gives M8 and M9 no resistance, so the

@@ -195,6 +195,22 @@ copy of the lane's GDS (the GDS differs by its time stamp); the lane's run
 of 13:51 had judged this copy when ``levels`` was run alone at 15:19, and it
 passed.
 
+Trial of the stack cap
+----------------------
+
+The supply stacks from M5 to M8 were capped at six rows of cuts (commit
+2c3a411) and the top laid out again from its power grid (15:19 to 15:22).
+The flow's final report read -42.2 ps of functional setup on the top's odd
+chain inputs into the lanes' ring_clk chain heads (+44.4 ps before), with
+shift-mode hold +9.0 ps at FF after repair and a drop of 1.04% on VDD and
+0.98% on VSS without the lanes. Sign-off's slack check on that layout
+(``--only slack,ir``, 15:28) read functional setup -110.7 ps at SS and
+-22.7 ps at TT on those inputs and shift-mode hold -12.4 ps (SS), -41.3 ps
+(TT) and -70.7 ps (FF). The cap was taken back (commit 4901bc9), so that the
+flow builds the layout that went through the whole sign-off; a DRC run on
+the trial layout (``--only drc``, started at 15:28) had not finished when
+this was written.
+
 The project's own checks on the same layout (``make checks-top`` and the
 steps after its first failure, run one by one) are in
 ``runs/excerpts/heron_bmrx-checks.txt``.

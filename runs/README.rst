@@ -193,6 +193,17 @@ the run.
      -
      - 007
 
+   * - 15:22 stack cap (trial, taken back)
+     - top
+     - final, GDS; sign-off slack and ir only
+     - -42.2 (flow); -110.7 (sign-off, func, SS)
+     -
+     - -70.7 (shift, FF)
+     -
+     - DRC run unfinished
+     -
+     - 007
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.
