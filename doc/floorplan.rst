@@ -442,11 +442,17 @@ trees from the tree builder. ``ring_clk`` runs along the spine to the top's
 ring node and to every lane's ``ring_clk`` pin. In shift mode all three
 multiplexers select ``scan_clk``, so every register shifts through its own
 functional tree. The top's second chain passes from one tree to the next
-through lock-up latches, in the order ``ring_clk``, ``dsp_clk``, ``mac_clk``,
-so that each hop runs between two clocks whose functional crossings the
-constraints already bound; a hop straight from ``ring_clk`` to ``mac_clk``
-would be the only path between those two clocks and would need exceptions of
-its own, which match nothing in the netlist before the chains are stitched.
+through lock-up latches (four in all), in the order ``dsp_clk``,
+``ring_clk``, ``dsp_clk``, ``mac_clk``, ``dsp_clk``, so that each hop runs
+between two clocks whose functional crossings the constraints already bound,
+and its ports, timed against ``dsp_clk``, meet ``dsp_clk`` registers. A hop
+straight from ``ring_clk`` to ``mac_clk`` would be the only path between
+those two clocks and would need exceptions of its own, which match nothing
+in the netlist before the chains are stitched. Each lane's second chain
+begins on its ``ring_clk`` registers, so the top's odd chain inputs meet
+``ring_clk`` registers inside the lanes; the functional constraints bound
+those quiet paths by one ``dsp_clk`` period counted with both clocks'
+latency.
 
 In shift mode ``scan_clk`` reaches all three trees through their
 multiplexers, and the functional paths between the trees (the grant FIFO and

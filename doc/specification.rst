@@ -498,7 +498,9 @@ flops are swapped in after the floorplan, and the chains are stitched by
 location after global placement. The ASAP7 SDFH flops have only an inverted
 output, so a chain inverts at every flop, and the scan shift simulation
 expects the inversion. A chain stays within one clock tree or crosses to
-another through a lock-up latch. No chain ends on the first stage of a
+another through a lock-up latch; the top's second chain starts and ends on
+``dsp_clk`` registers and holds the ``ring_clk`` and ``mac_clk`` registers
+between pieces of the ``dsp_clk`` ones. No chain ends on the first stage of a
 synchronizer, because the scan port's long wire would then load its
 metastable node.
 
