@@ -190,7 +190,7 @@ does not exist yet, it is marked as planned.
        at global routing and on the extracted routed layout, and the
        ``mac_clk`` and ``ring_clk`` trees are set after the ``dsp_clk`` tree
        at both corners so that the buffers go on the paths back into them
-       (``doc/floorplan.rst``). The flow's own extraction then reads +10.2 ps
+       (``doc/floorplan.rst``). The flow's own extraction then reads +10.0 ps
        at FF; sign-off's reads -78.7 ps because of A5 (``signoff/pending``).
      - sign-off ``slack`` (hold, shift mode) at the top, run of 13:23
    * - A3 lane views without wires

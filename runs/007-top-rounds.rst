@@ -130,7 +130,7 @@ Rounds of the top
    * - ended 13:16
      - ea3cc51
      - a bound of one period with both clocks' latency on those inputs
-     - setup +44.4 ps, hold +10.0 ps; shift hold +26.6 ps (SS), +10.2 ps (FF)
+     - setup +44.4 ps, hold +10.0 ps; shift hold +26.6 ps (SS), +10.0 ps (FF)
        after repair
      - whole sign-off of 13:23 (below)
 
@@ -186,7 +186,7 @@ goals (17.003 Gb/s).
 
 Both slack misses follow from the trunk's width in sign-off's extraction
 (above); the flow's own extraction of the same layout reads +44.4 ps of
-functional setup and +10.2 ps of shift-mode hold at FF. DRC found 2,425
+functional setup and +10.0 ps of shift-mode hold at FF. DRC found 2,425
 markers of rule M6.W.2 (maximum vertical width of M6, 640 nm) on the supply
 stacks from M5 to M8, whose M6 shapes are 1.57 um tall, in the 365 windows
 that the deck ran on. ``levels`` failed because the lane's sign-off in that
