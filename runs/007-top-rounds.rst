@@ -208,8 +208,9 @@ shift-mode hold +9.0 ps at FF after repair and a drop of 1.04% on VDD and
 -22.7 ps at TT on those inputs and shift-mode hold -12.4 ps (SS), -41.3 ps
 (TT) and -70.7 ps (FF). The cap was taken back (commit 4901bc9), so that the
 flow builds the layout that went through the whole sign-off; a DRC run on
-the trial layout (``--only drc``, started at 15:28) had not finished when
-this was written.
+the trial layout (``--only drc``, 15:28 to 16:28) passed with no judged
+marker in its 365 windows, and its static drop was 1.19% on VDD and 0.99% on
+VSS (``--only slack,ir``).
 
 The project's own checks on the same layout (``make checks-top`` and the
 steps after its first failure, run one by one) are in

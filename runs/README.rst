@@ -200,7 +200,7 @@ the run.
      -
      - -70.7 (shift, FF)
      -
-     - DRC run unfinished
+     - DRC clean (365 windows)
      -
      - 007
 
