@@ -212,6 +212,9 @@ the trial layout (``--only drc``, 15:28 to 16:28) passed with no judged
 marker in its 365 windows, and its static drop was 1.19% on VDD and 0.99% on
 VSS (``--only slack,ir``).
 
+The trunk's arrival table of this layout (lane pins within 7.0 ps at SS, 356.2 to
+363.2 ps) is in ``runs/excerpts/heron_bmrx-trunk.txt``.
+
 The project's own checks on the same layout (``make checks-top`` and the
 steps after its first failure, run one by one) are in
 ``runs/excerpts/heron_bmrx-checks.txt``.
