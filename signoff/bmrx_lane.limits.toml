@@ -29,3 +29,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline at RTL freeze: the lane's cells at 58% of its core (109.296 x 76.950 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8450.0

@@ -74,3 +74,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_payload_gbps"
 min = 17.0
+
+# outline at RTL freeze: eight lanes at 58% with 10.4 um channels and the spine above them (959.04 x 183.60 um),
+# with room for one more 2.16 um step of the spine's height
+[[goal]]
+figure = "die_area_um2"
+max = 178200.0
