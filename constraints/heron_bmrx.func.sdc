@@ -56,17 +56,18 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n ri
 set_false_path -hold -from [get_ports {dsp_rst_n mac_rst_n ring_rst_n}]
 
 # scan chain ports, quiet in this mode
-set_input_delay {*}$dsp_outside -max 300 [get_ports scan_in*]
-set_input_delay {*}$dsp_outside -min 0 [get_ports scan_in*]
+# Each lane's second chain begins on its ring_clk registers, so scan_in[1], scan_in[3] and so on to scan_in[15] reach
+# ring_clk registers only, and they are budgeted against ring_clk like the ring ports. Against dsp_clk they would take
+# the trunk's latency into a path that carries nothing here: scan_en is held low, which holds every chain head on its
+# functional input (the capture cycle of scripts/scan_shift_sim.py shows it on the final netlist).
+set ring_chain_inputs [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11] scan_in[13] scan_in[15]}]
+set dsp_chain_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10] scan_in[12] scan_in[14] scan_in[16] scan_in[17]}]
+set_input_delay {*}$ring_outside -max 5500 $ring_chain_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_chain_inputs
+set_input_delay {*}$dsp_outside -max 300 $dsp_chain_inputs
+set_input_delay {*}$dsp_outside -min 0 $dsp_chain_inputs
 set_output_delay {*}$dsp_outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$dsp_outside -min 0 [get_ports scan_out*]
-# In this mode scan_en is low and the chain inputs are quiet. Each lane's second chain begins on ring_clk registers,
-# so scan_in[1], scan_in[3] and so on to scan_in[15] reach ring_clk registers inside the lanes, and the dsp_clk to
-# ring_clk bound above, which the inputs' budget from the dsp_clk registers' mean arrival already fills, would apply.
-# Those paths carry no data in this mode and shift only in the shift mode, where every tree carries scan_clk and they
-# are timed there; here they keep the bound of one dsp_clk period, counted with both clocks' latency as the inputs'
-# budget is
-set_max_delay 941 -from [get_ports scan_in*] -to [get_clocks ring_clk]
 
 # the grant FIFO crosses between mac_clk and dsp_clk through Gray pointers and synchronizers, and every crossing path is bounded to one dsp_clk period
 set_max_delay 941 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks dsp_clk]

@@ -450,9 +450,11 @@ straight from ``ring_clk`` to ``mac_clk`` would be the only path between
 those two clocks and would need exceptions of its own, which match nothing
 in the netlist before the chains are stitched. Each lane's second chain
 begins on its ``ring_clk`` registers, so the top's odd chain inputs meet
-``ring_clk`` registers inside the lanes; the functional constraints bound
-those quiet paths by one ``dsp_clk`` period counted with both clocks'
-latency.
+``ring_clk`` registers inside the lanes. The functional constraints budget
+those inputs against ``ring_clk``, like the ring ports, so that the quiet
+paths do not take the ``dsp_clk`` trunk's latency. With ``scan_en`` low every
+chain head takes its functional input; the capture cycle of
+``scripts/scan_shift_sim.py`` shows it on the final netlist.
 
 In shift mode ``scan_clk`` reaches all three trees through their
 multiplexers, and the functional paths between the trees (the grant FIFO and

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Shift simulation through every scan chain of a level's final netlist."""
+"""Shift simulation through every scan chain of a level's final netlist, and one capture with scan_en low."""
 
 import argparse
 import os
@@ -103,6 +103,7 @@ def testbench(module, design, chains, level):
     lines.append("    integer matched [0:%d];" % (CHAINS[level] - 1))
     lines.append("    integer unknown [0:%d];" % (CHAINS[level] - 1))
     lines.append("    integer first_bad [0:%d];" % (CHAINS[level] - 1))
+    lines.append(f"    reg [{CHAINS[level] - 1}:0] head;")
     for chain in chains:
         bits = [generator.randint(0, 1) for _ in range(PATTERN_BITS)]
         bits[0], bits[1] = 1, 0
@@ -143,6 +144,28 @@ def testbench(module, design, chains, level):
     lines.append(f"        for (cycle = 0; cycle < {CHAINS[level]}; cycle = cycle + 1)")
     lines.append('            $display("SHIFT chain %0d matched %0d unknown %0d first_bad %0d", '
                  "cycle, matched[cycle], unknown[cycle], first_bad[cycle]);")
+
+    # one capture with the enable low and unknown chain inputs: a chain head that took its chain input would hold
+    # an unknown, which reaches scan_out after the chain's length less one further edge
+    longest = max(chain["length"] for chain in chains)
+    lines.append("        scan_en = 0;")
+    lines.append(f"        scan_in = {CHAINS[level]}'bx;")
+    lines.append(f"        #{HALF_PERIOD_NS} shift_clock = 1;")
+    lines.append(f"        #{HALF_PERIOD_NS} shift_clock = 0;")
+    lines.append("        scan_en = 1;")
+    lines.append("        scan_in = 0;")
+    for chain in chains:
+        if chain["length"] == 1:
+            lines.append(f"        head[{chain['index']}] = scan_out[{chain['index']}];")
+    lines.append(f"        for (cycle = 0; cycle < {longest}; cycle = cycle + 1) begin")
+    lines.append(f"            #{HALF_PERIOD_NS} shift_clock = 1;")
+    lines.append(f"            #{HALF_PERIOD_NS} shift_clock = 0;")
+    for chain in chains:
+        if chain["length"] > 1:
+            lines.append(f"            if (cycle == {chain['length'] - 2}) head[{chain['index']}] = scan_out[{chain['index']}];")
+    lines.append("        end")
+    lines.append(f"        for (cycle = 0; cycle < {CHAINS[level]}; cycle = cycle + 1)")
+    lines.append('            $display("CAPTURE chain %0d head %b", cycle, head[cycle]);')
     lines.append('        $display("SHIFT done");')
     lines.append("        $finish;")
     lines.append("    end")
@@ -216,6 +239,9 @@ def simulate(level, netlists, out_dir, timeout):
     results = {}
     for match in re.finditer(r"SHIFT chain (\d+) matched (\d+) unknown (\d+) first_bad (-?\d+)", log):
         results[int(match.group(1))] = tuple(int(value) for value in match.groups()[1:])
+    heads = {}
+    for match in re.finditer(r"CAPTURE chain (\d+) head (\S+)", log):
+        heads[int(match.group(1))] = match.group(2).lower()
     if "SHIFT done" not in log:
         faults.append("the shift run did not finish")
 
@@ -224,9 +250,12 @@ def simulate(level, netlists, out_dir, timeout):
         index = chain["index"]
         matched, unknown, first_bad = results.get(index, (0, 0, -1))
         good = not chain["error"] and index in results and matched == PATTERN_BITS
+        head = heads.get(index, "none")
         rows.append((index, chain["length"], chain["inversions"] % 2 and "inverted" or "true",
-                     chain["latches"], f"{matched}/{PATTERN_BITS}", unknown,
+                     chain["latches"], f"{matched}/{PATTERN_BITS}", unknown, head,
                      chain["error"] or ("ok" if good else f"first bad bit {first_bad}")))
+        if head not in ("0", "1"):
+            faults.append(f"chain {index}: with scan_en low the chain head captured {head} from unknown chain inputs")
         if chain["error"]:
             faults.append(f"chain {index} {chain['error']}")
         elif index not in results:
@@ -234,7 +263,7 @@ def simulate(level, netlists, out_dir, timeout):
         elif not good:
             faults.append(f"chain {index}: {matched} of {PATTERN_BITS} bits out after {chain['length']} cycles, "
                           f"{unknown} unknown, first bad bit {first_bad}")
-    print_table(("chain", "flops", "polarity", "lock-up latches", "bits out", "unknown", "result"), rows)
+    print_table(("chain", "flops", "polarity", "lock-up latches", "bits out", "unknown", "head in capture", "result"), rows)
     return faults
 
 

@@ -64,6 +64,7 @@ expect fail "does not pass straight through" floorplan_top_lane_chain \
 scan="python3 scripts/scan_shift_sim.py lane"
 expect pass "" scan_good $scan --netlist $cases/scan/lane_good.v --out $out/scan_good
 expect fail "bits out" scan_stuck_enable $scan --netlist $cases/scan/lane_bad.v --out $out/scan_bad
+expect fail "captured x" scan_head_enable_high $scan --netlist $cases/scan/lane_bad_capture.v --out $out/scan_bad_capture
 expect fail "cannot run" scan_missing $scan --netlist $out/none.v --out $out/scan_missing
 
 # four-state simulation out of reset
