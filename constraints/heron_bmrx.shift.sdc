@@ -32,6 +32,17 @@ set_input_delay {*}$scan_outside -min 0 $data_inputs
 set_output_delay {*}$scan_outside -max 5500 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
+# Every flop is a scan flop, which scan_en holds on its chain input here, so no D pin captures in this mode, yet the
+# flop's hold arc on D is unconditioned and stays in the analysis. Those checks are cut: the cell takes SI whenever SE
+# is high, and the shift simulation of scripts/scan_shift_sim.py moves a pattern through every flop of all 18 chains.
+# Inside the lanes, every data input reaches only such D pins (their fanout on the routed lane), so those pins are
+# cut alike. The chain inputs (SI), the lock-up latches, the SRAMs, which keep writing in this mode, and the outputs
+# stay timed.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+set lane_data_inputs {smp_valid smp_xi* smp_xq* smp_yi* smp_yq* slot_* seed_* ring_in_* dsp_rst_n ring_rst_n}
+set_false_path -hold -to [get_pins [lmap name $lane_data_inputs {format u_lane*/%s $name}]]
+
 # the reset ports stay asynchronous in shift mode and enter through the same synchronizers, bounded to 941 ps
 set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n ring_rst_n}]
 # no hold check applies to an asynchronous reset port
