@@ -19,19 +19,21 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.5 -pitch 5.0 -offset 1.75 -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# the stacks pass M6 and M7 with cuts 0.08 um apart, as the V6 spacing rule needs
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+# the stacks pass M6 and M7 with cuts 0.08 um apart, as the V6 spacing rule needs, and at most six rows of cuts: a
+# stack as tall as the 1.6 um M8 strap leaves an M6 shape 1.57 um tall, over the 640 nm that rule M6.W.2 allows
+# (2,425 markers in the sign-off run of 13:23); six rows leave 0.45 um
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: their M5 strap pins drop from M8
 define_pdn_grid -macro -name lane -cells bmrx_lane -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 
 # SRAMs: M5 straps across the M4 rails, and up to M8
 define_pdn_grid -macro -name sram -cells fakeram_256x128 -voltage_domains CORE -halo 1.0 -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 
 pdngen
 run_hook after_pdn

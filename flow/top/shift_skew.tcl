@@ -2,8 +2,10 @@
 # of each tree, at every corner, and buffers ahead of the mac_clk and ring_clk multiplexers until each of those trees
 # reaches its registers at least skew_floor ps after the dsp_clk tree at every corner (see shift_balance.tcl for why
 # after). The buffers go between the last delay buffer and the multiplexer, so that the long scan_clk wires keep their
-# extracted parasitics.
-set skew_floor 15.0
+# extracted parasitics. The floor exceeds the 35 ps by which the ring_clk tree's lead over the trunk moves between SS
+# and FF, since the trunk's SLVT buffers and wide wires track the LVT trees only loosely, and the SRAMs, which keep
+# writing in this mode, capture from the ring node on the trunk's side.
+set skew_floor 40.0
 set skew_multiplexers {dsp_clk u_dsp_mux mac_clk u_mac_mux ring_clk u_ring_mux}
 
 # registers below a net, through buffers and inverters but not through clock gates or into macros and lanes
