@@ -59,25 +59,107 @@ Lane
 
 The lane's units, formats and phases are specified in *Lane* (lane.rst), and
 the equalizer, LMS update, carrier recovery and slicer in *Lane back end*
-(lane_backend.rst). The planned sizes at ``EQ_TAPS`` = 5 are these.
+(lane_backend.rst). The plan sized the lane at ``EQ_TAPS`` = 5, and the lane is
+built at 3 (see "Sizing parameter"). Registers and cells are those of the
+lane's synthesis for the layout of commit ea3cc51, counted by unit as "Area"
+describes.
 
-=================  ===========================================================  =====
-unit               function                                                     cells
-=================  ===========================================================  =====
-input registers    port registers for 24 sample bits and the valid              300
-acquisition        four complex correlators, peak search, frequency offset      8,000
-                   and polarization estimate
-derotator          NCO, sine and cosine table, two complex multipliers          2,000
-equalizer          2x2 butterfly FIR at T/2, four filters of EQ_TAPS complex    7,000
-                   taps, one X and one Y output per symbol from one set of
-                   multipliers used in turn
-LMS update         error, error derotated by the carrier phase, gradient        5,000
-                   products, tap accumulators
-carrier recovery   decision-directed phase loop per polarization                2,000
-slicer and output  DP-QPSK decisions, leaf tag, burst flags                     500
-burst controller   phases, seed load, writeback, settings taken at slot start   1,500
-ring node          ring stage, lane registers, crossings to ``dsp_clk``         700
-=================  ===========================================================  =====
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+     - planned cells
+     - registers
+     - cells
+   * - input registers
+     - ``u_input``
+     - port registers for the samples, slot events and seed words
+     - 300
+     - 177
+     - 215
+   * - acquisition
+     - ``u_acquisition``
+     - delay line, four complex correlators, peak search, frequency offset
+       and polarization estimate
+     - 8,000
+     - 2,539
+     - 8,790
+   * - derotator
+     - ``u_derotator``
+     - NCO, sine and cosine table, two complex multipliers
+     - 2,000
+     - 270
+     - 1,596
+   * - equalizer
+     - ``u_backend.u_equalizer``
+     - 2x2 butterfly FIR at T/2, four filters of ``EQ_TAPS`` complex taps,
+       one X and one Y output per symbol from one set of multipliers used in
+       turn
+     - 7,000
+     - 368
+     - 5,411
+   * - LMS update
+     - ``u_backend.u_lms``
+     - error, error derotated by the carrier phase, gradient products, tap
+       accumulators
+     - 5,000
+     - 497
+     - 6,183
+   * - carrier recovery
+     - ``u_backend.u_carrier``
+     - decision-directed phase loop per polarization, derotation of the
+       equalizer output
+     - 2,000
+     - 142
+     - 1,907
+   * - slicer and output
+     - ``u_backend.u_slicer``, ``u_output``
+     - DP-QPSK decisions, leaf tag, burst flags, registers of the ``sym_``,
+       ``wb_`` and ``busy`` ports
+     - 500
+     - 161
+     - 896
+   * - burst controller
+     - ``u_burst_ctrl``
+     - phases, seed load, writeback, settings taken at slot start
+     - 1,500
+     - 226
+     - 919
+   * - ring node
+     - ``u_ring_node``
+     - ring stage, lane registers, crossings to ``dsp_clk``
+     - 700
+     - 422
+     - 1,455
+   * - not attributed
+     -
+     - logic that several units drive and read
+     -
+     -
+     - 8
+   * - lane
+     -
+     -
+     - 27,000
+     - 4,802
+     - 27,380
+
+The lane comes within 400 cells of the plan's 27,000 only because ``EQ_TAPS``
+was lowered to 3 after the first synthesis, which found the back end at 5 taps
+4,700 cells over its plan (*Lane back end*). At 3 taps the LMS update is still
+1,200 cells over, in its gradient products and 16-bit tap accumulators. The
+acquisition is 800 over, and its delay line alone takes 3,706 cells, 1,638 of
+them registers that hold 63 entries of each polarization. The ring node is 750
+over, mostly because its status crossing holds the 128-bit snapshot twice,
+once on each side of the crossing. The slicer and output are 400 over because
+the output unit also registers the 128-bit writeback word. The derotator, the
+carrier recovery and the burst controller came in under their plan. The
+carrier recovery's figure includes the 804 cells of its derotation of the
+equalizer output, which feeds both the slicer and the LMS update and is fed by
+both the equalizer and the carrier loop, so that the count by fan-out cannot
+place it.
 
 The layout of leaf store word 3 (frequency offset, timing phase and
 polarization state) and the fixed-point formats are given in *Lane*. The known
@@ -97,22 +179,127 @@ training                   PRBS9, x^9 + x^5 + 1  0x1FF   0x0F0   256
 Top
 ~~~
 
-The top's units are specified in *Top* (top.rst).
+The top's units are specified in *Top* (top.rst). Registers and cells are
+those of the top's synthesis for the layout of commit ea3cc51, with the lanes
+and SRAMs as macros, counted by unit as "Area" describes.
 
-==================  ==========================================================  =========
-unit                function                                                    cells
-==================  ==========================================================  =========
-grant ingress       ``mac_clk`` side of the grant stream, asynchronous FIFO to  1,500
-                    ``dsp_clk``, grant decoder
-scheduler           timebase, a grant queue for each lane, slot events          3,000
-leaf store          SRAM wrapper, arbiter for writeback, seed read and ring     8 x 1,000
-                    access, 64 leaf valid flags (one store for each lane)
-clock control       regional gate and its enable register for each lane, scan   200
-                    clock multiplexers
-output registers    port registers for the symbol outputs                       400
-ring node           top registers, indirect access to the leaf stores           1,000
-reset control       a synchronizer for each reset port, pipelined distribution  300
-==================  ==========================================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+     - planned cells
+     - registers
+     - cells
+   * - grant ingress
+     - ``u_grant_ingress``
+     - ``mac_clk`` side of the grant stream, asynchronous FIFO of 8 words to
+       ``dsp_clk``, flush handshake
+     - 1,500 with the decoder
+     - 342
+     - 1,163
+   * - grant decoder
+     - ``u_grant_decoder``
+     - word pairing, grant rules, drop flags and counters
+     -
+     - 460
+     - 2,046
+   * - scheduler
+     - ``u_scheduler``
+     - timebase, a grant queue for each lane, slot events
+     - 3,000
+     - 2,305
+     - 8,279
+   * - slot event stages
+     - ``u_event_pipe0`` to ``7``
+     - four register stages from the scheduler to each lane column
+     -
+     - 672
+     - 1,367
+   * - leaf store
+     - ``u_leaf_store0`` to ``7``
+     - SRAM wrapper, arbiter for writeback, seed read and ring access, 64
+       leaf valid flags (one store for each lane)
+     - 8 x 1,000
+     - 8 x 354
+     - 8,906
+   * - access stages
+     - ``u_access_stage0`` to ``3``
+     - leaf store access request eastwards, result westwards
+     -
+     - 584
+     - 1,804
+   * - clock control
+     - ``u_clock_control``
+     - regional gate and its enable register for each lane, scan clock
+       multiplexers
+     - 200
+     - 56
+     - 196
+   * - output registers
+     - ``u_output_regs0`` to ``7``
+     - port registers for the symbol outputs
+     - 400
+     - 112
+     - 336
+   * - ring node
+     - ``u_ring_node``
+     - top registers, settings and status crossings, indirect access to the
+       leaf stores
+     - 1,000
+     - 905
+     - 2,851
+   * - ring return
+     - ``u_ring_return``
+     - register between ``u_lane7`` and the ``ring_out_`` ports
+     -
+     - 9
+     - 28
+   * - reset control
+     - ``u_reset_control``
+     - a synchronizer for each reset port, pipelined distribution
+     - 300
+     - 63
+     - 122
+   * - not attributed
+     -
+     - logic that several units drive and read
+     -
+     -
+     - 9
+   * - top's own logic
+     -
+     -
+     - 14,400
+     - 8,340
+     - 27,107
+
+The top's own logic takes 27,107 cells against the plan's 14,400. Every unit
+holds what this specification and *Top* ask of it, and nothing was padded or
+cut. The difference lies in the registers, whose widths the functions set,
+and in the cells that each register brings with it (see "Area"). The largest
+groups are these.
+
+- The scheduler's eight queues hold four grants of 50 bits each (a 32-bit
+  wake cycle, a 12-bit length and a 6-bit leaf), 1,600 registers. Each lane
+  also keeps the 32-bit free time of its last slot, its slot counter and its
+  current slot. The scheduler's logic is the queue heads' multiplexers and
+  the 32-bit compares of each head's wake cycle with the cycle counter.
+- Each leaf store registers a whole SRAM word twice, the seed word and the
+  writeback word of 128 bits each, and keeps its 64 leaf valid flags, 354
+  registers in all. At 1,013 to 1,147 cells a store is close to its plan.
+- The ring node holds the 32 status bytes on each side of the status
+  crossing (512 registers), the 128-bit write word and the 128-bit result of
+  the indirect access, and 64 bits of settings, 905 registers in all.
+- The grant decoder carries a command through three register stages, each
+  with its 32-bit times, and keeps six 8-bit drop counters. Its logic is the
+  32-bit lead and distance arithmetic of the grant rules. The grant ingress
+  is mostly the FIFO's eight 32-bit words.
+- The slot event stages (84 registers for each lane) and the access stages
+  (146 registers each, most of them the 128-bit result word) carry events
+  and results along the spine. The plan's table had no row for either, and
+  they take 3,171 cells.
 
 The scheduler sends each lane its events over pipelines of equal depth along
 the spine and issues them early by that depth, so every lane sees its slot
@@ -507,22 +694,88 @@ metastable node.
 Area
 ----
 
-==========================================================  ================================
-item                                                        estimate
-==========================================================  ================================
-cells in a lane (``EQ_TAPS`` = 5)                           27,000
-cells of the top's own logic (the units add to 14,400)      14,000
-cells in the block                                          8 x 27,000 + 14,000 = 230,000
-placed cell area of a lane, after scan, tree and repair     3,700 um2
-SRAMs, 16.72 x 84 um each                                   8 x 1,404 = 11,236 um2
-die                                                         850 x 170 um
-==========================================================  ================================
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - estimate
+     - built
+   * - cells in a lane
+     - 27,000 (``EQ_TAPS`` = 5)
+     - 27,380 (``EQ_TAPS`` = 3)
+   * - cells of the top's own logic
+     - 14,000 (the units add to 14,400)
+     - 27,107
+   * - cells in the block
+     - 8 x 27,000 + 14,000 = 230,000
+     - 8 x 27,380 + 27,107 = 246,147
+   * - cell area of a lane, after scan, tree and repair
+     - 3,700 um2
+     - 4,665 um2 routed
+   * - SRAMs, 16.72 x 84 um each
+     - 8 x 1,404 = 11,236 um2
+     - the same
+   * - die
+     - 850 x 170 um
+     - 959.04 x 183.60 um
+
+The cell counts are those of the synthesized netlists of the layout of commit
+ea3cc51 (``build/lane/1_synth.v`` and ``build/top/1_synth.v``), whose sources
+are the RTL of commit 407714a with the synthesis script and constraints of
+ea3cc51. The lane's cell area is that of its sign-off run of 11:31 and the die
+is given in *Floorplan and clocking* (floorplan.rst). The top's count includes a tie cell and the two buffers
+that drive ``scan_out[16]`` and ``scan_out[17]`` low until the chains are
+stitched, which sign-off's ``size`` check leaves out (27,104).
+
+``scripts/unit_cells.py`` counts each unit from a synthesized netlist.
+Registers and the cells kept by name carry their unit in their instance name.
+The logic cells of the flat netlist are anonymous, so each is given to the
+unit whose registers it feeds, or, where it feeds several units, to the unit
+whose registers drive it. A cell that several units both drive and read stays
+unattributed.
+
+.. code-block:: sh
+
+   python3 scripts/unit_cells.py lane --netlist build/lane/1_synth.v
+   python3 scripts/unit_cells.py top --netlist build/top/1_synth.v
+
+Registers set the counts more than the logic does. The kit's flip-flop
+(``DFFHQNx1``) has only an inverted output, and synthesis keeps every
+register holding its own value, so that the equivalence and sign-off checks
+can pair registers by name (``tools/README.rst``). A register that feeds
+another register, a port or a macro pin therefore takes an inverter after it.
+A register with a load enable takes a multiplexer that holds its value,
+because the kit has no enable flip-flop and synthesis inserts no clock gates.
+Scan adds nothing to these counts, because every flip-flop is swapped for a
+scan flip-flop one for one after the floorplan.
+
+=====  =========  ================  =================  ===========  ======
+level  registers  output inverters  hold multiplexers  other logic  cells
+=====  =========  ================  =================  ===========  ======
+lane   4,802      2,565             1,566              18,447       27,380
+top    8,340      6,455             4,347              7,965        27,107
+=====  =========  ================  =================  ===========  ======
+
+In the top, the registers with their inverters and hold multiplexers make
+19,142 of the 27,107 cells. In the lane the arithmetic dominates, and about
+half of its registers feed logic that absorbs the inversion.
+
+Synthesis aims at 941 ps at the slow corner. The same sources synthesized with
+the same script and an empty constraint file (runs of 17:09 and 17:10 of
+2026-12-20) give 23,920 cells for the lane and 27,035 for the top's own logic,
+so meeting the clock costs the lane 3,460 cells (13%), most of them in the LMS
+update (1,181) and the equalizer (744), and the top 72. The top synthesized
+the same way with its constraints reproduced the netlist of ea3cc51 byte for
+byte.
 
 The sign-off limits (``signoff/bmrx_lane.limits.toml`` and
-``signoff/heron_bmrx.limits.toml``) take 54,000 cells for a lane and 28,000
-for the top's own netlist as the reference of the size check, which fails at
-1.5 times that.
-These estimates are corrected from the first synthesis.
+``signoff/heron_bmrx.limits.toml``) lock 54,000 cells for a lane and 28,000
+for the top's own netlist, and the size check fails above 1.5 times those,
+81,000 and 42,000. The locked figures are twice the estimates on purpose.
+They bar gross growth and are not the estimate, because the synthesis
+settings alone can move a count by up to half (the output inverters and hold
+multiplexers are 40% of the top). The estimates of this section are the ones
+to compare a count with.
 
 Floorplan
 ---------
@@ -607,7 +860,7 @@ payload throughput                  17 Gb/s                             workload
                                                                         ``goals``
 LMS loop                            10 cycles or less                   lane testbench assertion
 seed load                           12 cycles or less                   testbench assertion
-size                                about 230,000 cells                 sign-off ``size``
+size                                estimates and bars in "Area"        sign-off ``size``
 scan                                18 chains, every register           own scan shift simulation
 control outputs after reset         never unknown                       own four-state simulation
 flat timing                         every mode and corner               own script

@@ -441,12 +441,14 @@ access fields from the ring node's ``ring_clk`` registers to the leaf stores.
 The SRAM inputs are driven through the arbiter from the store's registers and
 need the hold padding of the floorplan.
 
-In trial synthesis at the slow corner against 941 ps, without lanes and with
-the SRAMs as macros, the top without the ring node came to 22,600 cells, 7,435
-of them registers (20,700 with register enables turned into clock gates), and
-25,300 cells with the ring node. The leaf stores hold 2,800 of the registers,
-the scheduler 2,300, the event stages 670 and the access stages 580. Every
-path met 941 ps within 10 ps by the synthesis estimate, which trades area
+Synthesized at the slow corner against 941 ps, with the lanes and SRAMs as
+macros, the top's own logic comes to 27,107 cells, 8,340 of them registers
+(synthesis of the layout of commit ea3cc51). The leaf stores hold 2,832 of the
+registers, the scheduler 2,305, the ring node 905, the event stages 672 and
+the access stages 584, and the specification gives each unit's count. An
+earlier trial synthesis of the top without its ring node came to 22,600
+cells, and to 20,700 with register enables turned into clock gates. Every
+path met 941 ps within 10 ps by that trial's estimate, which trades area
 against the clock. Built for 650 ps, the longest path was the scheduler's
 queue head compare (read index, head multiplexer, 32-bit compare, queue
 level) at about 810 ps, so the 32-bit arithmetic of the decoder and the
