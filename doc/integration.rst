@@ -2,168 +2,546 @@ Integration
 ===========
 
 Heron-BMRX is one of four burst-mode receivers on the hub chip and owns eight
-of its 32 subcarriers. It is delivered as a hard block, ``heron_bmrx``, of
-about 850 x 170 um, which contains eight hardened ``bmrx_lane`` partitions
-and eight SRAMs. It takes samples from the channelizer, grants from the MAC
-and register accesses on a ring, and delivers symbols to the framer. Every
-port, word format and rule is given in *Interface* (interface.rst), and the
-design in *Specification* (specification.rst).
+of its 32 subcarriers. It is delivered as a hard block, ``heron_bmrx``, which
+contains eight hardened ``bmrx_lane`` partitions and eight
+``fakeram_256x128`` SRAMs. It takes samples from the channelizer, grants from
+the MAC and register accesses on a ring, and delivers symbols to the framer.
+Every port, word format and rule is given in *Interface* (interface.rst), and
+the design in *Specification* (specification.rst).
 
-Ports and clocks
-----------------
+The block is not signed off. Figures come from the layout of commit ea3cc51
+and its sign-off run of 13:23 (2026-12-20) unless a row names another run. A
+figure that depends on the layout will move with the final layout, and its
+run is named so that it can be replaced.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - outline (um)
+     - area (um2)
+     - locked die area goal (um2)
+   * - ``bmrx_lane``
+     - 109.296 x 76.950
+     - 8,410.3
+     - 8,450
+   * - ``heron_bmrx``
+     - 959.04 x 183.60
+     - 176,079.7
+     - 178,200
+
+The top's goal leaves room for one more 2.16 um step of its height
+(959.04 x 185.76 um, 178,151 um2). The eight lanes sit unrotated in a row
+along the south edge at x = 6.048 + 119.664 k um and y = 4.320 um, with
+10.368 um channels between them. The SRAMs sit in the spine along the north
+edge, one above each lane. The derivation of every size is in *Floorplan and
+clocking* (floorplan.rst), "Outline".
+
+The block uses every metal layer over its whole outline: signals on M1 to M7,
+supply straps on M8 and M9. Chip wiring must not cross it on any layer. The
+soft placement blockages in the channels and in the strip under the lanes are
+internal to the block.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side and place
+     - layer
+   * - ``smp_*`` bits of lane k, ``scan_in`` and ``scan_out`` bits 2k and
+       2k + 1
+     - south, under lane k, 1 um inside its edges
+     - M5
+   * - ``sym_*`` bits of lane k
+     - north, over lane k west of its SRAM
+     - M5
+   * - ``gnt_*``, ``ring_*``, ``mac_clk``, ``ring_clk``, ``test_mode``,
+       ``mac_rst_n``, ``ring_rst_n``, ``scan_in`` and ``scan_out`` bits 16
+       and 17
+     - west, from 2 um over the lanes to the north-west corner
+     - M4
+   * - ``dsp_clk``, ``scan_clk``
+     - west, 2.0 and 3.0 um above the south-west corner
+     - M4
+   * - ``dsp_rst_n``, ``scan_en``
+     - south, between the corner and lane 0
+     - M5
+   * - ``VDD``, ``VSS``
+     - M9 straps over the whole height, 1.5 um wide, a pair every 5 um
+     - M9
+
+In the constraints every input is driven by a ``BUFx4_ASAP7_75t_L`` and every
+output loads 10 fF.
+
+Power grid and static drop
+--------------------------
+
+The drop figures assume the chip's bumps on a 50 um grid for each rail,
+16 um square, with VDD bumps at x and y = 25 + 50 i um and VSS bumps at
+x and y = 50 + 50 i um from the block's origin. The supply sources are a point
+on every M9 strap that lies wholly under a bump of its rail, 152 for VDD and
+171 for VSS (``build/top/power_sources.toml``). The chip must place the block
+so that its bumps fall on these points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - width, pitch (um)
+   * - M9
+     - vertical, under the bumps
+     - 1.5, 5 per pair
+   * - M8
+     - horizontal, across the die
+     - 1.6, 10 per pair
+   * - M5
+     - in the spine, the channels and the strip, and over each SRAM's M4
+       rails
+     - 0.12, 5.4 per pair (2.4 over an SRAM)
+   * - M5 (lane)
+     - the lane's own supply pins, joined to M8 in stacks
+     - the lane's
+
+The static drop limit of the specification, 3% on each rail, is split into
+2% in the top's grid and 1% inside a lane, because a lane's cells see the
+top's drop at the lane's supply pins. Each SRAM counts 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - analysis
+     - VDD
+     - VSS
+     - limit
+   * - lane
+     - sign-off ``ir``, lane run of 11:31, fed at the lane's M5 pins
+     - 0.076%
+     - 0.077%
+     - 1%
+   * - top
+     - sign-off ``ir``, run of 13:23, fed at the bump points, with each
+       lane's power from the lane's own run
+     - 0.642%
+     - 0.704%
+     - 2%
+   * - top
+     - the flow's own analysis of the final stage at SS, without the lanes
+     - 0.81%
+     - 0.74%
+     - 2%
+
+No cell of the block therefore sees more than about 0.78% from the bumps.
+The drop ahead of the bumps is outside this budget. The figures rest on the
+SRAM's power and on the lane's own power run, so they are estimates, and
+they will change with the cap on the supply stacks listed under "Open
+items".
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - serves
+   * - ``dsp_clk``
+     - 941 ps
+     - hub PLL, 1.0625 GHz
+     - samples, lanes, scheduler, leaf stores, symbols
+   * - ``mac_clk``
+     - 2.56 ns
+     - MAC, asynchronous to the others
+     - the grant stream's side of the grant FIFO
+   * - ``ring_clk``
+     - 10 ns
+     - register ring, asynchronous to the others
+     - the ring nodes of the top and the lanes
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - every register, shift mode only
+
+``dsp_clk`` enters on M4 at the west edge, 2.0 um above the south-west corner,
+where it passes the scan clock multiplexer. The chip's tree ends at that pin.
+The block carries the clock on its own trunk of placed SLVT buffers on
+0.16 um M6 and M7 wires, north into the spine, east to its midpoint and in
+three equal splits to a tap over every lane, then through the lane's regional
+gate to the lane's clock pin. Every lane pin sees the same wire and the same
+buffers. The top's own registers and the SRAM clock pins hang on column trees
+below the taps, balanced to the lanes' registers. The trunk script is
+``flow/top/trunk.tcl`` and its arrival table at the lane pins is
+``build/top/trunk_arrival.rpt``.
+
+Port timing
+~~~~~~~~~~~
 
 Port delays are counted from the mean clock arrival at the block's registers,
-not from its clock pins. Every input is driven in the block's constraints by a
-``BUFx4_ASAP7_75t_L`` and every output loads 10 fF.
+not from the clock pins. The sample inputs have 0 to 380 ps and the symbol
+outputs 0 to 420 ps after the mean ``dsp_clk`` arrival, the grant stream 0 to
+1.28 ns after the mean ``mac_clk`` arrival and the ring 0 to 5.5 ns after the
+mean ``ring_clk`` arrival. The channelizer's launching registers and the
+framer's capturing registers must therefore be clocked from the same PLL
+output at the insertion given below. A difference counts in full against the
+380 ps and 420 ps. A channelizer register clocked earlier than the mean, or
+a framer register clocked later, also needs hold margin beyond the minimum
+delay of 0 that the block is timed with.
 
-=============================  ============  ====================  ==========================
-interface                      clock         side                  input and output delay
-=============================  ============  ====================  ==========================
-``smp_`` samples               ``dsp_clk``   south, under each     input 0 to 380 ps
-                                             lane
-``sym_`` symbols               ``dsp_clk``   north, over each      output 0 to 420 ps
-                                             lane
-``gnt_`` grant stream          ``mac_clk``   north-west            0 to 1.28 ns
-``ring_`` register ring        ``ring_clk``  north-west            0 to 5.5 ns
-``scan_in``, ``scan_out``      ``scan_clk``  chains 2k and 2k + 1  0 to 5.5 ns in shift mode
-                                             south under lane k,
-                                             16 and 17 north-west
-``dsp_clk``, ``scan_clk``                    south-west corner
-``mac_clk``, ``ring_clk``                    north-west end
-``dsp_rst_n``                  asynchronous  south-west corner
-``mac_rst_n``, ``ring_rst_n``  asynchronous  north-west end
-``test_mode``                  static        north-west end
-=============================  ============  ====================  ==========================
+.. list-table::
+   :header-rows: 1
 
-The placement of every pin, ``scan_en`` among them, is given in *Floorplan*
-(floorplan.rst).
+   * - figure (ps)
+     - flow's extraction, SS
+     - flow's extraction, FF
+     - sign-off's extraction, SS
+     - sign-off's extraction, FF
+   * - mean ``dsp_clk`` arrival at the registers
+     - 527.8
+     - 349.2
+     - 606.0
+     - 443.6
+   * - largest offset of a port register from that mean
+     - 24.4
+     - 16.1
+     - 30.5
+     - 21.6
+   * - ``dsp_clk`` insertion, worst register or SRAM pin
+     - 585.7
+     - 383.4
+     - 674.5
+     - 489.4
+   * - ``dsp_clk`` at the lane clock pins
+     - 380.1 to 387.5
+     - 266.4 to 274.1
+     - 456.6 to 474.2
+     - 361.5 to 377.8
+   * - ``dsp_clk`` skew across the domain
+     - 112.7
+     - 58.6
+     - 123.4
+     - 68.8
+   * - mean ``mac_clk`` arrival
+     - 221.6
+     - 141.7
+     - 222.6
+     - 143.4
+   * - mean ``ring_clk`` arrival
+     - 629.8
+     - 392.4
+     - 636.1
+     - 399.6
 
-.. table:: clocks
+The means and port register offsets are the midpoint of the early and late
+arrival, from the flow's clock report of the final stage
+(``build/top/reports/clocks.rpt``) and from sign-off's ``clocks`` check of the
+run of 13:23. The insertion, lane pin and skew figures are late arrivals with
+the 5% derate, from ``scripts/clock_report.tcl`` on each extraction
+(``runs/excerpts/heron_bmrx-checks.txt``). At TT sign-off reads a mean
+``dsp_clk`` arrival of 499.3 ps.
 
-   ============  ==========  ===============================================
-   clock         period      source
-   ============  ==========  ===============================================
-   ``dsp_clk``   941 ps      hub PLL, 1.0625 GHz
-   ``mac_clk``   2.56 ns     MAC, asynchronous to the others
-   ``ring_clk``  10 ns       register ring, asynchronous to the others
-   ``scan_clk``  10 ns       tester, shift mode only
-   ============  ==========  ===============================================
+The two extractions differ on the trunk alone. The flow extracts the router's
+own database, which keeps the trunk's 0.16 um wires. Sign-off builds its
+database from the DEF and extracts those wires at the default width of
+0.032 um, about 3 times the resistance, so it puts the trunk about 80 ps later
+at SS and 100 ps later at FF than the layout has it, although the DEF and the
+GDS carry the wide wires. The flow's figures are the ones for the chip to
+match, and the flow's SPEF (``build/top/final.spef``) is the one to time the
+block with. Wires of the default width read the same in both, and the drop,
+DRC and LVS results do not depend on the extraction.
 
-Clock assumption
-----------------
+Crossings
+~~~~~~~~~
 
-The channelizer and the framer must be clocked from the same PLL as
-``dsp_clk`` and at the same insertion as the block's registers. The sample
-and symbol budgets hold only when the registers that launch samples and
-capture symbols see the same edge at the same time as the block's port
-registers, which sit within 30 ps of the block's mean arrival. That mean is
-planned at about 540 ps after the ``dsp_clk`` pin at the slow corner and is
-reported with the hand-off views. A difference in insertion between the chip's
-registers and the block's counts in full against the 380 ps and 420 ps
-budgets, and the minimum input delay of 0 leaves no room for a chip register
-that is clocked late.
+``mac_clk`` and ``ring_clk`` are asynchronous to ``dsp_clk`` and to each
+other, and the chip may take them from any source. No functional path runs
+between ``mac_clk`` and ``ring_clk``. Every crossing is bounded by one
+``dsp_clk`` period (941 ps) without clock latency and has no hold check.
 
-Clock entry and trunk
----------------------
+.. list-table::
+   :header-rows: 1
 
-``dsp_clk`` and ``scan_clk`` enter at the south-west corner, where a
-multiplexer selects ``scan_clk`` in shift mode. The chip's tree ends at the
-``dsp_clk`` pin, and the block carries the clock on its own balanced trunk.
-The trunk runs north into the spine, east to the midpoint and splits in equal
-halves three times to a tap above every lane, so every lane's clock pin sees
-the same wire and the same buffers from the corner, within 25 ps. Each tap
-feeds a regional clock gate, which the block closes while its lane has no
-work. The trunk is built by its own script, which writes an arrival report
-at the eight lane clock pins.
+   * - crossing
+     - clocks
+     - scheme
+   * - grant FIFO
+     - ``mac_clk`` to ``dsp_clk``
+     - 8-word FIFO, Gray pointers through two-flop synchronizers, flush
+       handshake both ways
+   * - settings
+     - ``ring_clk`` to ``dsp_clk``
+     - holding registers, committed set, four-phase handshake
+   * - status
+     - ``dsp_clk`` to ``ring_clk``
+     - snapshot captured on a synchronized request
+   * - leaf store access
+     - ``ring_clk`` to ``dsp_clk`` and back
+     - request registers and four-phase handshake, result as a snapshot
+   * - ``cfg_pending`` of a lane
+     - ``ring_clk`` to ``dsp_clk``
+     - two-flop synchronizer into the gate enable
+   * - reset ports
+     - asynchronous
+     - two-flop synchronizer in the port's own clock
 
-``mac_clk`` and ``ring_clk`` enter at the north-west end, each through its own
-scan clock multiplexer. ``mac_clk`` serves only the grant ingress there, and
-``ring_clk`` runs along the spine to every lane.
+Regional gates
+--------------
 
-Power
------
+Each lane's clock passes an ICG cell at its tap, and the top closes it while
+the lane has nothing to do. The gate's enable register is high in these
+cases.
 
-The block has its supply mesh on M8 and M9 and expects the chip's bumps at a
-50 um pitch for each rail on M9, which its own sign-off uses as the supply
-sources. Its static IR drop from those bumps to its cells is held within 3%
-per rail, 2% in the top's mesh and 1% inside a lane. Each SRAM counts 2 mW.
-The drop ahead of the bumps is outside that budget.
+.. list-table::
+   :header-rows: 1
 
-Lanes route on M1 to M5 and the top on M1 to M7. Chip signals must keep off
-M1 to M7 over the block and off its M8 and M9 straps.
+   * - term
+     - enable register high
+   * - a slot of the lane
+     - from one cycle before ``slot_start`` reaches the lane's pins to the
+       cycle after ``slot_end``
+   * - lane ``busy``
+     - from one cycle after it rises to one cycle after it falls
+   * - lane ``cfg_pending``
+     - from three cycles after it rises to three cycles after it falls
+   * - ``dsp_clk`` reset
+     - from the cycle after the lane's reset falls to 8 cycles after it rises
+   * - top setting 0, bit 1
+     - while it is 1, from 5 cycles after it changes
+   * - ``test_mode``
+     - always, through the gate's test enable
+
+A granted slot therefore opens its lane's gate one ``dsp_clk`` cycle before
+``slot_start`` at the lane. The wake term leaves the scheduler's queue 7
+cycles before the slot start and reaches the gate's enable register through
+the slot event pipeline.
 
 Resets
 ------
 
-The three reset ports are asynchronous at the pins and are synchronized inside,
-and every register behind them resets synchronously. The rules for the chip's
-reset sequencing follow from that.
+The three reset ports are asynchronous at the pins. Each passes a two-flop
+synchronizer in its own clock, and every register behind it resets
+synchronously, so a domain's clock must run while its reset is asserted.
 
-- The domain's clock must run while its reset is asserted.
-- A reset must be held low for at least 8 cycles of its own clock: 7.5 ns for
-  ``dsp_rst_n``, 20.5 ns for ``mac_rst_n`` and 80 ns for ``ring_rst_n``.
-- The resets may be asserted and released in any order, and each may be used
-  alone. *Interface*, "Reset behaviour", gives what each does.
-- After a ``dsp_rst_n`` the MAC must send a timebase alignment before any
-  grant, because grants are dropped until the timebase is aligned.
-- After a ``ring_rst_n`` the settings return to their defaults until they are
-  written and committed again.
+.. list-table::
+   :header-rows: 1
 
-No port accepts a transfer while the logic behind it is in reset, and
-``gnt_ready`` stays low until the grant FIFO's flush has completed on both
-sides.
+   * - reset
+     - shortest assertion
+     - loads follow the port after
+     - alone, it does
+   * - ``dsp_rst_n``
+     - 8 cycles, 7.5 ns
+     - 6 ``dsp_clk`` cycles
+     - clears the timebase, the grant queues, every lane's burst and output,
+       the leaf valid flags and the FIFO's ``dsp_clk`` side, and flushes the
+       FIFO. Grants are dropped until the MAC aligns the timebase again. The
+       lanes' settings are sent again from the ring side, and every regional
+       gate is open until 8 cycles after the lanes leave reset.
+   * - ``mac_rst_n``
+     - 8 cycles, 20.5 ns
+     - 3 ``mac_clk`` cycles
+     - clears the FIFO's ``mac_clk`` side and flushes both sides. Queued
+       grants and bursts go on.
+   * - ``ring_rst_n``
+     - 8 cycles, 80 ns
+     - 3 ``ring_clk`` cycles
+     - clears the ring nodes and the settings, which return to their
+       defaults and reach every lane at its next slot start. The grant path
+       and the bursts go on.
+
+The resets may be asserted and released in any order, and each may be used
+alone. At power-up the chip holds all three low for at least 80 ns with every
+clock running and releases them. ``gnt_ready`` then rises once the grant
+FIFO's flush has completed on both sides (17 ns after the release in
+simulation), and the MAC's first command must be a timebase alignment. Ring
+bytes that arrive while ``ring_rst_n`` is low are dropped, and the block's
+``ring_rst_n`` must rise no later than that of the ring node that drives
+``ring_in_`` (*Interface*, "Reset behaviour of the ring").
+
+No port accepts a transfer while the logic behind it is in reset.
 
 Grant lead time
 ---------------
 
-A grant must be decoded at least 128 ``dsp_clk`` cycles (about 121 ns) before
+A grant must be decoded at least 128 ``dsp_clk`` cycles (about 120 ns) before
 its slot start, or it is dropped as late. The MAC must therefore send the
 second word of a grant that much earlier, plus the latency of the grant
-ingress given in *Top* (top.rst), plus any time that ``gnt_ready`` is held low.
-In ``mac_clk`` cycles that is 48, rounded up. A lane holds at most four queued
-grants, the grant FIFO holds eight words, and the next slot on a lane may start
-no earlier than 64 cycles after the previous slot ends. Dropped grants are
-counted in the top's status registers.
+ingress given in *Top* (top.rst), plus any time that ``gnt_ready`` is held
+low. The 128 cycles alone are 48 ``mac_clk`` cycles, rounded up. A lane holds
+at most four queued grants, the grant FIFO holds eight words, and the next
+slot on a lane may start no earlier than 64 cycles after the previous slot
+ends. Dropped grants are counted in the top's status registers.
 
 Scan
 ----
 
-The block is fully scanned in 18 chains with their own ports. Two modes are
-timed.
+Every register is a scan flip-flop, on 18 chains with their own ports. Two
+modes are timed.
 
 =========  =============  ===========  ===========================================
 mode       ``test_mode``  ``scan_en``  clocks
 =========  =============  ===========  ===========================================
 ``func``   0              0            functional clocks
-``shift``  1              1            ``scan_clk`` on every register, regional
-                                       gates open
+``shift``  1              1            ``scan_clk`` on every register through its
+                                       own tree, every regional gate open
 =========  =============  ===========  ===========================================
 
-The chains are stitched by location after placement, so their lengths are
-known only from the built block and are given with the hand-off views. Every
-scan flop inverts, so a chain with an odd number of flops returns the
-complement of what was shifted in. ``test_mode`` is static and must be 0 in
-functional operation.
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
---------------
+   * - chains
+     - ports
+     - flip-flops each
+     - lock-up latches
+     - output
+   * - 2k (k = 0 to 7)
+     - south, under lane k
+     - 2,401
+     - none
+     - inverted
+   * - 2k + 1 (k = 0 to 7)
+     - south, under lane k
+     - 2,401
+     - 1
+     - inverted
+   * - 16
+     - west, north-west end
+     - 4,170
+     - none
+     - true
+   * - 17
+     - west, north-west end
+     - 4,170
+     - 4
+     - true
 
-The Makefile's hand-off target builds these views from the checkout.
+The chains are stitched by location, so their lengths come from the built
+block (scan shift simulation and floorplan check of the layout of ea3cc51,
+``runs/excerpts/heron_bmrx-checks.txt``). A bit leaves a chain after exactly
+its flip-flop count of shift cycles, 41.7 us for the longest at 10 ns. Every
+scan flip-flop inverts, so a chain with an odd count returns the complement
+of what was shifted in. Chain 17 passes from the ``dsp_clk`` tree to
+``ring_clk``, back, to ``mac_clk`` and back, through its lock-up latches, and
+each odd lane chain crosses from ``ring_clk`` to ``dsp_clk`` once.
 
-=====================================  ============================================
-view                                   content
-=====================================  ============================================
-lane abstract (LEF)                    ``bmrx_lane`` outline, pins and blockages
-lane timing model (Liberty)            ``bmrx_lane`` at the slow and the fast
-                                       corner
-lane and top GDS                       ``bmrx_lane`` alone, and ``heron_bmrx`` with
-                                       the lanes and SRAMs merged
-netlists and parasitics (SPEF)         both levels, from the routed databases
-constraints (SDC)                      both levels, one for ``func`` and one for
-                                       ``shift``
-trunk script and arrival report        the trunk as built and its arrival at the
-                                       eight lane clock pins at each corner
-=====================================  ============================================
+The shift mode's constraints are ``constraints/heron_bmrx.shift.sdc``.
+``scan_clk`` has a period of 10 ns with 300 ps of setup and 8 ps of hold
+uncertainty. ``test_mode`` and ``scan_en`` are held at 1. Every data input
+(``scan_in``, ``smp_``, ``gnt_data``, ``gnt_valid`` and ``ring_in_``) has 0
+to 5.5 ns and every output 0 to 5.5 ns, counted from the mean ``scan_clk``
+arrival at the registers (757.8 ps at SS on sign-off's extraction). The reset
+ports stay bounded to 941 ps without a hold check.
 
-Figures that rest on the SRAM's single typical timing view or on the lane's
-abstract are estimates.
+``test_mode`` is static and must be 0 in functional operation. At 1 it
+selects ``scan_clk`` on the ``dsp_clk``, ``mac_clk`` and ``ring_clk`` trees
+and opens every regional gate. ``scan_en`` enters on the south edge beside
+the south-west corner and reaches 8,348 shift enable pins. It is constant in
+both timed modes, so its own transitions are not timed.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power at the workload (mW)
+     - source
+   * - the top's own cells
+     - 16.7
+     - sign-off ``power``, run of 13:23, TT, bench run ``test=workload``
+   * - eight SRAMs
+     - 39.9 (estimate)
+     - the same run, with 2.99 mW each from the SRAM's typical view and the
+       2 mW each that the limits add
+   * - eight lanes
+     - 137.3 (estimate)
+     - 8 x 17.16 mW, lane sign-off run of 11:31, TT, lane bench run
+       ``test=bursts``
+   * - block
+     - 193.9 (estimate)
+     - the sum of the rows above
+
+Sign-off's figure for the top, 56.6 mW, holds the first two rows only,
+because the lane's timing view carries no power. The lane's figure comes from
+the lane's own bench, whose activity differs from a lane's in the top's
+workload run.
+
+Delivered views
+---------------
+
+The views come from ``make lane`` and ``make top`` on this checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - lane layout, abstract and timing views
+     - ``build/lane/final.gds``, ``build/lane/bmrx_lane.lef``,
+       ``build/lane/bmrx_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib``, written
+       from the lane's extracted wires
+   * - top layout, with the lanes and SRAMs merged
+     - ``build/top/final.gds``
+   * - netlists, DEF and parasitics of both levels
+     - ``build/<level>/final.v``, ``final.def``, ``final.spef`` (the flow's
+       extraction)
+   * - constraints, both modes
+     - ``constraints/heron_bmrx.func.sdc``, ``constraints/heron_bmrx.shift.sdc``
+       and the lane's pair
+   * - trunk script and arrival report
+     - ``flow/top/trunk.tcl``, ``build/top/trunk_arrival.rpt`` and
+       ``build/top/trunk_summary.rst``
+   * - supply source points
+     - ``build/top/power_sources.toml``
+
+No abstract (LEF) or timing view (Liberty) of ``heron_bmrx`` is built, and
+the Makefile has no target of its own for the views. Figures that rest on the
+SRAM's typical-only view or on the lane's abstract are estimates.
+
+Open items
+----------
+
+The first three rows and the mutant row stand in ``signoff/pending``. All
+figures are of the layout of ea3cc51.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - effect on integration
+   * - sign-off's extraction of the trunk (``tool:`` rows)
+     - functional setup -37.0 ps at SS on the odd chain inputs into the
+       lanes, shift-mode hold -78.7 ps at FF, against +44.4 ps and +10.0 ps
+       on the flow's extraction
+     - the layout is not affected, but sign-off's slack figures and its port
+       reference stand about 80 ps late at SS
+   * - rule M6.W.2 on the supply stacks
+     - 2,425 markers, M6 shapes 1.57 um tall against 640 nm
+     - the GDS is not DRC clean. A cap of six rows of cuts clears the
+       markers, and in its trial (run of 15:28) the drop rose to 1.19% and
+       0.99% and the odd chain inputs lost 42 ps of setup
+   * - ``clock-skew-top``
+     - ``dsp_clk`` domain skew 112.7 ps at SS against 100 (flow's
+       extraction)
+     - none at the ports, and the block's own timing passes on the flow's
+       extraction
+   * - port registers against the mean arrival
+     - 30.5 ps at SS on sign-off's extraction against the specification's
+       30 ps, 24.4 ps on the flow's
+     - 0.5 ps over, on sign-off's figures only
+   * - ``tool-mutants-ring``
+     - the ring nodes are kept out of the mutant check
+     - none
+   * - views of the top
+     - no LEF or Liberty of ``heron_bmrx``
+     - the chip places the block from its GDS and DEF
