@@ -122,7 +122,8 @@ top's drop at the lane's supply pins. Each SRAM counts 2 mW.
      - VSS
      - limit
    * - lane
-     - sign-off ``ir``, lane run of 11:31, fed at the lane's M5 pins
+     - sign-off ``ir``, lane run of 13:51 on the lane of the run of 11:31,
+       fed at the lane's M5 pins
      - 0.076%
      - 0.077%
      - 1%
