@@ -39,13 +39,14 @@ checks-lane:
 	python3 scripts/scan_shift_sim.py lane
 	python3 scripts/xprop_check.py lane
 
-# the top's clock figures twice: on sign-off's extraction, which reads the trunk's 0.16 um wires at the default width,
-# and on the flow's extraction of the router's own database, which keeps their width
+# the top's clock figures and flat timing twice: on sign-off's extraction, which reads the trunk's 0.16 um wires at
+# the default width, and on the flow's extraction of the router's own database, which keeps their width
 checks-top: checks-lane
 	python3 scripts/check_floorplan.py top
 	LEVEL=top sta -no_init -no_splash -exit scripts/clock_report.tcl
 	LEVEL=lane RESULT_DIR=$(BUILD)/checks/clock_flow sta -no_init -no_splash -exit scripts/clock_report.tcl
 	LEVEL=top RESULT_DIR=$(BUILD)/checks/clock_flow SPEF=$(BUILD)/top/final.spef sta -no_init -no_splash -exit scripts/clock_report.tcl
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+	RESULT_DIR=$(BUILD)/checks/flat_flow TOP_SPEF=$(BUILD)/top/final.spef sta -no_init -no_splash -exit scripts/flat_timing.tcl
 	python3 scripts/scan_shift_sim.py top
 	python3 scripts/xprop_check.py top
