@@ -94,6 +94,24 @@ expect pass "" flat_good flat good $cases/flat/top_good.v $cases/flat/top_good.s
 expect fail "setup WNS" flat_long_path flat bad $cases/flat/top_bad.v $cases/flat/top_bad.spef
 expect fail "missing" flat_missing flat missing $cases/flat/top_good.v $out/none.spef
 
+# hand-off views: abstract against timing view, GDS extent, lane merged into the top
+views_cases=tests/cases/views
+views="python3 scripts/check_views.py"
+lane_abstract="--lef $views_cases/lane.lef"
+top_abstract="--lef $views_cases/top.lef --lib SS=$views_cases/top.lib --lane-gds $out/views/lane_good.gds"
+python3 $views_cases/gds_cases.py $out/views > $out/views_gds.log 2>&1
+expect pass "" views_lane_good $views lane $lane_abstract --lib SS=$views_cases/lane.lib --gds $out/views/lane_good.gds
+expect fail "busy is output in the abstract, input" views_lane_direction \
+    $views lane $lane_abstract --lib SS=$views_cases/lane_bad_direction.lib --no-gds
+expect fail "2 bits \[1:0\] in the abstract, 3 bits" views_lane_bus \
+    $views lane $lane_abstract --lib SS=$views_cases/lane_bad_bus.lib --no-gds
+expect fail "cell area 31.671" views_lane_area $views lane $lane_abstract --lib SS=$views_cases/lane_bad_area.lib --no-gds
+expect fail "outside the abstract's outline" views_lane_extent \
+    $views lane $lane_abstract --lib SS=$views_cases/lane.lib --gds $out/views/lane_bad_extent.gds
+expect fail "cannot run" views_lane_missing $views lane $lane_abstract --lib SS=$out/none.lib --no-gds
+expect pass "" views_top_good $views top $top_abstract --gds $out/views/top_good.gds
+expect fail "has 0 shapes" views_top_unmerged $views top $top_abstract --gds $out/views/top_bad_unmerged.gds
+
 echo
 if [ $failed -ne 0 ]; then
     echo "SELFTEST FAIL: $failed of $((passed + failed)) cases wrong"
