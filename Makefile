@@ -218,3 +218,4 @@ clean-top:
 FORCE:
 
 include flow/ci.mk
+include flow/views.mk
