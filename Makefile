@@ -204,6 +204,7 @@ signoff: lane top
 	@status=0; \
 	signoff run signoff/bmrx_lane.toml || status=1; \
 	signoff run signoff/heron_bmrx.toml || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
