@@ -1,0 +1,239 @@
+Hand-off views
+==============
+
+Both levels are handed on as a set of views written from their routed
+databases, ``build/lane/8_final.odb`` and ``build/top/8_final.odb``.
+``make views`` writes them into ``build/views/lane`` and ``build/views/top``,
+lists them in ``build/views/MANIFEST.tsv`` and checks each level's abstract
+against its timing views and its GDS. It reads the finished layout and builds
+none of it, so ``make lane`` and ``make top`` must have run first. The views
+are never committed.
+
+Views
+-----
+
+``NAME`` is ``bmrx_lane`` or ``heron_bmrx`` and ``CORNER`` is ``SS``, ``TT``
+or ``FF``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - lane
+     - top
+   * - ``NAME.gds``
+     - layout
+     - copy of ``build/lane/final.gds``
+     - copy of ``build/top/final.gds``, which carries the lane's layout
+   * - ``NAME.lef``
+     - abstract: outline, pins, blockages
+     - copy of ``build/lane/bmrx_lane.lef``
+     - written from the routed database
+   * - ``NAME_CORNER.lib``
+     - timing model of the block
+     - copy of ``build/lane/bmrx_lane_CORNER.lib``
+     - written from the routed database
+   * - ``NAME.v``, ``NAME_pg.v``
+     - routed netlist without and with supply pins
+     - written
+     - written
+   * - ``NAME_CORNER.spef``
+     - parasitics
+     - written
+     - written
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - constraints of each mode
+     - copy of ``constraints/``
+     - copy of ``constraints/``
+
+The lane's abstract and timing views are copied, not written again, because
+they are the views that the top was built and timed with. The top's GDS is
+the one that the flow merges from the routed DEF, the cells' layouts and the
+lane's GDS. The SRAM has an abstract only in the platform, so each
+``fakeram_256x128`` instance in the top's GDS is an empty cell, and the
+chip's own SRAM layout must be merged in its place.
+
+The netlists and the parasitics come from one session of the router on the
+routed database. The parasitics are extracted with the platform's extraction
+rules exactly as the final stage extracts them for its timing figures. The
+rules hold one model, which the final stage reads at every corner, so the
+three SPEF files of a level are the same extraction under three names. On
+the layouts below they are byte for byte the final stage's
+``build/LEVEL/final.spef``, and the netlists its ``final.v``.
+
+The top's timing model is written for each corner in a session of its own,
+because with several corners loaded the fast model is written with the slow
+delays. Each session times the routed database on that corner's SPEF with
+the functional constraints, less the ``set_driving_cell`` lines that name
+the slow library, as the lane's models are made. ``scan_en`` is left free
+and the chain inputs keep their setup checks. The model leaves out the path
+exceptions given with ``-through`` or ``-to``, such as the bound from
+``scan_in`` to ``ring_clk``, so its checks at those pins are tighter than
+the block's own.
+
+The constraints source the sign-off command's SDC helper for
+``at_mean_arrival``, which the chip team needs in order to read them.
+
+Manifest
+--------
+
+``MANIFEST.tsv`` has one line for each view, sorted by level and name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``file``
+     - path below ``build/views``
+   * - ``bytes``
+     - size
+   * - ``md5``
+     - checksum of the content
+   * - ``commit``
+     - ``git rev-parse HEAD`` when the manifest was written, with
+       ``-dirty`` added when the checkout had any change or new file
+
+The manifest is rewritten only when a line changes.
+
+Rebuilding
+----------
+
+Each view is made again only when the content of its inputs changes: the
+routed database, the scripts in ``flow/views`` and ``flow/common/setup.tcl``,
+the level's constraints, the lane views that the top reads, and the settings
+of the level. The copies follow the content of the file they copy. A change
+of date alone redoes nothing but the copies of the constraints. A run with
+nothing to do takes about 17 s, most of it for the checksums and for reading
+the GDS in the check.
+
+Check
+-----
+
+``scripts/check_views.py LEVEL`` compares the abstract with the timing view
+of every corner and looks at the GDS. It prints a table and ends with
+``CHECK PASS views_LEVEL`` or ``CHECK FAIL views_LEVEL: reason`` like the
+other checks of ``scripts/``, and a file that is missing or cannot be read
+fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - cell
+     - the one cell of the timing view is the abstract's macro, of class
+       ``BLOCK``
+   * - signal pins
+     - the same bits in both
+   * - directions
+     - the same direction for every bit
+   * - buses
+     - the same buses, each of the same width and index range
+   * - supply pins
+     - ``USE POWER`` and ``USE GROUND`` pins of the abstract match the
+       ``primary_power`` and ``primary_ground`` pins of the timing view
+   * - area
+     - the timing view's cell area equals the abstract's outline, within
+       0.01%
+   * - GDS top cell
+     - one top cell, named as the macro
+   * - GDS extent
+     - within the abstract's outline
+   * - lane layout merged (top)
+     - the ``bmrx_lane`` cell of the top's GDS has the shapes, placed cells
+       and extent of the lane's own GDS, and is placed at least once
+
+Empty macro cells of the top's GDS other than the lane are listed as notes.
+Options give other files (``--lef``, ``--lib CORNER=FILE``, ``--gds``,
+``--lane-gds``) or leave out the GDS (``--no-gds``).
+
+``scripts/selftest.sh`` runs the check on the small abstracts and timing
+views in ``tests/cases/views`` and on layouts that
+``tests/cases/views/gds_cases.py`` writes into the self-test's folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected result
+   * - ``views_lane_good``
+     - ``lane.lef``, ``lane.lib``, a layout within the outline
+     - pass
+   * - ``views_lane_direction``
+     - ``lane_bad_direction.lib``
+     - fails, ``busy`` is an input
+   * - ``views_lane_bus``
+     - ``lane_bad_bus.lib``
+     - fails, ``ring_in_data`` is 3 bits wide
+   * - ``views_lane_area``
+     - ``lane_bad_area.lib``
+     - fails, the area is the cells' 31.671 um2 against the outline's 58.32
+   * - ``views_lane_extent``
+     - a layout 1.2 um wider than the outline
+     - fails
+   * - ``views_lane_missing``
+     - no timing view
+     - fails, cannot run
+   * - ``views_top_good``
+     - ``top.lef``, ``top.lib``, the lane merged
+     - pass
+   * - ``views_top_unmerged``
+     - the lane cell left empty
+     - fails
+
+Results
+-------
+
+``make views`` ran on the top's layout of commit ea3cc51 and on the lane that
+it was built with (run of 17:12). Every view was written, and the check
+failed at both levels on the area alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um2)
+     - area of the timing views (um2)
+     - share
+   * - ``bmrx_lane``
+     - 8,410.327 (109.296 x 76.95)
+     - 4,665.381
+     - 55.5%
+   * - ``heron_bmrx``
+     - 176,079.744 (959.04 x 183.6)
+     - 55,453.605
+     - 31.5%
+
+The timing model takes its area from the cells inside the block and not from
+its outline, so a reader of the Liberty view alone sees the block at about
+half its size at the lane and a third at the top. Pins, directions, buses,
+supply pins and the GDS agree at both levels: 356 signal bits in 17 buses
+and scalars at the lane, 409 bits in 16 buses at the top, and the lane's
+layout in all eight places of the top's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - wall time (s)
+   * - lane GDS, abstract and timing views, copied
+     - 0.5
+   * - lane netlists and SPEF
+     - 4.6
+   * - top GDS, copied
+     - 0.8
+   * - top abstract
+     - 2.3
+   * - top netlists and SPEF
+     - 11.9
+   * - top timing models, SS, TT and FF
+     - 7.8, 9.8, 7.7
+   * - manifest
+     - 1.8
+   * - check, lane and top
+     - 2.1, 8.5
+   * - ``make views`` from an empty ``build/views``, 4 threads
+     - 59.5
