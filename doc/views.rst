@@ -105,8 +105,8 @@ routed database, the scripts in ``flow/views`` and ``flow/common/setup.tcl``,
 the level's constraints, the lane views that the top reads, and the settings
 of the level. The copies follow the content of the file they copy. A change
 of date alone redoes nothing but the copies of the constraints. A run with
-nothing to do takes about 17 s, most of it for the checksums and for reading
-the GDS in the check.
+nothing to do took 20 s on the layouts below, most of it for the checksums
+and for reading the GDS in the check.
 
 Check
 -----
@@ -187,9 +187,11 @@ views in ``tests/cases/views`` and on layouts that
 Results
 -------
 
-``make views`` ran on the top's layout of commit ea3cc51 and on the lane that
-it was built with (run of 17:12). Every view was written, and the check
-failed at both levels on the area alone.
+``make views`` ran at commit 29f98fc on the top's layout of commit ea3cc51
+and on the lane that it was built with, from an empty ``build/views`` with 4
+threads (run of 17:17). Every view was written, with the same checksums as
+in an earlier run of the same scripts, and the check failed at both levels
+on the area alone.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +209,11 @@ failed at both levels on the area alone.
      - 55,453.605
      - 31.5%
 
-The timing model takes its area from the cells inside the block and not from
-its outline, so a reader of the Liberty view alone sees the block at about
-half its size at the lane and a third at the top. Pins, directions, buses,
+The timing model's area is the area of the block's logic cells and not its
+outline. In the lane's routed database the cells other than taps, decaps and
+fill add up to exactly the 4,665.381 um2 of its timing views. A reader of the
+Liberty view alone therefore sees the lane at about half its size and the top
+at a third. Pins, directions, buses,
 supply pins and the GDS agree at both levels: 356 signal bits in 17 buses
 and scalars at the lane, 409 bits in 16 buses at the top, and the lane's
 layout in all eight places of the top's GDS.
@@ -220,20 +224,20 @@ layout in all eight places of the top's GDS.
    * - part
      - wall time (s)
    * - lane GDS, abstract and timing views, copied
-     - 0.5
+     - 0.4
    * - lane netlists and SPEF
-     - 4.6
+     - 5.6
    * - top GDS, copied
-     - 0.8
+     - 0.7
    * - top abstract
-     - 2.3
+     - 2.8
    * - top netlists and SPEF
-     - 11.9
+     - 13.7
    * - top timing models, SS, TT and FF
-     - 7.8, 9.8, 7.7
+     - 9.5, 11.7, 11.5
    * - manifest
-     - 1.8
+     - 1.9
    * - check, lane and top
-     - 2.1, 8.5
-   * - ``make views`` from an empty ``build/views``, 4 threads
-     - 59.5
+     - 3.3, 16.3
+   * - all of ``make views``
+     - 78.6
