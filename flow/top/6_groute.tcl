@@ -25,10 +25,10 @@ estimate_parasitics -global_routing
 repair_design
 
 # sign-off reads the trunk's 0.16 um wires at the default width's resistance, so there the lane pins arrive later and
-# the derate between the ports' reference register and a lane pin grows by about 15 ps at the fast corner; the inputs
-# that go straight to a lane are repaired with 20 ps more hold than they need here
-set lane_inputs [get_ports {smp_* scan_in*}]
-set_input_delay {*}[at_mean_arrival dsp_clk] -min -20 $lane_inputs
+# the derate between the ports' reference register and a lane pin grows by up to 25 ps at the fast corner; the dsp_clk
+# inputs that go straight to a lane are repaired with 35 ps more hold than they need here
+set lane_inputs [get_ports {smp_* scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10] scan_in[12] scan_in[14]}]
+set_input_delay {*}[at_mean_arrival dsp_clk] -min -35 $lane_inputs
 repair_timing -setup -hold -hold_margin 5
 set_input_delay {*}[at_mean_arrival dsp_clk] -min 0 $lane_inputs
 

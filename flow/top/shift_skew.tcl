@@ -1,11 +1,15 @@
 # On the extracted routed layout, in the shift mode's session: the mean arrival of scan_clk at the top's registers
 # of each tree, at every corner, and buffers ahead of the mac_clk and ring_clk multiplexers until each of those trees
-# reaches its registers at least skew_floor ps after the dsp_clk tree at every corner (see shift_balance.tcl for why
+# reaches its registers at least its floor after the dsp_clk tree at every corner (see shift_balance.tcl for why
 # after). The buffers go between the last delay buffer and the multiplexer, so that the long scan_clk wires keep their
-# extracted parasitics. The floor exceeds the 35 ps by which the ring_clk tree's lead over the trunk moves between SS
-# and FF, since the trunk's SLVT buffers and wide wires track the LVT trees only loosely, and the SRAMs, which keep
-# writing in this mode, capture from the ring node on the trunk's side.
-set skew_floor 40.0
+# extracted parasitics.
+# The floors exceed the 35 ps (ring_clk) and 80 ps (mac_clk) by which each tree's lead over the trunk moves between
+# SS and FF, since the trunk's SLVT buffers and wide wires track the LVT trees only loosely. The SRAMs keep writing in
+# this mode and capture from the ring node on the trunk's side, so the ring_clk tree gets the larger floor, which
+# also covers sign-off's reading of the trunk's wires (about 100 ps later at FF). A later ring_clk tree costs nothing
+# in the functional mode, and in this mode every path back from the dsp_clk tree into it ends on a D pin, which
+# captures nothing, or passes a lock-up latch, which holds its data for half a period.
+set skew_floor {mac_clk 40.0 ring_clk 110.0}
 set skew_multiplexers {dsp_clk u_dsp_mux mac_clk u_mac_mux ring_clk u_ring_mux}
 
 # registers below a net, through buffers and inverters but not through clock gates or into macros and lanes
@@ -81,7 +85,7 @@ foreach clock {mac_clk ring_clk} {
         set leads [lmap scene $corners {tree_lead $clock $scene}]
         puts $skew_report [format "%s: %d buffers, after the dsp_clk tree by %s ps (%s)" $clock $added \
             [join [lmap lead $leads {format %.1f $lead}] " and "] [join $corners " and "]]
-        if {[tcl::mathfunc::min {*}$leads] >= $skew_floor} {
+        if {[tcl::mathfunc::min {*}$leads] >= [dict get $skew_floor $clock]} {
             break
         }
         set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input \
