@@ -22,6 +22,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/6_groute
 
 # repair on routed estimates
 estimate_parasitics -global_routing
+run_hook design_repair
 repair_design
 
 # sign-off reads the trunk's 0.16 um wires at the default width's resistance, so there the lane pins arrive later and
