@@ -46,7 +46,7 @@ estimate_parasitics -global_routing
 # functional setup once it is repaired, while the paths back from dsp_clk end on synchronizers and ring_clk registers
 # that have time to spare. The routed layout reads the trunk later than these estimates, and the shift stage on the
 # routed layout tops the difference up at each corner to the floors of shift_skew.tcl, whose reasons hold here too.
-set shift_bias {dsp_clk 0.0 mac_clk 50.0 ring_clk 110.0}
+set shift_bias {dsp_clk 0.0 mac_clk 50.0 ring_clk 150.0}
 set target [tcl::mathfunc::max {*}[lmap clock [dict keys $multiplexers] {
     expr {[shift_entry $clock] - [dict get $shift_bias $clock]}
 }]]

@@ -6,10 +6,11 @@
 # The floors exceed the 35 ps (ring_clk) and 80 ps (mac_clk) by which each tree's lead over the trunk moves between
 # SS and FF, since the trunk's SLVT buffers and wide wires track the LVT trees only loosely. The SRAMs keep writing in
 # this mode and capture from the ring node on the trunk's side, so the ring_clk tree gets the larger floor, which
-# also covers sign-off's reading of the trunk's wires (about 100 ps later at FF). A later ring_clk tree costs nothing
-# in the functional mode, and in this mode every path back from the dsp_clk tree into it ends on a D pin, which
-# captures nothing, or passes a lock-up latch, which holds its data for half a period.
-set skew_floor {mac_clk 40.0 ring_clk 110.0}
+# also covers sign-off's reading of the trunk's wires (about 100 ps later at FF; at a floor of 110 ps the SRAM inputs
+# still missed hold by 20.7 ps there). A later ring_clk tree costs nothing in the functional mode, and in this mode
+# every path back from the dsp_clk tree into it ends on a D pin, which captures nothing, or passes a lock-up latch,
+# which holds its data for half a period.
+set skew_floor {mac_clk 40.0 ring_clk 150.0}
 set skew_multiplexers {dsp_clk u_dsp_mux mac_clk u_mac_mux ring_clk u_ring_mux}
 
 # registers below a net, through buffers and inverters but not through clock gates or into macros and lanes
