@@ -103,7 +103,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all lane top signoff ci-place clean-lane clean-top FORCE \
+.PHONY: all lane top top-trunk signoff ci-place clean-lane clean-top FORCE \
 	$(foreach level,lane top,$(foreach step,synth $(STAGES) gds equiv,$(level)-$(step))) lane-abstract
 all: lane top
 
@@ -195,6 +195,11 @@ lane-abstract: $(BUILD)/lane/bmrx_lane.lef $(foreach corner,$(LANE_CORNERS),$(BU
 
 lane: lane-final lane-gds lane-abstract
 top: top-final top-gds
+
+# the trunk built alone on the placed top, with its arrival report at the lane clock pins
+top-trunk: $(BUILD)/top/4_place.odb
+	$(call run_layout,top,flow/top/trunk_alone.tcl,trunk_alone)
+	@cat $(BUILD)/top/reports/trunk_arrival_trunk_alone.rpt
 
 # continuous integration runs the lane through global placement and proves that netlist against the RTL
 ci-place: lane-place lane-equiv

@@ -123,6 +123,11 @@ puts $file "dsp_clk arrival at the lane clock pins after $stage_name, in ps"
 puts $file ""
 puts $file [join $lines "\n"]
 close $file
+
+# the layout's own copies come from its stages, not from the trunk built alone
+if {$stage_name eq "trunk_alone"} {
+    return
+}
 file copy -force $build/reports/trunk_arrival_$stage_name.rpt $build/trunk_arrival.rpt
 
 set file [open $build/trunk_summary.rst w]
