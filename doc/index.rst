@@ -18,5 +18,7 @@ hardened lanes and a common top with eight SRAMs.
   and trunk geometry
 - `Integration <integration.rst>`_: notes for the chip team and the hand-off
   views
+- `Hand-off views <views.rst>`_: what ``make views`` writes for each level,
+  and its check
 - `Design review <design_review.rst>`_: review findings, fixes and the tests
   that cover them
