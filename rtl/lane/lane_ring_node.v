@@ -70,11 +70,18 @@ module lane_ring_node #(
     end
 
     // holding registers
+    // every byte has its own enable and a constant offset, because Yosys writes a variable part-select on the
+    // left back at a negative offset, which Verilator reads as zeros
+    wire [7:0] holding_write = (write_ok && is_setting) ? 8'h01 << address[2:0] : 8'h00;
+    integer holding_byte;
+
     always @(posedge ring_clk) begin
         if (!ring_rst_n)
             holding <= CFG_DEFAULTS;
-        else if (write_ok && is_setting)
-            holding[8 * address[2:0] +: 8] <= write_data;
+        else
+            for (holding_byte = 0; holding_byte < 8; holding_byte = holding_byte + 1)
+                if (holding_write[holding_byte])
+                    holding[8 * holding_byte +: 8] <= write_data;
     end
 
     cfg_crossing #(

@@ -107,11 +107,18 @@ module top_ring_node #(
     end
 
     // holding registers
+    // every byte has its own enable and a constant offset, because Yosys writes a variable part-select on the
+    // left back at a negative offset, which Verilator reads as zeros
+    wire [7:0] holding_write = (write_ok && is_setting) ? 8'h01 << address[2:0] : 8'h00;
+    integer holding_byte;
+
     always @(posedge ring_clk) begin
         if (!ring_rst_n)
             holding <= CFG_DEFAULTS;
-        else if (write_ok && is_setting)
-            holding[8 * address[2:0] +: 8] <= write_data;
+        else
+            for (holding_byte = 0; holding_byte < 8; holding_byte = holding_byte + 1)
+                if (holding_write[holding_byte])
+                    holding[8 * holding_byte +: 8] <= write_data;
     end
 
     cfg_crossing #(
@@ -146,6 +153,9 @@ module top_ring_node #(
     );
 
     // indirect access fields; the leaf store reads them while acc_req is high
+    wire [15:0] wdata_write = is_wdata ? 16'h0001 << address[3:0] : 16'h0000;
+    integer wdata_byte;
+
     always @(posedge ring_clk) begin
         if (access_clear) begin
             lane_q <= 3'd0;
@@ -159,8 +169,9 @@ module top_ring_node #(
                 cmd_q <= write_data[1:0];
             if (is_addr)
                 addr_q <= write_data;
-            if (is_wdata)
-                wdata_q[8 * address[3:0] +: 8] <= write_data;
+            for (wdata_byte = 0; wdata_byte < 16; wdata_byte = wdata_byte + 1)
+                if (wdata_write[wdata_byte])
+                    wdata_q[8 * wdata_byte +: 8] <= write_data;
         end
     end
 
