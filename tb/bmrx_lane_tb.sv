@@ -1081,6 +1081,31 @@ module bmrx_lane_tb;
                 $display("ERROR ring: write to a register that does not exist came back with status %h", ring_reply[3]);
                 errors = errors + 1;
             end
+
+            // with the gate closed a snapshot request stays open: a write to status byte 0 is refused and
+            // asks for none, while a read of status byte 0 asks for the next one
+            gate_open = 1;
+            snapshot(1);
+            repeat (8) @(negedge ring_clk);
+            gate_open = 0;
+            dsp_wait(8);
+            ring_frame(1, LANE_STATUS, 8'h00, answered);
+            if (!answered || ring_reply[3][2:0] !== 3'b101) begin
+                $display("ERROR ring: write to status byte 0 came back with status %h", ring_reply[3]);
+                errors = errors + 1;
+            end
+            ring_access(0, SNAPSHOT, 8'h00, 0, value);
+            if (value[1:0] !== 2'b11) begin
+                $display("ERROR snapshot register %h after a write to status byte 0, expected no request", value);
+                errors = errors + 1;
+            end
+            ring_access(0, LANE_STATUS, 8'h00, 0, value);
+            ring_access(0, SNAPSHOT, 8'h00, 0, value);
+            if (value[1:0] !== 2'b10) begin
+                $display("ERROR snapshot register %h after a read of status byte 0 with the gate closed, expected a request open", value);
+                errors = errors + 1;
+            end
+
             start = cycle + 20;
             schedule_slot(start, SHORT_D, arrival(SHORT_D), full_slot(SHORT_D), 8, RECEIVED);
             wait_outputs(3000);
