@@ -73,10 +73,6 @@ scheme = "qualified"
 from = ["u_ring_node.u_cfg.committed", "u_ring_node.u_status.held"]
 reason = "held words, copied only while the synchronized request or acknowledge shows them stable"
 
-[[mutants.keep]]
-module = "lane_ring_node"
-reason = "Yosys writes the byte write into the holding registers back as a part-select at a negative offset, which Verilator reads as zeros. Setting bytes 1 to 7 are then lost in the RTL as Yosys reads it, so the node is simulated as written."
-
 [[coverage.exclude]]
 module = "lane_acq_frequency"
 text = ["if (scale[14]) begin", "else if (scale[13]) begin"]

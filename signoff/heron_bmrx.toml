@@ -189,14 +189,6 @@ sources.VSS = [
     ["M9", 944.79, 150.00], ["M9", 949.79, 150.00], ["M9", 954.79, 150.00],
 ]
 
-[[mutants.keep]]
-module = "top_ring_node"
-reason = "Yosys writes the byte writes into the holding and ACC_WDATA registers back as part-selects at a negative offset, which Verilator reads as zeros. Those bytes are then lost in the RTL as Yosys reads it, so the node is simulated as written."
-
-[[mutants.keep]]
-module = "lane_ring_node"
-reason = "Yosys writes the byte write into the holding registers back as a part-select at a negative offset, which Verilator reads as zeros. Setting bytes 1 to 7 are then lost in the RTL as Yosys reads it, so the node is simulated as written."
-
 [[coverage.exclude]]
 module = "lane_acq_frequency"
 text = ["if (scale[14]) begin", "else if (scale[13]) begin"]
