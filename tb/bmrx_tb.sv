@@ -1071,9 +1071,10 @@ module bmrx_tb;
         integer start;
         integer next;
         integer answered;
+        integer lane;
         reg [7:0] value;
         begin
-            watchdog_cycles = 12000;
+            watchdog_cycles = 16000;
             start_all;
             read_default_settings;
             lane_settings(3, settings_deaf);
@@ -1152,6 +1153,22 @@ module bmrx_tb;
             end
             grant(7, SHORT_C, timebase_now(300), RECEIVED);
             wait_outputs(3000);
+
+            // a ring reset brings every lane back to the defaults, whatever it had committed
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                ring_add(lane + 1, 1, 8'h02, settings_deaf[23:16]);
+                ring_add(lane + 1, 1, 8'h03, settings_deaf[31:24]);
+                ring_add(lane + 1, 1, COMMIT, 8'h01);
+            end
+            ring_expect(3 * LANES, 0);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                wait_not_pending(lane + 1);
+            reset_ring(8);
+            repeat (12) @(negedge ring_clk);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                wait_not_pending(lane + 1);
+            round(SHORT_D, timebase_now(300), -1);
+            wait_outputs(3000);
         end
     endtask
 
@@ -1218,9 +1235,25 @@ module bmrx_tb;
         integer frame;
         integer answered;
         begin
-            watchdog_cycles = 16000;
+            watchdog_cycles = 20000;
             start_all;
             read_default_settings;
+
+            // every lane's holding registers come out of reset with the same defaults
+            for (lane = 1; lane < LANES; lane = lane + 1)
+                for (frame = 0; frame < 8; frame = frame + 1)
+                    ring_add(lane + 1, 0, frame, 8'h00);
+            ring_expect(8 * (LANES - 1), 0);
+            for (lane = 1; lane < LANES; lane = lane + 1) begin
+                for (frame = 0; frame < 8; frame = frame + 1) begin
+                    if (ring_value(8 * (lane - 1) + frame) !== settings_default[8*frame +: 8]) begin
+                        $display("ERROR lane %0d holding byte %0d is %h after reset, expected %h as in lane 0", lane, frame,
+                                 ring_value(8 * (lane - 1) + frame), settings_default[8*frame +: 8]);
+                        errors = errors + 1;
+                    end
+                end
+            end
+
             align(32'h0600_0000);
             start = timebase_now(300);
             next = start + slot_cycles(burst_length(0, SHORT_C)) + GUARD_CYCLES;
