@@ -1,0 +1,233 @@
+Mutants in the ring nodes
+=========================
+
+All times are of 2026-12-20. Every sign-off run here was
+``signoff run signoff/<design>.toml --only lock,design,bench,coverage,mutants -j 4``
+(sign-off 1.6d), each into a folder of its own.
+
+Cause
+-----
+
+The mutant check simulates the design as Yosys reads it and writes it back.
+The byte writes of the ring nodes (``holding[8 * address[2:0] +: 8]`` in
+``lane_ring_node`` and ``top_ring_node``, ``wdata_q[8 * address[3:0] +: 8]``
+in ``top_ring_node``) came back as a select of the 8-bit write data at the
+negated byte offset, as wide as the whole register:
+
+::
+
+   assign _013_ = - { \u_stage.address_q [2:0], 3'h0 };
+   wire [7:0] _310_ = \u_stage.out_data_q ;
+   assign _014_ = _310_[$signed(_013_) +: 64];
+
+Verilator reads such a select as zeros for every offset but 0, so setting
+bytes 1 to 7 were lost, the unmutated run ``test=settings`` failed, and both
+nodes were kept out of mutation under ``[[mutants.keep]]``.
+
+Change
+------
+
+Each byte of ``holding`` and of ``wdata_q`` now has its own write enable
+(``holding_write[7:0]``, ``wdata_write[15:0]``), decoded from the address,
+and a loop over the bytes writes each one at a constant offset. The registers,
+their names, resets and enables are otherwise as before. The check's Yosys
+steps, run on each node alone, write the changed nodes back with no negative
+offset. Only the read multiplexers' selects remain, and their offset is a
+zero-extended address.
+
+Equivalence
+-----------
+
+Each node was synthesized alone from its RTL at main and from the changed RTL
+(``tools/synth.tcl``, slow LVT libraries, a scratch constraint with the two
+clocks), and the equivalence job of ``tools/equiv_ring.yaml`` proved each
+netlist against a reference of either RTL: registers free, every power-up of
+the netlist matched by one of the reference, both clocks named, no pulse rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - node
+     - RTL of the reference
+     - RTL of the netlist
+     - result
+   * - ``lane_ring_node``
+     - main
+     - changed
+     - equivalent
+   * - ``lane_ring_node``
+     - changed
+     - main
+     - equivalent
+   * - ``lane_ring_node``
+     - main
+     - main
+     - equivalent
+   * - ``lane_ring_node``
+     - changed
+     - changed
+     - equivalent
+   * - ``top_ring_node``
+     - main
+     - changed
+     - equivalent
+   * - ``top_ring_node``
+     - changed
+     - main
+     - equivalent
+   * - ``top_ring_node``
+     - main
+     - main
+     - equivalent
+   * - ``top_ring_node``
+     - changed
+     - changed
+     - equivalent
+
+Each of the eight proofs ended with these lines:
+
+::
+
+   No difference was found.
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
+   registers free (not paired one to one), assuming the golden powers up in whatever state serves;
+   control_rule: off (glitches on clocks and resets are not looked for)
+
+The same job rejects ``tests/cases/equiv_ring/lane_ring_node_bad.v``, the
+lane node with its byte enables reversed, against the reference of main:
+
+::
+
+   Found difference for PO: cfg[63] (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+Mutants
+-------
+
+Before is the check of main with the keep, run on an export of main (its lock
+check had no lock file to compare there and was not run). After is the check
+without the keep, first with the benches of main and then with the new tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, draw
+     - before (keep)
+     - after, benches of main
+     - after, new tests
+   * - lane, all 30
+     - 29 (1 proved equivalent)
+     - 28 (4 proved equivalent)
+     - 29 (4 proved equivalent)
+   * - lane, control 20
+     - 16 (2 proved equivalent)
+     - 17 (2 proved equivalent)
+     - 17 (2 proved equivalent)
+   * - top, all 30
+     - 29
+     - 27
+     - 29
+   * - top, control 20
+     - 16 (1 proved equivalent)
+     - 15 (1 proved equivalent)
+     - 15 (1 proved equivalent)
+
+Survivors and the tests written against them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - place and change
+     - outcome
+   * - lane
+     - ``lane_ring_node.v:102``, ``write`` stuck at 1 in ``!write`` of
+       ``snapshot_request``: a read of status byte 0 asks for no snapshot
+     - caught by the lane's ``test=ring``, which with the gate closed reads
+       status byte 0 and then expects the snapshot register to show the open
+       request
+   * - top
+     - ``lane_ring_node.v:84`` in lane 2, ``holding[59]`` stuck at 1 on the
+       hold path of byte 7
+     - caught by the top's ``test=ring``, which reads every lane's eight
+       holding bytes after reset against lane 0's
+   * - top
+     - ``cfg_crossing.v:30`` in lane 4, the reset value of ``start`` inverted:
+       the node no longer sends the defaults after a ring reset
+     - caught by the top's ``test=reset_ring``, which commits a threshold of
+       0xFFFF to every lane, resets the ring and expects every lane's burst
+   * - lane
+     - ``lane_slicer.v:29``, ``z_pol`` stuck at 0 in ``!z_pol`` of
+       ``decision_x``
+     - not caught. Every Y product comes in the cycle after its X product,
+       and both pipeline stages clear together on reset and slot start, so
+       ``decision_x`` is written again at each X before the Y that reads it.
+   * - lane
+     - ``lane_carrier.v:123``, ``lookup_valid && lookup_pol`` stuck at 1 for
+       ``cos_y``
+     - not caught. Time advances one sample a cycle (a sample with
+       ``smp_valid`` low counts as zero), so the phase lookups run without a
+       gap from the first training symbol to the last payload symbol. Before
+       them both phases are 0, and after them no Y output is used.
+   * - lane
+     - ``lane_burst_ctrl.v:258``, ``slot_start`` stuck at 0 in
+       ``!slot_start`` of ``wb_issue``
+     - not caught. The writeback runs only in the drain state, and a slot
+       start outside the idle state fires the assertion in the same module,
+       so no passing run can place a slot start in a writeback.
+   * - lane
+     - ``lane_acq_frequency.v:95``, bit 0 of the constant in ``count >= 5'd1``
+       inverted
+     - not caught. The count is 31 at rest and runs from 1 to 31 after a
+       start, so it is never 0 once reset has acted.
+   * - top
+     - ``lane_burst_ctrl.v:170`` in lanes 1 and 4, the offset term of
+       ``abort`` stuck at 0
+     - not caught. At the top no slot ends while a lane acquires or trains,
+       which is also why the top excludes ``if (abort)`` from coverage.
+   * - top
+     - ``cfg_crossing.v:35`` in lane 5 (``!req && !ack_sync`` stuck at 1),
+       ``top_leaf_store.v:123`` in leaf store 5 (``access_wait`` inverted),
+       ``top_grant_decoder.v:79`` (``command_valid || check_valid`` stuck at
+       0 in ``stall``), ``lane_equalizer.v:70`` in lane 4 (the condition of
+       ``history0`` inverted)
+     - not caught. Every top run passes with each of them on the mutated
+       design (seed 1). They were not analysed further and no test was
+       written.
+
+The survivors of the top at ``lane_burst_ctrl.v:170``,
+``top_leaf_store.v:123``, ``top_grant_decoder.v:79`` and ``lane_equalizer.v:70``
+were survivors of main too, and so were those of the lane but the ring node's.
+Main's lane draw also left ``lane_burst_ctrl.v:328`` (``late_seeds != 8'hff``
+inverted), a line that is excluded from coverage because a late seed fires the
+seed-load assertion.
+
+Both final runs ended ``SIGNOFF PARTIAL`` with every check that was run
+passed (the lane's run ended at 17:27, the top's ran from 17:41 to 17:57):
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   all 96.667 % (at least 85), 29 of 30 caught (4 others proved equivalent)
+   control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+   PASS  mutants      2 of 2 items passed
+   all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+The first block is the lane's and the second the top's.
+
+Not run
+-------
+
+A comparison register by register (strict mode) of the changed lane node's
+netlist with main's reference ended without an answer, because no name paired
+the netlist's registers with the reference's, and it counts for nothing. The
+proofs above are one-way in the sense of their mode, and they do not look for
+glitches on clocks and resets.
+
+Neither level was synthesized or laid out again with the changed RTL, so the
+flow's own equivalence of the placed netlist, the gate-level runs and every
+layout check of sign-off wait for the next build of both levels. No whole
+sign-off was run. The equivalence proofs cover each ring node alone, not the
+levels that instantiate them.
