@@ -84,22 +84,10 @@ the netlist matched by one of the reference, both clocks named, no pulse rule.
      - changed
      - equivalent
 
-Each of the eight proofs ended with these lines:
-
-::
-
-   No difference was found.
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
-   registers free (not paired one to one), assuming the golden powers up in whatever state serves;
-   control_rule: off (glitches on clocks and resets are not looked for)
-
-The same job rejects ``tests/cases/equiv_ring/lane_ring_node_bad.v``, the
-lane node with its byte enables reversed, against the reference of main:
-
-::
-
-   Found difference for PO: cfg[63] (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
+Each of the eight proofs found no difference, and the same job rejects
+``tests/cases/equiv_ring/lane_ring_node_bad.v``, the lane node with its byte
+enables reversed, against the reference of main, at ``cfg[63]``. The
+checker's closing lines are kept in ``tools/excerpts/ring_node_equivalence.txt``.
 
 Mutants
 -------
