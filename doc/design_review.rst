@@ -190,9 +190,11 @@ does not exist yet, it is marked as planned.
        at global routing and on the extracted routed layout, and the
        ``mac_clk`` and ``ring_clk`` trees are set after the ``dsp_clk`` tree
        at both corners so that the buffers go on the paths back into them
-       (``doc/floorplan.rst``). The flow's own extraction then reads +10.0 ps
-       at FF; sign-off's reads -78.7 ps because of A5 (``signoff/pending``).
-     - sign-off ``slack`` (hold, shift mode) at the top, run of 13:23
+       (``doc/floorplan.rst``). The D pins of scan flops, which capture
+       nothing in this mode, no longer take part (A8), and the ``ring_clk``
+       tree stands at least 150 ps after the trunk (A8).
+     - sign-off ``slack`` (hold, shift mode) at the top,
+       ``runs/010-top-closure.rst``
    * - A3 lane views without wires
      - The lane's timing views were written after an extraction that timing
        never read, so every arc left the wires out; the clock tree path read
@@ -218,10 +220,14 @@ does not exist yet, it is marked as planned.
        0.16 um wires at the default 0.032 um, about 3 times the resistance,
        so it puts the trunk 80 to 100 ps later than the layout has it.
      - medium
-     - Open as a ``tool:`` row; the flow's extraction of the router's
-       database stands in. Every limit that compares ``dsp_clk`` with
-       another clock is met there.
-     - ``runs/007-top-rounds.rst`` (net-by-net figures)
+     - The wide wires are kept. Every path that failed only on sign-off's
+       reading was traced to a weakness that holds on both readings and
+       mended there (A7, A8). What remains is the insertion that the
+       project's clock script reads on sign-off's extraction, open as a
+       ``tool:`` row; the flow's extraction of the router's database stands
+       in.
+     - ``runs/007-top-rounds.rst`` (net-by-net figures),
+       ``runs/010-top-closure.rst``
    * - A6 chain ends at the top
      - Ordered ring, dsp, mac, the top's last chain began on a ring_clk
        synchronizer and ended on a mac_clk register, so its ports, timed
@@ -230,3 +236,56 @@ does not exist yet, it is marked as planned.
      - The chain starts and ends on dsp_clk registers, with each smaller
        tree between two pieces of the dsp_clk share.
      - sign-off ``crossings`` and ``slack`` at the top, run of 13:23
+   * - A7 chain inputs timed against the trunk
+     - The odd chain inputs reach only the lanes' ``ring_clk`` chain heads,
+       but their budget counted from the ``dsp_clk`` registers' mean arrival,
+       so a path that carries nothing in the functional mode depended on the
+       trunk's latency (-37.0 ps at SS on sign-off's reading, and 42 ps lost
+       in the stack cap's trial).
+     - high
+     - The inputs are budgeted against ``ring_clk``, the clock of the
+       registers that they reach. A capture cycle in the scan shift
+       simulation shows that ``scan_en`` low holds every chain head on its
+       functional input.
+     - ``scripts/scan_shift_sim.py`` (capture), sign-off ``slack``,
+       ``runs/010-top-closure.rst``
+   * - A8 shift-mode hold on pins that cannot capture
+     - Of 571 shift-mode hold misses at FF, 108 were D pins of scan flops and
+       100 lane inputs that reach only such pins. Those capture nothing while
+       ``scan_en`` is high, but the flop's hold arc on D is unconditioned.
+       The other 363 were SRAM inputs and lane chain inputs, which capture.
+     - high
+     - The D pins and those lane inputs are cut for hold in the shift mode,
+       with the reason and proof in the constraints. The SRAM inputs get
+       their margin from the ``ring_clk`` tree, which the shift mode holds at
+       least 150 ps after the trunk on ``scan_clk``'s branch alone.
+     - sign-off ``slack`` at the top, ``runs/010-top-closure.rst``
+   * - A9 M6 width at the supply stacks
+     - Stacks from M5 to the 1.6 um M8 straps left M6 shapes 1.57 um tall,
+       against the 640 nm of rule M6.W.2 (2,425 markers).
+     - high
+     - Every M5 to M8 stack is capped at six rows of cuts.
+     - sign-off ``drc`` and ``ir`` at the top
+   * - A10 SRAM clock lead and domain skew
+     - The SRAM clock pins led the lanes' registers by 70 ps, and with the
+       top registers' spread the domain reached 112.7 ps of skew at SS.
+     - medium
+     - The lead is 40 ps. The write inputs keep setup margin and the read
+       outputs keep several hundred ps.
+     - ``scripts/clock_report.tcl`` at the top, ``runs/010-top-closure.rst``
+   * - A11 repair buffers that no limit needs
+     - The electrical repair at global route placed 15,874 buffers, of which
+       18 served a slew or capacitance limit. The rest sharpened edges
+       against coupling, which no limit and no sign-off check asks for.
+     - medium
+     - The repair is kept to the slew and capacitance limits (a hook in
+       ``tools/``).
+     - ``runs/009-top-repair-buffers.rst``
+   * - A12 ring nodes out of mutation
+     - The ring nodes' variable-offset byte writes came back from Yosys as
+       negative part-selects, so the mutant check could not simulate them
+       and they were kept out of mutation.
+     - medium
+     - The writes use constant part-selects with one enable a byte, proved
+       equivalent node by node, and the nodes take part in mutation.
+     - sign-off ``mutants`` at both levels, ``runs/008-ring-mutants.rst``
