@@ -1031,6 +1031,31 @@ module bmrx_tb;
             check_flags(0, leaf_bit(0, REPEAT_FIRST));
             check_flags(1, 64'd0);
             check_top_counts(6'b000010, 0, 1, 0, 0, 0, 0, LANES);
+
+            commit_across_reset(5, 84, 132);
+        end
+    endtask
+
+    // A dsp reset that comes after the dsp side has acknowledged a settings request must still end
+    // with the committed set resent and pending clear. The steps, in dsp_clk cycles after the commit
+    // frame starts, span the whole handshake of the node. A commit that lands after the reset is
+    // refused while the resend is pending, which is allowed.
+    task commit_across_reset(input integer lane, input integer first, input integer last);
+        integer delay;
+        begin
+            watchdog_cycles = cycle + 1200 * (last - first + 2);
+            for (delay = first; delay <= last; delay = delay + 1) begin
+                ring_add(lane + 1, 1, COMMIT, 8'h01);
+                fork
+                    ring_expect(1, 1);
+                    begin
+                        @(negedge ring_clk);
+                        dsp_wait(delay);
+                        reset_dsp(4);
+                    end
+                join
+                wait_not_pending(lane + 1);
+            end
         end
     endtask
 
