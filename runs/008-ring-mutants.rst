@@ -95,6 +95,9 @@ Mutants
 Before is the check of main with the keep, run on an export of main (its lock
 check had no lock file to compare there and was not run). After is the check
 without the keep, first with the benches of main and then with the new tests.
+The last column is the top's check after the dsp reset steps of
+``test=reset_dsp`` were added (run from 18:18 to 18:36). The lane's bench
+did not change and its check was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -103,22 +106,27 @@ without the keep, first with the benches of main and then with the new tests.
      - before (keep)
      - after, benches of main
      - after, new tests
+     - after, reset_dsp steps
    * - lane, all 30
      - 29 (1 proved equivalent)
      - 28 (4 proved equivalent)
      - 29 (4 proved equivalent)
+     - not run
    * - lane, control 20
      - 16 (2 proved equivalent)
      - 17 (2 proved equivalent)
      - 17 (2 proved equivalent)
+     - not run
    * - top, all 30
      - 29
      - 27
+     - 29
      - 29
    * - top, control 20
      - 16 (1 proved equivalent)
      - 15 (1 proved equivalent)
      - 15 (1 proved equivalent)
+     - 16 (1 proved equivalent)
 
 Survivors and the tests written against them:
 
@@ -174,14 +182,47 @@ Survivors and the tests written against them:
      - not caught. At the top no slot ends while a lane acquires or trains,
        which is also why the top excludes ``if (abort)`` from coverage.
    * - top
-     - ``cfg_crossing.v:35`` in lane 5 (``!req && !ack_sync`` stuck at 1),
-       ``top_leaf_store.v:123`` in leaf store 5 (``access_wait`` inverted),
-       ``top_grant_decoder.v:79`` (``command_valid || check_valid`` stuck at
-       0 in ``stall``), ``lane_equalizer.v:70`` in lane 4 (the condition of
-       ``history0`` inverted)
-     - not caught. Every top run passes with each of them on the mutated
-       design (seed 1). They were not analysed further and no test was
-       written.
+     - ``cfg_crossing.v:35`` in lane 5, ``!req && !ack_sync`` stuck at 1 in
+       the start of ``req``: a request starts without waiting for the
+       acknowledge of the one before to fall
+     - caught by the top's ``test=reset_dsp``, which steps a dsp reset of 4
+       cycles across a commit of lane 5 and expects pending to clear after
+       every step. A reset just after the acknowledge leaves ``resend`` and
+       ``ack`` high together, the mutant then keeps ``req`` high for good, and
+       the lane stays pending with its defaults.
+   * - top
+     - ``top_leaf_store.v:123`` in leaf store 5, ``access_wait`` inverted
+       where it is read
+     - not caught. The store serves an access one cycle late and then again
+       in every cycle until the request falls at the store, which takes the
+       done's way back through the access stages and the fall's way out. The
+       crossing keeps the first done only, and a repeated read, write, clear
+       or flags access gives the same result. Only a writeback of lane 5 in
+       those few cycles, which a repeated clear would wipe from the flags or
+       a repeated write would overwrite, could show it. No test aims an
+       access at a writeback to the cycle, and the ring side, which moves in
+       ``ring_clk`` steps through synchronizers, cannot do so reliably.
+   * - top
+     - ``top_grant_decoder.v:79``, ``command_valid || check_valid`` stuck at
+       0 in ``stall``
+     - not caught, and not reachable at the stated clocks. The mutant still
+       stalls a second word in cycle d + 3 and differs only in d + 1 and
+       d + 2. The ``mac_clk`` side writes at most one word every 2.56 ns
+       (2.72 ``dsp_clk`` cycles) and the FIFO backs up only behind a stall,
+       so the next command's second word reaches the decoder in d + 4 at the
+       earliest, even with a synchronizer that resolves a cycle late. A stray
+       second word in d + 2 is taken two cycles earlier and counted alike.
+   * - top
+     - ``lane_equalizer.v:70`` in lane 4, the condition of ``history0``
+       inverted
+     - not caught, and not reachable at the top. With three taps the window
+       closes on phase 1 and ``history0`` is read in the next cycle, so it
+       holds the current symbol's tags whether they came from its phase-0 or
+       its phase-1 sample. Both samples of a symbol carry the same tags,
+       because the stream, the training and the payload begin at even
+       offsets and the tap stream has no gap. Only an abort puts a tail
+       sample (kind 0) right after a phase-0 sample, and no slot ends in
+       acquisition or training at the top (see ``lane_burst_ctrl.v:170``).
 
 The survivors of the top at ``lane_burst_ctrl.v:170``,
 ``top_leaf_store.v:123``, ``top_grant_decoder.v:79`` and ``lane_equalizer.v:70``
@@ -205,8 +246,21 @@ passed (the lane's run ended at 17:27, the top's ran from 17:41 to 17:57):
 
 The first block is the lane's and the second the top's.
 
+The top's run with the dsp reset steps also ended ``SIGNOFF PARTIAL`` with
+every check that was run passed:
+
+::
+
+   PASS  mutants      2 of 2 items passed
+   all 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
 Not run
 -------
+
+The three survivors of the top that no test catches were analysed from the
+RTL and the specification only. No run aimed a leaf store access at a
+writeback, and no run used other clock periods than the stated ones.
 
 A comparison register by register (strict mode) of the changed lane node's
 netlist with main's reference ended without an answer, because no name paired
