@@ -32,7 +32,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # puts a cell on the row nearest to x y, stepping east by sites past fixed cells, and fixes it there
-proc place_fixed {inst x y} {
+proc place_fixed {inst x y {facing east}} {
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
@@ -64,7 +64,11 @@ proc place_fixed {inst x y} {
         }
         set xmin [expr {$xmin + $::site_width}]
     }
-    $inst setOrient [$row getOrient]
+    set orient [$row getOrient]
+    if {$facing eq "west"} {
+        set orient [dict get {R0 MY MX R180} $orient]
+    }
+    $inst setOrient $orient
     $inst setLocation $xmin $ymin
     $inst setPlacementStatus FIRM
     lappend ::fixed_boxes [list $xmin $ymin [expr {$xmin + $width}] [expr {$ymin + $height}]]

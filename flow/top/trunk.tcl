@@ -6,12 +6,12 @@ proc new_net {name} {
     return $net
 }
 
-proc add_buffer {name master input x y} {
+proc add_buffer {name master input x y {facing east}} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     [$inst findITerm A] connect $input
     set output [new_net ${name}_out]
     [$inst findITerm Y] connect $output
-    place_fixed $inst $x $y
+    place_fixed $inst $x $y $facing
     lappend ::trunk_cells $inst
     lappend ::trunk_nets $output
     return $output
@@ -151,7 +151,9 @@ for {set repeater 1} {$repeater < $segments} {incr repeater} {
 }
 
 # three equal splits to the boundaries 3|4, then 1|2 and 5|6, then 0|1 2|3 4|5 6|7, and a last one to the lane centres
-# the two buffers of a split stand 2.5 um either side of its point, which leaves the wide wires room to pass them
+# the two buffers of a split stand 2.5 um either side of its point, which leaves the wide wires room to pass them. The
+# west buffer is mirrored so that its output faces west: facing east, its output wire ran back over its own input's
+# via stack, and the wide wires stood 0.032 um apart there against the 0.072 um that M6 needs
 set level_nets [dict create $midpoint $net]
 set spans [list [expr {2 * $pitch}] $pitch [expr {$pitch / 2.0}]]
 set level 1
@@ -160,7 +162,7 @@ foreach span $spans {
     dict for {x input} $level_nets {
         foreach side {west east} direction {-1 1} {
             set name trunk_l${level}_[format %.0f $x]_$side
-            set output [add_buffer $name BUFx16f_ASAP7_75t_SL $input [expr {$x + $direction * 2.5}] $trunk_y]
+            set output [add_buffer $name BUFx16f_ASAP7_75t_SL $input [expr {$x + $direction * 2.5}] $trunk_y $side]
             dict set next [expr {$x + $direction * $span}] $output
         }
     }
