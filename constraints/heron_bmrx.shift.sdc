@@ -35,12 +35,12 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # The grant and ring ports reach only mac_clk and ring_clk registers, which scan_clk reaches 40 ps and 150 ps or more
 # after the trunk in this mode (flow/top/shift_skew.tcl), so each group counts from a register of the unit it enters.
 proc first_clock_pin {pattern} {
-    set cells [get_cells -filter "ref_name =~ SDFH*" $pattern]
-    set names [lsort [lmap cell $cells {get_full_name $cell}]]
+    set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "lib_pin_name == CLK"]
+    set names [lsort [lmap pin $pins {get_full_name $pin}]]
     if {![llength $names]} {
-        error "no scan flop matches $pattern"
+        error "no register matches $pattern"
     }
-    return [get_pins [lindex $names 0]/CLK]
+    return [get_pins [lindex $names 0]]
 }
 set grant_inputs [get_ports {gnt_data* gnt_valid}]
 set grant_reference [first_clock_pin u_grant_ingress.memory*]
@@ -58,10 +58,13 @@ set_input_delay -clock scan_clk -reference_pin $ring_reference -min 0 $ring_inpu
 # D pins (their fanout on the routed lane), so those pins are cut alike. Paths from the ports keep their hold checks,
 # as their budgets ask. The chain inputs (SI), the lock-up latches, the SRAMs, which keep writing in this mode, and
 # the outputs stay timed.
-set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
-set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
-set lane_data_inputs {smp_valid smp_xi* smp_xq* smp_yi* smp_yq* slot_* seed_* ring_in_* dsp_rst_n ring_rst_n}
-set_false_path -hold -from [all_registers] -to [get_pins [lmap name $lane_data_inputs {format u_lane*/%s $name}]]
+# A netlist from before scan insertion holds no scan flop, and nothing is cut there.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+    set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    set lane_data_inputs {smp_valid smp_xi* smp_xq* smp_yi* smp_yq* slot_* seed_* ring_in_* dsp_rst_n ring_rst_n}
+    set_false_path -hold -from [all_registers] -to [get_pins [lmap name $lane_data_inputs {format u_lane*/%s $name}]]
+}
 
 # the reset ports stay asynchronous in shift mode and enter through the same synchronizers, bounded to 941 ps
 set_max_delay 941 -ignore_clock_latency -from [get_ports {dsp_rst_n mac_rst_n ring_rst_n}]
