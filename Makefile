@@ -207,8 +207,8 @@ ci-place: lane-place lane-equiv
 # every step runs, and the target fails at the end if any of them failed
 signoff: lane top
 	@status=0; \
-	signoff run signoff/bmrx_lane.toml || status=1; \
-	signoff run signoff/heron_bmrx.toml || status=1; \
+	signoff run signoff/bmrx_lane.toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/heron_bmrx.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
