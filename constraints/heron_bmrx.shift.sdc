@@ -26,39 +26,20 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports {scan_in* smp_*}]
+set data_inputs [get_ports {scan_in* smp_* gnt_data* gnt_valid ring_in_*}]
 set_input_delay {*}$scan_outside -max 5500 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 set_output_delay {*}$scan_outside -max 5500 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
-# The grant and ring ports reach only mac_clk and ring_clk registers, which scan_clk reaches 40 ps and 150 ps or more
-# after the trunk in this mode (flow/top/shift_skew.tcl), so each group counts from a register of the unit it enters.
-proc first_clock_pin {pattern} {
-    set pins [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "lib_pin_name == CLK"]
-    set names [lsort [lmap pin $pins {get_full_name $pin}]]
-    if {![llength $names]} {
-        error "no register matches $pattern"
-    }
-    return [get_pins [lindex $names 0]]
-}
-set grant_inputs [get_ports {gnt_data* gnt_valid}]
-set grant_reference [first_clock_pin u_grant_ingress.memory*]
-set_input_delay -clock scan_clk -reference_pin $grant_reference -max 5500 $grant_inputs
-set_input_delay -clock scan_clk -reference_pin $grant_reference -min 0 $grant_inputs
-set ring_inputs [get_ports ring_in_*]
-set ring_reference [first_clock_pin u_ring_node.u_stage.*]
-set_input_delay -clock scan_clk -reference_pin $ring_reference -max 5500 $ring_inputs
-set_input_delay -clock scan_clk -reference_pin $ring_reference -min 0 $ring_inputs
-
 # Every flop is a scan flop, which scan_en holds on its chain input here, so no D pin captures in this mode, yet the
 # flop's hold arc on D is unconditioned and stays in the analysis. Those checks are cut between registers: the cell
 # takes SI whenever SE is high, and the shift simulation of scripts/scan_shift_sim.py moves a pattern through every
 # flop of all 18 chains, which no flop that took D could pass. Inside the lanes, every data input reaches only such
-# D pins (their fanout on the routed lane), so those pins are cut alike. Paths from the ports keep their hold checks,
-# as their budgets ask. The chain inputs (SI), the lock-up latches, the SRAMs, which keep writing in this mode, and
-# the outputs stay timed.
-# A netlist from before scan insertion holds no scan flop, and nothing is cut there.
+# D pins (their fanout on the routed lane), so those pins are cut alike. Paths from the ports keep their hold checks
+# against the mean arrival, as the port budgets ask, and the ring and grant ports, whose trees stand later in this
+# mode, take their hold buffers. The chain inputs (SI), the lock-up latches, the SRAMs, which keep writing in this
+# mode, and the outputs stay timed. A netlist from before scan insertion holds no scan flop, and nothing is cut there.
 set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
 if {[llength $scan_flops]} {
     set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
