@@ -30,23 +30,49 @@ ci-gate-selftest: lane-place
 		echo "CHECK FAIL place_gate self-test: the bad constraints passed"; exit 1; \
 	else echo "CHECK PASS place_gate self-test: the bad constraints were refused"; fi
 
-# the project's own measurements on the signed-off layouts, lane first because the top reads its clock figures
-checks: checks-lane checks-top
+# the project's own measurements on the signed-off layouts, each a target of its own so that make -k runs them all;
+# the lane's clock figures come first because the top's clock script reads them
+LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop
+TOP_CHECKS := check-top-floorplan check-top-clock check-top-clock-flow check-top-flat check-top-flat-flow \
+	check-top-scan check-top-xprop
+.PHONY: $(LANE_CHECKS) $(TOP_CHECKS)
 
-checks-lane:
+checks: checks-lane checks-top
+checks-lane: $(LANE_CHECKS)
+checks-top: $(TOP_CHECKS)
+
+check-lane-floorplan:
 	python3 scripts/check_floorplan.py lane
+
+check-lane-clock:
 	LEVEL=lane sta -no_init -no_splash -exit scripts/clock_report.tcl
+
+check-lane-scan:
 	python3 scripts/scan_shift_sim.py lane
+
+check-lane-xprop:
 	python3 scripts/xprop_check.py lane
+
+check-top-floorplan:
+	python3 scripts/check_floorplan.py top
 
 # the top's clock figures and flat timing twice: on sign-off's extraction, which reads the trunk's 0.16 um wires at
 # the default width, and on the flow's extraction of the router's own database, which keeps their width
-checks-top: checks-lane
-	python3 scripts/check_floorplan.py top
+check-top-clock: check-lane-clock
 	LEVEL=top sta -no_init -no_splash -exit scripts/clock_report.tcl
+
+check-top-clock-flow:
 	LEVEL=lane RESULT_DIR=$(BUILD)/checks/clock_flow sta -no_init -no_splash -exit scripts/clock_report.tcl
 	LEVEL=top RESULT_DIR=$(BUILD)/checks/clock_flow SPEF=$(BUILD)/top/final.spef sta -no_init -no_splash -exit scripts/clock_report.tcl
+
+check-top-flat:
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+check-top-flat-flow:
 	RESULT_DIR=$(BUILD)/checks/flat_flow TOP_SPEF=$(BUILD)/top/final.spef sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+check-top-scan:
 	python3 scripts/scan_shift_sim.py top
+
+check-top-xprop:
 	python3 scripts/xprop_check.py top
