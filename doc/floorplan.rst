@@ -10,8 +10,10 @@ whose branches all have the same length. The scripts that build it are in
 the outline follows the lane when its outline changes.
 
 Unless a figure says otherwise, it was measured on the routed and extracted
-layout that ``make top`` builds on the lane's own views (``build/top``, stage
-``8_final``, the flow's own extraction). Figures that involve the SRAM rest on
+layout of the release run of ``make signoff`` from a clean checkout of commit
+30094a1 (2026-12-20, from 20:13), which ``make top`` builds on the lane's own
+views (``build/top``, stage ``8_final``, the flow's own extraction). Figures
+read on sign-off's extraction say so. Figures that involve the SRAM rest on
 its typical-only view and are estimates.
 
 Outline
@@ -61,13 +63,17 @@ pins fall on the top's tracks.
      - 4.32 + H + 16 + 84 + 0.54, rounded up to the 2.16 um grid
 
 The die is 5.2 times as wide as it is tall. Cells and macros fill 48.2% of the
-core after placement, and the top's own cells (33,261 after placement,
-5,766 um2) fill about 6% of the area that the lanes and SRAMs leave. The
-routed top holds 50,226 cells (fill, decap and taps left out), which with
-the taps and macros fill 49.0% of the core. Of these cells, 15,487 are
-buffers that the electrical repair at global routing puts on nets that are
-routed into and over the lanes (most of them in the band), 5,989 are buffers
-of setup repair and 1,055 are hold buffers.
+core after placement, and the top's own cells (33,582 after placement,
+5,724 um2) fill about 6% of the area that the lanes and SRAMs leave. The
+routed top holds 37,158 cells (fill, decap, taps and macros left out), which
+with the taps and macros fill 48.4% of the core (84,679 um2). Of these
+cells, 27,624 are logic from synthesis, 5,184 are cells of setup repair,
+3,076 are hold buffers of both modes, 522 are clock cells, 362 are port
+buffers and 378 are buffers of the electrical repair at global routing,
+which is held to the slew and capacitance limits. The router's own repair
+against coupling, which no limit asks for, is turned off, because on the
+layout of commit ea3cc51 it put 15,874 buffers on the nets that run into and
+over the lanes (``runs/009-top-repair-buffers.rst``).
 
 Lanes and channels
 ------------------
@@ -94,8 +100,9 @@ buffer, and the gate's enable register beside it.
 The grant ingress and decoder, the scheduler and the top's ring node
 (``u_grant_ingress``, ``u_grant_decoder``, ``u_scheduler``, ``u_ring_node``)
 are placed by the global placer, which puts them in the middle of the spine,
-over lanes 2 to 4 (x from about 220 to 530 um). The first layouts held them
-in a region at the north-west end, beside their ports. Global routing then
+over lanes 2 to 4 (their registers from about x = 210 to 550 um). The first
+layouts held them in a region at the north-west end, beside their ports.
+Global routing then
 overflowed by up to 213% along the region's east edge, where the scheduler's
 lane queues and the ring node's access words leave for the spine, and the
 ring node's held access words, which reach every leaf store as crossings
@@ -127,11 +134,16 @@ the pin (``dsp_clk_sram<k>``), which hangs on the root of its column's
 register tree, so that the SRAM takes its clock ahead of the registers that
 drive its inputs. The lead is bounded by the domain's skew: after the column
 trees are balanced, ``flow/top/sram_balance.tcl`` adds buffers ahead of each
-SRAM clock buffer until the pin is no more than 70 ps ahead of its lane's
-registers at SS (placement estimates). In the final layout the SRAM pins
-already stood there (347.5 to 372.9 ps against targets of 347.7 to 349.3 ps)
-and took none. The SRAM's write inputs gain setup from a later clock and its
-read outputs, which have several hundred ps to spare, lose as much.
+SRAM clock buffer until the pin is no more than 40 ps ahead of its lane's
+registers at SS (placement estimates). A lead of 70 ps left the write inputs
+89 ps of setup at SS and gave the domain 112.7 ps of skew on the layout of
+commit ea3cc51. In the release layout six SRAM clocks took one buffer each
+and those of lanes 0 and 6 none, which left the pins at 372.1 to 386.9 ps
+against targets of 378.8 to 380.0 ps. On the flow's extraction of the final
+layout the SRAM pins stand at 478.8 to 497.0 ps at SS, and the lanes'
+registers at 532.1 to 544.3 ps. The SRAM's write inputs gain setup from a
+later clock and its read outputs, which have several hundred ps to spare,
+lose as much.
 
 .. list-table::
    :header-rows: 1
@@ -151,18 +163,22 @@ read outputs, which have several hundred ps to spare, lose as much.
    * - BUFx12f there, no margin at the tree stage
      - 735
      - 183
-   * - as above, with 20 ps more on the inputs to the lanes (final)
+   * - as above, with 20 ps more on the inputs to the lanes
      - 1,055
      - 183
+   * - release: 35 ps more on the inputs to the lanes, SRAM lead 40 ps, both
+       modes repaired
+     - 3,076 (2,405 in the functional mode)
+     - 260
 
 The search for the nearest leaf took any clock net with registers on it, and
 put the clock pins of SRAMs 1 and 3 on the ``ring_clk`` and ``mac_clk`` trees.
 Placement estimates overstate the SRAMs' hold against the extracted layout (a
 write data pin that took one hold buffer of about 15 ps has 24 ps to spare
 once extracted), so hold is repaired to no margin at the tree stage and to
-5 ps at global routing. Of the final hold buffers, 400 are on the sample
-inputs and 24 on the lanes' scan inputs, 147 on the lanes' outputs into the
-leaf stores and the rest on scan and crossing paths in the spine.
+5 ps at global routing. Of the release layout's hold buffers, 811 are on the
+sample inputs, 193 on the chain inputs and 260 on the SRAMs' write data, and
+the rest are on scan and crossing paths in the spine.
 
 Pins
 ----
@@ -194,7 +210,7 @@ The sample inputs go straight to the lane pins with a minimum input delay of
 0, so every sample bit takes one to three hold buffers in the strip. Sign-off
 reads the trunk's wide wires at the default width's resistance (see below),
 which puts its lane pins later against the ports' reference register, so the
-flow repairs these inputs and the lanes' scan inputs with 20 ps more hold than
+flow repairs these inputs and the lanes' scan inputs with 35 ps more hold than
 its own extraction asks for.
 
 Power grid
@@ -249,11 +265,11 @@ straps of its rail. The mesh conducts along x only through M8 (1.6 um of every
 direction is the weaker one; with the M8 pairs every 20 um the sign-off run of
 09:48 read 2.245% of drop on VDD at the east lane and 2.039% on VSS at the
 trunk's root, against 2%. M8 takes no strap wider than 2 um, so the pairs were
-doubled instead. The stacks from M5 to M8 fill the whole 1.6 um overlap with
-cuts, which leaves M6 shapes 1.57 um tall where rule M6.W.2 allows 640 nm
-(2,425 markers in the sign-off run of 13:23); a cap of six rows of cuts
-clears them, and waits, as ``signoff/pending`` says, for the chain inputs'
-timing window that the trial layout with it lost.
+doubled instead. Stacks from M5 to M8 that filled the whole 1.6 um overlap
+with cuts left M6 shapes 1.57 um tall where rule M6.W.2 allows 640 nm (2,425
+markers in the sign-off run of 13:23 on the layout of commit ea3cc51). Every
+stack is therefore capped at six rows of cuts (``flow/top/3_pdn.tcl``), which
+leaves M6 shapes 0.45 um tall.
 
 The drop budget is 2% of the supply for the top and 1% inside each lane, with
 each SRAM counted as 2 mW. The platform gives M8 and M9 no resistance, so the
@@ -261,12 +277,12 @@ final stage sets them to the extraction rules' 8.4e-3 and 8.9e-3 before its
 drop analysis. That analysis, at the slow corner (0.63 V) and fed at the bump
 points, counts the top's own cells at the flow's default activity and the
 SRAMs, but not the lanes. With the M8 pairs every 20 um it read 1.53% on VDD
-and 1.52% on VSS; with the pairs every 10 um, on the layout of commit
-ea3cc51, 0.81% and 0.74%. Sign-off's drop analysis, which adds each lane's
-power from the lane's own run and feeds the grid at the same bump points,
-read 2.245% on VDD and 2.039% on VSS with the pairs every 20 um (run of
-09:48) and 1.12% and 0.94% with the pairs every 10 um (run of 12:11, the grid
-of the final layout).
+and 1.52% on VSS; with the pairs every 10 um and the capped stacks, on the
+release layout, 0.87% and 0.75%. Sign-off's drop analysis, which adds each
+lane's power from the lane's own run and feeds the grid at the same bump
+points, read 2.245% on VDD and 2.039% on VSS with the pairs every 20 um (run
+of 09:48), and 1.19% and 0.99% with the pairs every 10 um and the capped
+stacks (run of 15:28, on the trial layout of commit 2c3a411).
 
 Clock trunk
 -----------
@@ -281,7 +297,11 @@ edge. The layout follows the trunk of the reference "Physical design of a
 2133 Mb/s DDR3 memory interface", section 3.2, in one dimension. Every tap
 has the same wire length and the same buffers from the root, so the near
 lanes' branches are long on purpose. The two buffers of a split stand 2.5 um
-either side of its point, which leaves the wide wires room to pass them.
+either side of its point, which leaves the wide wires room to pass them. The
+west buffer is mirrored so that its output faces west, towards its own
+branch. Facing east, its output wire ran back over its own input's via stack
+and came within 0.032 um of the incoming trunk net's M6 pad, where the wide
+wires need 0.072 um.
 
 .. list-table::
    :header-rows: 1
@@ -335,22 +355,22 @@ own settings for this are in ``tools/hooks``). In the placeholder runs,
 without the layer and length settings, the trunk strayed onto M4 and the lane
 pins spread over 19 to 30 ps.
 
-Routed, the branches of the first and second splits came out within 2.6 um
-of each other (244.2 and 245.2 um, 124.8 to 126.8 um), jogs into the buffers
-included, and the root run's segments 139.7 to 143.9 um. The last split's
-west branches came out 80.1 to 82.4 um and its east branches 57.0 to 62.4 um.
-The router lengthened the west branches towards the longest one and left the
-east branches short, which costs a few ps of spread at the lane pins.
+Routed in the release layout, the nets of the first split hold 260.7 and
+262.7 um of wire, those of the second 127.8 to 129.7 um and those of the last
+65.1 to 67.1 um, the stubs into both loads of each net included, and the
+root run's nets 139.2 to 156.2 um. The west and east nets of a split differ
+by at most 2.0 um.
 
-Extracted by the flow, the 0.16 um wires show 4.0 to 4.5 ohm/um on the long
-runs (6.4 on the 120 um branches, whose vias weigh more) and 0.21 to
-0.23 fF/um. Sign-off's extraction reads them at the default width's
-resistance instead (3.40 kohm for a first-split branch, against 1.00 kohm in
-the flow's extraction), so sign-off sees the lane pins about 75 ps later at
-the slow corner than the table below.
+Extracted by the flow, the 0.16 um wires show about 4.0 ohm/um on the root
+run, 4.7 to 4.9 on the first and second splits and 6.9 on the last split,
+whose vias weigh more, and 0.21 to 0.23 fF/um. Sign-off's extraction reads
+them at the default width's resistance instead (3.85 kohm over a first-split
+net, against 1.25 kohm in the flow's extraction), so sign-off sees the lane
+pins about 80 ps later at the slow corner than the table below.
 
-Measured at the slow corner (late, with the 5% derate), the arrival at lane
-0's pin builds up as follows (cell and its wire):
+Measured at the slow corner on the flow's extraction (late, with the 5%
+derate), the arrival at lane 0's pin builds up as follows (cell and its
+wire):
 
 .. list-table::
    :header-rows: 1
@@ -359,26 +379,26 @@ Measured at the slow corner (late, with the 5% derate), the arrival at lane
      - delay (ps)
      - arrival (ps)
    * - port and multiplexer
-     - 23.0
-     - 23.0
+     - 23.3
+     - 23.3
    * - first buffer and rise
-     - 30.4
-     - 53.4
+     - 39.7
+     - 63.0
    * - root run, three repeaters
-     - 37.0, 39.8, 40.2
-     - 170.5
+     - 39.8, 44.1, 45.9
+     - 192.7
    * - first split
-     - 47.1
-     - 217.6
+     - 67.6
+     - 260.3
    * - second split
-     - 59.3
-     - 276.9
+     - 46.7
+     - 307.0
    * - last split
-     - 37.1
-     - 314.0
+     - 31.5
+     - 338.5
    * - regional gate and pin
-     - 27.5
-     - 341.5
+     - 21.6
+     - 360.1
 
 Insertion and skew
 ------------------
@@ -392,8 +412,8 @@ written from its extracted wires (``flow/lane/abstract_lib.tcl``); views
 written before that fix left the wires out and gave 109 ps of insertion at SS
 where the lane's registers sit 170 to 179 ps behind its pin, so the top's
 registers were balanced about 60 ps early. With the views as written now
-(159.1 ps at SS, 96.1 ps at FF), column 0 took two buffers and the others
-one.
+(160.4 ps at SS, 96.3 ps at FF), columns 0 and 6 took two buffers and the
+others one.
 
 .. list-table::
    :header-rows: 1
@@ -403,36 +423,65 @@ one.
      - measured (ps)
    * - trunk root to each lane pin, multiplexer and gate included
      - 340
-     - 356.2 to 363.2 (mean), 386.3 latest late: over by 23 ps
+     - 336.7 to 341.6 (mean), 363.1 latest late: over by 23 ps
    * - lane pin to lane registers
      - 200
-     - 159.1 (lane view)
-   * - insertion to every top register and SRAM pin
+     - 160.4 (lane view)
+   * - insertion to every top register
      - 600
-     - 503.1 to 545.1 (mean by column)
+     - 482.3 to 511.6 (mean by column)
    * - spread at the lane pins
      - 25
-     - 7.0 (7.3 at the fast corner)
+     - 4.9 (5.0 at the fast corner)
    * - skew across the domain
      - 100
-     - 47.3, top registers and lanes' registers together
+     - 34.6, top registers and lanes' registers together
    * - skew within a lane
      - 80
      - lane's own
 
 These figures are the flow's own, on its extraction of the final stage
-(``build/top/trunk_arrival.rpt``, layout of commit ea3cc51); the project's
-clock script reads the same quantities on sign-off's extraction, which reads
-the trunk later (see "Trunk wires and sign-off's extraction" below). The
+(``build/top/reports/trunk_arrival_8_final.rpt`` of the release run). The
 trunk's budget of 340 ps came from the lane's old views; the insertion
 limit of 600 ps, which the budget served, holds.
 
+The project's clock script (``scripts/clock_report.tcl``) counts the latest
+sink rather than the column means, the SRAM clock pins among them, and the
+lanes' registers from the lane's own run. It reads the release layout as
+follows at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dsp_clk at SS (ps)
+     - limit
+     - flow's extraction
+     - sign-off's extraction
+   * - insertion, worst sink
+     - 600
+     - 552.3
+     - 640.9
+   * - skew across the domain
+     - 100
+     - 73.5
+     - 82.4
+   * - spread at the lane pins
+     - 25
+     - 5.2
+     - 14.6
+
+Sign-off's extraction reads the trunk later (see "Trunk wires and sign-off's
+extraction" below), and its insertion stands over the limit on that account
+alone.
+
 The trunk's own arrival table at the lane pins, for each corner of the flow,
-is written by every stage from the tree on to ``build/top/trunk_arrival.rpt``
-with a short summary in ``build/top/trunk_summary.rst``. The domain figures
-come from that table. The flow's ``clocks.rpt`` counts every clock pin of
-the domain, the regional gates, the SRAMs and the lanes' pins among them, so
-its spread (143.5 ps) is not the skew between registers.
+is written by every stage from the tree on to
+``build/top/reports/trunk_arrival_STAGE.rpt``, with a short summary of the
+last in ``build/top/trunk_summary.rst``, and ``make top-trunk`` builds the
+trunk alone on the placed top and writes the same table. The domain figures
+come from that table. The flow's ``clocks.rpt`` counts every clock pin of the
+domain, the regional gates, the SRAMs and the lanes' pins among them, so its
+spread (178.8 ps at SS) is not the skew between registers.
 
 mac_clk and ring_clk
 --------------------
@@ -461,8 +510,8 @@ multiplexers, and the functional paths between the trees (the grant FIFO and
 the ring node's crossings), which the functional mode bounds without a hold
 check, are then timed for hold. So does each lane, whose two clock pins both
 carry ``scan_clk`` in that mode. The trees' own delays from multiplexer to
-registers differ widely: at global routing 460 ps for ``dsp_clk`` with the
-trunk, 200 ps for ``mac_clk`` and 600 ps for ``ring_clk``, which spans the die
+registers differ widely: at global routing 456 ps for ``dsp_clk`` with the
+trunk, 199 ps for ``mac_clk`` and 558 ps for ``ring_clk``, which spans the die
 from the west edge and waits for the lanes' own ring insertion.
 
 The paths from the ``mac_clk`` and ``ring_clk`` trees into ``dsp_clk``
@@ -475,25 +524,39 @@ with a 10 ns period, where buffers cost nothing. The trees are therefore
 set so that ``mac_clk`` and ``ring_clk`` reach their registers after
 ``dsp_clk``, never before:
 
-- at global routing, buffers on ``scan_clk``'s branch into the ``dsp_clk`` and
-  ``mac_clk`` multiplexers (7 and 22 BUFx2) bring the ``mac_clk`` and
-  ``ring_clk`` trees 50 ps after the ``dsp_clk`` tree by the flow's estimates
-  at SS (``flow/top/shift_balance.tcl``);
+- at global routing, buffers on ``scan_clk``'s branch ahead of the
+  ``mac_clk`` and ``ring_clk`` multiplexers bring those trees 50 ps and
+  150 ps after the ``dsp_clk`` tree by the flow's estimates at SS
+  (``flow/top/shift_balance.tcl``: 17 and 2 BUFx2 in the release layout);
 - on the routed layout, extracted, buffers between the last of those and the
-  ``mac_clk`` and ``ring_clk`` multiplexers keep each tree at least 15 ps
-  after ``dsp_clk`` at both corners (``flow/top/shift_skew.tcl``: 6 and 2
-  buffers). The buffers scale with the corner more than the trunk's wires
-  do, so ``mac_clk`` ends 96.5 ps after ``dsp_clk`` at SS and 18.0 ps at FF.
+  two multiplexers keep the ``mac_clk`` tree at least 40 ps and the
+  ``ring_clk`` tree at least 150 ps after ``dsp_clk`` at both corners
+  (``flow/top/shift_skew.tcl``: 5 and 9 buffers in the release layout). The
+  buffers scale with the corner more than the trunk's wires do, so
+  ``mac_clk`` ends 119.4 ps after ``dsp_clk`` at SS and 42.0 ps at FF, and
+  ``ring_clk`` 281.6 ps and 154.2 ps
+  (``build/top/reports/7_route_shift_skew.rpt``).
+
+Each tree's lead over the trunk moves between SS and FF, by about 35 ps for
+``ring_clk`` and 80 ps for ``mac_clk``, because the trunk's SLVT buffers and
+wide wires track the LVT trees only loosely. The floors cover that. The
+``ring_clk`` tree gets the larger floor because the SRAMs keep writing in
+this mode and capture from the ring node on the trunk's side, and its floor
+also covers sign-off's later reading of the trunk at FF. A later ``ring_clk``
+tree costs nothing in the functional mode, and in the shift mode every path
+from the ``dsp_clk`` tree back into it ends on a D pin or passes a lock-up
+latch.
 
 Hold in the shift mode is then repaired in sessions that read the shift
-mode's constraints alone: at global routing (``6_groute_shift``, 3,285
-buffers, most on the chains' hops and the paths back into ``mac_clk`` and
-``ring_clk`` registers) and on the extracted routed layout
-(``7_route_shift``, 377 buffers, with only the nets that they touch routed
-again). A functional hold repair on the extracted routed layout
-(``7_route_hold``, 45 buffers) comes first. The functional mode does not see
-the buffers ahead of the multiplexers, since ``test_mode`` holds every
-multiplexer on its own clock.
+mode's constraints alone, which cut hold from registers into the D pins of
+scan flops and into the lanes' data inputs, since ``scan_en`` holds every
+scan flop on its chain input: at global routing (``6_groute_shift``, 252
+buffers) and on the extracted routed layout (``7_route_shift``, 419 buffers
+and the 14 of the floors, with only the nets that they touch routed again).
+A functional hold repair on the extracted routed layout (``7_route_hold``, 70
+buffers) comes first. The functional mode does not see the buffers ahead of
+the multiplexers, since ``test_mode`` holds every multiplexer on its own
+clock.
 
 Trunk wires and sign-off's extraction
 -------------------------------------
