@@ -61,8 +61,8 @@ The lane's units, formats and phases are specified in *Lane* (lane.rst), and
 the equalizer, LMS update, carrier recovery and slicer in *Lane back end*
 (lane_backend.rst). The plan sized the lane at ``EQ_TAPS`` = 5, and the lane is
 built at 3 (see "Sizing parameter"). Registers and cells are those of the
-lane's synthesis for the layout of commit ea3cc51, counted by unit as "Area"
-describes.
+lane's synthesis in the release run of ``make signoff`` at commit 30094a1,
+counted by unit as "Area" describes.
 
 .. list-table::
    :header-rows: 1
@@ -85,13 +85,13 @@ describes.
        and polarization estimate
      - 8,000
      - 2,539
-     - 8,790
+     - 8,645
    * - derotator
      - ``u_derotator``
      - NCO, sine and cosine table, two complex multipliers
      - 2,000
      - 270
-     - 1,596
+     - 1,533
    * - equalizer
      - ``u_backend.u_equalizer``
      - 2x2 butterfly FIR at T/2, four filters of ``EQ_TAPS`` complex taps,
@@ -99,67 +99,67 @@ describes.
        turn
      - 7,000
      - 368
-     - 5,411
+     - 5,615
    * - LMS update
      - ``u_backend.u_lms``
      - error, error derotated by the carrier phase, gradient products, tap
        accumulators
      - 5,000
      - 497
-     - 6,183
+     - 6,335
    * - carrier recovery
      - ``u_backend.u_carrier``
      - decision-directed phase loop per polarization, derotation of the
        equalizer output
      - 2,000
      - 142
-     - 1,907
+     - 1,956
    * - slicer and output
      - ``u_backend.u_slicer``, ``u_output``
      - DP-QPSK decisions, leaf tag, burst flags, registers of the ``sym_``,
        ``wb_`` and ``busy`` ports
      - 500
      - 161
-     - 896
+     - 856
    * - burst controller
      - ``u_burst_ctrl``
      - phases, seed load, writeback, settings taken at slot start
      - 1,500
      - 226
-     - 919
+     - 916
    * - ring node
      - ``u_ring_node``
      - ring stage, lane registers, crossings to ``dsp_clk``
      - 700
      - 422
-     - 1,455
+     - 1,478
    * - not attributed
      -
      - logic that several units drive and read
      -
      -
-     - 8
+     - 2
    * - lane
      -
      -
      - 27,000
      - 4,802
-     - 27,380
+     - 27,551
 
-The lane comes within 400 cells of the plan's 27,000 only because ``EQ_TAPS``
+The lane comes within 600 cells of the plan's 27,000 only because ``EQ_TAPS``
 was lowered to 3 after the first synthesis, which found the back end at 5 taps
 4,700 cells over its plan (*Lane back end*). At 3 taps the LMS update is still
-1,200 cells over, in its gradient products and 16-bit tap accumulators. The
-acquisition is 800 over, and its delay line alone takes 3,706 cells, 1,638 of
-them registers that hold 63 entries of each polarization. The ring node is 750
+1,300 cells over, in its gradient products and 16-bit tap accumulators. The
+acquisition is 600 over, and its delay line alone takes 3,652 cells, 1,638 of
+them registers that hold 63 entries of each polarization. The ring node is 780
 over, mostly because its status crossing holds the 128-bit snapshot twice,
-once on each side of the crossing. The slicer and output are 400 over because
+once on each side of the crossing. The slicer and output are 360 over because
 the output unit also registers the 128-bit writeback word. The derotator, the
 carrier recovery and the burst controller came in under their plan. The
-carrier recovery's figure includes the 804 cells of its derotation of the
-equalizer output, which feeds both the slicer and the LMS update and is fed by
-both the equalizer and the carrier loop, so that the count by fan-out cannot
-place it.
+carrier recovery's figure includes the 877 cells that the count by fan-out
+cannot place among the back end's units. Its derotation of the equalizer
+output is among them, because it feeds both the slicer and the LMS update
+and is fed by both the equalizer and the carrier loop.
 
 The layout of leaf store word 3 (frequency offset, timing phase and
 polarization state) and the fixed-point formats are given in *Lane*. The known
@@ -180,8 +180,9 @@ Top
 ~~~
 
 The top's units are specified in *Top* (top.rst). Registers and cells are
-those of the top's synthesis for the layout of commit ea3cc51, with the lanes
-and SRAMs as macros, counted by unit as "Area" describes.
+those of the top's synthesis in the release run of ``make signoff`` at commit
+30094a1, with the lanes and SRAMs as macros, counted by unit as "Area"
+describes.
 
 .. list-table::
    :header-rows: 1
@@ -198,45 +199,45 @@ and SRAMs as macros, counted by unit as "Area" describes.
        ``dsp_clk``, flush handshake
      - 1,500 with the decoder
      - 342
-     - 1,163
+     - 1,184
    * - grant decoder
      - ``u_grant_decoder``
      - word pairing, grant rules, drop flags and counters
      -
      - 460
-     - 2,046
+     - 2,097
    * - scheduler
      - ``u_scheduler``
      - timebase, a grant queue for each lane, slot events
      - 3,000
      - 2,305
-     - 8,279
+     - 8,943
    * - slot event stages
      - ``u_event_pipe0`` to ``7``
      - four register stages from the scheduler to each lane column
      -
      - 672
-     - 1,367
+     - 1,353
    * - leaf store
      - ``u_leaf_store0`` to ``7``
      - SRAM wrapper, arbiter for writeback, seed read and ring access, 64
        leaf valid flags (one store for each lane)
      - 8 x 1,000
      - 8 x 354
-     - 8,906
+     - 9,189
    * - access stages
      - ``u_access_stage0`` to ``3``
      - leaf store access request eastwards, result westwards
      -
      - 584
-     - 1,804
+     - 1,612
    * - clock control
      - ``u_clock_control``
      - regional gate and its enable register for each lane, scan clock
        multiplexers
      - 200
      - 56
-     - 196
+     - 207
    * - output registers
      - ``u_output_regs0`` to ``7``
      - port registers for the symbol outputs
@@ -249,7 +250,7 @@ and SRAMs as macros, counted by unit as "Area" describes.
        leaf stores
      - 1,000
      - 905
-     - 2,851
+     - 2,913
    * - ring return
      - ``u_ring_return``
      - register between ``u_lane7`` and the ``ring_out_`` ports
@@ -261,21 +262,21 @@ and SRAMs as macros, counted by unit as "Area" describes.
      - a synchronizer for each reset port, pipelined distribution
      - 300
      - 63
-     - 122
+     - 121
    * - not attributed
      -
      - logic that several units drive and read
      -
      -
-     - 9
+     - 8
    * - top's own logic
      -
      -
      - 14,400
      - 8,340
-     - 27,107
+     - 27,991
 
-The top's own logic takes 27,107 cells against the plan's 14,400. Every unit
+The top's own logic takes 27,991 cells against the plan's 14,400. Every unit
 holds what this specification and *Top* ask of it, and nothing was padded or
 cut. The difference lies in the registers, whose widths the functions set,
 and in the cells that each register brings with it (see "Area"). The largest
@@ -288,7 +289,7 @@ groups are these.
   the 32-bit compares of each head's wake cycle with the cycle counter.
 - Each leaf store registers a whole SRAM word twice, the seed word and the
   writeback word of 128 bits each, and keeps its 64 leaf valid flags, 354
-  registers in all. At 1,013 to 1,147 cells a store is close to its plan.
+  registers in all. At 1,133 to 1,158 cells a store is close to its plan.
 - The ring node holds the 32 status bytes on each side of the status
   crossing (512 registers), the 128-bit write word and the 128-bit result of
   the indirect access, and 64 bits of settings, 905 registers in all.
@@ -299,7 +300,7 @@ groups are these.
 - The slot event stages (84 registers for each lane) and the access stages
   (146 registers each, most of them the 128-bit result word) carry events
   and results along the spine. The plan's table had no row for either, and
-  they take 3,171 cells.
+  they take 2,965 cells.
 
 The scheduler sends each lane its events over pipelines of equal depth along
 the spine and issues them early by that depth, so every lane sees its slot
@@ -702,16 +703,16 @@ Area
      - built
    * - cells in a lane
      - 27,000 (``EQ_TAPS`` = 5)
-     - 27,380 (``EQ_TAPS`` = 3)
+     - 27,551 (``EQ_TAPS`` = 3)
    * - cells of the top's own logic
      - 14,000 (the units add to 14,400)
-     - 27,107
+     - 27,991
    * - cells in the block
      - 8 x 27,000 + 14,000 = 230,000
-     - 8 x 27,380 + 27,107 = 246,147
+     - 8 x 27,551 + 27,991 = 248,399
    * - cell area of a lane, after scan, tree and repair
      - 3,700 um2
-     - 4,665 um2 routed
+     - 4,676 um2 routed
    * - SRAMs, 16.72 x 84 um each
      - 8 x 1,404 = 11,236 um2
      - the same
@@ -719,13 +720,13 @@ Area
      - 850 x 170 um
      - 959.04 x 183.60 um
 
-The cell counts are those of the synthesized netlists of the layout of commit
-ea3cc51 (``build/lane/1_synth.v`` and ``build/top/1_synth.v``), whose sources
-are the RTL of commit 407714a with the synthesis script and constraints of
-ea3cc51. The lane's cell area is that of its sign-off run of 11:31 and the die
-is given in *Floorplan and clocking* (floorplan.rst). The top's count includes a tie cell and the two buffers
-that drive ``scan_out[16]`` and ``scan_out[17]`` low until the chains are
-stitched, which sign-off's ``size`` check leaves out (27,104).
+The cell counts are those of the synthesized netlists of the release run of
+``make signoff`` from a clean checkout of commit 30094a1
+(``build/lane/1_synth.v`` and ``build/top/1_synth.v``, 2026-12-20). The
+lane's cell area is that of its sign-off run of 20:21 and the die is given in
+*Floorplan and clocking* (floorplan.rst). The top's count includes a tie cell
+and the two buffers that drive ``scan_out[16]`` and ``scan_out[17]`` low
+until the chains are stitched, which sign-off's ``size`` check leaves out.
 
 ``scripts/unit_cells.py`` counts each unit from a synthesized netlist.
 Registers and the cells kept by name carry their unit in their instance name.
@@ -752,21 +753,22 @@ scan flip-flop one for one after the floorplan.
 =====  =========  ================  =================  ===========  ======
 level  registers  output inverters  hold multiplexers  other logic  cells
 =====  =========  ================  =================  ===========  ======
-lane   4,802      2,565             1,566              18,447       27,380
-top    8,340      6,455             4,347              7,965        27,107
+lane   4,802      2,524             1,478              18,747       27,551
+top    8,340      7,024             4,441              8,186        27,991
 =====  =========  ================  =================  ===========  ======
 
 In the top, the registers with their inverters and hold multiplexers make
-19,142 of the 27,107 cells. In the lane the arithmetic dominates, and about
+19,805 of the 27,991 cells. In the lane the arithmetic dominates, and about
 half of its registers feed logic that absorbs the inversion.
 
-Synthesis aims at 941 ps at the slow corner. The same sources synthesized with
-the same script and an empty constraint file (runs of 17:09 and 17:10 of
-2026-12-20) give 23,920 cells for the lane and 27,035 for the top's own logic,
-so meeting the clock costs the lane 3,460 cells (13%), most of them in the LMS
-update (1,181) and the equalizer (744), and the top 72. The top synthesized
-the same way with its constraints reproduced the netlist of ea3cc51 byte for
-byte.
+Synthesis aims at 941 ps at the slow corner. The sources of commit ea3cc51
+synthesized with its script and an empty constraint file (runs of 17:09 and
+17:10 of 2026-12-20) gave 23,920 cells for the lane and 27,035 for the top's
+own logic, against 27,380 and 27,107 with the constraints, so meeting the
+clock cost the lane 3,460 cells (13%), most of them in the LMS update (1,181)
+and the equalizer (744), and the top 72. The top synthesized the same way
+with its constraints reproduced the netlist of ea3cc51 byte for byte. The
+comparison was not repeated on the sources of the release.
 
 The sign-off limits (``signoff/bmrx_lane.limits.toml`` and
 ``signoff/heron_bmrx.limits.toml``) lock 54,000 cells for a lane and 28,000
@@ -774,7 +776,7 @@ for the top's own netlist, and the size check fails above 1.5 times those,
 81,000 and 42,000. The locked figures are twice the estimates on purpose.
 They bar gross growth and are not the estimate, because the synthesis
 settings alone can move a count by up to half (the output inverters and hold
-multiplexers are 40% of the top). The estimates of this section are the ones
+multiplexers are 41% of the top). The estimates of this section are the ones
 to compare a count with.
 
 Floorplan
