@@ -442,10 +442,11 @@ The SRAM inputs are driven through the arbiter from the store's registers and
 need the hold padding of the floorplan.
 
 Synthesized at the slow corner against 941 ps, with the lanes and SRAMs as
-macros, the top's own logic comes to 27,107 cells, 8,340 of them registers
-(synthesis of the layout of commit ea3cc51). The leaf stores hold 2,832 of the
-registers, the scheduler 2,305, the ring node 905, the event stages 672 and
-the access stages 584, and the specification gives each unit's count. An
+macros, the top's own logic comes to 27,991 cells, 8,340 of them registers
+(synthesis of the release run of ``make signoff`` at commit 30094a1). The leaf
+stores hold 2,832 of the registers, the scheduler 2,305, the ring node 905,
+the event stages 672 and the access stages 584, and the specification gives
+each unit's count. An
 earlier trial synthesis of the top without its ring node came to 22,600
 cells, and to 20,700 with register enables turned into clock gates. Every
 path met 941 ps within 10 ps by that trial's estimate, which trades area
