@@ -361,12 +361,13 @@ Routed in the release layout, the nets of the first split hold 260.7 and
 root run's nets 139.2 to 156.2 um. The west and east nets of a split differ
 by at most 2.0 um.
 
-Extracted by the flow, the 0.16 um wires show about 4.0 ohm/um on the root
-run, 4.7 to 4.9 on the first and second splits and 6.9 on the last split,
-whose vias weigh more, and 0.21 to 0.23 fF/um. Sign-off's extraction reads
-them at the default width's resistance instead (3.85 kohm over a first-split
-net, against 1.25 kohm in the flow's extraction), so sign-off sees the lane
-pins about 80 ps later at the slow corner than the table below.
+Extracted by the flow, the 0.16 um nets show 3.7 to 5.4 ohm/um on the root
+run, 4.5 to 6.3 on the first and second splits and 6.4 to 7.5 on the last
+split, whose vias weigh more, and 0.18 to 0.26 fF/um, counted over each net's
+resistors and wire. Sign-off's extraction reads them at the default width's
+resistance instead, 13.5 to 17.7 ohm/um (3.85 kohm over a first-split net,
+against 1.25 kohm in the flow's extraction), so sign-off sees the lane pins
+about 80 ps later at the slow corner than the table below.
 
 Measured at the slow corner on the flow's extraction (late, with the 5%
 derate), the arrival at lane 0's pin builds up as follows (cell and its
