@@ -9,10 +9,11 @@ the MAC and register accesses on a ring, and delivers symbols to the framer.
 Every port, word format and rule is given in *Interface* (interface.rst), and
 the design in *Specification* (specification.rst).
 
-The block is not signed off. Figures come from the layout of commit ea3cc51
-and its sign-off run of 13:23 (2026-12-20) unless a row names another run. A
-figure that depends on the layout will move with the final layout, and its
-run is named so that it can be replaced.
+Figures come from the release run of ``make signoff`` from a clean checkout
+of commit 30094a1 (2026-12-20, from 20:13) unless a row names another run:
+the lane's sign-off run of 20:21, which passes, and the top's sign-off run of
+20:35 on the same layouts. The top's run had passed every check but ``drc``, which was still running, when these figures were taken, and its own figures were not yet written. Its slack figures below therefore come from a partial run of sign-off's ``slack``, ``sdc`` and ``constrained`` checks on the same layout, and a figure that only the whole run gives is marked as not yet read. A clock figure also names the
+extraction that it was read on (see "Port timing").
 
 Outline
 -------
@@ -106,7 +107,8 @@ so that its bumps fall on these points.
        rails
      - 0.12, 5.4 per pair (2.4 over an SRAM)
    * - M5 (lane)
-     - the lane's own supply pins, joined to M8 in stacks
+     - the lane's own supply pins, joined to M8 in stacks of at most six rows
+       of cuts
      - the lane's
 
 The static drop limit of the specification, 3% on each rail, is split into
@@ -122,28 +124,24 @@ top's drop at the lane's supply pins. Each SRAM counts 2 mW.
      - VSS
      - limit
    * - lane
-     - sign-off ``ir``, lane run of 13:51 on the lane of the run of 11:31,
-       fed at the lane's M5 pins
+     - sign-off ``ir``, lane run of 20:21, fed at the lane's M5 pins
+     - 0.075%
      - 0.076%
-     - 0.077%
      - 1%
    * - top
-     - sign-off ``ir``, run of 13:23, fed at the bump points, with each
+     - sign-off ``ir``, run of 20:35, fed at the bump points, with each
        lane's power from the lane's own run
-     - 0.642%
-     - 0.704%
+     - below 2% (passed), not yet read
+     - below 2% (passed), not yet read
      - 2%
    * - top
      - the flow's own analysis of the final stage at SS, without the lanes
-     - 0.81%
-     - 0.74%
+     - 0.87%
+     - 0.75%
      - 2%
 
-No cell of the block therefore sees more than about 0.78% from the bumps.
 The drop ahead of the bumps is outside this budget. The figures rest on the
-SRAM's power and on the lane's own power run, so they are estimates, and
-they will change with the cap on the supply stacks listed under "Open
-items".
+SRAM's power and on the lane's own power run, so they are estimates.
 
 Clocks
 ------
@@ -179,9 +177,12 @@ The block carries the clock on its own trunk of placed SLVT buffers on
 three equal splits to a tap over every lane, then through the lane's regional
 gate to the lane's clock pin. Every lane pin sees the same wire and the same
 buffers. The top's own registers and the SRAM clock pins hang on column trees
-below the taps, balanced to the lanes' registers. The trunk script is
-``flow/top/trunk.tcl`` and its arrival table at the lane pins is
-``build/top/trunk_arrival.rpt``.
+below the taps, balanced to the lanes' registers, and each SRAM clock pin is
+set about 40 ps ahead of its lane's registers. The trunk script is
+``flow/top/trunk.tcl``. Every stage from the clock tree on writes the trunk's
+arrival at the lane pins to ``build/top/reports/trunk_arrival_STAGE.rpt``
+(``trunk_arrival_8_final.rpt`` for the final layout), and ``make top-trunk``
+builds the trunk alone on the placed top and prints the same table.
 
 Port timing
 ~~~~~~~~~~~
@@ -190,7 +191,11 @@ Port delays are counted from the mean clock arrival at the block's registers,
 not from the clock pins. The sample inputs have 0 to 380 ps and the symbol
 outputs 0 to 420 ps after the mean ``dsp_clk`` arrival, the grant stream 0 to
 1.28 ns after the mean ``mac_clk`` arrival and the ring 0 to 5.5 ns after the
-mean ``ring_clk`` arrival. The channelizer's launching registers and the
+mean ``ring_clk`` arrival. The chain ports are quiet in the functional mode.
+The odd chain inputs (``scan_in[1]``, ``[3]`` to ``[15]``) reach only the
+lanes' ``ring_clk`` chain heads and are budgeted like the ring, and the other
+chain ports have 0 to 300 ps against the mean ``dsp_clk`` arrival. The
+channelizer's launching registers and the
 framer's capturing registers must therefore be clocked from the same PLL
 output at the insertion given below. A difference counts in full against the
 380 ps and 420 ps. A channelizer register clocked earlier than the mean, or
@@ -206,48 +211,47 @@ delay of 0 that the block is timed with.
      - sign-off's extraction, SS
      - sign-off's extraction, FF
    * - mean ``dsp_clk`` arrival at the registers
-     - 527.8
-     - 349.2
-     - 606.0
-     - 443.6
+     - 502.7
+     - 326.7
+     - not yet read
+     - not yet read
    * - largest offset of a port register from that mean
-     - 24.4
-     - 16.1
-     - 30.5
-     - 21.6
+     - 15.9
+     - 9.5
+     - not yet read
+     - not yet read
    * - ``dsp_clk`` insertion, worst register or SRAM pin
-     - 585.7
-     - 383.4
-     - 674.5
-     - 489.4
+     - 552.3
+     - 359.6
+     - 640.9
+     - 466.3
    * - ``dsp_clk`` at the lane clock pins
-     - 380.1 to 387.5
-     - 266.4 to 274.1
-     - 456.6 to 474.2
-     - 361.5 to 377.8
+     - 359.5 to 364.7
+     - 245.0 to 250.4
+     - 437.7 to 452.3
+     - 343.2 to 356.5
    * - ``dsp_clk`` skew across the domain
-     - 112.7
-     - 58.6
-     - 123.4
-     - 68.8
+     - 73.5
+     - 41.2
+     - 82.4
+     - 48.1
    * - mean ``mac_clk`` arrival
-     - 221.6
-     - 141.7
-     - 222.6
-     - 143.4
+     - 218.5
+     - 139.9
+     - not yet read
+     - not yet read
    * - mean ``ring_clk`` arrival
-     - 629.8
-     - 392.4
-     - 636.1
-     - 399.6
+     - 573.1
+     - 359.1
+     - not yet read
+     - not yet read
 
 The means and port register offsets are the midpoint of the early and late
 arrival, from the flow's clock report of the final stage
 (``build/top/reports/clocks.rpt``) and from sign-off's ``clocks`` check of the
-run of 13:23. The insertion, lane pin and skew figures are late arrivals with
-the 5% derate, from ``scripts/clock_report.tcl`` on each extraction
-(``runs/excerpts/heron_bmrx-checks.txt``). At TT sign-off reads a mean
-``dsp_clk`` arrival of 499.3 ps.
+run of 20:35. The insertion, lane pin and skew figures are late arrivals with
+the 5% derate, from ``scripts/clock_report.tcl`` on each extraction of the
+release layouts, with the lane's own figures from its sign-off extraction.
 
 The two extractions differ on the trunk alone. The flow extracts the router's
 own database, which keeps the trunk's 0.16 um wires. Sign-off builds its
@@ -425,8 +429,8 @@ mode       ``test_mode``  ``scan_en``  clocks
      - true
 
 The chains are stitched by location, so their lengths come from the built
-block (scan shift simulation and floorplan check of the layout of ea3cc51,
-``runs/excerpts/heron_bmrx-checks.txt``). A bit leaves a chain after exactly
+block (the chain lists of the release layouts, ``build/lane/scan_chains.json``
+and ``build/top/scan_chains.json``). A bit leaves a chain after exactly
 its flip-flop count of shift cycles, 41.7 us for the longest at 10 ns. Every
 scan flip-flop inverts, so a chain with an odd count returns the complement
 of what was shifted in. Chain 17 passes from the ``dsp_clk`` tree to
@@ -438,8 +442,11 @@ The shift mode's constraints are ``constraints/heron_bmrx.shift.sdc``.
 uncertainty. ``test_mode`` and ``scan_en`` are held at 1. Every data input
 (``scan_in``, ``smp_``, ``gnt_data``, ``gnt_valid`` and ``ring_in_``) has 0
 to 5.5 ns and every output 0 to 5.5 ns, counted from the mean ``scan_clk``
-arrival at the registers (757.8 ps at SS on sign-off's extraction). The reset
-ports stay bounded to 941 ps without a hold check.
+arrival at the registers (sign-off's figure not yet read). The reset
+ports stay bounded to 941 ps without a hold check. Hold is not checked from
+registers into the D pins of scan flops or into the lanes' data inputs, which
+reach only such D pins, because ``scan_en`` holds every scan flop on its
+chain input in this mode.
 
 ``test_mode`` is static and must be 0 in functional operation. At 1 it
 selects ``scan_clk`` on the ``dsp_clk``, ``mac_clk`` and ``ring_clk`` trees
@@ -457,21 +464,21 @@ Power
      - power at the workload (mW)
      - source
    * - the top's own cells
-     - 16.7
-     - sign-off ``power``, run of 13:23, TT, bench run ``test=workload``
+     - not yet read
+     - sign-off ``power``, run of 20:35, TT, bench run ``test=workload``
    * - eight SRAMs
-     - 39.9 (estimate)
-     - the same run, with 2.99 mW each from the SRAM's typical view and the
-       2 mW each that the limits add
+     - not yet read (estimate)
+     - the same run, with 2.99 mW each from the SRAM's typical view and
+       the 2 mW each that the limits add
    * - eight lanes
-     - 137.3 (estimate)
-     - 8 x 17.16 mW, lane sign-off run of 11:31, TT, lane bench run
+     - 137.4 (estimate)
+     - 8 x 17.17 mW, lane sign-off run of 20:21, TT, lane bench run
        ``test=bursts``
    * - block
-     - 193.9 (estimate)
+     - not yet read (estimate)
      - the sum of the rows above
 
-Sign-off's figure for the top, 56.6 mW, holds the first two rows only,
+Sign-off's figure for the top, (not yet read) mW, holds the first two rows only,
 because the lane's timing view carries no power. The lane's figure comes from
 the lane's own bench, whose activity differs from a lane's in the top's
 workload run.
@@ -480,39 +487,45 @@ Delivered views
 ---------------
 
 The views come from ``make lane`` and ``make top`` on this checkout.
+``make views``, which ``make signoff`` also runs, copies or writes them into
+``build/views/lane`` and ``build/views/top``, lists them with their checksums
+in ``build/views/MANIFEST.tsv`` and checks each level's abstract against its
+timing views and its GDS. *Hand-off views* (views.rst) describes each file
+and the check.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-   * - lane layout, abstract and timing views
-     - ``build/lane/final.gds``, ``build/lane/bmrx_lane.lef``,
-       ``build/lane/bmrx_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib``, written
-       from the lane's extracted wires
-   * - top layout, with the lanes and SRAMs merged
-     - ``build/top/final.gds``
-   * - netlists, DEF and parasitics of both levels
-     - ``build/<level>/final.v``, ``final.def``, ``final.spef`` (the flow's
+     - file in ``build/views/LEVEL``
+   * - layout, the top's with the lanes merged and the SRAMs as empty cells
+     - ``bmrx_lane.gds``, ``heron_bmrx.gds``
+   * - abstracts
+     - ``bmrx_lane.lef``, ``heron_bmrx.lef``
+   * - timing views at SS, TT and FF
+     - ``bmrx_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the lane's own views
+       written from its extracted wires, with which the top was built and
+       timed; ``heron_bmrx_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+   * - netlists and parasitics
+     - ``NAME.v``, ``NAME_pg.v`` and ``NAME_CORNER.spef`` (the flow's
        extraction)
    * - constraints, both modes
-     - ``constraints/heron_bmrx.func.sdc``, ``constraints/heron_bmrx.shift.sdc``
-       and the lane's pair
-   * - trunk script and arrival report
-     - ``flow/top/trunk.tcl``, ``build/top/trunk_arrival.rpt`` and
-       ``build/top/trunk_summary.rst``
-   * - supply source points
-     - ``build/top/power_sources.toml``
+     - ``NAME.func.sdc``, ``NAME.shift.sdc``
 
-No abstract (LEF) or timing view (Liberty) of ``heron_bmrx`` is built, and
-the Makefile has no target of its own for the views. Figures that rest on the
-SRAM's typical-only view or on the lane's abstract are estimates.
+Two more files of the top's build are part of the hand-off: the supply
+source points (``build/top/power_sources.toml``) and the trunk's arrival
+report at the lane clock pins (``build/top/reports/trunk_arrival_*.rpt``,
+with its summary in ``build/top/trunk_summary.rst``). ``make top-trunk``
+builds the trunk alone on the placed top and prints its arrival table. The
+timing views of both levels carry the block's outline as their area. Figures
+that rest on the SRAM's typical-only view or on the lane's abstract are
+estimates.
 
 Open items
 ----------
 
-The first three rows and the mutant row stand in ``signoff/pending``. All
-figures are of the layout of ea3cc51.
+The first row stands in ``signoff/pending``. Figures are of the release
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -520,29 +533,11 @@ figures are of the layout of ea3cc51.
    * - item
      - figure
      - effect on integration
-   * - sign-off's extraction of the trunk (``tool:`` rows)
-     - functional setup -37.0 ps at SS on the odd chain inputs into the
-       lanes, shift-mode hold -78.7 ps at FF, against +44.4 ps and +10.0 ps
-       on the flow's extraction
-     - the layout is not affected, but sign-off's slack figures and its port
+   * - sign-off's extraction of the trunk (``tool:`` row)
+     - ``dsp_clk`` insertion 640.9 ps at SS against 600, where the flow's
+       extraction of the same layout reads 552.3 ps
+     - the layout is not affected, but sign-off's clock figures and its port
        reference stand about 80 ps late at SS
-   * - rule M6.W.2 on the supply stacks
-     - 2,425 markers, M6 shapes 1.57 um tall against 640 nm
-     - the GDS is not DRC clean. A cap of six rows of cuts clears the
-       markers, and in its trial (run of 15:28) the drop rose to 1.19% and
-       0.99% and the odd chain inputs lost 42 ps of setup
-   * - ``clock-skew-top``
-     - ``dsp_clk`` domain skew 112.7 ps at SS against 100 (flow's
-       extraction)
-     - none at the ports, and the block's own timing passes on the flow's
-       extraction
-   * - port registers against the mean arrival
-     - 30.5 ps at SS on sign-off's extraction against the specification's
-       30 ps, 24.4 ps on the flow's
-     - 0.5 ps over, on sign-off's figures only
-   * - ``tool-mutants-ring``
-     - the ring nodes are kept out of the mutant check
-     - none
-   * - views of the top
-     - no LEF or Liberty of ``heron_bmrx``
-     - the chip places the block from its GDS and DEF
+   * - the top's ``drc`` check of the run of 20:35
+     - not ended when these figures were taken
+     - the trial layout with the stack cap passed it (run of 15:28)
