@@ -10,10 +10,10 @@ Every port, word format and rule is given in *Interface* (interface.rst), and
 the design in *Specification* (specification.rst).
 
 Figures come from the release run of ``make signoff`` from a clean checkout
-of commit 30094a1 (2026-12-20, from 20:13) unless a row names another run:
-the lane's sign-off run of 20:21, which passes, and the top's sign-off run of
-20:35 on the same layouts. The top's run had passed every check but ``drc``, which was still running, when these figures were taken, and its own figures were not yet written. Its slack figures below therefore come from a partial run of sign-off's ``slack``, ``sdc`` and ``constrained`` checks on the same layout, and a figure that only the whole run gives is marked as not yet read. A clock figure also names the
-extraction that it was read on (see "Port timing").
+of commit 30094a1 (2026-12-20, from 20:13) unless a row names another run.
+Its sign-off runs of the lane (20:21 to 20:35) and of the top (20:35 to
+22:00) both end in SIGNOFF PASS, the top's with 29 checks passed. A clock
+figure also names the extraction that it was read on (see "Port timing").
 
 Outline
 -------
@@ -131,8 +131,8 @@ top's drop at the lane's supply pins. Each SRAM counts 2 mW.
    * - top
      - sign-off ``ir``, run of 20:35, fed at the bump points, with each
        lane's power from the lane's own run
-     - below 2% (passed), not yet read
-     - below 2% (passed), not yet read
+     - 1.19%
+     - 1.01%
      - 2%
    * - top
      - the flow's own analysis of the final stage at SS, without the lanes
@@ -140,6 +140,7 @@ top's drop at the lane's supply pins. Each SRAM counts 2 mW.
      - 0.75%
      - 2%
 
+No cell of the block therefore sees more than about 1.27% from the bumps.
 The drop ahead of the bumps is outside this budget. The figures rest on the
 SRAM's power and on the lane's own power run, so they are estimates.
 
@@ -213,13 +214,13 @@ delay of 0 that the block is timed with.
    * - mean ``dsp_clk`` arrival at the registers
      - 502.7
      - 326.7
-     - not yet read
-     - not yet read
+     - 581.8
+     - 423.1
    * - largest offset of a port register from that mean
      - 15.9
      - 9.5
-     - not yet read
-     - not yet read
+     - 29.4
+     - 19.6
    * - ``dsp_clk`` insertion, worst register or SRAM pin
      - 552.3
      - 359.6
@@ -238,13 +239,13 @@ delay of 0 that the block is timed with.
    * - mean ``mac_clk`` arrival
      - 218.5
      - 139.9
-     - not yet read
-     - not yet read
+     - 222.9
+     - 144.3
    * - mean ``ring_clk`` arrival
      - 573.1
      - 359.1
-     - not yet read
-     - not yet read
+     - 585.5
+     - 369.7
 
 The means and port register offsets are the midpoint of the early and late
 arrival, from the flow's clock report of the final stage
@@ -252,6 +253,7 @@ arrival, from the flow's clock report of the final stage
 run of 20:35. The insertion, lane pin and skew figures are late arrivals with
 the 5% derate, from ``scripts/clock_report.tcl`` on each extraction of the
 release layouts, with the lane's own figures from its sign-off extraction.
+At TT sign-off reads a mean ``dsp_clk`` arrival of 477.8 ps.
 
 The two extractions differ on the trunk alone. The flow extracts the router's
 own database, which keeps the trunk's 0.16 um wires. Sign-off builds its
@@ -442,7 +444,7 @@ The shift mode's constraints are ``constraints/heron_bmrx.shift.sdc``.
 uncertainty. ``test_mode`` and ``scan_en`` are held at 1. Every data input
 (``scan_in``, ``smp_``, ``gnt_data``, ``gnt_valid`` and ``ring_in_``) has 0
 to 5.5 ns and every output 0 to 5.5 ns, counted from the mean ``scan_clk``
-arrival at the registers (sign-off's figure not yet read). The reset
+arrival at the registers (634.0 ps at SS on sign-off's extraction). The reset
 ports stay bounded to 941 ps without a hold check. Hold is not checked from
 registers into the D pins of scan flops or into the lanes' data inputs, which
 reach only such D pins, because ``scan_en`` holds every scan flop on its
@@ -464,10 +466,11 @@ Power
      - power at the workload (mW)
      - source
    * - the top's own cells
-     - not yet read
-     - sign-off ``power``, run of 20:35, TT, bench run ``test=workload``
+     - 16.8
+     - sign-off ``power``, run of 20:35, TT, bench run ``test=workload``,
+       less the lanes and SRAMs
    * - eight SRAMs
-     - not yet read (estimate)
+     - 39.9 (estimate)
      - the same run, with 2.99 mW each from the SRAM's typical view and
        the 2 mW each that the limits add
    * - eight lanes
@@ -475,13 +478,12 @@ Power
      - 8 x 17.17 mW, lane sign-off run of 20:21, TT, lane bench run
        ``test=bursts``
    * - block
-     - not yet read (estimate)
-     - the sum of the rows above
+     - 194.0 (estimate)
+     - sign-off ``power``, run of 20:35, the sum of the rows above
 
-Sign-off's figure for the top, (not yet read) mW, holds the first two rows only,
-because the lane's timing view carries no power. The lane's figure comes from
-the lane's own bench, whose activity differs from a lane's in the top's
-workload run.
+Sign-off counts each lane with the 17.17 mW of the lane's own run, because
+the lane's timing view carries no power. That figure comes from the lane's
+own bench, whose activity differs from a lane's in the top's workload run.
 
 Delivered views
 ---------------
@@ -524,8 +526,7 @@ estimates.
 Open items
 ----------
 
-The first row stands in ``signoff/pending``. Figures are of the release
-layouts.
+The row stands in ``signoff/pending``. Figures are of the release layouts.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +539,3 @@ layouts.
        extraction of the same layout reads 552.3 ps
      - the layout is not affected, but sign-off's clock figures and its port
        reference stand about 80 ps late at SS
-   * - the top's ``drc`` check of the run of 20:35
-     - not ended when these figures were taken
-     - the trial layout with the stack cap passed it (run of 15:28)
