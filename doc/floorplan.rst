@@ -281,8 +281,8 @@ and 1.52% on VSS; with the pairs every 10 um and the capped stacks, on the
 release layout, 0.87% and 0.75%. Sign-off's drop analysis, which adds each
 lane's power from the lane's own run and feeds the grid at the same bump
 points, read 2.245% on VDD and 2.039% on VSS with the pairs every 20 um (run
-of 09:48), and 1.19% and 0.99% with the pairs every 10 um and the capped
-stacks (run of 15:28, on the trial layout of commit 2c3a411).
+of 09:48), and 1.19% and 1.01% with the pairs every 10 um and the capped
+stacks (top's sign-off run of 20:35 on the release layout).
 
 Clock trunk
 -----------

@@ -726,7 +726,8 @@ The cell counts are those of the synthesized netlists of the release run of
 lane's cell area is that of its sign-off run of 20:21 and the die is given in
 *Floorplan and clocking* (floorplan.rst). The top's count includes a tie cell
 and the two buffers that drive ``scan_out[16]`` and ``scan_out[17]`` low
-until the chains are stitched, which sign-off's ``size`` check leaves out.
+until the chains are stitched, which sign-off's ``size`` check leaves out
+(27,988 in the top's sign-off run of 20:35).
 
 ``scripts/unit_cells.py`` counts each unit from a synthesized netlist.
 Registers and the cells kept by name carry their unit in their instance name.
