@@ -59,7 +59,7 @@ routed database. The parasitics are extracted with the platform's extraction
 rules exactly as the final stage extracts them for its timing figures. The
 rules hold one model, which the final stage reads at every corner, so the
 three SPEF files of a level are the same extraction under three names. On
-the layouts below they are byte for byte the final stage's
+the release layouts they are byte for byte the final stage's
 ``build/LEVEL/final.spef``, and the netlists its ``final.v``.
 
 The top's timing model is written for each corner in a session of its own,
@@ -105,8 +105,8 @@ routed database, the scripts in ``flow/views`` and ``flow/common/setup.tcl``,
 the level's constraints, the lane views that the top reads, and the settings
 of the level. The copies follow the content of the file they copy. A change
 of date alone redoes nothing but the copies of the constraints. A run with
-nothing to do took 20 s on the layouts below, most of it for the checksums
-and for reading the GDS in the check.
+nothing to do took 20 s on the layout of commit ea3cc51, most of it for the
+checksums and for reading the GDS in the check.
 
 Check
 -----
@@ -187,11 +187,13 @@ views in ``tests/cases/views`` and on layouts that
 Results
 -------
 
-``make views`` ran at commit 29f98fc on the top's layout of commit ea3cc51
-and on the lane that it was built with, from an empty ``build/views`` with 4
-threads (run of 17:17). Every view was written, with the same checksums as
-in an earlier run of the same scripts, and the check failed at both levels
-on the area alone.
+``make views`` ran inside the release run of ``make signoff`` from a clean
+checkout of commit 30094a1, from an empty ``build/views``, after the top's
+sign-off (22:00:55 to 22:01:37 by the files' times, then the check). Every
+view was written and the check passed at both levels (``CHECK PASS
+views_lane``, ``CHECK PASS views_top``). The manifest gives the commit as
+30094a1 with ``-dirty``, because sign-off's record of the same run had
+rewritten ``runs/signoff.csv`` in the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +201,25 @@ on the area alone.
    * - level
      - outline (um2)
      - area of the timing views (um2)
-     - share
    * - ``bmrx_lane``
      - 8,410.327 (109.296 x 76.95)
-     - 4,665.381
-     - 55.5%
+     - 8,410.327
    * - ``heron_bmrx``
      - 176,079.744 (959.04 x 183.6)
-     - 55,453.605
-     - 31.5%
+     - 176,079.744
 
-The timing model's area is the area of the block's logic cells and not its
-outline. In the lane's routed database the cells other than taps, decaps and
-fill add up to exactly the 4,665.381 um2 of its timing views. A reader of the
-Liberty view alone therefore sees the lane at about half its size and the top
-at a third. Pins, directions, buses,
-supply pins and the GDS agree at both levels: 356 signal bits in 17 buses
-and scalars at the lane, 409 bits in 16 buses at the top, and the lane's
-layout in all eight places of the top's GDS.
+Both levels' timing views carry the block's outline as their area. In the
+first run of the views (17:17, commit 29f98fc, on the layout of commit
+ea3cc51) they carried the area of the logic cells, 4,665.381 um2 at the lane
+and 55,453.605 um2 at the top, and the check failed at both levels on the
+area alone. Pins, directions, buses, supply pins and the GDS agree at both
+levels: 356 signal bits in 17 buses and scalars at the lane, 409 bits in 16
+buses at the top, and the lane's layout in all eight places of the top's GDS.
+The SPEF files and netlists of the release are byte for byte the final
+stage's ``final.spef`` and ``final.v`` at both levels.
+
+The parts of ``make views`` took these times in the first run, with 4
+threads.
 
 .. list-table::
    :header-rows: 1
