@@ -505,9 +505,9 @@ and the check.
    * - abstracts
      - ``bmrx_lane.lef``, ``heron_bmrx.lef``
    * - timing views at SS, TT and FF
-     - ``bmrx_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib``, the lane's own views
-       written from its extracted wires, with which the top was built and
-       timed; ``heron_bmrx_SS.lib``, ``_TT.lib`` and ``_FF.lib``
+     - the lane's ``bmrx_lane_SS.lib``, ``_TT.lib`` and ``_FF.lib``, written
+       from its extracted wires, with which the top was built and timed, and
+       the top's ``heron_bmrx_SS.lib``, ``_TT.lib`` and ``_FF.lib``
    * - netlists and parasitics
      - ``NAME.v``, ``NAME_pg.v`` and ``NAME_CORNER.spef`` (the flow's
        extraction)
