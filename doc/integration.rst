@@ -432,7 +432,8 @@ mode       ``test_mode``  ``scan_en``  clocks
 
 The chains are stitched by location, so their lengths come from the built
 block (the chain lists of the release layouts, ``build/lane/scan_chains.json``
-and ``build/top/scan_chains.json``). A bit leaves a chain after exactly
+and ``build/top/scan_chains.json``, and the floorplan checks of the release
+run). A bit leaves a chain after exactly
 its flip-flop count of shift cycles, 41.7 us for the longest at 10 ns. Every
 scan flip-flop inverts, so a chain with an odd count returns the complement
 of what was shifted in. Chain 17 passes from the ``dsp_clk`` tree to
@@ -536,6 +537,8 @@ The row stands in ``signoff/pending``. Figures are of the release layouts.
      - effect on integration
    * - sign-off's extraction of the trunk (``tool:`` row)
      - ``dsp_clk`` insertion 640.9 ps at SS against 600, where the flow's
-       extraction of the same layout reads 552.3 ps
+       extraction of the same layout reads 552.3 ps. The project's clock
+       check fails on it in the release run, which therefore ends its own
+       checks of the top there
      - the layout is not affected, but sign-off's clock figures and its port
        reference stand about 80 ps late at SS
