@@ -204,6 +204,83 @@ the run.
      -
      - 007
 
+   * - 17:13 chain inputs on ring_clk, D-pin cut, stack cap, lead 40 ps
+     - top
+     - final, GDS; sign-off slack only
+     - +84.1 (flow); +91.5 (sign-off, func, SS)
+     - 0
+     - -59.5 (sign-off, shift, FF); -1.9 (func, FF)
+     -
+     - 0 (router)
+     - 85,977 (49%)
+     - 010
+
+   * - 17:26 ring floor 110 ps, lane inputs 35 ps
+     - top
+     - final, GDS; sign-off slack only
+     - +92.2 (flow); +97.0 (sign-off)
+     - 0
+     - -20.7 (sign-off, shift, FF)
+     -
+     - 0 (router)
+     -
+     - 010
+
+   * - 17:36 ring floor 150 ps, repair to the limits alone
+     - top
+     - final, GDS; sign-off slack only
+     - +145.2 (flow); +152.1 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     -
+     - 0 (router)
+     - 84,711 (48%)
+     - 009, 010
+
+   * - 18:09 ring nodes with constant byte writes
+     - lane, top
+     - final, GDS; lane sign-off; top sign-off slack only
+     - lane +19.2, top +75.5 (sign-off)
+     - 0
+     - lane +8.8, top +3.8 (sign-off)
+     -
+     - lane clean
+     - lane 4,676
+     - 008
+
+   * - 18:30 sign-off trial, stopped at 19:31
+     - top
+     - sign-off up to drc
+     - passed
+     -
+     - passed
+     -
+     - 1 M6 spacing at a trunk split; constrained failed (port hold)
+     -
+     - 010
+
+   * - 19:10 mirrored trunk splits (six threads)
+     - top
+     - final, GDS; sign-off routing and slack only
+     - +83.3 (flow)
+     - 0
+     - +10.6 (flow)
+     -
+     - routing clean
+     -
+     - 010
+
+   * - 20:13 release: make signoff, clean checkout of 30094a1
+     - lane, top
+     - sign-off of both levels, views, checks
+     - lane +19.2; top +85.7 (sign-off), +81.8 (flow)
+     - 0
+     - lane +8.8; top +10.0 (sign-off)
+     -
+     - lane and top clean (sign-off); SIGNOFF PASS at both levels
+     - lane 4,676; top 84,679 (48%)
+     - 010
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.
