@@ -538,7 +538,7 @@ The row stands in ``signoff/pending``. Figures are of the release layouts.
    * - sign-off's extraction of the trunk (``tool:`` row)
      - ``dsp_clk`` insertion 640.9 ps at SS against 600, where the flow's
        extraction of the same layout reads 552.3 ps. The project's clock
-       check fails on it in the release run, which therefore ends its own
-       checks of the top there
+       check fails on it, and every other check of the top passes
+       (``make -k checks``, from 22:05)
      - the layout is not affected, but sign-off's clock figures and its port
        reference stand about 80 ps late at SS
