@@ -98,10 +98,10 @@ Open items
   This is the one row of ``signoff/pending``.
 - Four mutants in the lane and five in the top are caught by no test. Each
   is named with its reason in ``runs/008-ring-mutants.rst``.
-- ``signoff run --release``, the release bars, ran on the lane (22:14, on
-  the release layout); see ``runs/010-top-closure.rst`` for its verdict. It
-  was not run on the top before this release: a whole run of the top takes
-  about 90 minutes, most of it in the DRC deck.
+- ``signoff run --release``, the release bars, gave SIGNOFF PASS on the
+  lane (22:14 to 22:35, on the release layout,
+  ``runs/excerpts/bmrx_lane-release.txt``). It was not run on the top: a
+  whole run of the top takes about 90 minutes, most of it in the DRC deck.
 
 Rebuilding
 ----------

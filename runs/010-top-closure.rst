@@ -208,3 +208,10 @@ stays open as a ``tool:`` row. Repeaters at a shorter pitch along the trunk
 were not tried: by estimate, each halving of a 140 um segment saves about as
 much wire delay on sign-off's reading as the added BUFx16f costs, and on the
 layout's own wires it would only add delay.
+
+The release bars (``signoff run --release``) ran on the lane after the
+release run, on the same layout: SIGNOFF PASS with 28 checks passed, its
+``record`` check matching the figures in ``runs/signoff.csv``
+(``runs/excerpts/bmrx_lane-release.txt``). They were not run on the top:
+a whole run of the top takes about 90 minutes, most of it in the DRC deck,
+and did not fit before this record.
