@@ -9,8 +9,9 @@ EQUIV = eqcheck
 SYNTH_SCRIPT = tools/synth.tcl
 
 # equivalence: a reference of the RTL without the scan outputs, and the checker's job, which the Makefile
-# fills in with the level's top, clocks and libraries; $(1) top, $(2) reference, $(3) sources
-synth_reference = $(SYNTH) ref --top $(1) --remove-port scan_out -o $(2) $(3)
+# fills in with the level's top, clocks and libraries; $(1) top, $(2) reference, $(3) sources, $(4) the cell and
+# macro libraries, macros last, so that instantiated cells, the SRAMs and the hardened lanes stand as cells
+synth_reference = $(SYNTH) ref --top $(1) --remove-port scan_out $(addprefix --lib ,$(4)) -o $(2) $(3)
 EQUIV_JOB = tools/equiv.yaml
 equiv_run = $(EQUIV) --config $(1)
 
