@@ -165,7 +165,7 @@ define equiv_rules
 $(1)-equiv: $(BUILD)/$(1)/4_place.odb
 	@mkdir -p $(BUILD)/$(1)/equiv $(BUILD)/$(1)/logs
 	@echo "$(1): equivalence"
-	@$$(call synth_reference,$($(1)_DESIGN),$(BUILD)/$(1)/equiv/ref.v,$$(call rtl_files,$($(1)_JSON))) \
+	@$$(call synth_reference,$($(1)_DESIGN),$(BUILD)/$(1)/equiv/ref.v,$$(call rtl_files,$($(1)_JSON)),$$(call slow_libs,$($(1)_VT)) $($(1)_EXTRA_LIBS_SS)) \
 		> $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1)
 	$$(call run_layout,$(1),flow/common/equiv_netlist.tcl,equiv_netlist,EQUIV_SOURCE=$(BUILD)/$(1)/4_place.odb EQUIV_NETLIST=$(BUILD)/$(1)/equiv/net.v)
 	@sed -e "s|@TOP@|$($(1)_DESIGN)|" -e "s|@THREADS@|$(THREADS)|" \
