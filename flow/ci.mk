@@ -32,9 +32,9 @@ ci-gate-selftest: lane-place
 
 # the project's own measurements on the signed-off layouts, each a target of its own so that make -k runs them all;
 # the lane's clock figures come first because the top's clock script reads them
-LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop
+LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop check-lane-equiv
 TOP_CHECKS := check-top-floorplan check-top-clock check-top-clock-flow check-top-flat check-top-flat-flow \
-	check-top-scan check-top-xprop
+	check-top-scan check-top-xprop check-top-equiv
 .PHONY: $(LANE_CHECKS) $(TOP_CHECKS)
 
 checks: checks-lane checks-top
@@ -52,6 +52,10 @@ check-lane-scan:
 
 check-lane-xprop:
 	python3 scripts/xprop_check.py lane
+
+# the placed netlist against the RTL with scan_en held low, the SRAMs and the hardened lanes compared at their pins
+check-lane-equiv: lane-equiv
+check-top-equiv: top-equiv
 
 check-top-floorplan:
 	python3 scripts/check_floorplan.py top
