@@ -105,7 +105,7 @@
       "+test=same_leaf",
       "+test=min_gap",
       "+test=single_burst",
-      "+test=missed_preamble",
+      "+test=late_burst",
       "+test=cfg_race",
       "+test=exact"
     ]

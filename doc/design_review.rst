@@ -115,8 +115,8 @@ does not exist yet, it is marked as planned.
        untrained taps and set its leaf's flag.
      - medium
      - Such a burst writes nothing and is marked on ``sym_error``.
-     - ``bmrx_lane_tb +test=missed_preamble``, ``bmrx_tb
-       +test=missed_preamble``
+     - ``bmrx_lane_tb +test=missed_preamble`` and ``+test=early_end``,
+       ``bmrx_tb +test=late_burst``
    * - L3 timebase after dsp reset
      - A dsp reset clears the timebase, and grants decoded after it would
        start at the wrong time.

@@ -435,6 +435,7 @@ module bmrx_tb;
     reg [7:0] next_valid;
     integer invalid_from [0:LANES-1];
     integer invalid_to [0:LANES-1];
+    integer error_beat_at [0:LANES-1];
     reg [47:0] next_xi;
     reg [47:0] next_xq;
     reg [47:0] next_yi;
@@ -482,6 +483,8 @@ module bmrx_tb;
                     payload_until[lane_index] = cycle + 2;
                 if (sym_error[lane_index] !== 1'b1)
                     beats_now = beats_now + 1;
+                else
+                    error_beat_at[lane_index] = cycle;
             end
             if (payload_open[lane_index] && payload_until[lane_index] >= 0 && cycle >= payload_until[lane_index])
                 payload_open[lane_index] = 0;
@@ -518,6 +521,7 @@ module bmrx_tb;
 
     initial begin
         for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+            error_beat_at[lane_index] = -1;
             payload_open[lane_index] = 0;
             payload_until[lane_index] = -1;
             lane_free[lane_index] = 0;
@@ -956,6 +960,7 @@ module bmrx_tb;
     localparam RESULT_GOOD = 6'b000011;
     localparam RESULT_GOOD_STORED = 6'b010011;
     localparam RESULT_MISSED = 6'b000100;
+    localparam RESULT_MISSED_STORED = 6'b010100;
 
     // drop flags, drop counters and grants accepted
     task check_top_counts(input [5:0] flags, input integer malformed, input integer unaligned, input integer late,
@@ -1697,20 +1702,158 @@ module bmrx_tb;
         end
     endtask
 
-    // noise only in the slot: one error beat and no writeback
-    task test_missed_preamble;
-        integer start;
+    // A slot with a burst placed d cycles after its start, d counted to the on-time sample of the
+    // first preamble symbol at the lane pins. The slot starts at the lane in the cycle in which the
+    // timebase shows its start.
+    task grant_at(input integer lane, input integer burst, input integer leaf, input integer start, input integer d,
+                  input integer fail);
+        integer length;
+        begin
+            length = burst_length(lane, burst);
+            push_word(first_word(2'd0, lane[2:0], leaf[5:0], length[11:0], start), 0);
+            push_word(second_word(start), 0);
+            play(lane, burst, start - timebase_offset + d - LEAD_SAMPLES - burst_on_time(lane, burst));
+            expect_output(lane, burst, leaf, fail);
+            lane_free[lane] = start + slot_cycles(length) + GUARD_CYCLES;
+        end
+    endtask
+
+    // late bursts
+    localparam LATE_WINDOW_END = 64;
+    localparam LATE_MISS_BEAT = 134;
+
+    // the slot ends in the burst's preamble
+    function integer late_in_preamble(input integer lane);
+        begin
+            late_in_preamble = 580 + 16 * lane;
+        end
+    endfunction
+
+    // the slot ends in the burst's training; its block starts after the last sample of the search
+    function integer late_in_training(input integer lane);
+        begin
+            late_in_training = 140 + 48 * lane;
+        end
+    endfunction
+
+    integer late_checked [0:1];
+
+    initial begin
+        late_checked[0] = 1;
+        late_checked[1] = 4;
+    end
+
+    // The failure beat of a missed preamble leaves the lane in cycle 134 of the slot. The bench sees
+    // it two cycles later, one for the top's output register and one because it reads the ports at
+    // the end of the cycle.
+    task check_miss_beat(input integer lane, input integer start);
+        integer due;
+        begin
+            due = start - timebase_offset + LATE_MISS_BEAT + 2;
+            if (error_beat_at[lane] != due) begin
+                $display("ERROR lane %0d: failure beat of the slot at %0d came at cycle %0d, expected %0d (slot cycle %0d)",
+                         lane, start, error_beat_at[lane], due, LATE_MISS_BEAT);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Status of lanes 1 and 4, taken while the slot's wake term still clocks them. Bytes 1 and 7
+    // to 11 are read, byte 0 is left alone.
+    task check_late_status(input integer completed, input integer failed, input integer result, input integer burst);
+        integer lane;
+        integer index;
+        integer number;
+        integer tries;
+        integer open;
+        reg [7:0] value [0:5];
+        begin
+            for (index = 0; index < 2; index = index + 1)
+                ring_add(late_checked[index] + 1, 1, SNAPSHOT, 8'h01);
+            ring_expect(2, 0);
+            open = 1;
+            tries = 0;
+            while (open && tries < 4) begin
+                for (index = 0; index < 2; index = index + 1)
+                    ring_add(late_checked[index] + 1, 0, SNAPSHOT, 8'h00);
+                ring_expect(2, 0);
+                open = (ring_value(0) !== 8'h03 || ring_value(1) !== 8'h03);
+                tries = tries + 1;
+            end
+            if (open) begin
+                $display("ERROR ring: a snapshot of lanes 1 and 4 was not taken in the slot");
+                errors = errors + 1;
+            end
+            for (index = 0; index < 2; index = index + 1) begin
+                for (number = 11; number >= 7; number = number - 1)
+                    ring_add(late_checked[index] + 1, 0, LANE_STATUS + number, 8'h00);
+                ring_add(late_checked[index] + 1, 0, LANE_STATUS + 1, 8'h00);
+            end
+            ring_expect(12, 0);
+            for (index = 0; index < 2; index = index + 1) begin
+                lane = late_checked[index];
+                for (number = 0; number < 6; number = number + 1)
+                    value[number] = ring_value(6 * index + number);
+                if ({value[2], value[3]} !== completed[15:0] || {value[0], value[1]} !== failed[15:0]
+                    || (value[5][5:0] & 6'b110111) !== result[5:0] || value[4][5:0] !== burst_leaf(lane, burst)) begin
+                    $display("ERROR lane %0d status: completed %0d failed %0d result %b leaf %0d", lane,
+                             {value[2], value[3]}, {value[0], value[1]}, value[5][5:0], value[4]);
+                    $display("ERROR expected completed %0d failed %0d result %b leaf %0d", completed, failed,
+                             result[5:0], burst_leaf(lane, burst));
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
+    // Leaf S of every lane is ranged to the window's last sample (d = 64) and sends one payload
+    // symbol, so its slot ends one cycle after that symbol has arrived, while the lane still trains.
+    // It must be received whole. Two bursts then arrive after the window, one so late that the slot
+    // ends in its preamble (to leaf S, whose stored state seeds it) and one in its training (to a
+    // leaf that was never written). The search sees only noise, so each must end as a missed
+    // preamble in cycle 134 and write nothing. Leaf S is then received again from its stored state.
+    task test_late_burst;
+        integer lane;
+        integer index;
+        integer first;
+        integer in_preamble;
+        integer in_training;
+        integer again;
+        integer gap;
         begin
             watchdog_cycles = 10000;
             start_all;
             align(32'h0A00_0000);
-            start = timebase_now(300);
-            round(MISSED, start, -1);
+            first = timebase_now(400);
+            in_preamble = first + slot_cycles(1) + GUARD_CYCLES;
+            gap = late_in_preamble(LANES - 1) + block_samples(1) + 10;
+            in_training = in_preamble + gap;
+            gap = late_in_training(LANES - 1) + block_samples(1) + 10;
+            again = in_training + gap;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                grant_at(lane, SINGLE, burst_leaf(lane, SINGLE), first + 3 * lane, LATE_WINDOW_END, 0);
+                grant_at(lane, SINGLE, burst_leaf(lane, SINGLE), in_preamble + 3 * lane, late_in_preamble(lane), 1);
+                grant_at(lane, SINGLE, burst_leaf(lane, MISSED), in_training + 3 * lane, late_in_training(lane), 1);
+                grant_at(lane, SINGLE, burst_leaf(lane, SINGLE), again + 3 * lane, LATE_WINDOW_END, 0);
+            end
+
+            // missed in the preamble
+            while (timebase_now(0) < in_preamble + 3 * LANES + LATE_MISS_BEAT + 4)
+                dsp_wait(1);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                check_miss_beat(lane, in_preamble + 3 * lane);
+            check_late_status(1, 1, RESULT_MISSED_STORED, SINGLE);
+
+            // missed in the training
+            while (timebase_now(0) < in_training + 3 * LANES + LATE_MISS_BEAT + 4)
+                dsp_wait(1);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                check_miss_beat(lane, in_training + 3 * lane);
+            check_late_status(1, 2, RESULT_MISSED, MISSED);
+            for (index = 0; index < 2; index = index + 1)
+                check_flags(late_checked[index], leaf_bit(late_checked[index], SINGLE));
+
             wait_outputs(3000);
-            check_flags(0, 64'd0);
-            check_lane_status(4, SHORT_C, 0, 1, RESULT_MISSED, burst_leaf(4, MISSED));
-            wait_outputs(3000);
-            check_flags(4, leaf_bit(4, SHORT_C));
             store_access(4, ACCESS_CLEAR, 8'h00, 128'd0, 0);
             check_flags(4, 64'd0);
         end
@@ -1859,8 +2002,8 @@ module bmrx_tb;
             test_min_gap;
         else if (test == "single_burst")
             test_single_burst;
-        else if (test == "missed_preamble")
-            test_missed_preamble;
+        else if (test == "late_burst")
+            test_late_burst;
         else if (test == "cfg_race")
             test_cfg_race;
         else if (test == "exact")
