@@ -225,7 +225,10 @@ does not exist yet, it is marked as planned.
        mended there (A7, A8). What remains is the insertion that the
        project's clock script reads on sign-off's extraction, open as a
        ``tool:`` row; the flow's extraction of the router's database stands
-       in.
+       in. On the release layout with sign-off 1.6d the reading is the same:
+       the DEF reader attaches layer rules of 21 to 40 nm to the trunk's
+       routed paths although it reads the rule itself at 160 nm, and
+       sign-off cannot read the router's database, whose schema is newer.
      - ``runs/007-top-rounds.rst`` (net-by-net figures),
        ``runs/010-top-closure.rst``
    * - A6 chain ends at the top
@@ -289,3 +292,16 @@ does not exist yet, it is marked as planned.
      - The writes use constant part-selects with one enable a byte, proved
        equivalent node by node, and the nodes take part in mutation.
      - sign-off ``mutants`` at both levels, ``runs/008-ring-mutants.rst``
+   * - A13 bursts just after the acquisition window
+     - A burst whose first preamble symbol comes 66 to about 100 samples into
+       its slot, past the window's last timing of 64, is found at a wrong
+       timing inside the window, in the RTL and in the reference model
+       alike. Its payload symbols are wrong without ``sym_error``, it writes
+       back and it sets its leaf's flag, so the leaf's stored state is
+       spoiled.
+     - medium
+     - None yet. The specification states no behaviour for a burst outside
+       the window. Later bursts (from about 120 samples) end as a missed
+       preamble, as specified.
+     - open; the top run ``late_burst`` checks d = 64 and two bursts far
+       past the window, and keeps clear of this range

@@ -179,8 +179,16 @@ Survivors and the tests written against them:
    * - top
      - ``lane_burst_ctrl.v:170`` in lanes 1 and 4, the offset term of
        ``abort`` stuck at 0
-     - not caught. At the top no slot ends while a lane acquires or trains,
-       which is also why the top excludes ``if (abort)`` from coverage.
+     - not caught, and not reachable at the top. The shortest slot lasts 706
+       cycles, and a lane finds a burst only at a timing d of at most 64, so
+       its first payload sample arrives by cycle 704 (an offset of at least
+       542 at the slot's end, against ``PAYLOAD_ARRIVAL`` of 541). A slot can
+       end in the training state, but never before that sample, which is
+       also why the top excludes ``if (abort)`` from coverage. The top run
+       ``late_burst``, added after this record, places a burst at d = 64 so
+       that its slot ends one cycle after the payload sample, and the mutant
+       still passes it; a raised bound (``PAYLOAD_ARRIVAL + 2``) applied by
+       hand fails only that run.
    * - top
      - ``cfg_crossing.v:35`` in lane 5, ``!req && !ack_sync`` stuck at 1 in
        the start of ``req``: a request starts without waiting for the
@@ -221,8 +229,8 @@ Survivors and the tests written against them:
        its phase-1 sample. Both samples of a symbol carry the same tags,
        because the stream, the training and the payload begin at even
        offsets and the tap stream has no gap. Only an abort puts a tail
-       sample (kind 0) right after a phase-0 sample, and no slot ends in
-       acquisition or training at the top (see ``lane_burst_ctrl.v:170``).
+       sample (kind 0) right after a phase-0 sample, and no slot ends before
+       the first payload sample at the top (see ``lane_burst_ctrl.v:170``).
 
 The survivors of the top at ``lane_burst_ctrl.v:170``,
 ``top_leaf_store.v:123``, ``top_grant_decoder.v:79`` and ``lane_equalizer.v:70``

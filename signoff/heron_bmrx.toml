@@ -207,4 +207,4 @@ reason = "The quarter-wave table is read at rest (0 to 63) and at 64 - rest (1 t
 [[coverage.exclude]]
 module = "lane_burst_ctrl"
 text = ["if (abort) begin"]
-reason = "At the top a lane's slot_end comes at the end of its granted slot, after the last payload sample of any burst in the acquisition window, so no slot ends while the lane trains. The lane bench ends slots early through its own slot_end."
+reason = "At the top a slot lasts at least 706 cycles, and a lane finds a burst only at a timing of at most 64 samples, whose first payload sample arrives by cycle 704 of the slot. A slot can end while the lane trains (top run late_burst), but never before that sample, so abort stays low. The lane bench ends slots early through its own slot_end."
