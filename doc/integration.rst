@@ -527,7 +527,8 @@ estimates.
 Open items
 ----------
 
-The row stands in ``signoff/pending``. Figures are of the release layouts.
+The first row stands in ``signoff/pending``. Figures are of the release
+layouts.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +543,11 @@ The row stands in ``signoff/pending``. Figures are of the release layouts.
        (``make -k checks``, from 22:05)
      - the layout is not affected, but sign-off's clock figures and its port
        reference stand about 80 ps late at SS
+   * - bursts just past the acquisition window
+     - a burst whose first preamble symbol comes 66 to about 100 samples into
+       its slot is found at a wrong timing, puts out wrong symbols without
+       ``sym_error`` and writes back its leaf's state
+       (``doc/design_review.rst``, A13)
+     - ranging must place every burst's first preamble symbol within the
+       window (at most 64 samples into the slot), or the leaf's stored state
+       can be spoiled until its flag is cleared over the ring

@@ -92,16 +92,28 @@ Open items
 ----------
 
 - The project's clock script reads 640.9 ps of ``dsp_clk`` insertion at SS
-  on sign-off's extraction, against 600. Sign-off extracts the trunk's
-  0.16 um wires at the default width of 0.032 um, about three times the
-  resistance. The flow's extraction of the router's database reads 552.3 ps.
-  This is the one row of ``signoff/pending``.
+  on sign-off's extraction, against 600. Sign-off's DEF reader loses the
+  width of the trunk's 0.16 um wires, which are then extracted at about
+  three times the resistance. The flow's extraction of the router's
+  database reads 552.3 ps. This is the one row of ``signoff/pending``.
 - Four mutants in the lane and five in the top are caught by no test. Each
   is named with its reason in ``runs/008-ring-mutants.rst``.
-- ``signoff run --release``, the release bars, gave SIGNOFF PASS on the
-  lane (22:14 to 22:35, on the release layout,
-  ``runs/excerpts/bmrx_lane-release.txt``). It was not run on the top: a
-  whole run of the top takes about 90 minutes, most of it in the DRC deck.
+- A burst 66 to about 100 samples into its slot, just past the acquisition
+  window, is found at a wrong timing and writes back wrong state. The
+  specification states nothing for it (``doc/design_review.rst``, A13).
+
+Release bars
+------------
+
+``signoff run --release`` gave SIGNOFF PASS on the lane (22:14 to 22:35 on
+2026-12-20, 28 checks, ``runs/excerpts/bmrx_lane-release.txt``) and on the
+top (00:50 to 02:30 on 2026-12-21, 30 checks,
+``runs/excerpts/heron_bmrx-release.txt``), both on the release layouts. The
+top's run was made at commit 17753d0, which adds the top testbench run
+``late_burst`` in place of ``missed_preamble``, the equivalence of each
+level's placed netlist to ``make checks`` and documents. The RTL, the
+constraints and the layout scripts did not change
+(``runs/011-release-bars.rst``).
 
 Rebuilding
 ----------

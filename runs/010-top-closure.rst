@@ -214,4 +214,5 @@ release run, on the same layout: SIGNOFF PASS with 28 checks passed, its
 ``record`` check matching the figures in ``runs/signoff.csv``
 (``runs/excerpts/bmrx_lane-release.txt``). They were not run on the top:
 a whole run of the top takes about 90 minutes, most of it in the DRC deck,
-and did not fit before this record.
+and did not fit before this record. They were run on the top afterwards, on the same
+layout, and passed (``runs/011-release-bars.rst``).

@@ -281,6 +281,30 @@ the run.
      - lane 4,676; top 84,679 (48%)
      - 010
 
+   * - 23:09 release bars on the release layout, checkout of 15754ae
+     - top
+     - sign-off with the release bars
+     - +85.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     -
+     - clean; 29 checks passed, ``record`` failed on the checkout's earlier
+       figures
+     - 84,679
+     - 011
+
+   * - 00:50 (next day) release bars on the release layout, checkout of
+       17753d0
+     - top
+     - sign-off with the release bars
+     - +85.7 (sign-off)
+     - 0
+     - +10.0 (sign-off)
+     -
+     - clean; SIGNOFF PASS, 30 checks
+     - 84,679
+     - 011
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.
