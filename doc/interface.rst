@@ -306,10 +306,98 @@ Symbol output
 A lane puts out one beat every second cycle while a burst's payload leaves it.
 ``sym_first`` marks the first payload symbol and ``sym_last`` the last, and
 ``sym_leaf`` holds the slot's leaf on every beat. A burst that fails (preamble
-not found, or slot ended before training finished) puts out a single beat
-with ``sym_valid``, ``sym_first``, ``sym_last`` and ``sym_error`` all 1 and
-``sym_data`` 0, and writes nothing back. Decision bits are 1 for a negative
-component.
+missed or late, or ``slot_end`` before the first payload sample has arrived)
+puts out a single beat with ``sym_valid``, ``sym_first``, ``sym_last`` and
+``sym_error`` all 1 and ``sym_data`` 0, and writes nothing back. Decision bits
+are 1 for a negative component. A ``slot_end`` that comes after the first
+payload sample has arrived is ignored. The burst then puts out all L payload
+beats, decided on whatever the sample pins carry after the slot's end, and
+writes back.
+
+.. list-table:: outcome of a burst
+   :header-rows: 1
+
+   * - outcome
+     - ``sym_`` beats
+     - writeback, leaf entry and flag
+     - lane status byte 1
+     - lane counters
+   * - received
+     - payload, ``sym_first`` on the first and ``sym_last`` on the last
+       beat
+     - four words, the entry is replaced and the flag set
+     - bits 0 and 1
+     - bytes 8, 9 count it
+   * - missed preamble
+     - failure beat in cycle 134
+     - none, entry and flag unchanged
+     - bit 2
+     - bytes 10, 11 count it
+   * - late preamble
+     - failure beat in cycle 135 to 195
+     - none, entry and flag unchanged
+     - bits 2 and 6
+     - bytes 10, 11 count it
+   * - slot ended early
+     - failure beat 2 cycles after ``slot_end``
+     - none, entry and flag unchanged
+     - bits 2 and 5, bit 0 when the preamble had been found and the failure
+       beat comes in cycle 135 or later, bit 6 instead of bit 0 when the beat
+       falls in the late preamble's cycle
+     - bytes 10, 11 count it
+
+Cycles count from ``slot_start`` at the lane's pins, and *Lane* (lane.rst),
+"Burst phases", gives the failure beat of a late preamble and of a slot that
+ends during the late-preamble check. A failed burst never puts out more than
+one beat, also when its ``slot_end`` and its decision fall together. The
+status bytes of the last burst are given in *Lane*, "Status". For a missed or
+late preamble bytes 2, 3 and 6 hold the burst's best metric and timing, but
+bytes 4 and 5 hold the frequency estimate of an earlier slot, because a
+burst's own estimate is completed only after its failure beat.
+
+The outcome depends on where the burst's first preamble symbol is on time in
+its slot (sample d, counted from ``slot_start``). The lane model's outcome for
+every d from 0 to 130 is tabled in *Lane*, "Arrivals after the window".
+
+.. list-table:: outcome by arrival
+   :header-rows: 1
+
+   * - d
+     - best metric in the window
+     - outcome
+   * - 0 to 64
+     - at least the threshold
+     - received, at a timing within one sample
+   * - 65
+     - at least the threshold
+     - received at timing 64, or late preamble
+   * - 66 and later
+     - at least the threshold
+     - late preamble
+   * - any
+     - below the threshold
+     - missed preamble
+
+Past the window the best metric comes from the burst's first preamble symbols
+at the window's end, and it falls as d grows, so a burst far enough past the
+window is missed (*Lane*, "Arrivals after the window", gives the arrivals).
+
+These outcomes hold for a threshold above the largest metric of noise alone
+(about 320, below the default of 384) and were measured with noise as in the
+benches. At a constant level they hold over the whole frequency range. A lower threshold lets the search find noise, and such a burst is
+not marked late and writes back a wrong payload. The outcomes also have these
+limits (*Lane*, "Peak search" and "Arrivals after the window"):
+
+* A burst at d = 0 or 1 whose level rises from the first preamble half to
+  the second, and a few at d = 0 at a constant level, can be found 32 symbols
+  late. Unless the rise is steep such a burst is not marked late, and it is
+  received with a wrong payload and written back.
+* A burst inside the window whose level rises steeply between the preamble
+  halves can be marked late and fail, with its leaf's entry and flag
+  unchanged.
+
+Ranging must still place every burst within the window, because a burst
+after it is lost. It no longer changes its leaf's entry or flag.
 
 The top registers every lane's symbol outputs once more before its ``sym_``
 ports.
@@ -629,6 +717,17 @@ to them until the transfer back to ``ring_clk`` has ended. They are undefined
 while no access is busy. The leaf store pulses ``acc_done`` once for each
 access, with ``acc_rdata`` valid in the same cycle (0 for commands 1 and 2).
 ``acc_req`` is low during ``dsp_rst_n``.
+
+An access and a lane's writeback can meet on one entry. A writeback word is
+written in the cycle it reaches the leaf store, and an access that reaches the
+store in that cycle waits for the next free cycle (*Top*, "Writeback and
+flags"). The four words of a writeback come in consecutive cycles, so an
+access that meets any of them is served once, after the fourth word and the
+leaf's flag have been written. A read therefore returns a word either as it
+stood before the writeback or as the writeback wrote it. A write served before
+the writeback's first word is overwritten by the writeback, and a write that
+waited replaces the written word. A clear served before the fourth word leaves
+that writeback's flag set.
 
 Reset behaviour of the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

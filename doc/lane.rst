@@ -142,13 +142,106 @@ half's peak again at position 126, with the second half. At position 126 the
 best position therefore stays at 62 or 63 when twice its metric is at least
 M(126).
 
+The rule holds only while the level rises little between the preamble halves.
+For a rise of a, position 125 shows the second half one sample before its
+peak at d = 0, a times M(61), and position 126 shows it at d = 1, a times
+M(62). Once such a metric exceeds the best, the best position moves to 125 or
+126. In the lane model a burst at d = 0 moved from a rise of 1.1 when its
+sampling instant lay about half a sample early (M(61) near M(62)), and from
+1.5 to 1.8 without delay. At d = 1 it moved from a rise of 2.2 with a leaf's
+channel and of 3.0 without delay. At a constant level 5 of 240 bursts at
+d = 0 moved as well. Such a burst is found at timing 63 or 64, 32 symbols off.
+Unless its level rises steeply its guard metrics stay below the bound of the
+late-preamble check, and it is received with a wrong payload and written back.
+
 The burst is found when the best metric is at least the threshold (settings
 bytes 2 and 3). The timing is d = best position - 62, and the received
 polarizations are swapped when X exceeds D at the best position, so that the
 back end's direct filters start on the stronger paths. With stored state in
 use (word 3 bit 127 set and settings byte 4 bit 1), the stored polarization
 order is used, and a stored timing within one sample of the measured one is
-kept. The seeded taps were trained with that order and timing.
+kept. The seeded taps were trained with that order and timing. A stored
+timing above 64 is never kept, so the measured timing is used and written
+back. A lane writes only timings from 0 to 64.
+
+Late preamble
+~~~~~~~~~~~~~
+
+A burst that arrives after the window is still rising at the window's end, so
+its true peak lies after position 126. The search therefore goes on past the
+window over a guard of positions 127 to p + 62, where p is the best position,
+and marks the burst late when a guard position's metric exceeds 1.5 times the
+best:
+
+    2 x M(g) > 3 x M(p), for some g from 127 to p + 62.
+
+Both sides are formed as 17-bit integers from the 15-bit metrics, so the
+comparison is exact, and a metric of exactly 1.5 times the best does not mark
+the burst. The guard ends two positions before p + 64,
+where a burst found at its true timing repeats its peak with the second
+preamble half. For a best timing of 0 to 2 the guard is empty, and such a
+burst is never marked late. The check uses the measured best position, so a
+burst whose stored timing is kept is checked in the same way. The mark is
+cleared when position 62 of the next slot is compared.
+
+A found burst that is marked late fails as a late preamble (see "Burst
+phases"). Its best position and metric are still reported in the status.
+
+Arrivals after the window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From d = 66 on, the search still sees the first preamble symbols of the burst
+at the window's end, and their correlation with a shifted sequence (a third of
+a true peak or less) can reach the threshold. In release 1.0 such a burst is
+found at a wrong timing, mostly from 50 to 64, and received with a wrong
+payload and without ``sym_error``. Whether a burst past the window is found
+follows the same rule as inside it: found when the best metric of the window
+is at least the threshold, and missed otherwise. The best metric falls as d
+grows (table "nominal burst"). Over the model's bursts at the normal level,
+the first one missed is at d = 99 to 109 and the last one found at d = 115,
+at 2.3 times the normal level at d = 120 and 124, and a burst at a quarter of
+the normal level, or with a first preamble half at 0.35 of it (rising case),
+is missed from d = 66. The true peak of a found
+burst, at position d + 62, lies inside the guard.
+
+The tables below come from ``model/arrivals.py``, which runs the lane model
+over 24 bursts in each channel case at every d from 0 to 130. They give the
+guard ratio max M(g) / M(p) of every found burst, from which *Specification*,
+"A burst", derives the margins of the bound.
+
+* Every burst found at d = 66 or later is marked late, over the whole
+  frequency range. The ends of the range come closest to the bound, because
+  at 7.2 x 10^-3 turn per sample the correlation over the 62 samples of a
+  preamble half keeps 0.686 of the peak instead of 0.840 at 5 x 10^-3.
+* At a constant level no burst found inside the window within one sample of
+  its timing is marked late.
+* A burst at d = 65 is taken at timing 64, within one sample. Its true peak at
+  position 127 is the guard's first, so it is received or fails as a late
+  preamble. Most are marked late (table "margin by case").
+* A level that rises between the preamble halves lifts the guard's last
+  positions, which see the rising edge of the strong second half. In a scan of
+  level steps on a leaf's channel (table "level step") a burst found within
+  one sample of its timing is first marked late at a rise of 6, and none is at
+  5.9. The first burst of the rising case fails at every d from 2 to 64 (table
+  "outcome by case"). Such a burst fails as a late preamble and writes
+  nothing, so its leaf keeps the entry and flag of its last received burst.
+  In release 1.0 it was received.
+* A weak first preamble half also lets the search find the second half at a
+  wrong timing inside the window. In the rising case every one of the 727
+  bursts so found from d = 2 on is marked late, where release 1.0 received it
+  with a wrong payload. Of the 48 found at timing 63 or 64 from d = 0 or 1
+  (see "Peak search") 9 are marked late, and the others are still received
+  with a wrong payload and written back. So are the bursts at d = 0 that
+  move at a constant level (leaf, offset and +7.2 x 10^-3 cases), whose
+  ratios stay below 0.62.
+
+These figures hold for a threshold above the largest metric of noise alone
+(see "Ranges"). A lower threshold lets the search find noise, either in a slot
+without a burst or ahead of a burst past the window. The guard then sees no
+rising metric, the burst is not marked late, and its wrong payload is written
+back.
+
+.. include:: lane_arrivals.inc
 
 Frequency estimate
 ~~~~~~~~~~~~~~~~~~
@@ -187,14 +280,22 @@ Ranges
    * - frequency offset
      - 7.2 x 10^-3 turn per sample either side of the seed (7.6 MHz at
        1.0625 GHz); the estimate wraps at 1/128 turn per sample
+   * - frequency offset for acquisition
+     - 7.2 x 10^-3 turn per sample in all, because the correlators see the
+       whole offset whatever the seed
    * - polarization
      - any rotation; the received polarizations are swapped when the cross
        paths are the stronger
    * - detection
      - best metric at least the threshold, 384 by default
+   * - threshold
+     - above the largest metric of noise alone
 
 A burst at 12 steps per component gives a best metric of about 1,300 to
-3,000. Noise alone, at 3 steps per component, gives up to about 320.
+3,000. Noise alone, at 3 steps per component, gives up to about 320, so the
+default threshold leaves a margin of 1.2 over it. A threshold below the noise
+metric finds noise and writes back a wrong payload (see "Arrivals after the
+window").
 
 Derotator
 ---------
@@ -309,7 +410,7 @@ symbol.
 cycles after the last payload sample for ``EQ_TAPS`` of 3, 4, 5 and 6. The
 other figures do not depend on ``EQ_TAPS``.
 
-A burst fails in two cases, and then puts out a single beat with
+A burst fails in three cases, and then puts out a single beat with
 ``sym_valid``, ``sym_first``, ``sym_last`` and ``sym_error`` set,
 ``sym_data`` 0 and ``sym_leaf`` the slot's leaf, and writes nothing back.
 
@@ -319,15 +420,36 @@ A burst fails in two cases, and then puts out a single beat with
    * - case
      - failure beat
      - ``busy`` low
-   * - best metric below the threshold
+   * - best metric below the threshold (missed preamble)
      - cycle 134
      - cycle 135
+   * - found and marked late (late preamble), g the first guard position
+       that marks it
+     - cycle 135 for g up to 128, cycle g + 7 for a later g
+     - one cycle after the failure beat
    * - ``slot_end`` before the first payload sample has arrived
      - 2 cycles after ``slot_end``
-     - when the stream's tail has left the derotator
+     - 3 cycles after ``slot_end``, or 14 cycles after it when the stream
+       had begun, once its tail has left the derotator
 
 After an early ``slot_end`` the stream stops with the sample then at entry 36,
 followed by the 8 tail samples.
+
+The decision, found or missed, is made in cycle 133, and a missed preamble's
+failure beat follows in cycle 134. Guard position g is compared in cycle
+g + 5, and a late preamble fails in the cycle after both the decision and the
+mark, so its failure beat comes in cycle 135 at the earliest and cycle 195 at
+the latest (g = 188, for a best timing of 64). No sample has been streamed by
+then, so nothing reaches the back end.
+
+A ``slot_end`` in cycle s reaches the controller in cycle s + 1, together
+with the decision when s is 132. It fails a burst that has not failed yet, and
+is ignored after a failure beat. Bit 0 of status byte 1 is clear for s up to
+132, because the decision is not yet taken, and set for a later s when the
+preamble was found. When the failure beat of the ``slot_end`` falls in the
+cycle of the burst's own failure beat, a single beat is put out and counted
+once. A missed preamble with s = 132 then sets bits 2 and 5, and a late
+preamble sets bits 2, 5 and 6 with bit 0 clear.
 
 Seed load and writeback
 -----------------------
@@ -458,7 +580,8 @@ last writeback word.
      - bits 2:0 phase: 0 idle, 1 acquisition, 2 training, 3 tracking, 4 drain
    * - 1
      - last burst: bit 0 found, bit 1 written back, bit 2 failed, bit 3
-       polarizations swapped, bit 4 stored state used, bit 5 slot ended early
+       polarizations swapped, bit 4 stored state used, bit 5 slot ended
+       early, bit 6 late preamble (bit 0 clear)
    * - 2, 3
      - best metric of the last burst
    * - 4, 5
@@ -478,6 +601,19 @@ last writeback word.
        255
    * - 15
      - 0
+
+A failure beat takes the acquisition's results as they stand. For a missed or
+late preamble, bytes 2, 3 and 6 and bits 3 and 4 of byte 1 are those of the
+burst. Bytes 4 and 5 hold the last frequency estimate that the lane
+completed, which is that of an earlier slot. A burst's own estimate starts
+when position p + 64 is compared and takes 23 more cycles, so it is completed
+after every missed or late failure beat. The estimate runs in every slot,
+found or not, and its register is not reset, so bytes 4 and 5 are undefined
+after a dsp reset until the first slot's estimate has been completed. For a
+slot ended before the decision (``slot_end`` in cycle 132 or earlier), bits 3
+and 4 of byte 1 and byte 6 still hold the previous burst's values, and bytes
+2 and 3 the best metric of the positions compared so far. A slot that ends
+during training has its own estimate in bytes 4 and 5.
 
 Resets
 ------

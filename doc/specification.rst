@@ -51,8 +51,57 @@ training and tracking.
    the payload leaves the lane as ``sym_`` beats.
 5. At the slot end the lane drains. A burst that reached tracking writes its
    four words back and sets its leaf's valid flag. A burst whose preamble was
-   not found, or whose slot ended before training finished, writes nothing
-   and puts out a single beat with ``sym_error`` set.
+   not found or was marked late (*Lane*, "Late preamble"), or whose slot
+   ended before its first payload sample arrived, writes nothing and puts out
+   a single beat with ``sym_error`` set.
+
+The acquisition window takes the first preamble symbol from 0 to 64 samples
+after the slot start. A burst that arrives later can be found on the leading
+edge of its preamble at a wrong timing, so the search goes on past the window
+and fails the burst when twice a metric there exceeds three times the best one
+(*Lane*, "Late preamble"). The bound of 1.5 on the guard ratio, the largest
+metric after the window over the best one, lies between the ratios that the
+lane model measures for bursts found inside the window and after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bursts
+     - bench channel with noise
+     - same with a frequency offset of 5 x 10^-3 turn per sample
+     - same at 7.2 x 10^-3 turn per sample either way
+     - level rising 6.6-fold between the preamble halves
+   * - found within the window and one sample of their timing, largest ratio
+     - 1.030
+     - 0.924
+     - 1.161
+     - 1.950
+   * - found after the window, smallest ratio
+     - 2.878
+     - 2.226
+     - 1.887
+     - none found
+   * - bound over the largest ratio within the window
+     - 1.46
+     - 1.62
+     - 1.29
+     - 0.77
+   * - smallest ratio after the window over the bound
+     - 1.92
+     - 1.48
+     - 1.26
+     - none found
+
+The ends of the frequency range give both the largest ratio inside the window
+and the smallest after it of all the constant-level cases, so their margins
+hold for every case at a constant level. In those cases none of the 15,595
+bursts found inside the window is marked late, and every one of the 10,171
+found after it is, so no burst past the window writes back. A rising level
+costs bursts inside the window instead. In the rising case 241 of 785 bursts
+found within one sample of their timing fail as late preambles, and their
+leaves' entries and flags stay as they were. Every outcome assumes a detection
+threshold above the largest metric of noise alone. The cases and the outcome at
+every arrival are given in *Lane*, "Arrivals after the window".
 
 Lane
 ~~~~
@@ -757,6 +806,11 @@ level  registers  output inverters  hold multiplexers  other logic  cells
 lane   4,802      2,524             1,478              18,747       27,551
 top    8,340      7,024             4,441              8,186        27,991
 =====  =========  ================  =================  ===========  ======
+
+These are the counts of release 1.0's synthesis. Release 1.1 adds one lane
+register (``u_acquisition.u_peak.late``), 4,803 in all, which joins chain
+2k + 1, and its ECO adds 262 cells to the routed lane and removes 131
+(``runs/012-late-preamble-eco.rst``).
 
 In the top, the registers with their inverters and hold multiplexers make
 19,805 of the 27,991 cells. In the lane the arithmetic dominates, and about

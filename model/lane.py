@@ -12,6 +12,22 @@ PORT_NAMES = ("sym_valid", "sym_data", "sym_leaf", "sym_first", "sym_last", "sym
 BUSY_RISE = 2
 FAIL_LATENCY = fe.DECISION_LATENCY + 1
 ABORT_LATENCY = 2
+LATE_LATENCY = 7
+
+# status byte 1
+RESULT_FOUND = 1
+RESULT_WRITTEN = 2
+RESULT_FAILED = 4
+RESULT_SWAPPED = 8
+RESULT_STORED = 16
+RESULT_ENDED = 32
+RESULT_LATE = 64
+
+
+def late_fail_latency(position):
+    """Failure beat of a late preamble whose guard metric at sample position first exceeded the
+    bound. It waits for the decision as well."""
+    return max(FAIL_LATENCY + 1, position + LATE_LATENCY)
 
 
 @dataclass
@@ -26,13 +42,45 @@ class Burst:
     failed: int = 0
     fail_cycle: int = -1
     end: int = 0
+    late: int = 0
+    ended: int = 0
+
+    @property
+    def outcome(self):
+        if self.ended:
+            return "ended early"
+        if self.late:
+            return "late preamble"
+        if self.failed:
+            return "missed preamble"
+        return "received"
+
+    @property
+    def result(self):
+        """Status byte 1 after the burst. Bits 3 and 4 of a slot that ended before the decision
+        come from the burst before it in the lane and are left 0 here."""
+        acquisition = self.acquisition
+        decided = not self.ended or self.fail_cycle >= self.start + FAIL_LATENCY + 1
+        value = RESULT_FAILED if self.failed else RESULT_WRITTEN
+        if decided:
+            value |= RESULT_SWAPPED * acquisition.swap + RESULT_STORED * acquisition.stored_used
+            if acquisition.found and not self.late:
+                value |= RESULT_FOUND
+        if self.ended:
+            value |= RESULT_ENDED
+        if self.late:
+            value |= RESULT_LATE
+        return value
 
 
 class Lane:
-    def __init__(self, eq_taps=3, settings=None, backend=None):
+    def __init__(self, eq_taps=3, settings=None, backend=None, late_check=True):
         self.eq_taps = eq_taps
         self.settings = settings or fe.Settings()
         self.backend_class = backend or lane_backend.LaneBackend
+
+        # release 1.0 has no late-preamble check
+        self.late_check = late_check
 
     def run(self, stim, cycles=None):
         """Per-cycle lists named after the lane's input ports (samples as 6-bit fields, and an
@@ -80,7 +128,15 @@ class Lane:
 
             # a slot_end before the first payload sample ends the burst
             peak = acquisition.timing + fe.SEARCH_FIRST
-            limit = peak + fe.PAYLOAD_OFFSET if acquisition.found else fe.DECISION_LATENCY
+            late = self.late_check and acquisition.found and acquisition.late
+            if late:
+                decision = late_fail_latency(acquisition.late_position)
+                limit = decision - ABORT_LATENCY + 1
+            elif acquisition.found:
+                limit = peak + fe.PAYLOAD_OFFSET
+            else:
+                decision = FAIL_LATENCY
+                limit = fe.DECISION_LATENCY
             abort = None
             for t in range(burst.start + 1, min(cycles, burst.start + limit)):
                 if accepted("slot_end", t):
@@ -88,13 +144,16 @@ class Lane:
                     break
             if abort is not None:
                 burst.failed = 1
+                burst.ended = 1
                 burst.fail_cycle = burst.start + abort + ABORT_LATENCY
-                if acquisition.found:
+                burst.late = int(late and abort + ABORT_LATENCY == decision)
+                if acquisition.found and not late:
                     burst.stream = fe.stream(samples_x, samples_y, acquisition, burst.payload,
                                              stop=abort - 1 - fe.TAP_DEPTH)
-            elif not acquisition.found:
+            elif not acquisition.found or late:
                 burst.failed = 1
-                burst.fail_cycle = burst.start + FAIL_LATENCY
+                burst.late = int(late)
+                burst.fail_cycle = burst.start + decision
             else:
                 burst.stream = fe.stream(samples_x, samples_y, acquisition, burst.payload)
 

@@ -20,6 +20,12 @@ FRONT_LATENCY = TAP_DEPTH + 6
 DECISION_LATENCY = SEARCH_LAST + 7
 WRITEBACK_DELAY = 12
 
+# a found burst is late when a metric from SEARCH_LAST + 1 to its best position + GUARD_END exceeds
+# LATE_NUMERATOR / LATE_DENOMINATOR times the best, compared on integers as in the RTL
+LATE_NUMERATOR = 3
+LATE_DENOMINATOR = 2
+GUARD_END = HALF_SPAN - 2
+
 PHASE_BITS = 20
 PHASE_START = 1 << (PHASE_BITS - 9)
 ANGLE_BITS = 14
@@ -161,6 +167,13 @@ class Acquisition:
     shift: int
     frequency: int
     stored_used: int
+    guard: int = 0
+    late: int = 0
+    late_position: int = -1
+
+
+def rising(metric, best):
+    return LATE_DENOMINATOR * metric > LATE_NUMERATOR * best
 
 
 def acquire(samples_x, samples_y, settings, state):
@@ -187,6 +200,10 @@ def acquire(samples_x, samples_y, settings, state):
     _, direct, cross, first = metrics[best_position]
     second = metrics[best_position + HALF_SPAN][3]
 
+    # a burst that starts after the window keeps rising past it
+    guard = [metrics[position][0] for position in range(SEARCH_LAST + 1, best_position + GUARD_END + 1)]
+    late_position = next((SEARCH_LAST + 1 + n for n, metric in enumerate(guard) if rising(metric, best)), -1)
+
     # stored state keeps the timing within one sample and the polarization order
     use_stored = settings.use_stored_state and state.valid
     timing = best_position - SEARCH_FIRST
@@ -209,7 +226,8 @@ def acquire(samples_x, samples_y, settings, state):
 
     return Acquisition(found=int(best >= settings.threshold), position=best_position, timing=timing,
                        swap=swap, metric=best, direct=direct, cross=cross, shift=shift,
-                       frequency=frequency, stored_used=int(bool(use_stored)))
+                       frequency=frequency, stored_used=int(bool(use_stored)), guard=max(guard, default=0),
+                       late=int(late_position >= 0), late_position=late_position)
 
 
 @dataclass
