@@ -300,8 +300,109 @@ does not exist yet, it is marked as planned.
        back and it sets its leaf's flag, so the leaf's stored state is
        spoiled.
      - medium
-     - None yet. The specification states no behaviour for a burst outside
-       the window. Later bursts (from about 120 samples) end as a missed
-       preamble, as specified.
-     - open; the top run ``late_burst`` checks d = 64 and two bursts far
-       past the window, and keeps clear of this range
+     - Closed in release 1.1. The search goes on over a guard after the
+       window, and a found burst whose guard metric exceeds 1.5 times the
+       best fails as a late preamble, with no stream, no writeback and its
+       entry and flag unchanged (*Lane*, "Late preamble"). The outcome of a
+       burst at every arrival is specified (*Interface*, *Lane*, "Arrivals
+       after the window").
+     - * ``model/arrivals.py``, every arrival from 0 to 130 in twelve
+         channel cases
+       * lane run ``late_arrival`` (every d from 56 to 130), top run
+         ``late_burst`` (a late burst, then an on-time burst of the same
+         leaf seeded from the entry as it stood)
+
+Release 1.1
+-----------
+
+The change of release 1.1 (*Lane*, "Late preamble") was reviewed against the
+requirements from the changed documents alone, in the same way. B1 to B10 are
+its findings. A first rule, which compared the best metric with its repeat 64
+positions later, had been measured and dropped before the review: for a burst
+k symbols late the window at p + 64 holds the same product cyclically
+extended, so the ratios inside and past the window overlapped (0.908 to 5.95
+against 0.379 to 3.09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1 late check at the ends of the frequency range
+     - The correlators see the whole offset. At 7.2e-3 turn per sample a
+       burst just past the window keeps 0.686 of its peak, and with a bound
+       of twice the best 17 of 2,195 bursts found from d = 66 to 71 stayed
+       under it (smallest ratio 1.887) and were written back.
+     - high
+     - The bound is 1.5 times the best. No burst past the window stays
+       unmarked in any constant-level case (smallest ratio 1.887, 26% over
+       the bound), and no burst found within one sample inside the window is
+       marked (largest 1.161, 29% under it). A level that rises from about
+       6-fold between the preamble halves can mark a burst inside the window
+       late, and it then fails with its entry unchanged.
+     - ``model/arrivals.py``, cases ``range+`` and ``range-``; exact slot 9
+       of both benches (the rising burst at d = 64, now a late preamble)
+   * - B2 level rise at d = 0 or 1
+     - A level rise moves the best position to the window's end, so the
+       burst is found 32 symbols late, is not marked, and is written back
+       with a wrong payload.
+     - medium
+     - No design change. The limits are stated from measurement (d = 0 from
+       1.1-fold with a leaf's channel, d = 1 from 2.2-fold). The search
+       behaviour is 1.0's.
+     - ``model/arrivals.py``, rising case
+   * - B3 threshold below the noise
+     - With a threshold under the noise metric (about 320) noise is found,
+       the guard sees no rise, and a wrong payload is written back.
+     - medium
+     - The threshold's lower limit is stated, and the arrival outcomes hold
+       above it (*Lane*, "Ranges").
+     - none
+   * - B4 frequency field of a failed burst
+     - The frequency estimate completes after a late or missed burst's
+       failure beat, so status bytes 4 and 5 cannot hold it.
+     - medium
+     - The documents state that they hold the estimate of an earlier slot.
+     - none
+   * - B5 outcome by arrival for weak and rising bursts
+     - Weak and rising bursts from d = 66 are missed, not late, and two
+       documents gave different boundaries.
+     - low
+     - The outcome is given as a rule (best metric against the threshold)
+       with the measured boundaries.
+     - ``model/arrivals.py``, outcome by case
+   * - B6 ``slot_end`` at the decision
+     - A ``slot_end`` in the cycles of the decision or of a failure beat had
+       no stated outcome.
+     - low
+     - Decision in cycle 133, one beat counted once, and the status bits of
+       each combination are stated.
+     - none (read from the RTL)
+   * - B7 ``busy`` after an early ``slot_end``
+     - The cycle at which ``busy`` falls was not given.
+     - low
+     - 3 cycles after ``slot_end`` without a stream, 14 with one.
+     - none (read from the RTL)
+   * - B8 two conditions for an early end
+     - *Lane* and *Interface* gave different conditions for a slot that ends
+       early.
+     - low
+     - Both use "before the first payload sample has arrived", and a later
+       ``slot_end`` is ignored.
+     - lane run ``early_end``
+   * - B9 stored timing of 65
+     - A stored timing of 65 seemed to be kept and written back.
+     - low
+     - No fault: a stored timing is kept only when it is 64 or less.
+     - none
+   * - B10 wording
+     - One step said that a burst after the window writes nothing, although
+       a burst at d = 65 can be received, and two tables mixed positions and
+       timings.
+     - low
+     - Corrected.
+     - none
