@@ -1,13 +1,33 @@
-# continuous integration: sources, benches, coverage and mutants (the RTL is frozen at 407714a), the lane through global placement, early sign-off and the project's checks
+# continuous integration: release 1.1's sources, benches, coverage and mutants (the RTL is frozen at 407714a), 1.0's
+# lane through global placement, early sign-off and the project's checks
 CI_OUT := $(BUILD)/ci
+CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-sources ci-gate ci-gate-selftest ci-early ci-checks checks checks-lane checks-top
+# thread budget: three steps at once, the top's source checks at 8 jobs and every other step at 3 threads, which is
+# 14 threads on CI's 15 cores. The top's mutants set the length of the run, so they get the most jobs. The layout does
+# not depend on THREADS (the lane through its abstracts and the top's netlist are the same at 1, 3 and 8 threads).
+CI_STEPS := 3
+CI_TOP_JOBS := 8
+CI_THREADS := 3
 
-ci: ci-sources ci-place ci-gate ci-gate-selftest ci-early ci-checks
+.PHONY: ci ci-run ci-sources ci-sources-lane ci-sources-top ci-gate ci-gate-selftest ci-early ci-early-lane \
+	ci-early-top ci-checks ci-floorplan ci-selftest checks checks-1.0 checks-lane checks-top
 
-ci-sources:
-	signoff run signoff/bmrx_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/lane
-	signoff run signoff/heron_bmrx.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/top
+# every step runs, and each step's output is printed whole when it ends
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_STEPS) --keep-going --output-sync=target THREADS=$(CI_THREADS) ci-run
+
+# the top's source checks are the longest step, so they start first
+ci-run: ci-sources-top ci-place ci-sources-lane ci-gate ci-gate-selftest ci-early ci-checks
+
+# release 1.1's configurations read the patched copy of the sources
+ci-sources: ci-sources-lane ci-sources-top
+
+ci-sources-top: eco-src
+	signoff run signoff/heron_bmrx_eco.toml --only $(CI_SOURCE_CHECKS) -j $(CI_TOP_JOBS) --out $(CI_OUT)/top
+
+ci-sources-lane: eco-src
+	signoff run signoff/bmrx_lane_eco.toml --only $(CI_SOURCE_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane
 
 # the placed lane must have no unconstrained endpoint, no constraint that matches nothing, no illegal cell or macro and no open supply
 ci-gate: lane-place
@@ -15,29 +35,40 @@ ci-gate: lane-place
 	@! grep -E '\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(BUILD)/lane/logs/ci_gate.log
 	@grep -q 'CHECK PASS place_gate' $(BUILD)/lane/logs/ci_gate.log
 
-ci-early: lane-place top-synth
-	signoff run signoff/bmrx_lane.toml --early $(BUILD)/lane/4_place.def --out $(CI_OUT)/lane-early
-	signoff run signoff/heron_bmrx.toml --early $(BUILD)/top/1_synth.v --out $(CI_OUT)/top-early
-
-ci-checks: lane-place
-	python3 scripts/check_floorplan.py lane
-	bash scripts/selftest.sh
-
-# the gate must refuse a placement timed by constraints without port delays and with a name that matches nothing
-ci-gate-selftest: lane-place
+# the gate must refuse a placement timed by constraints without port delays and with a name that matches nothing;
+# it waits for the gate because both write the same grid reports
+ci-gate-selftest: lane-place ci-gate
 	@if $(call level_env,lane) SDC=tests/checks/gate/unconstrained.sdc $(PNR) scripts/ci_place_gate.tcl > $(BUILD)/lane/logs/ci_gate_bad.log 2>&1 \
 		&& ! grep -qE '\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' $(BUILD)/lane/logs/ci_gate_bad.log; then \
 		echo "CHECK FAIL place_gate self-test: the bad constraints passed"; exit 1; \
 	else echo "CHECK PASS place_gate self-test: the bad constraints were refused"; fi
 
-# the project's own measurements on the signed-off layouts, each a target of its own so that make -k runs them all;
-# the lane's clock figures come first because the top's clock script reads them
+ci-early: ci-early-lane ci-early-top
+
+ci-early-lane: lane-place
+	signoff run signoff/bmrx_lane.toml --early $(BUILD)/lane/4_place.def -j $(THREADS) --out $(CI_OUT)/lane-early
+
+ci-early-top: top-synth
+	signoff run signoff/heron_bmrx.toml --early $(BUILD)/top/1_synth.v -j $(THREADS) --out $(CI_OUT)/top-early
+
+ci-checks: ci-floorplan ci-selftest
+
+ci-floorplan: lane-place
+	python3 scripts/check_floorplan.py lane
+
+ci-selftest:
+	bash scripts/selftest.sh
+
+# the project's own measurements on release 1.0's signed-off layouts, each a target of its own so that make -k runs
+# them all; the lane's clock figures come first because the top's clock script reads them. make checks measures
+# release 1.1's (flow/eco_checks.mk).
 LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop check-lane-equiv
 TOP_CHECKS := check-top-floorplan check-top-clock check-top-clock-flow check-top-flat check-top-flat-flow \
 	check-top-scan check-top-xprop check-top-equiv
 .PHONY: $(LANE_CHECKS) $(TOP_CHECKS)
 
-checks: checks-lane checks-top
+checks: checks-eco
+checks-1.0: checks-lane checks-top
 checks-lane: $(LANE_CHECKS)
 checks-top: $(TOP_CHECKS)
 

@@ -118,13 +118,14 @@ if {![info exists ::env(CORNER)]} {
 
 # child: one corner
 set corner $::env(CORNER)
-set signoff_dir $root/build/signoff/$design
+set signoff_dir [env_or SIGNOFF_DIR $root/build/signoff/$design]
 set netlist [env_or NETLIST $signoff_dir/layout/final.v]
 set spef [env_or SPEF $signoff_dir/parasitics/$corner.spef]
 set sdc [env_or SDC $root/constraints/$design.func.sdc]
 set platform $::env(FLOW_HOME)/platforms/asap7
-set lane_lib [env_or LANE_LIB $root/build/lane/bmrx_lane_$corner.lib]
-set lane_lef [env_or LANE_LEF $root/build/lane/bmrx_lane.lef]
+set lane_build [env_or LANE_BUILD $root/build/lane]
+set lane_lib [env_or LANE_LIB $lane_build/bmrx_lane_$corner.lib]
+set lane_lef [env_or LANE_LEF $lane_build/bmrx_lane.lef]
 set result_file $out_dir/${design}_$corner.txt
 set inputs [list $netlist $sdc]
 if {$spef ne "none"} {
