@@ -225,7 +225,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the size of a block empty in the GDS")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--metal", default="30,40,50,60,70", help="GDS layers drawn in grey")
-    parser.add_argument("--metal-label", default="routing M3 to M7")
+    parser.add_argument("--metal-label", help="legend of the grey layers (default: their metal names)")
     parser.add_argument("--metal-colour", default="#c8c8c8")
     parser.add_argument("--blocks", default="", help="MASTER=LABEL,...")
     parser.add_argument("--highlight", default="", help="NETPATTERN=LABEL")
@@ -287,7 +287,11 @@ def main():
     text_height = args.text_size * pixel
     swatch = 1.6 * text_height
     row_pitch = 2.2 * text_height
-    entries = [(args.metal_label, "metal", args.metal_colour)]
+    # the kit's GDS numbers metal n as layer 10 n from M2 up
+    layers = sorted(int(number) for number in args.metal.split(",") if number)
+    names = [f"M{number // 10}" for number in layers]
+    metal_label = args.metal_label or (f"metal {names[0]} to {names[-1]}" if len(names) > 1 else f"metal {names[0]}")
+    entries = [(metal_label, "metal", args.metal_colour)]
     entries += [(block_labels.get(master, master), "block", block_colours[master]) for master in block_order]
     if wires:
         entries.append((net_label or net_pattern, "net", args.highlight_colour))
