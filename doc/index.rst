@@ -20,7 +20,7 @@ hardened lanes and a common top with eight SRAMs.
   views
 - `Hand-off views <views.rst>`_: what ``make views`` writes for each level,
   and its check
-- `Release 1.0 <release.rst>`_: what the release holds, its figures, what is
+- `Releases <release.rst>`_: what releases 1.1 and 1.0 hold, their figures, what is
   open and how to rebuild it
 - `Design review <design_review.rst>`_: review findings, fixes and the tests
   that cover them

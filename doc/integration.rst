@@ -416,9 +416,9 @@ mode       ``test_mode``  ``scan_en``  clocks
      - inverted
    * - 2k + 1 (k = 0 to 7)
      - south, under lane k
-     - 2,401
+     - 2,402
      - 1
-     - inverted
+     - true
    * - 16
      - west, north-west end
      - 4,170
@@ -543,11 +543,21 @@ layouts.
        (``make -k checks``, from 22:05)
      - the layout is not affected, but sign-off's clock figures and its port
        reference stand about 80 ps late at SS
-   * - bursts just past the acquisition window
+   * - bursts just past the acquisition window, release 1.0
      - a burst whose first preamble symbol comes 66 to about 100 samples into
        its slot is found at a wrong timing, puts out wrong symbols without
        ``sym_error`` and writes back its leaf's state
-       (``doc/design_review.rst``, A13)
-     - ranging must place every burst's first preamble symbol within the
-       window (at most 64 samples into the slot), or the leaf's stored state
-       can be spoiled until its flag is cleared over the ring
+       (``doc/design_review.rst``, A13). Release 1.1 fails such a burst as a
+       late preamble with its entry and flag unchanged (*Lane*, "Late
+       preamble").
+     - with 1.0, ranging must place every burst's first preamble symbol
+       within the window (at most 64 samples into the slot), or the leaf's
+       stored state can be spoiled until its flag is cleared over the ring.
+       With 1.1 such a burst is lost but spoils nothing.
+   * - bursts whose level rises steeply inside the preamble, release 1.1
+     - a burst whose level rises from about 6-fold between the preamble
+       halves can be marked late inside the window (241 of 785 bursts of the
+       benches' rising case, 6.6-fold)
+     - such a burst fails as a late preamble and is lost, with its leaf's
+       entry unchanged; the receiver's level should settle before the
+       preamble

@@ -305,6 +305,29 @@ the run.
      - 84,679
      - 011
 
+   * - 2026-12-21 06:39 lane ECO, first whole pass (bound 1.5)
+     - lane
+     - ECO routed and filled, flow extraction
+     - +12.4 (flow)
+     - 0
+     - +8.9 (flow)
+     -
+     - router 0; 262 cells added, 131 removed
+     - 4,689
+     - 012
+
+   * - 2026-12-21 12:16 make signoff for release 1.1, clean checkout of
+       846b3c8, empty build folder
+     - lane, top
+     - 1.0's layouts, the ECO, sign-off of both ECO'd levels, views, checks
+     - +19.9 (lane), +85.7 (top), sign-off
+     - 0
+     - +8.8 (lane), +10.0 (top), sign-off
+     -
+     - clean; SIGNOFF PASS bmrx_lane_eco, 28 checks, and heron_bmrx_eco, 30 checks
+     - 4,689; top 84,679 (48%)
+     - 012
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.
