@@ -1,12 +1,113 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of Heron-BMRX is the main branch at the commit tagged ``v1.0``.
-Its layouts and figures come from commit 30094a1, which the release run built
-and signed off; the later commits up to the tag change only documents, run
-records, the pending list and the make targets of the project's checks. It
-holds the
-RTL of both levels, their testbenches, the constraints of the functional and
+Release 1.1
+-----------
+
+Release 1.1 changes the lane's acquisition so that a burst whose preamble
+starts after the window fails as a late preamble, with no writeback and its
+leaf's entry and flag unchanged (*Lane*, "Late preamble"; design review
+A13). It is made as an ECO on release 1.0's routed databases. Release 1.0's
+RTL, testbenches, constraints and layout scripts are unchanged, so ``make
+lane top`` still builds 1.0's layouts. The RTL and test changes are the
+patches in ``eco/``, which ``make eco-src`` applies to a copy under the build
+folder, and the ECO is a script on 1.0's routed lane (``make eco``,
+``flow/eco/``, ``runs/012-late-preamble-eco.rst``). The top keeps its routed
+layout and takes the ECO'd lane's LEF, Liberty and GDS. Each changed level
+has its own sign-off configuration, ``signoff/bmrx_lane_eco.toml`` and
+``signoff/heron_bmrx_eco.toml``, with the level's locked limits, a
+``[frozen]`` table against 1.0's layout and goals on what the change may
+cost.
+
+Release 1.1 is the main branch from commit 846b3c8 on; no tag marks it.
+``make signoff`` from a clean checkout of that commit with an empty build
+folder, at eight threads (from 12:16 on 2026-12-21), built 1.0's layouts,
+made the ECO and gave SIGNOFF PASS for ``bmrx_lane_eco`` (28 checks, 12:31 to
+12:49) and for ``heron_bmrx_eco`` (30 checks, 12:49 to 14:36), in the
+functional and the shift mode at SS, TT and FF, and the hand-off views of the
+ECO'd levels passed their check. The later commits change only documents and
+run records. Release 1.0's own configurations were run once on the same build after it:
+``signoff/bmrx_lane.toml`` gave SIGNOFF PASS (27 checks, 14:49 to 15:09) and
+``signoff/heron_bmrx.toml`` SIGNOFF PASS (29 checks, 15:09 to 16:55), with the
+setup, hold, drop and power figures of 1.0's release run
+(``runs/excerpts/bmrx_lane-signoff-rerun.txt``,
+``runs/excerpts/heron_bmrx-signoff-rerun.txt``); 1.0's views (``make views
+VIEW_RELEASE=1.0``) passed their check, and 1.0's checks, run as the targets
+of ``make checks-1.0`` in three calls (15:49 to 17:22), passed but for the
+same insertion line. ``make signoff-1.0`` as one command was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane 1.0
+     - lane 1.1
+     - top 1.1
+   * - cells added, removed, resized, moved by the ECO
+     -
+     - 262, 131, 0, 0 (goals at most 500, 400, 0, 0)
+     - 0, 0, 0
+   * - nets rerouted by the ECO
+     -
+     - 1,309 (goal at most 2,000)
+     -
+   * - registers
+     - 4,802
+     - 4,803
+     - 8,340
+   * - worst setup, sign-off
+     - +19.2 ps
+     - +19.9 ps
+     - +85.7 ps
+   * - worst hold, sign-off
+     - +8.8 ps
+     - +8.8 ps
+     - +10.0 ps
+   * - static drop, sign-off
+     - 0.076%
+     - 0.077%
+     - 1.20% (VDD), 1.01% (VSS)
+   * - power at the workload, sign-off
+     - 17.17 mW
+     - 17.18 mW
+     - 194.2 mW with the lanes
+   * - mutants caught (all, control)
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+
+The lane's ECO proof chains four equivalence jobs (the patched RTL against
+its synthesis, that synthesis against the final netlist and against
+``eco_synth.v``, 1.0's synthesized netlist with the ECO's change, and
+``eco_synth.v`` against the final netlist), because the one job of the RTL
+against the final netlist ended without an answer. Sign-off's ``equiv``
+compares the layout with ``eco_synth.v`` and its ``rtl`` with the patched RTL.
+
+Open items of release 1.1:
+
+- ``clock-skew-top-eco`` (``tool:``), as for 1.0: the clock script reads
+  640.9 ps of insertion on sign-off's extraction of the unchanged top, and
+  the flow's extraction stands in.
+- The top's placement, pins and wires are held to 1.0's by the project's
+  byte comparison of the DEFs, since sign-off's ``frozen`` check refuses a
+  start equal to the final DEF.
+- The lane's equivalence with the patched RTL rests on four chained jobs.
+- A burst whose level rises from about 6-fold inside its preamble can fail
+  as a late preamble inside the window (design review B1).
+
+Release 1.0
+-----------
+
+Release 1.0 of Heron-BMRX is commit 5fee8e7 of the main branch. No tag
+marks it in the repository. Its layouts and figures come from commit 30094a1,
+which the release run built and signed off. The later commits up to 5fee8e7
+change only documents, run records, the pending list, the make targets of the
+project's checks, the equivalence job's libraries and one top testbench run.
+It holds the RTL of both levels, their testbenches, the constraints of the functional and
 shift modes, the synthesis, floorplan, power grid, placement, clock tree,
 routing and repair scripts, the sign-off configuration and the documents. The
 layouts, views and reports are not part of the repository and are rebuilt
@@ -20,7 +121,7 @@ hand-off views passed their check. One target of the project's own clock
 script is open on sign-off's extraction alone (below).
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +146,7 @@ Contents
      - ``runs/``
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +190,7 @@ The run's summaries and the project's check tables are in
 ``runs/010-top-closure.rst``.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The project's clock script reads 640.9 ps of ``dsp_clk`` insertion at SS
   on sign-off's extraction, against 600. Sign-off's DEF reader loses the
@@ -103,7 +204,7 @@ Open items
   specification states nothing for it (``doc/design_review.rst``, A13).
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` gave SIGNOFF PASS on the lane (22:14 to 22:35 on
 2026-12-20, 28 checks, ``runs/excerpts/bmrx_lane-release.txt``) and on the
@@ -116,7 +217,7 @@ constraints and the layout scripts did not change
 (``runs/011-release-bars.rst``).
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 The release rebuilds from a clean checkout of the release commit and the
 installed tools named in ``tools/README.rst``:
@@ -126,10 +227,12 @@ installed tools named in ``tools/README.rst``:
    git clone <repository> heron-bmrx
    cd heron-bmrx
    mkdir -p /var/cache/heron-build && ln -s /var/cache/heron-build build
-   make signoff THREADS=8
+   make signoff-1.0 THREADS=8
 
-``make signoff`` builds the lane and the top from synthesis to GDS, runs the
-sign-off command on the lane and then on the top, writes the hand-off views
-into ``build/views/`` (``doc/views.rst``) and runs the project's checks. The
+``make signoff-1.0`` builds the lane and the top from synthesis to GDS, runs
+1.0's sign-off configurations on the lane and then on the top, writes 1.0's
+hand-off views into ``build/views-1.0/`` (``doc/views.rst``) and runs 1.0's
+project checks (``make checks-1.0``). ``make signoff`` goes on from the same
+layouts to release 1.1. The
 layout is repeatable at a fixed thread count, so the figures above come back
 at ``THREADS=8``. ``make ci`` is the shorter test command of ``.ci/run``.

@@ -195,9 +195,30 @@ final layout itself"), and the ECO writes the top's DEF byte for byte as
 check-top-eco-layout``, a byte comparison of the two DEFs, which is part of
 ``make checks`` and passed in the run above; on a copy of the ECO'd top's DEF
 with its last 20 lines cut it fails (run of 15:05 on 2026-12-21). Release
-1.0's own configurations on the same build are in the next section.
+1.0's own configurations on the same build are in the last section.
 
 The project's checks (``runs/excerpts/heron_bmrx_eco-checks.txt``) pass on
 both levels but for the clock script's insertion on sign-off's extraction of
 the top (640.9 ps against 600), as for 1.0 (``signoff/pending``,
 ``clock-skew-top-eco``); on the flow's extraction it reads 552.3 ps.
+
+Release 1.0's configurations on the same build
+----------------------------------------------
+
+After ``make signoff``, release 1.0's own configurations were run once on the
+same build folder, one after the other at eight threads, for the release
+record: ``signoff run signoff/bmrx_lane.toml -j 8 --record`` gave SIGNOFF PASS
+(27 checks, 14:49 to 15:09) and ``signoff run signoff/heron_bmrx.toml -j 8
+--record`` SIGNOFF PASS (29 checks, 15:09 to 16:55)
+(``runs/excerpts/bmrx_lane-signoff-rerun.txt``,
+``runs/excerpts/heron_bmrx-signoff-rerun.txt``). Their figures equal 1.0's
+release run: lane setup +19.2 ps, hold +8.8 ps, 17.169 mW, drop 0.076%; top
+setup +85.7 ps, hold +10.0 ps, 194.0 mW, drop 1.19%. 1.0's views (``make views
+VIEW_RELEASE=1.0 VIEWS=build/views-1.0``, 15:33 to 15:35) passed their check
+at both levels. 1.0's checks were run as the targets of ``make checks-1.0`` in
+three calls (the lane's from 15:49, the top's floorplan, four-state and
+equivalence from 15:52, and its clock, scan and flat timing from 16:56 to
+17:22): all passed but the clock script's insertion on sign-off's extraction
+of the top (640.9 ps, ``clock-skew-top``); flat timing read setup +19.2 ps and
+hold +4.6 ps on sign-off's extraction, +19.2 ps and +8.8 ps on the flow's.
+``make signoff-1.0`` as one command was not run.

@@ -328,6 +328,17 @@ the run.
      - 4,689; top 84,679 (48%)
      - 012
 
+   * - 14:49 release 1.0's configurations on the same build
+     - lane, top
+     - sign-off of 1.0's lane and top, views, checks
+     - +19.2 (lane), +85.7 (top), sign-off
+     - 0
+     - +8.8 (lane), +10.0 (top), sign-off
+     -
+     - clean; SIGNOFF PASS bmrx_lane, 27 checks, and heron_bmrx, 29 checks
+     - 4,676; top 84,679 (48%)
+     - 012
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.
