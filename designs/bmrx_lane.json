@@ -73,7 +73,9 @@
       "+test=reset_dsp",
       "+test=reset_ring",
       "+test=ring",
-      "+test=exact"
+      "+test=exact",
+      "+test=late_arrival",
+      "+test=late_end"
     ]
   },
   "spec": "doc/specification.rst",

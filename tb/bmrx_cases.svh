@@ -25,7 +25,7 @@ localparam OFFSET = 11;
 // the lane's default; the benches never override it
 localparam EQ_TAPS = 3;
 
-localparam PLAYS = 32;
+localparam PLAYS = 160;
 localparam EXPECTS = 32;
 
 reg [23:0] case_samples [0:LANES*SAMPLE_STRIDE-1];
@@ -281,7 +281,7 @@ task scoreboard_clear;
     end
 endtask
 
-// fail 1 expects the single error beat of a failed burst
+// fail 1 expects the single error beat of a failed burst, and fail 2 either that beat or the payload
 task expect_output(input integer lane, input integer burst, input integer leaf, input integer fail);
     integer entry;
     begin
@@ -353,7 +353,7 @@ task check_beat(input integer lane, input integer now, input [3:0] data, input [
                 $display("ERROR lane %0d cycle %0d: leaf %0d, expected %0d", lane, now, leaf, expect_leaf[entry]);
                 errors = errors + 1;
             end
-            if (expect_fail[entry] != 0) begin
+            if (expect_fail[entry] == 1 || (expect_fail[entry] == 2 && symbol_index[lane] == 0 && error === 1'b1)) begin
                 if (first !== 1'b1 || last !== 1'b1 || error !== 1'b1 || data !== 4'd0) begin
                     $display("ERROR lane %0d cycle %0d: failed burst beat has first %b last %b error %b data %h, expected 1 1 1 0",
                              lane, now, first, last, error, data);

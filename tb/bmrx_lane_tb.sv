@@ -211,6 +211,12 @@ module bmrx_lane_tb;
     localparam RECEIVED = 0;
     localparam MISSED_PREAMBLE = 1;
     localparam ENDED_EARLY = 2;
+    localparam AFTER_WINDOW = 3;
+    localparam WINDOW_EDGE = 4;
+
+    // acquisition window and default threshold
+    localparam WINDOW_LAST = 64;
+    localparam THRESHOLD = 384;
 
     // The first preamble symbol is on time at sample d, slot_end comes after the given number of
     // cycles, and the seed words reach the pins from seed_delay to seed_delay + 3.
@@ -235,7 +241,8 @@ module bmrx_lane_tb;
                 slot_fail_beat[slot_count] = -1;
             slot_count = slot_count + 1;
             play(source, burst, start + d - LEAD_SAMPLES - burst_on_time(source, burst));
-            expect_output(source, burst, burst_leaf(source, burst), (outcome != RECEIVED || burst_is_noise(source, burst)) ? 1 : 0);
+            expect_output(source, burst, burst_leaf(source, burst),
+                          (outcome == WINDOW_EDGE) ? 2 : (outcome != RECEIVED || burst_is_noise(source, burst)) ? 1 : 0);
         end
     endtask
 
@@ -261,6 +268,7 @@ module bmrx_lane_tb;
     integer wb_last_cycle;
     integer wb_bursts;
     integer last_symbol_cycle;
+    integer fail_beat_cycle;
     integer idle_expected;
     reg [127:0] wb_words_seen [0:3];
 
@@ -332,8 +340,11 @@ module bmrx_lane_tb;
                         $display("ERROR cycle %0d: failure beat %0d cycles late", cycle, cycle - slot_fail_beat[slot_current]);
                         errors = errors + 1;
                     end
-                    if (sym_error === 1'b1 && slot_current >= 0 && slot_outcome[slot_current] == MISSED_PREAMBLE)
+                    if (sym_error === 1'b1 && slot_current >= 0
+                        && slot_outcome[slot_current] != ENDED_EARLY && slot_outcome[slot_current] != RECEIVED)
                         idle_expected = cycle + 1;
+                    if (sym_error === 1'b1)
+                        fail_beat_cycle = cycle;
                     if (sym_last === 1'b1 && sym_error !== 1'b1) begin
                         last_symbol_cycle = cycle;
                         idle_expected = cycle + IDLE_AFTER_LAST;
@@ -341,6 +352,11 @@ module bmrx_lane_tb;
                     check_beat(source, cycle, sym_data, sym_leaf, sym_first, sym_last, sym_error);
                 end
                 if (wb_valid === 1'b1) begin
+                    if (slot_current >= 0 && slot_outcome[slot_current] != RECEIVED && slot_outcome[slot_current] != WINDOW_EDGE) begin
+                        $display("ERROR cycle %0d: writeback word %0d of leaf %0d from a slot that must write nothing back",
+                                 cycle, wb_index, wb_leaf);
+                        errors = errors + 1;
+                    end
                     if (wb_expected_index == 0) begin
                         wb_leaf_now = wb_leaf;
                         if (cycle != last_symbol_cycle + WRITEBACK_AFTER_LAST) begin
@@ -371,7 +387,8 @@ module bmrx_lane_tb;
             if (idle_expected >= 0 && cycle >= idle_expected) begin
                 if (busy !== 1'b0 && cycle == idle_expected) begin
                     $display("ERROR cycle %0d: busy still high when the lane should be idle (%0d cycles after sym_last or the failure beat)", cycle,
-                             (slot_outcome[slot_current] == MISSED_PREAMBLE) ? 1 : IDLE_AFTER_LAST);
+                             (slot_outcome[slot_current] == MISSED_PREAMBLE || slot_outcome[slot_current] == AFTER_WINDOW) ? 1
+                             : IDLE_AFTER_LAST);
                     errors = errors + 1;
                 end
                 if (busy === 1'b0)
@@ -466,6 +483,7 @@ module bmrx_lane_tb;
         wb_last_cycle = 0;
         wb_bursts = 0;
         last_symbol_cycle = 0;
+        fail_beat_cycle = -1;
         idle_expected = -1;
         busy_seen = 1;
         busy_before = 0;
@@ -956,19 +974,22 @@ module bmrx_lane_tb;
     localparam EXACT_SLOTS = 32;
     reg [767:0] exact_slots [0:EXACT_SLOTS-1];
 
+    // a late preamble's failure beat is checked against its range after the slot
     task schedule_exact(input integer start, input [767:0] entry);
         integer burst;
         integer written;
+        integer late;
         begin
             burst = entry[79:72];
             written = entry[137];
+            late = entry[142];
             slot_at[slot_count] = start;
             slot_burst[slot_count] = burst;
             slot_leaf_of[slot_count] = entry[87:80];
             slot_end_at[slot_count] = start + full_slot(burst) - 1;
             slot_seed_delay[slot_count] = entry[95:88];
-            slot_outcome[slot_count] = written ? RECEIVED : MISSED_PREAMBLE;
-            slot_fail_beat[slot_count] = written ? -1 : start + MISSED_BEAT + 1;
+            slot_outcome[slot_count] = written ? RECEIVED : late ? AFTER_WINDOW : MISSED_PREAMBLE;
+            slot_fail_beat[slot_count] = (written || late) ? -1 : start + MISSED_BEAT + 1;
             slot_seed_mode[slot_count] = entry[96];
             slot_seed_backwards[slot_count] = entry[98];
             slot_noise[slot_count] = entry[119:112];
@@ -981,6 +1002,7 @@ module bmrx_lane_tb;
 
     task test_exact;
         integer slot;
+        integer start;
         integer index;
         integer leaf;
         integer written;
@@ -1006,8 +1028,12 @@ module bmrx_lane_tb;
                     leaf = entry[87:80];
                     written = wb_bursts;
                     data_lane[source] = entry[111:104];
-                    schedule_exact(cycle + 40, entry);
+                    start = cycle + 40;
+                    fail_beat_cycle = -1;
+                    schedule_exact(start, entry);
                     wait_outputs(3000);
+                    if (entry[142])
+                        check_late_beat(entry[71:64], start, entry[183:176]);
                     dsp_wait(20);
                     snapshot(1);
                     // a failed burst's frequency is not ready at its failure beat, so its status keeps the last one
@@ -1035,6 +1061,305 @@ module bmrx_lane_tb;
             end
             if (played == 0) begin
                 $display("ERROR bench: no exact slot in tests/cases/lane_exact.hex");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Result, best metric, timing, leaf and counters of the last burst from a fresh snapshot, byte 0
+    // left alone
+    task read_result;
+        integer index;
+        integer tries;
+        reg [7:0] value;
+        begin
+            ring_access(1, SNAPSHOT, 8'h01, 0, value);
+            value = 8'h00;
+            tries = 0;
+            while (value[0] !== 1'b1 && tries < 4) begin
+                ring_access(0, SNAPSHOT, 8'h00, 0, value);
+                tries = tries + 1;
+            end
+            if (value[1:0] !== 2'b11) begin
+                $display("ERROR snapshot not taken (%h)", value);
+                errors = errors + 1;
+            end
+            for (index = 11; index >= 1; index = index - 1) begin
+                if (index < 4 || index > 5) begin
+                    ring_access(0, LANE_STATUS + index, 8'h00, 0, value);
+                    status_bytes[index] = value;
+                end
+            end
+        end
+    endtask
+
+    // Bit 3 of the result is not compared. The counts follow the status after a mismatch, so that one
+    // wrong burst is reported once.
+    task check_result(input integer d, input [7:0] result, input integer leaf, inout integer written, inout integer failed);
+        begin
+            if ((status_bytes[1] & 8'b0111_0111) !== result || status_bytes[7] !== leaf[7:0]
+                || {status_bytes[9], status_bytes[8]} !== written[15:0] || {status_bytes[11], status_bytes[10]} !== failed[15:0]) begin
+                $display("ERROR status after the burst at d = %0d: result %b leaf %0d written %0d failed %0d", d,
+                         status_bytes[1], status_bytes[7], {status_bytes[9], status_bytes[8]}, {status_bytes[11], status_bytes[10]});
+                $display("ERROR expected result %b (bit 3 not compared), leaf %0d, written %0d, failed %0d", result, leaf,
+                         written, failed);
+                errors = errors + 1;
+                written = {status_bytes[9], status_bytes[8]};
+                failed = {status_bytes[11], status_bytes[10]};
+            end
+        end
+    endtask
+
+    // A late preamble fails in cycle 135, or in cycle g + 7 for the first guard position g above 128
+    // whose metric exceeds twice the best. The guard ends at position p + 62, with p = timing + 62.
+    task check_late_beat(input integer d, input integer start, input integer timing);
+        integer last;
+        begin
+            last = (timing + 131 > MISSED_BEAT + 1) ? timing + 131 : MISSED_BEAT + 1;
+            if (fail_beat_cycle < 0) begin
+                $display("ERROR burst at d = %0d: no failure beat", d);
+                errors = errors + 1;
+            end else if (fail_beat_cycle < start + MISSED_BEAT + 2 || fail_beat_cycle > start + last + 1) begin
+                $display("ERROR burst at d = %0d: late preamble fails at slot cycle %0d, expected %0d to %0d (timing %0d)", d,
+                         fail_beat_cycle - start - 1, MISSED_BEAT + 1, last, timing);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Every arrival from d = 56 to 130 in slots of one leaf. Past the window a burst whose best metric
+    // reaches the threshold must fail as a late preamble, and one below it as a missed preamble. At
+    // d = 65 it may also be received at timing 64. Neither failure may write back or touch the entry.
+    // Each burst after the window is followed by an on-time burst of the leaf, seeded from the entry
+    // that the last received burst wrote.
+    task test_late_arrival;
+        integer start;
+        integer free;
+        integer d;
+        integer leaf;
+        integer written;
+        integer failed;
+        integer late;
+        integer missed;
+        integer wrong;
+        integer index;
+        integer wb_before;
+        integer errors_before;
+        integer best;
+        reg [127:0] entry [0:3];
+        begin
+            watchdog_cycles = 400000;
+            start_lane;
+            gate_open = 1;
+            leaf = burst_leaf(source, SINGLE);
+            written = 0;
+            failed = 0;
+            late = 0;
+            missed = 0;
+            wrong = 0;
+            start = cycle + 20;
+            schedule_slot(start, SINGLE, arrival(SINGLE), full_slot(SINGLE), 8, RECEIVED);
+            free = start + full_slot(SINGLE) + GUARD_CYCLES;
+            wait_outputs(2000);
+            written = written + 1;
+            read_result;
+            check_result(-1, 8'b0000_0011, leaf, written, failed);
+
+            for (d = 56; d <= 130; d = d + 1) begin
+                for (index = 0; index < 4; index = index + 1)
+                    entry[index] = store[4 * leaf + index];
+                start = (cycle + 20 > free) ? cycle + 20 : free;
+                free = start + full_slot(SINGLE) + GUARD_CYCLES;
+                if (d <= WINDOW_LAST) begin
+                    schedule_slot(start, SINGLE, d, full_slot(SINGLE), 8, RECEIVED);
+                    wait_outputs(2000);
+                    written = written + 1;
+                    read_result;
+                    check_result(d, 8'b0001_0011, leaf, written, failed);
+                end else begin
+                    fail_beat_cycle = -1;
+                    wb_before = wb_bursts;
+                    errors_before = errors;
+                    schedule_slot(start, SINGLE, d, full_slot(SINGLE), 8, (d == WINDOW_LAST + 1) ? WINDOW_EDGE : AFTER_WINDOW);
+                    wait_outputs(2000);
+                    read_result;
+                    best = {status_bytes[3], status_bytes[2]};
+                    if (d == WINDOW_LAST + 1 && status_bytes[1][6] !== 1'b1 && best >= THRESHOLD) begin
+                        written = written + 1;
+                        check_result(d, 8'b0001_0011, leaf, written, failed);
+                        if (status_bytes[6] !== WINDOW_LAST || fail_beat_cycle >= 0 || wb_bursts != wb_before + 1) begin
+                            $display("ERROR burst at d = %0d received at timing %0d with %0d writebacks and %s failure beat", d,
+                                     status_bytes[6], wb_bursts - wb_before, (fail_beat_cycle >= 0) ? "a" : "no");
+                            errors = errors + 1;
+                        end
+                    end else begin
+                        failed = failed + 1;
+                        if (best >= THRESHOLD) begin
+                            check_result(d, 8'b0101_0100, leaf, written, failed);
+                            check_late_beat(d, start, status_bytes[6]);
+                        end else begin
+                            check_result(d, 8'b0001_0100, leaf, written, failed);
+                            if (fail_beat_cycle != start + MISSED_BEAT + 1) begin
+                                $display("ERROR burst at d = %0d: missed preamble fails at slot cycle %0d, expected %0d", d,
+                                         fail_beat_cycle - start - 1, MISSED_BEAT);
+                                errors = errors + 1;
+                            end
+                        end
+                        if (wb_bursts != wb_before || store_valid[leaf] !== 1'b1) begin
+                            $display("ERROR burst at d = %0d: written back", d);
+                            errors = errors + 1;
+                        end
+                        for (index = 0; index < 4; index = index + 1) begin
+                            if (store[4 * leaf + index] !== entry[index]) begin
+                                $display("ERROR burst at d = %0d changed word %0d of leaf %0d", d, index, leaf);
+                                errors = errors + 1;
+                            end
+                        end
+                    end
+                    if (errors != errors_before)
+                        wrong = wrong + 1;
+                    else if (status_bytes[1][6] === 1'b1)
+                        late = late + 1;
+                    else if (status_bytes[1][2] === 1'b1)
+                        missed = missed + 1;
+
+                    // on time again
+                    start = (cycle + 20 > free) ? cycle + 20 : free;
+                    free = start + full_slot(SINGLE) + GUARD_CYCLES;
+                    schedule_slot(start, SINGLE, arrival(SINGLE), full_slot(SINGLE), 8, RECEIVED);
+                    wait_outputs(2000);
+                    written = written + 1;
+                    read_result;
+                    check_result(d, 8'b0001_0011, leaf, written, failed);
+                end
+            end
+            $display("bursts after the window: %0d late preamble, %0d missed, %0d received at d = 65, %0d wrong", late, missed,
+                     130 - WINDOW_LAST - late - missed - wrong, wrong);
+            if (late == 0) begin
+                $display("ERROR bench: no burst after the window was found, so the late-preamble rule was not exercised");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // one slot of the late_end run, with the noise block restarted at the same sample in every slot so
+    // that a burst at the same d gives the same metrics
+    localparam LATE_END_NOISE = 200;
+
+    task late_end_slot(input integer d, input integer cycles, inout integer free, output integer beat);
+        integer start;
+        integer index;
+        integer wb_before;
+        reg [127:0] entry [0:3];
+        begin
+            for (index = 0; index < 4; index = index + 1)
+                entry[index] = store[4 * burst_leaf(source, SINGLE) + index];
+            start = (cycle + 20 > free) ? cycle + 20 : free;
+            free = start + cycles + GUARD_CYCLES;
+            fail_beat_cycle = -1;
+            wb_before = wb_bursts;
+            schedule_slot(start, SINGLE, d, cycles, 8, AFTER_WINDOW);
+            slot_noise[slot_count - 1] = LATE_END_NOISE;
+            wait_outputs(2000);
+            read_result;
+            beat = (fail_beat_cycle < 0) ? -1 : fail_beat_cycle - start - 1;
+            if (wb_bursts != wb_before) begin
+                $display("ERROR burst at d = %0d in a slot of %0d cycles: written back", d, cycles);
+                errors = errors + 1;
+            end
+            for (index = 0; index < 4; index = index + 1) begin
+                if (store[4 * burst_leaf(source, SINGLE) + index] !== entry[index]) begin
+                    $display("ERROR burst at d = %0d in a slot of %0d cycles changed word %0d of its leaf", d, cycles, index);
+                    errors = errors + 1;
+                end
+            end
+        end
+    endtask
+
+    // A burst past the window is first played in a full slot, which gives the cycle F of its late
+    // failure beat. It is then played again with slot_end in cycle 132, 133, F - 3, F - 2 and F - 1.
+    // A slot_end in cycle s fails it in cycle s + 2 while that is before F, as found once the
+    // decision is taken, as late with bit 5 when both fall in cycle F, and not at all after F.
+    task test_late_end;
+        integer free;
+        integer d;
+        integer leaf;
+        integer written;
+        integer failed;
+        integer late_beat;
+        integer beat;
+        integer best;
+        integer timing;
+        integer step;
+        integer ending;
+        integer expected_beat;
+        integer marked;
+        integer found_ended;
+        reg [7:0] expected;
+        begin
+            watchdog_cycles = 200000;
+            start_lane;
+            gate_open = 1;
+            leaf = burst_leaf(source, SINGLE);
+            written = 0;
+            failed = 0;
+            marked = 0;
+            found_ended = 0;
+            free = cycle + 20;
+            schedule_slot(free, SINGLE, arrival(SINGLE), full_slot(SINGLE), 8, RECEIVED);
+            free = free + full_slot(SINGLE) + GUARD_CYCLES;
+            wait_outputs(2000);
+            written = written + 1;
+            read_result;
+            check_result(-1, 8'b0000_0011, leaf, written, failed);
+
+            for (d = 66; d <= 106; d = d + 8) begin
+                late_end_slot(d, full_slot(SINGLE), free, late_beat);
+                failed = failed + 1;
+                if (status_bytes[1][6] !== 1'b1) begin
+                    check_result(d, 8'b0001_0100, leaf, written, failed);
+                end else begin
+                    marked = marked + 1;
+                    best = {status_bytes[3], status_bytes[2]};
+                    timing = status_bytes[6];
+                    check_result(d, 8'b0101_0100, leaf, written, failed);
+                    for (step = 0; step < 5; step = step + 1) begin
+                        ending = (step == 0) ? MISSED_BEAT - 2 : (step == 1) ? MISSED_BEAT - 1 : late_beat + step - 5;
+                        if (step < 2 || ending > MISSED_BEAT - 1) begin
+                            if (ending + EARLY_BEAT < late_beat) begin
+                                expected_beat = ending + EARLY_BEAT;
+                                expected = (ending < MISSED_BEAT - 1) ? 8'b0011_0100 : 8'b0011_0101;
+                                if (ending >= MISSED_BEAT - 1)
+                                    found_ended = found_ended + 1;
+                            end else if (ending + EARLY_BEAT == late_beat) begin
+                                expected_beat = late_beat;
+                                expected = 8'b0111_0100;
+                            end else begin
+                                expected_beat = late_beat;
+                                expected = 8'b0101_0100;
+                            end
+                            late_end_slot(d, ending + 1, free, beat);
+                            failed = failed + 1;
+                            if (beat != expected_beat || (status_bytes[1] & 8'b0111_0111) !== expected
+                                || {status_bytes[9], status_bytes[8]} !== written[15:0] || {status_bytes[11], status_bytes[10]} !== failed[15:0]
+                                || (ending >= MISSED_BEAT - 1 && ({status_bytes[3], status_bytes[2]} !== best || status_bytes[6] !== timing))) begin
+                                $display("ERROR burst at d = %0d, slot_end in cycle %0d: failure beat in cycle %0d, result %b, metric %0d, timing %0d, written %0d, failed %0d",
+                                         d, ending, beat, status_bytes[1], {status_bytes[3], status_bytes[2]}, status_bytes[6],
+                                         {status_bytes[9], status_bytes[8]}, {status_bytes[11], status_bytes[10]});
+                                $display("ERROR expected cycle %0d, result %b (bit 3 not compared), metric %0d, timing %0d, written %0d, failed %0d",
+                                         expected_beat, expected, best, timing, written, failed);
+                                errors = errors + 1;
+                                written = {status_bytes[9], status_bytes[8]};
+                                failed = {status_bytes[11], status_bytes[10]};
+                            end
+                        end
+                    end
+                end
+            end
+            $display("late_end: %0d of 6 arrivals marked late, %0d slots ended between the decision and the late mark", marked,
+                     found_ended);
+            if (found_ended == 0) begin
+                $display("ERROR bench: no slot ended between the decision and a late mark");
                 errors = errors + 1;
             end
         end
@@ -1141,6 +1466,10 @@ module bmrx_lane_tb;
             test_ring;
         else if (test == "exact")
             test_exact;
+        else if (test == "late_arrival")
+            test_late_arrival;
+        else if (test == "late_end")
+            test_late_end;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;

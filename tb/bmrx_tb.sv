@@ -1576,6 +1576,201 @@ module bmrx_tb;
             check_lane_status(0, SHORT_C, 2, 0, RESULT_GOOD_STORED, burst_leaf(0, REPEAT_SECOND));
             check_lane_status(5, SHORT_C, 2, 0, RESULT_GOOD_STORED, burst_leaf(5, REPEAT_SECOND));
             wait_outputs(2000);
+            dsp_wait(100);
+            meet_writeback;
+        end
+    endtask
+
+    // Leaf store accesses of lane 5 that meet its writeback. Each try sends a SINGLE burst of leaf W
+    // at d = 64, timed so that a nominal writeback cycle falls PHASE cycles after the top's node takes
+    // the ACC_GO frame. The access reaches the store a fixed number of cycles after that, which the
+    // bench does not need to know.
+    // Word 3 of leaf W holds a marker before each try. A read returns the marker if the store served
+    // it before the writeback and the written word if it waited. A write served before the writeback
+    // is overwritten by it, and one that waited stands. Byte 8 tells the marker (A5), the write data
+    // (5A) and a written word 3 (00) apart, and bit 127 is set only in a written word.
+    localparam MEET_LANE = 5;
+    localparam MEET_WRITEBACK = 760;
+    localparam MEET_PLACE = 0.3;
+    localparam MEET_BAND = 0.05;
+    localparam MEET_MARKER = 8'hA5;
+    localparam MEET_DATA = 8'h5A;
+
+    localparam WORD_WRITTEN = 0;
+    localparam WORD_MARKER = 1;
+    localparam WORD_DATA = 2;
+    localparam WORD_OTHER = 3;
+
+    localparam MET_BEFORE = 0;
+    localparam MET_AFTER = 1;
+    localparam MET_WRONG = 2;
+
+    // dsp_clk cycles counted by the bench up to a time
+    function integer cycle_at(input real at);
+        begin
+            cycle_at = $rtoi((at - 0.2) / period_ns) + 1;
+        end
+    endfunction
+
+    // how far a time lies into its dsp_clk cycle, from 0 to 1
+    function real cycle_part(input real at);
+        begin
+            cycle_part = (at - 0.2) / period_ns - $floor((at - 0.2) / period_ns);
+        end
+    endfunction
+
+    // bytes 8 and 15 of word 3 of leaf W
+    function integer word_kind(input [7:0] low, input [7:0] high, input [7:0] other);
+        begin
+            if (low === 8'h00 && high === 8'h80)
+                word_kind = WORD_WRITTEN;
+            else if (low === MEET_MARKER && high === 8'h00)
+                word_kind = WORD_MARKER;
+            else if (low === other && high === 8'h00)
+                word_kind = WORD_DATA;
+            else
+                word_kind = WORD_OTHER;
+        end
+    endfunction
+
+    task meet_bytes(output [7:0] low, output [7:0] high);
+        begin
+            ring_add(0, 0, ACC_RDATA + 8, 8'h00);
+            ring_add(0, 0, ACC_RDATA + 15, 8'h00);
+            ring_expect(2, 0);
+            low = ring_value(0);
+            high = ring_value(1);
+        end
+    endtask
+
+    task meet_try(input [1:0] command, input integer phase, output integer outcome);
+        integer leaf;
+        integer start;
+        integer index;
+        integer kind;
+        integer reference;
+        real ring_edge;
+        reg [7:0] low;
+        reg [7:0] high;
+        reg [7:0] read_low;
+        reg [7:0] read_high;
+        begin
+            leaf = burst_leaf(MEET_LANE, SINGLE);
+            ring_add(0, 1, ACC_LANE, MEET_LANE);
+            ring_add(0, 1, ACC_CMD, {6'd0, ACCESS_WRITE});
+            ring_add(0, 1, ACC_ADDR, 4 * leaf + 3);
+            for (index = 0; index < 16; index = index + 1)
+                ring_add(0, 1, ACC_WDATA + index, (index == 8) ? MEET_MARKER : 8'h00);
+            ring_add(0, 1, ACC_GO, 8'h01);
+            ring_expect(20, 0);
+            access_wait;
+            if (command == ACCESS_WRITE)
+                ring_add(0, 1, ACC_WDATA + 8, MEET_DATA);
+            else
+                ring_add(0, 1, ACC_CMD, {6'd0, ACCESS_READ});
+            ring_expect(1, 0);
+
+            // a ring edge in the same place of a dsp_clk cycle every time, so that the node's
+            // synchronizer hands the request on in the same cycle relative to that edge
+            ring_edge = 7.3 + 10.0 * $ceil(($realtime + (MEET_WRITEBACK + 400 - phase) * period_ns - 7.3) / 10.0);
+            while (cycle_part(ring_edge + 35.0) < MEET_PLACE || cycle_part(ring_edge + 35.0) >= MEET_PLACE + MEET_BAND)
+                ring_edge = ring_edge + 10.0;
+            reference = cycle_at(ring_edge + 35.0);
+            start = reference + phase - MEET_WRITEBACK;
+            grant_at(MEET_LANE, SINGLE, leaf, start + timebase_offset, LATE_WINDOW_END, 0);
+            while ($realtime < ring_edge - 10.0)
+                @(negedge ring_clk);
+            ring_add(0, 1, ACC_GO, 8'h01);
+            ring_expect(1, 0);
+            access_wait;
+            if (command == ACCESS_READ)
+                meet_bytes(read_low, read_high);
+            wait_outputs(3000);
+            while (cycle < start + MEET_WRITEBACK + 40)
+                dsp_wait(1);
+
+            // word 3 as the slot left it
+            if (command == ACCESS_WRITE) begin
+                ring_add(0, 1, ACC_CMD, {6'd0, ACCESS_READ});
+                ring_expect(1, 0);
+            end
+            ring_add(0, 1, ACC_GO, 8'h01);
+            ring_expect(1, 0);
+            access_wait;
+            meet_bytes(low, high);
+            kind = word_kind(low, high, MEET_DATA);
+            outcome = MET_WRONG;
+            if (command == ACCESS_READ) begin
+                if (kind == WORD_WRITTEN && word_kind(read_low, read_high, MEET_DATA) == WORD_MARKER)
+                    outcome = MET_BEFORE;
+                else if (kind == WORD_WRITTEN && read_low === low && read_high === high)
+                    outcome = MET_AFTER;
+            end else begin
+                if (kind == WORD_WRITTEN)
+                    outcome = MET_BEFORE;
+                else if (kind == WORD_DATA)
+                    outcome = MET_AFTER;
+            end
+            if (outcome == MET_WRONG) begin
+                $display("ERROR lane %0d: %s of word 3 of leaf %0d at phase %0d met the writeback and left %h %h (read %h %h)",
+                         MEET_LANE, (command == ACCESS_READ) ? "read" : "write", leaf, phase, low, high, read_low, read_high);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // The phase at which a read first comes before the writeback is found by halving, and around it
+    // a read and a write are tried at every phase. Both must see the writeback on the same side.
+    task meet_writeback;
+        integer low;
+        integer high;
+        integer middle;
+        integer phase;
+        integer read_outcome;
+        integer write_outcome;
+        integer sides;
+        begin
+            watchdog_cycles = cycle + 400000;
+            low = -40;
+            high = 100;
+            meet_try(ACCESS_READ, low, read_outcome);
+            meet_try(ACCESS_READ, high, write_outcome);
+            if (read_outcome != MET_AFTER || write_outcome != MET_BEFORE) begin
+                $display("ERROR bench: reads at phases %0d and %0d do not lie on both sides of the writeback", low, high);
+                errors = errors + 1;
+            end else begin
+                while (high - low > 1) begin
+                    middle = (low + high) / 2;
+                    meet_try(ACCESS_READ, middle, read_outcome);
+                    if (read_outcome == MET_BEFORE)
+                        high = middle;
+                    else
+                        low = middle;
+                end
+                $display("lane %0d: a read at phase %0d comes before the writeback, at %0d after it", MEET_LANE, high, low);
+                sides = 0;
+                for (phase = high - 6; phase <= high + 14; phase = phase + 1) begin
+                    meet_try(ACCESS_READ, phase, read_outcome);
+                    meet_try(ACCESS_WRITE, phase, write_outcome);
+                    if (read_outcome == MET_BEFORE && write_outcome == MET_AFTER) begin
+                        $display("ERROR lane %0d: at phase %0d a read was served before the writeback, but a write stood after it",
+                                 MEET_LANE, phase);
+                        errors = errors + 1;
+                    end else if (read_outcome == MET_AFTER && write_outcome == MET_BEFORE) begin
+                        $display("ERROR lane %0d: at phase %0d a read waited for the writeback, but the writeback overwrote a write",
+                                 MEET_LANE, phase);
+                        errors = errors + 1;
+                    end
+                    if (read_outcome == MET_BEFORE)
+                        sides = sides | 1;
+                    if (read_outcome == MET_AFTER)
+                        sides = sides | 2;
+                end
+                if (sides != 3) begin
+                    $display("ERROR bench: the stepped accesses did not meet the writeback from both sides");
+                    errors = errors + 1;
+                end
+            end
         end
     endtask
 
@@ -1721,6 +1916,8 @@ module bmrx_tb;
     // late bursts
     localparam LATE_WINDOW_END = 64;
     localparam LATE_MISS_BEAT = 134;
+    localparam LATE_LAST_BEAT = 195;
+    localparam LATE_THRESHOLD = 384;
 
     // the slot ends in the burst's preamble
     function integer late_in_preamble(input integer lane);
@@ -1806,6 +2003,152 @@ module bmrx_tb;
         end
     endtask
 
+    // status of lanes 1 and 4 in the slot, bytes 1 to 3 and 6 to 11
+    reg [7:0] late_status [0:31];
+
+    task read_late_status;
+        integer index;
+        integer number;
+        integer tries;
+        integer open;
+        begin
+            for (index = 0; index < 2; index = index + 1)
+                ring_add(late_checked[index] + 1, 1, SNAPSHOT, 8'h01);
+            ring_expect(2, 0);
+            open = 1;
+            tries = 0;
+            while (open && tries < 4) begin
+                for (index = 0; index < 2; index = index + 1)
+                    ring_add(late_checked[index] + 1, 0, SNAPSHOT, 8'h00);
+                ring_expect(2, 0);
+                open = (ring_value(0) !== 8'h03 || ring_value(1) !== 8'h03);
+                tries = tries + 1;
+            end
+            if (open) begin
+                $display("ERROR ring: a snapshot of lanes 1 and 4 was not taken in the slot");
+                errors = errors + 1;
+            end
+            for (index = 0; index < 2; index = index + 1)
+                for (number = 11; number >= 1; number = number - 1)
+                    ring_add(late_checked[index] + 1, 0, LANE_STATUS + number, 8'h00);
+            ring_expect(22, 0);
+            for (index = 0; index < 2; index = index + 1)
+                for (number = 11; number >= 1; number = number - 1)
+                    late_status[16 * index + number] = ring_value(11 * index + 11 - number);
+        end
+    endtask
+
+    function integer late_arrival(input integer lane);
+        begin
+            late_arrival = 68 + 4 * lane;
+        end
+    endfunction
+
+    // even lanes send the late burst to leaf S, odd lanes to their leaf of SHORT_C, never written
+    function integer late_leaf(input integer lane);
+        begin
+            late_leaf = (lane % 2 == 0) ? burst_leaf(lane, SINGLE) : burst_leaf(lane, SHORT_C);
+        end
+    endfunction
+
+    // A burst after the window ends in its failure beat and leaves its leaf's entry and flag as they
+    // were. The next burst of the leaf, on time, is seeded from that entry.
+    task late_then_on_time;
+        integer lane;
+        integer index;
+        integer word;
+        integer start;
+        integer best;
+        integer timing;
+        integer slot;
+        integer first;
+        integer last;
+        reg [7:0] result;
+        reg [127:0] entry_before [0:7];
+        reg [63:0] flags [0:LANES-1];
+        begin
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                flags[lane] = leaf_bit(lane, SINGLE);
+            for (index = 0; index < 2; index = index + 1) begin
+                for (word = 0; word < 4; word = word + 1) begin
+                    store_access(4 + 2 * index, ACCESS_READ, 4 * burst_leaf(4 + 2 * index, SINGLE) + word, 128'd0, 16);
+                    entry_before[4 * index + word] = access_data;
+                end
+            end
+
+            start = timebase_now(300);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                grant_at(lane, SINGLE, late_leaf(lane), start + 3 * lane, late_arrival(lane), 1);
+            while (timebase_now(0) < start + 3 * LANES + LATE_LAST_BEAT + 4)
+                dsp_wait(1);
+
+            // Late when the best metric reaches the threshold, missed otherwise. A late preamble fails
+            // in cycle 135, or in cycle g + 7 for a first guard position g above 128, and the guard ends
+            // at position p + 62, with p = timing + 62.
+            read_late_status;
+            for (index = 0; index < 2; index = index + 1) begin
+                lane = late_checked[index];
+                best = {late_status[16 * index + 3], late_status[16 * index + 2]};
+                timing = late_status[16 * index + 6];
+                slot = start + 3 * lane - timebase_offset + 2;
+                if (best >= LATE_THRESHOLD) begin
+                    result = (lane % 2 == 0) ? 8'b0101_0100 : 8'b0100_0100;
+                    first = slot + LATE_MISS_BEAT + 1;
+                    last = slot + ((timing + 131 > LATE_MISS_BEAT + 1) ? timing + 131 : LATE_MISS_BEAT + 1);
+                end else begin
+                    result = (lane % 2 == 0) ? 8'b0001_0100 : 8'b0000_0100;
+                    first = slot + LATE_MISS_BEAT;
+                    last = first;
+                end
+                if ((late_status[16 * index + 1] & 8'b0111_0111) !== result || error_beat_at[lane] < first || error_beat_at[lane] > last
+                    || {late_status[16 * index + 11], late_status[16 * index + 10]} !== 16'd3
+                    || {late_status[16 * index + 9], late_status[16 * index + 8]} !== 16'd2 || late_status[16 * index + 7] !== late_leaf(lane)) begin
+                    $display("ERROR lane %0d: burst at d = %0d with best metric %0d and timing %0d: result %b, failure beat at slot cycle %0d, written %0d failed %0d leaf %0d",
+                             lane, late_arrival(lane), best, timing, late_status[16 * index + 1], error_beat_at[lane] - slot,
+                             {late_status[16 * index + 9], late_status[16 * index + 8]},
+                             {late_status[16 * index + 11], late_status[16 * index + 10]}, late_status[16 * index + 7]);
+                    $display("ERROR expected result %b (bit 3 not compared), failure beat at slot cycle %0d to %0d, written 2 failed 3 leaf %0d",
+                             result, first - slot, last - slot, late_leaf(lane));
+                    errors = errors + 1;
+                end
+            end
+            wait_outputs(3000);
+            dsp_wait(100);
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (error_beat_at[lane] < start + 3 * lane - timebase_offset + LATE_MISS_BEAT + 2
+                    || error_beat_at[lane] > start + 3 * lane - timebase_offset + LATE_LAST_BEAT + 2) begin
+                    $display("ERROR lane %0d: no failure beat of the burst at d = %0d in its slot", lane, late_arrival(lane));
+                    errors = errors + 1;
+                end
+                check_flags(lane, flags[lane]);
+            end
+            for (index = 0; index < 2; index = index + 1) begin
+                for (word = 0; word < 4; word = word + 1) begin
+                    store_access(4 + 2 * index, ACCESS_READ, 4 * burst_leaf(4 + 2 * index, SINGLE) + word, 128'd0, 16);
+                    if (access_data !== entry_before[4 * index + word]) begin
+                        $display("ERROR lane %0d: word %0d of leaf %0d is %h after the late burst, was %h", 4 + 2 * index, word,
+                                 burst_leaf(4 + 2 * index, SINGLE), access_data, entry_before[4 * index + word]);
+                        errors = errors + 1;
+                    end
+                end
+            end
+
+            // on time, the stored leaves from their entries and the others from the default seed
+            start = timebase_now(300);
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                grant_at(lane, SINGLE, late_leaf(lane), start + 3 * lane, LATE_WINDOW_END, 0);
+                flags[lane] = flags[lane] | (64'd1 << late_leaf(lane));
+            end
+            wait_outputs(3000);
+            check_lane_status(1, SINGLE, 3, 3, RESULT_GOOD, late_leaf(1));
+            check_lane_status(4, SINGLE, 3, 3, RESULT_GOOD_STORED, late_leaf(4));
+            wait_outputs(2000);
+            dsp_wait(100);
+            for (index = 0; index < 2; index = index + 1)
+                check_flags(late_checked[index], flags[late_checked[index]]);
+        end
+    endtask
+
     // Leaf S of every lane is ranged to the window's last sample (d = 64) and sends one payload
     // symbol, so its slot ends one cycle after that symbol has arrived, while the lane still trains.
     // It must be received whole. Two bursts then arrive after the window, one so late that the slot
@@ -1821,7 +2164,7 @@ module bmrx_tb;
         integer again;
         integer gap;
         begin
-            watchdog_cycles = 10000;
+            watchdog_cycles = 90000;
             start_all;
             align(32'h0A00_0000);
             first = timebase_now(400);
@@ -1854,6 +2197,7 @@ module bmrx_tb;
                 check_flags(late_checked[index], leaf_bit(late_checked[index], SINGLE));
 
             wait_outputs(3000);
+            late_then_on_time;
             store_access(4, ACCESS_CLEAR, 8'h00, 128'd0, 0);
             check_flags(4, 64'd0);
         end

@@ -125,6 +125,7 @@ module bmrx_lane #(
     wire [12:0]  y_tap;
     wire         acq_done;
     wire         acq_found;
+    wire         acq_late;
     wire [6:0]   acq_timing;
     wire         acq_swap;
     wire         acq_stored_used;
@@ -156,6 +157,7 @@ module bmrx_lane #(
         .y_tap(y_tap),
         .done(acq_done),
         .found(acq_found),
+        .late(acq_late),
         .timing(acq_timing),
         .swap(acq_swap),
         .stored_used(acq_stored_used),
@@ -274,6 +276,7 @@ module bmrx_lane #(
         .cfg(cfg),
         .acq_done(acq_done),
         .acq_found(acq_found),
+        .acq_late(acq_late),
         .acq_timing(acq_timing),
         .acq_swap(acq_swap),
         .acq_stored_used(acq_stored_used),

@@ -10,7 +10,8 @@ module lane_acq_peak (
     output reg  [103:0]  held,
     output wire [14:0]   metric,
     output wire          take_first,
-    output wire          take_second
+    output wire          take_second,
+    output reg           late
 );
 
     // correlation at position n is compared when age is n + 4
@@ -52,6 +53,23 @@ module lane_acq_peak (
             position <= 7'd0;
         end else if (replace) begin
             position <= candidate;
+        end
+    end
+
+    // a burst that starts after the window keeps rising past the window's last position, so a metric of more than
+    // 1.5 times the best from there up to two positions before the best's repeat in the second half marks it late
+    wire        guard = (age > SEARCH_LAST_AGE) && ({1'b0, age} <= {2'b00, position} + 9'd128);
+    wire [16:0] metric_twice = {1'b0, metric, 1'b0};
+    wire [16:0] best_thrice = {2'b00, best} + {1'b0, best, 1'b0};
+    wire        rising = (metric_twice > best_thrice);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            late <= 1'b0;
+        end else if (age == SEARCH_FIRST_AGE) begin
+            late <= 1'b0;
+        end else if (guard && rising) begin
+            late <= 1'b1;
         end
     end
 

@@ -20,6 +20,7 @@ module lane_acquisition #(
     output wire [12:0]   y_tap,
     output wire          done,
     output wire          found,
+    output wire          late,
     output wire [6:0]    timing,
     output wire          swap,
     output wire          stored_used,
@@ -125,7 +126,8 @@ module lane_acquisition #(
         .held(held),
         .metric(metric_now),
         .take_first(take_first),
-        .take_second(take_second)
+        .take_second(take_second),
+        .late(late)
     );
 
     lane_acq_polarization u_polarization (

@@ -17,6 +17,7 @@ module lane_burst_ctrl #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire          acq_done,
     input  wire          acq_found,
+    input  wire          acq_late,
     input  wire [6:0]    acq_timing,
     input  wire          acq_swap,
     input  wire          acq_stored_used,
@@ -168,7 +169,9 @@ module lane_burst_ctrl #(
 
     // a slot that ends before its first payload sample arrived fails the burst
     wire        abort = slot_end && ((state == ACQUIRE) || (state == TRAIN)) && (!decided || ($signed(offset) < $signed(PAYLOAD_ARRIVAL)));
-    wire        miss = acq_done && !acq_found && (state == ACQUIRE);
+    // a found preamble that came after the window fails like a missed one
+    wire        reject = decided && acq_found && acq_late && (state == ACQUIRE);
+    wire        miss = (acq_done && !acq_found && (state == ACQUIRE)) || reject;
 
     wire wb_active = (state == DRAIN) && (drain_count >= WRITEBACK_FIRST) && (drain_count <= WRITEBACK_LAST);
     wire wb_final = (state == DRAIN) && (drain_count == WRITEBACK_LAST);
@@ -229,7 +232,7 @@ module lane_burst_ctrl #(
             end else if (acq_done) begin
                 decided <= 1'b1;
             end
-            if (slot_start || abort || stream_final) begin
+            if (slot_start || abort || stream_final || reject) begin
                 streaming <= 1'b0;
             end else if (acq_done && acq_found && (state == ACQUIRE)) begin
                 streaming <= 1'b1;
@@ -313,7 +316,7 @@ module lane_burst_ctrl #(
             late_seeds <= 8'd0;
         end else begin
             if (conclude_fail || conclude_good) begin
-                result <= {2'b00, abort, acq_stored_used, acq_swap, conclude_fail, conclude_good, decided && acq_found};
+                result <= {1'b0, reject, abort, acq_stored_used, acq_swap, conclude_fail, conclude_good, decided && acq_found && !reject};
                 last_metric <= acq_metric;
                 last_frequency <= acq_frequency;
                 last_timing <= acq_timing;
