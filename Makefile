@@ -103,7 +103,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all lane top top-trunk signoff signoff-1.0 ci-place eco-src clean-lane clean-top FORCE \
+.PHONY: all lane top top-trunk signoff ci-place clean-lane clean-top FORCE \
 	$(foreach level,lane top,$(foreach step,synth $(STAGES) gds equiv,$(level)-$(step))) lane-abstract
 all: lane top
 
@@ -204,38 +204,15 @@ top-trunk: $(BUILD)/top/4_place.odb
 # continuous integration runs the lane through global placement and proves that netlist against the RTL
 ci-place: lane-place lane-equiv
 
-# release 1.1: 1.0's layouts, the ECO on them, sign-off of the ECO'd lane and then the ECO'd top, the hand-off views
-# and the project's checks; every step runs, and the target fails at the end if any of them failed
+# the release: both levels to GDS, sign-off of the lane and then the top, the hand-off views and the project's
+# checks; every step runs, and the target fails at the end if any of them failed
 signoff: lane top
-	@status=0; \
-	$(MAKE) eco || status=1; \
-	signoff run signoff/bmrx_lane_eco.toml -j $(THREADS) --record || status=1; \
-	signoff run signoff/heron_bmrx_eco.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) -k checks || status=1; \
-	exit $$status
-
-# release 1.0's own sign-off on the same build
-signoff-1.0: lane top
 	@status=0; \
 	signoff run signoff/bmrx_lane.toml -j $(THREADS) --record || status=1; \
 	signoff run signoff/heron_bmrx.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) views VIEW_RELEASE=1.0 VIEWS=$(BUILD)/views-1.0 || status=1; \
-	$(MAKE) -k checks-1.0 || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
-
-# release 1.1: the sources of 1.0 with the patches in eco/, copied under the build folder so that 1.0 still builds
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-$(BUILD)/eco/sources.stamp: FORCE
-	$(call stamp,$(ECO_PATCHES) scripts/eco_sources.py design.json $(sort $(shell find rtl tb designs tests -type f)),)
-
-$(ECO_SRC)/design.json: $(BUILD)/eco/sources.stamp
-	@echo "eco: patched sources"
-	@python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
-
-eco-src: $(ECO_SRC)/design.json
 
 clean-lane:
 	rm -rf $(BUILD)/lane
@@ -248,6 +225,4 @@ clean-top:
 FORCE:
 
 include flow/ci.mk
-include flow/eco.mk
-include flow/eco_checks.mk
 include flow/views.mk

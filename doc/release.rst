@@ -1,6 +1,27 @@
 Releases
 ========
 
+Each release builds with ``make signoff`` from a clean checkout of its own
+commit, with an empty build folder. No tag marks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - builds
+   * - 1.0
+     - 5fee8e7
+     - the layouts of commit 30094a1, both levels' sign-off, views and checks
+   * - 1.1
+     - 846b3c8 (documents at 9270e82)
+     - 1.0's layouts, the late-preamble ECO on them, the ECO'd levels'
+       sign-off, views and checks
+
+Release 1.1's patches were folded into the main branch's sources after
+9270e82, so the ECO flow, ``eco/`` and both releases' own sign-off
+configurations are no longer on the main branch.
+
 Release 1.1
 -----------
 
@@ -19,7 +40,7 @@ has its own sign-off configuration, ``signoff/bmrx_lane_eco.toml`` and
 ``[frozen]`` table against 1.0's layout and goals on what the change may
 cost.
 
-Release 1.1 is the main branch from commit 846b3c8 on; no tag marks it.
+Release 1.1 is commit 846b3c8.
 ``make signoff`` from a clean checkout of that commit with an empty build
 folder, at eight threads (from 12:16 on 2026-12-21), built 1.0's layouts,
 made the ECO and gave SIGNOFF PASS for ``bmrx_lane_eco`` (28 checks, 12:31 to

@@ -1,5 +1,5 @@
-# continuous integration: release 1.1's sources, benches, coverage and mutants (the RTL is frozen at 407714a), 1.0's
-# lane through global placement, early sign-off and the project's checks
+# continuous integration: the sources, benches, coverage and mutants of both levels, the lane through global placement
+# with its gate and equivalence, early sign-off of both levels, and the floorplan and scan checks
 CI_OUT := $(BUILD)/ci
 CI_SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
@@ -11,7 +11,7 @@ CI_TOP_JOBS := 8
 CI_THREADS := 3
 
 .PHONY: ci ci-run ci-sources ci-sources-lane ci-sources-top ci-gate ci-gate-selftest ci-early ci-early-lane \
-	ci-early-top ci-checks ci-floorplan ci-selftest checks checks-1.0 checks-lane checks-top
+	ci-early-top ci-checks ci-floorplan ci-selftest checks checks-lane checks-top
 
 # every step runs, and each step's output is printed whole when it ends
 ci:
@@ -20,14 +20,13 @@ ci:
 # the top's source checks are the longest step, so they start first
 ci-run: ci-sources-top ci-place ci-sources-lane ci-gate ci-gate-selftest ci-early ci-checks
 
-# release 1.1's configurations read the patched copy of the sources
 ci-sources: ci-sources-lane ci-sources-top
 
-ci-sources-top: eco-src
-	signoff run signoff/heron_bmrx_eco.toml --only $(CI_SOURCE_CHECKS) -j $(CI_TOP_JOBS) --out $(CI_OUT)/top
+ci-sources-top:
+	signoff run signoff/heron_bmrx.toml --only $(CI_SOURCE_CHECKS) -j $(CI_TOP_JOBS) --out $(CI_OUT)/top
 
-ci-sources-lane: eco-src
-	signoff run signoff/bmrx_lane_eco.toml --only $(CI_SOURCE_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane
+ci-sources-lane:
+	signoff run signoff/bmrx_lane.toml --only $(CI_SOURCE_CHECKS) -j $(THREADS) --out $(CI_OUT)/lane
 
 # the placed lane must have no unconstrained endpoint, no constraint that matches nothing, no illegal cell or macro and no open supply
 ci-gate: lane-place
@@ -59,16 +58,14 @@ ci-floorplan: lane-place
 ci-selftest:
 	bash scripts/selftest.sh
 
-# the project's own measurements on release 1.0's signed-off layouts, each a target of its own so that make -k runs
-# them all; the lane's clock figures come first because the top's clock script reads them. make checks measures
-# release 1.1's (flow/eco_checks.mk).
+# the project's own measurements on the signed-off layouts, each a target of its own so that make -k runs them all;
+# the lane's clock figures come first because the top's clock script reads them
 LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop check-lane-equiv
 TOP_CHECKS := check-top-floorplan check-top-clock check-top-clock-flow check-top-flat check-top-flat-flow \
 	check-top-scan check-top-xprop check-top-equiv
 .PHONY: $(LANE_CHECKS) $(TOP_CHECKS)
 
-checks: checks-eco
-checks-1.0: checks-lane checks-top
+checks: checks-lane checks-top
 checks-lane: $(LANE_CHECKS)
 checks-top: $(TOP_CHECKS)
 

@@ -1,11 +1,9 @@
-# hand-off views of both levels, from each level's routed database into build/views/<level>/; release 1.1 hands off
-# the ECO'd layouts, and VIEW_RELEASE=1.0 gives 1.0's
+# hand-off views of both levels, from each level's routed database into build/views/<level>/
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_LEVELS := lane top
-VIEW_RELEASE ?= 1.1
-view_source_lane := $(if $(filter 1.0,$(VIEW_RELEASE)),lane,lane_eco)
-view_source_top := $(if $(filter 1.0,$(VIEW_RELEASE)),top,top_eco)
+view_source_lane := lane
+view_source_top := top
 
 # The views read the finished layout through content stamps alone, never through make's own prerequisites, so that
 # make views does not start a layout stage. Build the levels first.
@@ -58,7 +56,7 @@ $(call view_name,top).lef: $(VIEWS)/stamps/top_lef.stamp
 	@mkdir -p $(@D)
 	$(call run_layout,$(view_source_top),flow/views/abstract_lef.tcl,views_lef,VIEW_LEF=$@)
 
-$(BUILD)/top/abstract.sdc $(BUILD)/top_eco/abstract.sdc: $(top_SDC)
+$(BUILD)/top/abstract.sdc: $(top_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
