@@ -13,8 +13,6 @@ SYNTH_SCRIPT = tools/synth.tcl
 # macro libraries, macros last, so that instantiated cells, the SRAMs and the hardened lanes stand as cells
 synth_reference = $(SYNTH) ref --top $(1) --remove-port scan_out $(addprefix --lib ,$(4)) -o $(2) $(3)
 EQUIV_JOB = tools/equiv.yaml
-# a netlist against another of the same design, without stages: the ECO's layout against its synthesis
-EQUIV_GATES_JOB = tools/equiv_gates.yaml
 equiv_run = $(EQUIV) --config $(1)
 
 # simulator settings for the project's own scan shift and four-state checks
