@@ -24,6 +24,7 @@ lane_EXTRA_LIBS_TT :=
 lane_GDS :=
 lane_NEEDS :=
 lane_CLOCKS := dsp_clk ring_clk
+lane_GATE_SPAN := 30
 
 # top, with the hardened lane and the SRAMs
 top_DESIGN := heron_bmrx
@@ -41,6 +42,8 @@ top_EXTRA_LIBS_FF := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_FF.l
 top_EXTRA_LIBS_TT := $(LIB_DIR)/fakeram_256x128.lib $(BUILD)/lane/bmrx_lane_TT.lib
 top_GDS := $(BUILD)/lane/final.gds
 top_CLOCKS := dsp_clk mac_clk ring_clk scan_clk
+# a bank gate is copied for each cluster of its registers of this span in um
+top_GATE_SPAN := 80
 top_NEEDS := $(BUILD)/lane/final.gds $(BUILD)/lane/bmrx_lane.lef $(BUILD)/lane/bmrx_lane_SS.lib $(BUILD)/lane/bmrx_lane_FF.lib $(BUILD)/lane/bmrx_lane_TT.lib
 top_SCRIPTS := $(addprefix flow/top/,macros.tcl pins.tcl scan_paths.tcl fixed_cells.tcl trunk.tcl trunk_report.tcl balance.tcl sram_balance.tcl shift_balance.tcl power_sources.tcl)
 top_HOOKS := $(wildcard tools/hooks/*.tcl)
@@ -88,7 +91,7 @@ slow_libs = $(foreach vt,$(1),$(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5
 # the settings that every layout session of a level reads
 level_env = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD)/$(1) DESIGN=$($(1)_DESIGN) SDC=$($(1)_SDC) \
 	VT_FLAVOURS="$($(1)_VT)" SIGNAL_LAYERS=$($(1)_SIGNAL_LAYERS) CLOCK_LAYERS=$($(1)_CLOCK_LAYERS) \
-	FLOW_FREE_PORTS="$($(1)_FREE_PORTS)" FLOW_SHIFT_INPUTS="$($(1)_SHIFT_INPUTS)" DONT_USE="$(DONT_USE)" EXTRA_LEFS="$($(1)_EXTRA_LEFS)" \
+	CLOCK_GATE_SPAN=$($(1)_GATE_SPAN) FLOW_FREE_PORTS="$($(1)_FREE_PORTS)" FLOW_SHIFT_INPUTS="$($(1)_SHIFT_INPUTS)" DONT_USE="$(DONT_USE)" EXTRA_LEFS="$($(1)_EXTRA_LEFS)" \
 	EXTRA_LIBS_SS="$($(1)_EXTRA_LIBS_SS)" EXTRA_LIBS_FF="$($(1)_EXTRA_LIBS_FF)" EXTRA_LIBS_TT="$($(1)_EXTRA_LIBS_TT)"
 settings = $(call level_env,$(1)) $(SYNTH_DONT_USE)
 

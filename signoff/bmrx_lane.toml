@@ -6,6 +6,15 @@ synth = "build/lane/1_synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+# power on the bench's first run over the whole run, the basis of release 2.0's goal
+[power]
+workload = "test=bursts"
+
+# release 2.0's goal, 15% below release 1.1's 17.18 mW on the same run (doc/release.rst)
+[[goal]]
+figure = "power_mw"
+max = 14.6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bmrx_lane.func.sdc"]

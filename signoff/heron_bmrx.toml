@@ -102,6 +102,17 @@ reason = "the lanes' chain inputs are quiet in the functional mode, where scan_e
 # the chip's bumps, each rail on a 50 um grid (VDD from 25 um, VSS from 50 um): a point on every M9 strap of the rail
 # under each 16 um bump. The list is generated from the routed layout by flow/top/power_sources.tcl, which writes it
 # to build/top/power_sources.toml.
+# release 2.0's goals on the workload run at TT (doc/release.rst): the block with the lanes at their own run's
+# figure, and the top's own cells, which are the block less its lanes and SRAMs
+[[goal]]
+figure = "power_mw"
+max = 155.0
+
+[[goal]]
+figure = "top_cells_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.0
+
 [power]
 sources.VDD = [
     ["M9", 22.29, 25.00], ["M9", 27.29, 25.00], ["M9", 72.29, 25.00], ["M9", 77.29, 25.00],

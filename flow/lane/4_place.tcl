@@ -3,6 +3,7 @@ source flow/common/setup.tcl
 load_stage $build/3_pdn.odb
 
 global_placement -timing_driven -routability_driven -density 0.65
+source flow/common/clock_gates.tcl
 
 # chains follow the placement
 set ::env(SCAN_CHAINS) {0 1}

@@ -22,6 +22,7 @@ global_placement -timing_driven -routability_driven -density 0.6
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+source flow/common/clock_gates.tcl
 
 # the top's two chains follow the placement
 set ::env(SCAN_CHAINS) {16 17}

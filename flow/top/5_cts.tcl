@@ -11,8 +11,13 @@ source flow/top/trunk.tcl
 detailed_placement
 check_placement
 
-# mac_clk and ring_clk get ordinary trees from their multiplexers
+# mac_clk and ring_clk get ordinary trees from their multiplexers, and each register bank gate a tree of its own
 set tree_nets $column_net_names
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $regional_gates && ![gates_sram $inst]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 foreach port {mac_clk ring_clk} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         foreach output [[$iterm getInst] getITerms] {
@@ -29,7 +34,7 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 40
 
-# each SRAM clock pin hangs on the root of its own column's register tree, through a buffer beside the pin. The SRAM
+# each SRAM clock hangs on the root of its own column's register tree, through a buffer beside its gate's clock pin. The SRAM
 # then takes its clock ahead of the registers that drive its inputs, which covers most of its 50 ps hold;
 # sram_balance.tcl below delays it to no more than the domain's skew allows ahead of the lanes' registers.
 foreach entry $sram_clocks {

@@ -14,12 +14,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set sram_pin [get_pins dsp_clk_sram$lane/A]
     lassign [rising_arrival [get_pins u_lane$lane/dsp_clk] $balance_scene] early late
     set target [expr {($early + $late) / 2.0 + $lane_delay - $sram_lead}]
-    set clock_pin ""
     foreach iterm [[[$sram_buffer findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            set clock_pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+            set sink $iterm
         }
     }
+    # behind the SRAM's gate, the SRAM's own clock pin is measured
+    if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+        foreach iterm [[[[$sink getInst] findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink $iterm
+            }
+        }
+    }
+    set clock_pin [get_pins -of_objects [get_cells [[$sink getInst] getName]] -filter "name == [[$sink getMTerm] getName]"]
     set box [$sram_buffer getBBox]
     set stages 0
     while {$stages < 10} {

@@ -199,18 +199,33 @@ for {set lane 0} {$lane < 8} {incr lane} {
     $enable setPlacementStatus PLACED
 }
 
-# every former sink of the root joins the column buffer over its lane, but for the gates, now on the taps, and the
-# SRAM clock pins, which are left out of the tree builder's macro tree and hang on the register tree afterwards
+# every former sink of the root joins the column buffer over its lane, but for the regional gates, now on the taps,
+# and the SRAM clocks, which are left out of the tree builder's macro tree and hang on the register tree afterwards.
+# An SRAM's clock is the clock pin of the gate in front of it, or the SRAM's own pin where it has none.
+proc gates_sram {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
+            return 1
+        }
+    }
+    return 0
+}
+set regional_gates [lmap gate [dict values $gates] {$gate getName}]
 set column_left [expr {[lindex $tap_x 0] - $pitch / 2.0}]
 set moved [lrepeat 8 0]
 set sram_clocks {}
 foreach iterm $sinks {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set inst [$iterm getInst]
+    if {[$inst getName] in $regional_gates} {
         continue
     }
     lassign [pin_centre $iterm] x y
     set lane [expr {min(7, max(0, int(floor(($x - $column_left) / $pitch))))}]
-    if {[[$iterm getInst] getMaster] eq [$db findMaster fakeram_256x128]} {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend sram_clocks [list $iterm $lane]
+        continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]] && [gates_sram $inst]} {
         lappend sram_clocks [list $iterm $lane]
         continue
     }
