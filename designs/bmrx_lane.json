@@ -2,6 +2,7 @@
   "top": "bmrx_lane",
   "files": [
     "rtl/common/bmrx_sync2.v",
+    "rtl/common/bmrx_clock_gate_lvt.v",
     "rtl/common/ring_stage.v",
     "rtl/common/cfg_crossing.v",
     "rtl/common/status_crossing.v",

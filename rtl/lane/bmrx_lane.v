@@ -33,8 +33,8 @@ module bmrx_lane #(
     input  wire          ring_in_valid,
     output wire [7:0]    ring_out_data,
     output wire          ring_out_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]    scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [1:0]    scan_out
@@ -140,6 +140,7 @@ module bmrx_lane #(
     ) u_acquisition (
         .clk(dsp_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot_start(in_slot_start),
         .in_valid(in_valid),
         .in_xi(in_xi),

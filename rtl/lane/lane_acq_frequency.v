@@ -9,7 +9,8 @@ module lane_acq_frequency (
     input  wire [15:0]        seed,
     input  wire               refine,
     output reg  [15:0]        frequency,
-    output reg                ready
+    output reg                ready,
+    output wire               loading
 );
 
     // sequence count after start
@@ -202,6 +203,8 @@ module lane_acq_frequency (
             angle <= next_angle;
         end
     end
+
+    assign loading = clear || take_first || take_second || start || (count != IDLE_COUNT) || operand_valid || product_valid;
 
     // measured turn over 64 samples, wrapped around the seed
     wire [13:0] residual = angle - seed[13:0];

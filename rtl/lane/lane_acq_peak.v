@@ -11,7 +11,8 @@ module lane_acq_peak (
     output wire [14:0]   metric,
     output wire          take_first,
     output wire          take_second,
-    output reg           late
+    output reg           late,
+    output wire          loading
 );
 
     // correlation at position n is compared when age is n + 4
@@ -72,6 +73,8 @@ module lane_acq_peak (
             late <= 1'b1;
         end
     end
+
+    assign loading = replace || (guard && rising);
 
     always @(posedge clk) begin
         if (replace) begin

@@ -15,7 +15,8 @@ module lane_acq_polarization (
     output reg           found,
     output reg  [6:0]    timing,
     output reg           swap,
-    output reg           stored_used
+    output reg           stored_used,
+    output wire          loading
 );
 
     localparam [7:0] DECISION_AGE = 8'd131;
@@ -24,6 +25,8 @@ module lane_acq_polarization (
     wire [7:0] stored_reach = {1'b0, stored_timing} + 8'd1;
     wire [7:0] position_reach = {1'b0, position} + 8'd1;
     wire       near = (stored_timing <= 7'd64) && (stored_reach >= {1'b0, position}) && (position_reach >= {1'b0, stored_timing});
+
+    assign loading = (age == DECISION_AGE) || done;
 
     always @(posedge clk) begin
         if (!rst_n) begin

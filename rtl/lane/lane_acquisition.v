@@ -3,6 +3,7 @@ module lane_acquisition #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_en,
     input  wire          slot_start,
     input  wire          in_valid,
     input  wire [5:0]    in_xi,
@@ -44,13 +45,41 @@ module lane_acquisition #(
         end
     end
 
+    // the correlators, the later delay-line entries, the peak search and the estimators run only from the slot
+    // start to the last frequency step, which comes 31 cycles after the second half is taken at age 194 at the latest
+    localparam [7:0] CLOSE_AGE = 8'd225;
+
+    reg acquiring;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            acquiring <= 1'b0;
+        end else if (slot_start) begin
+            acquiring <= 1'b1;
+        end else if (age == CLOSE_AGE) begin
+            acquiring <= 1'b0;
+        end
+    end
+
+    wire acquisition_enable = slot_start || acquiring || !rst_n;
+    wire acquisition_clk;
+
+    bmrx_clock_gate_lvt u_acquisition_gate (
+        .clk(clk),
+        .enable(acquisition_enable),
+        .test_enable(scan_en),
+        .gated_clk(acquisition_clk)
+    );
+
     wire [13*63-1:0] x_line;
     wire [13*63-1:0] y_line;
 
     lane_acq_delay_line #(
-        .DEPTH(63)
+        .DEPTH(63),
+        .FREE_DEPTH(TAP_DEPTH + 1)
     ) u_delay_line (
         .clk(clk),
+        .acquisition_clk(acquisition_clk),
         .in_valid(in_valid),
         .in_xi(in_xi),
         .in_xq(in_xq),
@@ -63,6 +92,11 @@ module lane_acquisition #(
     assign x_tap = x_line[13*TAP_DEPTH +: 13];
     assign y_tap = y_line[13*TAP_DEPTH +: 13];
 
+    // the entries on the free clock reach the correlators only while acquiring, so their sums stay still
+    wire [13*63-1:0] free_mask = {{13*(62-TAP_DEPTH){1'b1}}, {13*(TAP_DEPTH+1){acquiring}}};
+    wire [13*63-1:0] x_correlated = x_line & free_mask;
+    wire [13*63-1:0] y_correlated = y_line & free_mask;
+
     // correlators in the order xx, xy, yx, yy (received polarization, sequence)
     localparam [63:0] SEQUENCE_X = 64'h1C2F95CD13C50C10;
     localparam [63:0] SEQUENCE_Y = 64'h9DD2C6F6B648E17C;
@@ -72,8 +106,8 @@ module lane_acquisition #(
     lane_acq_correlator #(
         .SEQUENCE(SEQUENCE_X)
     ) u_corr_xx (
-        .clk(clk),
-        .line(x_line),
+        .clk(acquisition_clk),
+        .line(x_correlated),
         .corr_real(corr[12:0]),
         .corr_imag(corr[25:13])
     );
@@ -81,8 +115,8 @@ module lane_acquisition #(
     lane_acq_correlator #(
         .SEQUENCE(SEQUENCE_Y)
     ) u_corr_xy (
-        .clk(clk),
-        .line(x_line),
+        .clk(acquisition_clk),
+        .line(x_correlated),
         .corr_real(corr[38:26]),
         .corr_imag(corr[51:39])
     );
@@ -90,8 +124,8 @@ module lane_acquisition #(
     lane_acq_correlator #(
         .SEQUENCE(SEQUENCE_X)
     ) u_corr_yx (
-        .clk(clk),
-        .line(y_line),
+        .clk(acquisition_clk),
+        .line(y_correlated),
         .corr_real(corr[64:52]),
         .corr_imag(corr[77:65])
     );
@@ -99,8 +133,8 @@ module lane_acquisition #(
     lane_acq_correlator #(
         .SEQUENCE(SEQUENCE_Y)
     ) u_corr_yy (
-        .clk(clk),
-        .line(y_line),
+        .clk(acquisition_clk),
+        .line(y_correlated),
         .corr_real(corr[90:78]),
         .corr_imag(corr[103:91])
     );
@@ -113,9 +147,12 @@ module lane_acquisition #(
     wire [103:0] held;
     wire         take_first;
     wire         take_second;
+    wire         peak_loading;
+    wire         decision_loading;
+    wire         frequency_loading;
 
     lane_acq_peak u_peak (
-        .clk(clk),
+        .clk(acquisition_clk),
         .rst_n(rst_n),
         .age(age),
         .corr(corr),
@@ -127,11 +164,12 @@ module lane_acquisition #(
         .metric(metric_now),
         .take_first(take_first),
         .take_second(take_second),
-        .late(late)
+        .late(late),
+        .loading(peak_loading)
     );
 
     lane_acq_polarization u_polarization (
-        .clk(clk),
+        .clk(acquisition_clk),
         .rst_n(rst_n),
         .age(age),
         .best(metric),
@@ -147,11 +185,12 @@ module lane_acquisition #(
         .found(found),
         .timing(timing),
         .swap(swap),
-        .stored_used(stored_used)
+        .stored_used(stored_used),
+        .loading(decision_loading)
     );
 
     lane_acq_frequency u_frequency (
-        .clk(clk),
+        .clk(acquisition_clk),
         .rst_n(rst_n),
         .clear(slot_start),
         .held(held),
@@ -161,7 +200,15 @@ module lane_acquisition #(
         .seed(stored_frequency),
         .refine(refine),
         .frequency(frequency),
-        .ready(frequency_ready)
+        .ready(frequency_ready),
+        .loading(frequency_loading)
     );
+
+    // no register on the acquisition clock may miss a load
+    always @(posedge clk) begin
+        if (!rst_n || peak_loading || decision_loading || frequency_loading) begin
+            assert (acquisition_enable);
+        end
+    end
 
 endmodule
