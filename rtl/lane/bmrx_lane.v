@@ -102,6 +102,7 @@ module bmrx_lane #(
         .ring_rst_n(ring_rst_n),
         .dsp_clk(dsp_clk),
         .dsp_rst_n(rst_n),
+        .scan_en(scan_en),
         .ring_in_data(ring_in_data),
         .ring_in_valid(ring_in_valid),
         .ring_out_data(ring_out_data),
@@ -228,6 +229,7 @@ module bmrx_lane #(
     ) u_backend (
         .clk(dsp_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .in_valid(be_in_valid),
         .in_phase(be_in_phase),
         .in_xi(be_in_xi),
@@ -267,6 +269,7 @@ module bmrx_lane #(
     ) u_burst_ctrl (
         .clk(dsp_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot_start(in_slot_start),
         .slot_leaf(in_slot_leaf),
         .slot_length(in_slot_length),

@@ -3,6 +3,7 @@ module lane_backend #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         in_valid,
     input  wire         in_phase,
     input  wire [7:0]   in_xi,
@@ -69,6 +70,7 @@ lane_equalizer #(
 ) u_equalizer (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .burst_start (burst_start),
     .in_valid    (in_valid),
     .in_phase    (in_phase),
@@ -96,6 +98,7 @@ lane_equalizer #(
 lane_carrier u_carrier (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .burst_start    (burst_start),
     .cfg_cr_gain    (cfg_cr_gain),
     .z_pol          (z_pol),
@@ -137,6 +140,7 @@ lane_lms #(
 ) u_lms (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .burst_start      (burst_start),
     .cfg_mu_train     (cfg_mu_train),
     .cfg_mu_track     (cfg_mu_track),

@@ -4,6 +4,7 @@ module lane_burst_ctrl #(
 ) (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          scan_en,
     input  wire          slot_start,
     input  wire [5:0]    slot_leaf,
     input  wire [11:0]   slot_length,
@@ -84,8 +85,18 @@ module lane_burst_ctrl #(
     reg [4:0]  drain_count;
     reg        symbols_done;
 
-    // settings and stored state for the burst
-    always @(posedge clk) begin
+    // settings and slot fields, taken at the slot start
+    wire settings_enable = slot_start || !rst_n;
+    wire settings_clk;
+
+    bmrx_clock_gate_lvt u_settings_gate (
+        .clk(clk),
+        .enable(settings_enable),
+        .test_enable(scan_en),
+        .gated_clk(settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
         if (!rst_n) begin
             mu_train <= CFG_DEFAULTS[3:0];
             mu_track <= CFG_DEFAULTS[7:4];
@@ -93,7 +104,7 @@ module lane_burst_ctrl #(
             threshold <= CFG_DEFAULTS[31:16];
             refine <= CFG_DEFAULTS[32];
             use_stored <= CFG_DEFAULTS[33];
-        end else if (slot_start) begin
+        end else begin
             mu_train <= cfg[3:0];
             mu_track <= cfg[7:4];
             cr_gain <= cfg[11:8];
@@ -103,32 +114,36 @@ module lane_burst_ctrl #(
         end
     end
 
-    wire state_seed = seed_valid && (seed_index == 2'd3);
+    // the slot fields have no reset, and a load during reset is never read before the next slot start
+    always @(posedge settings_clk) begin
+        leaf <= slot_leaf;
+        stream_end <= PAYLOAD_BEGIN + {1'b0, slot_length, 1'b0};
+        final_symbol <= PAYLOAD_BEGIN[13:1] - 13'd1 + {1'b0, slot_length};
+    end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            stored_valid <= 1'b0;
-            stored_frequency <= 16'd0;
-            stored_timing <= 7'd0;
-            stored_swap <= 1'b0;
-        end else if (state_seed) begin
+    // stored state, from seed word 3 or cleared at the slot start
+    wire state_seed = seed_valid && (seed_index == 2'd3);
+    wire stored_enable = state_seed || slot_start || !rst_n;
+    wire stored_clk;
+
+    bmrx_clock_gate_lvt u_stored_gate (
+        .clk(clk),
+        .enable(stored_enable),
+        .test_enable(scan_en),
+        .gated_clk(stored_clk)
+    );
+
+    always @(posedge stored_clk) begin
+        if (rst_n && state_seed) begin
             stored_valid <= seed_state[24];
             stored_frequency <= seed_state[15:0];
             stored_timing <= seed_state[22:16];
             stored_swap <= seed_state[23];
-        end else if (slot_start) begin
+        end else begin
             stored_valid <= 1'b0;
             stored_frequency <= 16'd0;
             stored_timing <= 7'd0;
             stored_swap <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (slot_start) begin
-            leaf <= slot_leaf;
-            stream_end <= PAYLOAD_BEGIN + {1'b0, slot_length, 1'b0};
-            final_symbol <= PAYLOAD_BEGIN[13:1] - 13'd1 + {1'b0, slot_length};
         end
     end
 
@@ -304,7 +319,18 @@ module lane_burst_ctrl #(
     wire conclude_fail = fail_beat;
     wire conclude_good = wb_final && !slot_start;
 
-    always @(posedge clk) begin
+    // status of the last burst and the burst counters, loaded when a burst concludes
+    wire status_enable = conclude_fail || conclude_good || !rst_n;
+    wire status_clk;
+
+    bmrx_clock_gate_lvt u_status_gate (
+        .clk(clk),
+        .enable(status_enable),
+        .test_enable(scan_en),
+        .gated_clk(status_clk)
+    );
+
+    always @(posedge status_clk) begin
         if (!rst_n) begin
             result <= 8'd0;
             last_metric <= 15'd0;
@@ -313,24 +339,37 @@ module lane_burst_ctrl #(
             last_leaf <= 6'd0;
             completed <= 16'd0;
             failed <= 16'd0;
+        end else begin
+            result <= {1'b0, reject, abort, acq_stored_used, acq_swap, conclude_fail, conclude_good, decided && acq_found && !reject};
+            last_metric <= acq_metric;
+            last_frequency <= acq_frequency;
+            last_timing <= acq_timing;
+            last_leaf <= leaf;
+            completed <= completed + {15'd0, conclude_good};
+            failed <= failed + {15'd0, conclude_fail};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             late_seeds <= 8'd0;
         end else begin
-            if (conclude_fail || conclude_good) begin
-                result <= {1'b0, reject, abort, acq_stored_used, acq_swap, conclude_fail, conclude_good, decided && acq_found && !reject};
-                last_metric <= acq_metric;
-                last_frequency <= acq_frequency;
-                last_timing <= acq_timing;
-                last_leaf <= leaf;
-            end
-            if (conclude_good) begin
-                completed <= completed + 16'd1;
-            end
-            if (conclude_fail) begin
-                failed <= failed + 16'd1;
-            end
             if (seed_check && (seeds_seen < 3'd4) && (late_seeds != 8'hff)) begin
                 late_seeds <= late_seeds + 8'd1;
             end
+        end
+    end
+
+    // every load of a gated bank finds its gate open
+    always @(posedge clk) begin
+        if (!rst_n || slot_start) begin
+            assert (settings_enable);
+        end
+        if (!rst_n || state_seed || slot_start) begin
+            assert (stored_enable);
+        end
+        if (!rst_n || conclude_fail || conclude_good) begin
+            assert (status_enable);
         end
     end
 

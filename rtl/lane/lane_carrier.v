@@ -1,6 +1,7 @@
 module lane_carrier (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               scan_en,
     input  wire               burst_start,
     input  wire [3:0]         cfg_cr_gain,
     input  wire               z_pol,
@@ -76,16 +77,59 @@ wire [23:0] frequency_now = detector_pol ? frequency_y : frequency_x;
 wire [23:0] theta_next = theta_now + proportional[23:0] + frequency_now;
 wire [23:0] frequency_next = frequency_now + integral[23:0];
 
-always @(posedge clk) begin
+// each polarization's loop and phasor registers load on its own update, every second cycle of a symbol stream
+wire x_loop_enable = (detector_valid && !detector_pol) || burst_start || !rst_n;
+wire y_loop_enable = (detector_valid && detector_pol) || burst_start || !rst_n;
+wire x_phasor_enable = (lookup_valid && !lookup_pol) || burst_start || !rst_n;
+wire y_phasor_enable = (lookup_valid && lookup_pol) || burst_start || !rst_n;
+wire x_loop_clk;
+wire y_loop_clk;
+wire x_phasor_clk;
+wire y_phasor_clk;
+
+bmrx_clock_gate_lvt u_x_loop_gate (
+    .clk         (clk),
+    .enable      (x_loop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (x_loop_clk)
+);
+
+bmrx_clock_gate_lvt u_y_loop_gate (
+    .clk         (clk),
+    .enable      (y_loop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (y_loop_clk)
+);
+
+bmrx_clock_gate_lvt u_x_phasor_gate (
+    .clk         (clk),
+    .enable      (x_phasor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (x_phasor_clk)
+);
+
+bmrx_clock_gate_lvt u_y_phasor_gate (
+    .clk         (clk),
+    .enable      (y_phasor_enable),
+    .test_enable (scan_en),
+    .gated_clk   (y_phasor_clk)
+);
+
+always @(posedge x_loop_clk) begin
     if (!rst_n || burst_start) begin
         theta_x <= 24'd0;
-        theta_y <= 24'd0;
         frequency_x <= 24'd0;
-        frequency_y <= 24'd0;
-    end else if (detector_valid && !detector_pol) begin
+    end else begin
         theta_x <= theta_next;
         frequency_x <= frequency_next;
-    end else if (detector_valid && detector_pol) begin
+    end
+end
+
+always @(posedge y_loop_clk) begin
+    if (!rst_n || burst_start) begin
+        theta_y <= 24'd0;
+        frequency_y <= 24'd0;
+    end else begin
         theta_y <= theta_next;
         frequency_y <= frequency_next;
     end
@@ -111,18 +155,39 @@ lane_be_phasor u_phasor (
     .sine   (lookup_sin)
 );
 
-always @(posedge clk) begin
+always @(posedge x_phasor_clk) begin
     if (!rst_n || burst_start) begin
         cos_x <= 8'sd64;
         sin_x <= 8'sd0;
-        cos_y <= 8'sd64;
-        sin_y <= 8'sd0;
-    end else if (lookup_valid && !lookup_pol) begin
+    end else begin
         cos_x <= lookup_cos;
         sin_x <= lookup_sin;
-    end else if (lookup_valid && lookup_pol) begin
+    end
+end
+
+always @(posedge y_phasor_clk) begin
+    if (!rst_n || burst_start) begin
+        cos_y <= 8'sd64;
+        sin_y <= 8'sd0;
+    end else begin
         cos_y <= lookup_cos;
         sin_y <= lookup_sin;
+    end
+end
+
+// every load of a gated bank finds its gate open
+always @(posedge clk) begin
+    if (!rst_n || burst_start || (detector_valid && !detector_pol)) begin
+        assert (x_loop_enable);
+    end
+    if (!rst_n || burst_start || (detector_valid && detector_pol)) begin
+        assert (y_loop_enable);
+    end
+    if (!rst_n || burst_start || (lookup_valid && !lookup_pol)) begin
+        assert (x_phasor_enable);
+    end
+    if (!rst_n || burst_start || (lookup_valid && lookup_pol)) begin
+        assert (y_phasor_enable);
     end
 end
 

@@ -3,6 +3,7 @@ module lane_equalizer #(
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
+    input  wire                         scan_en,
     input  wire                         burst_start,
     input  wire                         in_valid,
     input  wire                         in_phase,
@@ -55,10 +56,25 @@ wire [31:0] sample = {in_xi, in_xq, in_yi, in_yq};
 // places past EQ_TAPS serve only the gradient, so they keep six bits
 wire [23:0] leaving_coarse = {line[EQ_TAPS*32+26 +: 6], line[EQ_TAPS*32+18 +: 6], line[EQ_TAPS*32+10 +: 6], line[EQ_TAPS*32+2 +: 6]};
 
+// the line has no reset, and the stream refills it ahead of every training symbol
+wire line_enable = in_valid || !rst_n;
+wire line_clk;
+
+bmrx_clock_gate_lvt u_line_gate (
+    .clk         (clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+);
+
+always @(posedge line_clk) begin
+    line <= {line[EQ_TAPS*32-1:0], sample};
+    tail <= {tail[(TAIL-1)*24-1:0], leaving_coarse};
+end
+
 always @(posedge clk) begin
-    if (in_valid) begin
-        line <= {line[EQ_TAPS*32-1:0], sample};
-        tail <= {tail[(TAIL-1)*24-1:0], leaving_coarse};
+    if (!rst_n || in_valid) begin
+        assert (line_enable);
     end
 end
 

@@ -3,6 +3,7 @@ module lane_lms #(
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
+    input  wire                         scan_en,
     input  wire                         burst_start,
     input  wire [3:0]                   cfg_mu_train,
     input  wire [3:0]                   cfg_mu_track,
@@ -69,6 +70,7 @@ wire training_y_q;
 lane_training_gen u_training (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .restart (z_first),
     .step    (training_step),
     .x_i     (training_x_i),
@@ -146,15 +148,62 @@ always @(posedge clk) begin
     power_sample <= error_real * error_real + error_imag * error_imag;
 end
 
-always @(posedge clk) begin
+wire power_enable = power_valid || burst_start || !rst_n;
+wire power_clk;
+
+bmrx_clock_gate_lvt u_power_gate (
+    .clk         (clk),
+    .enable      (power_enable),
+    .test_enable (scan_en),
+    .gated_clk   (power_clk)
+);
+
+always @(posedge power_clk) begin
     if (!rst_n || burst_start) begin
         power <= 21'd0;
-    end else if (power_valid) begin
+    end else begin
         power <= power + {5'd0, power_sample} - {5'd0, power[20:5]};
     end
 end
 
 assign stat_error_power = power[20:5];
+
+// tap banks, one for the taps into each output that a seed word loads; X taps sit in words 0 and 1 and Y taps
+// in words 1 and 2 for every EQ_TAPS from 3 to 6
+wire x_step = step_valid && !step_pol;
+wire y_step = step_valid && step_pol;
+wire [1:0] x_bank_enable = {seed_valid && seed_index == 2'd1, seed_valid && seed_index == 2'd0} | {2{x_step || !rst_n}};
+wire [1:0] y_bank_enable = {seed_valid && seed_index == 2'd2, seed_valid && seed_index == 2'd1} | {2{y_step || !rst_n}};
+wire [1:0] x_bank_clk;
+wire [1:0] y_bank_clk;
+
+bmrx_clock_gate_lvt u_x_word0_gate (
+    .clk         (clk),
+    .enable      (x_bank_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (x_bank_clk[0])
+);
+
+bmrx_clock_gate_lvt u_x_word1_gate (
+    .clk         (clk),
+    .enable      (x_bank_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (x_bank_clk[1])
+);
+
+bmrx_clock_gate_lvt u_y_word1_gate (
+    .clk         (clk),
+    .enable      (y_bank_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (y_bank_clk[0])
+);
+
+bmrx_clock_gate_lvt u_y_word2_gate (
+    .clk         (clk),
+    .enable      (y_bank_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (y_bank_clk[1])
+);
 
 // gradient products and tap accumulate in one cycle
 genvar k;
@@ -192,22 +241,23 @@ generate
             wire [15:0] x_seed = seed_data[X_FIELD * 16 +: 16];
             wire [15:0] y_seed = seed_data[Y_FIELD * 16 +: 16];
 
-            // a seed word loads the 8-bit tap into the top of its accumulator
-            always @(posedge clk) begin
+            // a seed word loads the 8-bit tap into the top of its accumulator; the taps have no reset, and
+            // what they take while the gate is held open in reset is replaced by the next seed
+            always @(posedge x_bank_clk[X_WORD]) begin
                 if (seed_valid && seed_index == X_WORD[1:0]) begin
                     x_tap_real <= {x_seed[7:0], {FRACTION{1'b0}}};
                     x_tap_imag <= {x_seed[15:8], {FRACTION{1'b0}}};
-                end else if (step_valid && !step_pol) begin
+                end else begin
                     x_tap_real <= limited_sum_real;
                     x_tap_imag <= limited_sum_imag;
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge y_bank_clk[Y_WORD - 1]) begin
                 if (seed_valid && seed_index == Y_WORD[1:0]) begin
                     y_tap_real <= {y_seed[7:0], {FRACTION{1'b0}}};
                     y_tap_imag <= {y_seed[15:8], {FRACTION{1'b0}}};
-                end else if (step_valid && step_pol) begin
+                end else begin
                     y_tap_real <= limited_sum_real;
                     y_tap_imag <= limited_sum_imag;
                 end
@@ -281,6 +331,25 @@ wire [3:0] loop_latency = loop_time - loop_stamp;
 always @(posedge clk) begin
     if (rst_n && loop_pending && y_products) begin
         assert (loop_latency <= 4'd10);
+    end
+end
+
+// every load of a gated bank finds its gate open
+always @(posedge clk) begin
+    if (!rst_n || (seed_valid && seed_index == 2'd0) || x_step) begin
+        assert (x_bank_enable[0]);
+    end
+    if (!rst_n || (seed_valid && seed_index == 2'd1) || x_step) begin
+        assert (x_bank_enable[1]);
+    end
+    if (!rst_n || (seed_valid && seed_index == 2'd1) || y_step) begin
+        assert (y_bank_enable[0]);
+    end
+    if (!rst_n || (seed_valid && seed_index == 2'd2) || y_step) begin
+        assert (y_bank_enable[1]);
+    end
+    if (!rst_n || burst_start || power_valid) begin
+        assert (power_enable);
     end
 end
 

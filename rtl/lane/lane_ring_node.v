@@ -5,6 +5,7 @@ module lane_ring_node #(
     input  wire         ring_rst_n,
     input  wire         dsp_clk,
     input  wire         dsp_rst_n,
+    input  wire         scan_en,
     input  wire [7:0]   ring_in_data,
     input  wire         ring_in_valid,
     output wire [7:0]   ring_out_data,
@@ -75,13 +76,29 @@ module lane_ring_node #(
     wire [7:0] holding_write = (write_ok && is_setting) ? 8'h01 << address[2:0] : 8'h00;
     integer holding_byte;
 
-    always @(posedge ring_clk) begin
+    // the bytes keep their own enables behind one gate for the whole set
+    wire holding_enable = (write_ok && is_setting) || !ring_rst_n;
+    wire holding_clk;
+
+    bmrx_clock_gate_lvt u_holding_gate (
+        .clk(ring_clk),
+        .enable(holding_enable),
+        .test_enable(scan_en),
+        .gated_clk(holding_clk)
+    );
+
+    always @(posedge holding_clk) begin
         if (!ring_rst_n)
             holding <= CFG_DEFAULTS;
         else
             for (holding_byte = 0; holding_byte < 8; holding_byte = holding_byte + 1)
                 if (holding_write[holding_byte])
                     holding[8 * holding_byte +: 8] <= write_data;
+    end
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n || (holding_write != 8'h00))
+            assert (holding_enable);
     end
 
     cfg_crossing #(

@@ -1,6 +1,7 @@
 module lane_training_gen (
     input  wire clk,
     input  wire rst_n,
+    input  wire scan_en,
     input  wire restart,
     input  wire step,
     output wire x_i,
@@ -27,13 +28,30 @@ assign x_q = current_x[7];
 assign y_i = current_y[8];
 assign y_q = current_y[7];
 
-always @(posedge clk) begin
+wire step_enable = step || !rst_n;
+wire step_clk;
+
+bmrx_clock_gate_lvt u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+);
+
+always @(posedge step_clk) begin
     if (!rst_n) begin
         state_x <= SEED_X;
         state_y <= SEED_Y;
-    end else if (step) begin
+    end else begin
         state_x <= next_x;
         state_y <= next_y;
+    end
+end
+
+// every load finds the gate open
+always @(posedge clk) begin
+    if (!rst_n || step) begin
+        assert (step_enable);
     end
 end
 
