@@ -92,10 +92,38 @@ module lane_acquisition #(
     assign x_tap = x_line[13*TAP_DEPTH +: 13];
     assign y_tap = y_line[13*TAP_DEPTH +: 13];
 
-    // the entries on the free clock reach the correlators only while acquiring, so their sums stay still
-    wire [13*63-1:0] free_mask = {{13*(62-TAP_DEPTH){1'b1}}, {13*(TAP_DEPTH+1){acquiring}}};
-    wire [13*63-1:0] x_correlated = x_line & free_mask;
-    wire [13*63-1:0] y_correlated = y_line & free_mask;
+    // the even entries on the free clock reach the correlators only while acquiring, so their sums stay
+    // still; the kept wires stop synthesis from moving the mask behind the adders, and each entry has its
+    // own copy of the flag, because one register for all 494 mask gates arrives late at the adders
+    wire [13*63-1:0] x_correlated;
+    wire [13*63-1:0] y_correlated;
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 63; entry = entry + 1) begin : correlated
+            if ((entry <= TAP_DEPTH) && (entry % 2 == 0)) begin : masked
+                reg tap_enable;
+
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        tap_enable <= 1'b0;
+                    end else if (slot_start) begin
+                        tap_enable <= 1'b1;
+                    end else if (age == CLOSE_AGE) begin
+                        tap_enable <= 1'b0;
+                    end
+                end
+
+                (* keep *) wire [12:0] x_masked = x_line[13*entry +: 13] & {13{tap_enable}};
+                (* keep *) wire [12:0] y_masked = y_line[13*entry +: 13] & {13{tap_enable}};
+                assign x_correlated[13*entry +: 13] = x_masked;
+                assign y_correlated[13*entry +: 13] = y_masked;
+            end else begin : direct
+                assign x_correlated[13*entry +: 13] = x_line[13*entry +: 13];
+                assign y_correlated[13*entry +: 13] = y_line[13*entry +: 13];
+            end
+        end
+    endgenerate
 
     // correlators in the order xx, xy, yx, yy (received polarization, sequence)
     localparam [63:0] SEQUENCE_X = 64'h1C2F95CD13C50C10;
