@@ -625,3 +625,128 @@ one in the first cycle after it rises is taken. The rest of the lane is reset
 one cycle later. A burst in progress is dropped without a failure beat or a
 writeback, and every output is 0 from two cycles after ``dsp_rst_n`` falls. The
 ring-side ports belong to the ring node (*Interface*, "Register ring").
+
+Clock gates
+-----------
+
+Registers that load only in part of a slot take ``dsp_clk`` through a clock
+gate in place of a hold multiplexer. Every gate is a ``bmrx_clock_gate_lvt``,
+an LVT ICG cell, placed in the RTL, and synthesis adds none of its own. A gate
+that is open in cycle k passes the clock edge at the end of that cycle.
+
+Every enable also holds the lane's internal reset, so every gate is open from
+the cycle after ``dsp_rst_n`` falls at the pins to the cycle after it rises.
+These are exactly the cycles in which the registers behind the gates reset,
+because they reset from the registered ``dsp_rst_n`` (see "Resets"). The ring
+node's gate takes ``ring_rst_n`` in the same way. Every gate's test enable is
+``scan_en``, so every gate is open in shift mode. No gate is enabled by the
+lane being idle, which is the top's regional gate's task.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - module
+     - registers
+     - enable, besides reset
+     - open
+   * - ``u_acquisition_gate``
+     - ``lane_acquisition``
+     - 1,570: delay-line entries 37 to 62 (676), correlators (296), peak
+       search (183), decision (11), frequency estimate (404)
+     - the registered ``slot_start``, or ``acquiring``
+     - cycles 1 to 226 of every slot
+   * - ``u_settings_gate``
+     - ``lane_burst_ctrl``
+     - 63: settings (30), leaf, stream end and last symbol of the slot (33)
+     - the registered ``slot_start``
+     - cycle 1
+   * - ``u_stored_gate``
+     - ``lane_burst_ctrl``
+     - 25: the fields of seed word 3
+     - the registered ``slot_start``, or seed word 3
+     - cycle 1, and the cycle after seed word 3 at the pins
+   * - ``u_status_gate``
+     - ``lane_burst_ctrl``
+     - 84: status bytes 1 to 11
+     - a failure beat or the last writeback word, as the controller issues it
+     - one cycle a burst
+   * - ``u_holding_gate``
+     - ``lane_ring_node``
+     - 64: the holding registers, on ``ring_clk``
+     - a ring write to a settings byte
+     - the ``ring_clk`` cycle of each such write
+
+The back end's eleven gates are listed in *Lane back end*, "Clock gates". Of
+the lane's 4,823 registers in synthesis, 2,581 are behind a gate. The enables
+are registers, or a few gates on registers, except that of the status gate,
+whose failure beat compares the 14-bit offset with a constant (about seven
+gate levels). The gates sit higher in the clock tree than the registers that
+launch their enables, so an enable path loses up to about 200 ps against a
+register path. In the lane's synthesis, timed at the slow corner with ideal
+clocks, every enable meets its gate with at least 369 ps to spare. The latest
+is the reset term, at about 495 ps through the reset's fan-out, so each gate
+keeps about 170 ps after the tree's loss.
+
+The lane's port behaviour is that of release 1.1 in every cycle: the symbol
+and writeback outputs, ``busy``, ``cfg_pending`` and the ring, the seed load
+and the writeback timing are unchanged. Every gated register loads in the
+cycles in which it loaded before. The only other loads are those in reset of
+registers that have no reset of their own (the slot fields, and in the back
+end the taps and the delay line), and nothing reads these before the next slot
+start or seed word loads them again.
+
+Each module with a gate asserts, on its ungated clock, that the gate's enable
+is high in every cycle in which a register behind it loaded before (in reset,
+and under the load condition that the gate replaced). The delay line and the
+pipeline registers of the acquisition loaded on every cycle, so the
+acquisition's assertion covers the conditional loads of the peak search, the
+decision and the frequency estimate, which span the cycles that the results
+depend on.
+
+Acquisition gate
+~~~~~~~~~~~~~~~~
+
+The gate opens with the registered ``slot_start`` in cycle 1, and the
+``acquiring`` flag, set in the same edge, holds it open until age 225 (cycle
+226). By then the decision has been made in cycle 133, the late-preamble guard
+has ended by cycle 193, and the frequency estimate has loaded its result and
+returned its counter to idle. The estimate starts when position p + 64 is
+compared, in cycle p + 69, and its counter reaches idle 31 cycles later, with
+the edge at the end of cycle 226 for p = 126. A ``slot_start`` that arrives
+while the gate is still open sets the flag again, and a dsp reset clears it.
+
+After the gate closes, every register behind it that a later cycle reads holds
+its last value of the slot: the decision, the best metric and position, the
+late mark, the frequency and its ready flag. The ungated lane loaded none of
+them again before the next slot start either. The decision strobe has fallen
+in cycle 134, and the estimate's counter is idle with its valid flags clear.
+
+The delay-line entries 37 to 62, the correlators' registers and the peak
+search's metric and held correlations loaded on every cycle. While the gate is
+closed they keep the values of the last closing, where the ungated lane held
+the samples just before the slot start. None of these values reaches a result.
+
+- Sample n reaches entry j in cycle n + 2 + j. The gated entries first shift
+  at the end of cycle 1, so entry j from 37 on holds the ungated lane's value
+  from cycle j - 35 on, and all 63 entries do from cycle 27. The half sums
+  follow in cycle 28, the correlations in 29, and the metrics and held
+  correlations in 30.
+- The first value that a result takes from them is the metric of position 62,
+  compared in cycle 67 (age 66). It is formed from the line of cycle 64, whose
+  entries 37 to 62 hold samples 25 to 0, all shifted in after the gate opened.
+- Before age 66 the search replaces nothing, takes neither correlation for the
+  estimate and has no guard, because each of these waits for an age of its
+  own. The decision loads at age 131. The estimate's sums load only with its
+  valid flags, which are clear while its counter is idle.
+
+The gate could therefore open as late as cycle 38 without a change at the
+ports, and it needs no earlier opening.
+
+While the gate is closed, the 494 bits that the correlators read from the even
+entries 0 to 36 are forced to zero, so that the adders stand still while the
+data path shifts those entries on every cycle. Each of the 19 entries has its
+own copy of the flag (``tap_enable``), set and cleared with ``acquiring``, and
+the masked bits are kept wires, so that synthesis keeps the mask at the
+adders' inputs. The mask is lifted from cycle 2, long before the line of cycle
+64 is read.

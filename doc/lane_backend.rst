@@ -54,6 +54,10 @@ synchronous to ``clk``.
      - in
      - 1
      - synchronous reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - shift mode, holds every clock gate open
    * - ``in_valid``
      - in
      - 1
@@ -374,6 +378,91 @@ carrier loops and the error power. It leaves the taps and the delay line as
 they are. The seed words then load the taps. ``rst_n`` clears the same
 registers and the training registers. The taps and the data registers have no
 reset and are undefined until the first seed.
+
+Clock gates
+-----------
+
+The banks that load under a condition take ``clk`` through a
+``bmrx_clock_gate_lvt`` gate in place of their hold multiplexers, as in the
+rest of the lane (*Lane*, "Clock gates"). Every gate is open while ``rst_n``
+is low and while ``scan_en`` is high. The counts are those of ``EQ_TAPS`` 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - module
+     - registers
+     - enable, besides reset
+     - open
+   * - ``u_line_gate``
+     - ``lane_equalizer``
+     - 224: delay line (128) and gradient tail (96)
+     - ``in_valid``
+     - every cycle of the sample stream
+   * - ``u_x_word0_gate``
+     - ``lane_lms``
+     - 160: taps into output X in seed word 0
+     - seed word 0, or an X update
+     - the seed word's cycle, and one cycle a symbol in training and payload
+   * - ``u_x_word1_gate``
+     - ``lane_lms``
+     - 32: taps into output X in seed word 1
+     - seed word 1, or an X update
+     - as above
+   * - ``u_y_word1_gate``
+     - ``lane_lms``
+     - 96: taps into output Y in seed word 1
+     - seed word 1, or a Y update
+     - as above
+   * - ``u_y_word2_gate``
+     - ``lane_lms``
+     - 96: taps into output Y in seed word 2
+     - seed word 2, or a Y update
+     - as above
+   * - ``u_power_gate``
+     - ``lane_lms``
+     - 21: error power accumulator
+     - ``burst_start``, or an error power term
+     - every cycle of training and payload symbols, and ``burst_start``
+   * - ``u_step_gate``
+     - ``lane_training_gen``
+     - 18: both training registers
+     - a training step
+     - one cycle a training symbol
+   * - ``u_x_loop_gate``
+     - ``lane_carrier``
+     - 48: phase and frequency of X
+     - ``burst_start``, or an X detector value
+     - one cycle a symbol in training and payload, and ``burst_start``
+   * - ``u_y_loop_gate``
+     - ``lane_carrier``
+     - 48: phase and frequency of Y
+     - ``burst_start``, or a Y detector value
+     - as above
+   * - ``u_x_phasor_gate``
+     - ``lane_carrier``
+     - 16: cosine and sine of X
+     - ``burst_start``, or an X table read
+     - as above
+   * - ``u_y_phasor_gate``
+     - ``lane_carrier``
+     - 16: cosine and sine of Y
+     - ``burst_start``, or a Y table read
+     - as above
+
+A tap's gate belongs to its seed word and its output, so that a gate opened
+for one seed word never loads the taps of another. For ``EQ_TAPS`` of 3 to 6
+the taps into X lie in words 0 and 1 and those into Y in words 1 and 2. In the
+cycles in which its gate is open, a tap takes its seed word if one is present
+and its update otherwise. In reset the taps and the delay line take
+meaningless values, which the seed words and the stream replace before any
+output depends on them.
+
+``lane_equalizer``, ``lane_lms``, ``lane_carrier`` and ``lane_training_gen``
+assert that each gate's enable is high in every cycle in which a register
+behind it loaded before. The outputs, the writeback words and the LMS loop are
+unchanged in every cycle.
 
 Checks and size
 ---------------
