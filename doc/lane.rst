@@ -690,11 +690,13 @@ keeps about 170 ps after the tree's loss.
 
 The lane's port behaviour is that of release 1.1 in every cycle: the symbol
 and writeback outputs, ``busy``, ``cfg_pending`` and the ring, the seed load
-and the writeback timing are unchanged. Every gated register loads in the
-cycles in which it loaded before. The only other loads are those in reset of
-registers that have no reset of their own (the slot fields, and in the back
-end the taps and the delay line), and nothing reads these before the next slot
-start or seed word loads them again.
+and the writeback timing are unchanged. A gated register loads a new value
+in the cycles in which it did before, except the acquisition's delay line and
+pipeline registers, which stop outside the gate's window (see "Acquisition
+gate"). The only other loads are those in reset of registers that have no
+reset of their own (the slot fields, and in the back end the taps and the
+delay line), and nothing reads these before the next slot start or seed word
+loads them again.
 
 Each module with a gate asserts, on its ungated clock, that the gate's enable
 is high in every cycle in which a register behind it loaded before (in reset,
