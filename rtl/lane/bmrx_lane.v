@@ -33,8 +33,8 @@ module bmrx_lane #(
     input  wire          ring_in_valid,
     output wire [7:0]    ring_out_data,
     output wire          ring_out_valid,
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [1:0]    scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [1:0]    scan_out
@@ -102,6 +102,7 @@ module bmrx_lane #(
         .ring_rst_n(ring_rst_n),
         .dsp_clk(dsp_clk),
         .dsp_rst_n(rst_n),
+        .scan_en(scan_en),
         .ring_in_data(ring_in_data),
         .ring_in_valid(ring_in_valid),
         .ring_out_data(ring_out_data),
@@ -140,6 +141,7 @@ module bmrx_lane #(
     ) u_acquisition (
         .clk(dsp_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot_start(in_slot_start),
         .in_valid(in_valid),
         .in_xi(in_xi),
@@ -227,6 +229,7 @@ module bmrx_lane #(
     ) u_backend (
         .clk(dsp_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .in_valid(be_in_valid),
         .in_phase(be_in_phase),
         .in_xi(be_in_xi),
@@ -266,6 +269,7 @@ module bmrx_lane #(
     ) u_burst_ctrl (
         .clk(dsp_clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .slot_start(in_slot_start),
         .slot_leaf(in_slot_leaf),
         .slot_length(in_slot_length),
