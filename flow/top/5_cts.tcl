@@ -11,13 +11,21 @@ source flow/top/trunk.tcl
 detailed_placement
 check_placement
 
-# mac_clk and ring_clk get ordinary trees from their multiplexers, and each register bank gate a tree of its own
-set tree_nets $column_net_names
+# each register bank gate gets a tree of its own first, so that the column trees then see the gates' clock pins with
+# the latency behind them and balance the gated registers against the rest
+set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $regional_gates && ![gates_sram $inst]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
+clock_tree_synthesis -clk_nets $gated_nets \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 40
+
+# mac_clk and ring_clk get ordinary trees from their multiplexers
+set tree_nets $column_net_names
 foreach port {mac_clk ring_clk} {
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         foreach output [[$iterm getInst] getITerms] {
