@@ -377,6 +377,7 @@ module heron_bmrx (
     ) u_leaf_store0 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[0]),
+        .test_mode(test_mode),
         .slot_start(slot_start[0]),
         .slot_leaf(slot_leaf[5:0]),
         .seed_valid(seed_valid[0]),
@@ -473,6 +474,7 @@ module heron_bmrx (
     ) u_leaf_store1 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[1]),
+        .test_mode(test_mode),
         .slot_start(slot_start[1]),
         .slot_leaf(slot_leaf[11:6]),
         .seed_valid(seed_valid[1]),
@@ -569,6 +571,7 @@ module heron_bmrx (
     ) u_leaf_store2 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[2]),
+        .test_mode(test_mode),
         .slot_start(slot_start[2]),
         .slot_leaf(slot_leaf[17:12]),
         .seed_valid(seed_valid[2]),
@@ -665,6 +668,7 @@ module heron_bmrx (
     ) u_leaf_store3 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[3]),
+        .test_mode(test_mode),
         .slot_start(slot_start[3]),
         .slot_leaf(slot_leaf[23:18]),
         .seed_valid(seed_valid[3]),
@@ -761,6 +765,7 @@ module heron_bmrx (
     ) u_leaf_store4 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[4]),
+        .test_mode(test_mode),
         .slot_start(slot_start[4]),
         .slot_leaf(slot_leaf[29:24]),
         .seed_valid(seed_valid[4]),
@@ -857,6 +862,7 @@ module heron_bmrx (
     ) u_leaf_store5 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[5]),
+        .test_mode(test_mode),
         .slot_start(slot_start[5]),
         .slot_leaf(slot_leaf[35:30]),
         .seed_valid(seed_valid[5]),
@@ -953,6 +959,7 @@ module heron_bmrx (
     ) u_leaf_store6 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[6]),
+        .test_mode(test_mode),
         .slot_start(slot_start[6]),
         .slot_leaf(slot_leaf[41:36]),
         .seed_valid(seed_valid[6]),
@@ -1049,6 +1056,7 @@ module heron_bmrx (
     ) u_leaf_store7 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[7]),
+        .test_mode(test_mode),
         .slot_start(slot_start[7]),
         .slot_leaf(slot_leaf[47:42]),
         .seed_valid(seed_valid[7]),

@@ -4,6 +4,7 @@ module top_leaf_store #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         slot_start,
     input  wire [5:0]   slot_leaf,
     output reg          seed_valid,
@@ -62,10 +63,26 @@ module top_leaf_store #(
             wb_q_valid <= wb_valid;
     end
 
-    always @(posedge clk) begin
+    // the word is read only with wb_q_valid, so it loads only with wb_valid
+    wire writeback_gate_enable = !rst_n || wb_valid;
+    wire writeback_clk;
+
+    bmrx_clock_gate u_writeback_gate (
+        .clk(clk),
+        .enable(writeback_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(writeback_clk)
+    );
+
+    always @(posedge writeback_clk) begin
         wb_q_index <= wb_index;
         wb_q_leaf <= wb_leaf;
         wb_q_data <= wb_data;
+    end
+
+    always @(posedge clk) begin
+        if (wb_valid)
+            assert (writeback_gate_enable);
     end
 
     // arbitration: writeback, then seed read, then ring access
@@ -130,13 +147,32 @@ module top_leaf_store #(
     end
 
     // leaf valid flags
+    // The gate opens for every cycle of a ring request, whatever its lane and
+    // command, so that its enable takes no ring_clk field. The flags then load
+    // their own value unless the request is served as a clear.
+    wire        flag_clear = access_go && acc_cmd == ACCESS_CLEAR;
+    wire        flag_set = writeback_go && wb_count == 2'd3;
+    wire [63:0] flag_mask = flag_set ? 64'd1 << wb_q_leaf : 64'd0;
+    wire        flag_gate_enable = !rst_n || acc_req || (wb_q_valid && wb_count == 2'd3);
+    wire        flag_clk;
+
+    bmrx_clock_gate u_flag_gate (
+        .clk(clk),
+        .enable(flag_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(flag_clk)
+    );
+
+    always @(posedge flag_clk) begin
+        if (!rst_n || flag_clear)
+            leaf_valid <= 64'd0;
+        else
+            leaf_valid <= leaf_valid | flag_mask;
+    end
+
     always @(posedge clk) begin
-        if (!rst_n)
-            leaf_valid <= 64'd0;
-        else if (access_go && acc_cmd == ACCESS_CLEAR)
-            leaf_valid <= 64'd0;
-        else if (writeback_go && wb_count == 2'd3)
-            leaf_valid[wb_q_leaf] <= 1'b1;
+        if (!rst_n || flag_clear || flag_set)
+            assert (flag_gate_enable);
     end
 
     // SRAM
@@ -151,8 +187,27 @@ module top_leaf_store #(
     assign sram_address = writeback_go ? {wb_q_leaf, wb_q_index} : seed_go ? {seed_leaf, seed_step} : acc_addr;
     assign sram_write_data = writeback_go ? wb_q_data : acc_wdata;
 
-    bmrx_sram_256x128 u_sram (
+    // The gate takes the chip enable of the same cycle, so that it passes the
+    // edge that ends every access. A registered enable would come a cycle late
+    // and lose seed word 0 and writeback word 0. The reset term only adds
+    // edges with the chip enable low, which leave the SRAM as it is.
+    wire sram_gate_enable = sram_enable || !rst_n;
+    wire sram_clk;
+
+    bmrx_clock_gate u_sram_gate (
         .clk(clk),
+        .enable(sram_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(sram_clk)
+    );
+
+    always @(posedge clk) begin
+        if (sram_enable)
+            assert (sram_gate_enable);
+    end
+
+    bmrx_sram_256x128 u_sram (
+        .clk(sram_clk),
         .chip_enable(sram_enable),
         .write_enable(sram_write),
         .address(sram_address),
@@ -202,8 +257,7 @@ module top_leaf_store #(
         endcase
     end
 
-    // output registers to the lane; they load in every cycle and are read
-    // only with seed_valid or acc_rdata_valid
+    // output registers to the lane
     always @(posedge clk) begin
         if (!rst_n)
             seed_valid <= 1'b0;
@@ -215,7 +269,24 @@ module top_leaf_store #(
         seed_index <= read_index;
     end
 
+    // the word is read only with seed_valid or acc_rdata_valid, so it loads
+    // only in the read stage of a seed or an access
+    wire seed_gate_enable = !rst_n || read_seed || read_access;
+    wire seed_clk;
+
+    bmrx_clock_gate u_seed_gate (
+        .clk(clk),
+        .enable(seed_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(seed_clk)
+    );
+
     always @(posedge clk) begin
+        if (read_seed || read_access)
+            assert (seed_gate_enable);
+    end
+
+    always @(posedge seed_clk) begin
         if (read_seed && !read_sram)
             seed_data <= default_data;
         else if (!read_seed && read_flags)
