@@ -208,6 +208,7 @@ module heron_bmrx (
     top_scheduler u_scheduler (
         .clk(dsp_clk_root),
         .rst_n(scheduler_rst_n),
+        .test_mode(test_mode),
         .push(push),
         .push_lane(push_lane),
         .push_leaf(push_leaf),
@@ -359,6 +360,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe0 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[0]),
+        .test_mode(test_mode),
         .start_in(event_start[0]),
         .end_in(event_end[0]),
         .wake_in(event_wake[0]),
@@ -456,6 +458,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe1 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[1]),
+        .test_mode(test_mode),
         .start_in(event_start[1]),
         .end_in(event_end[1]),
         .wake_in(event_wake[1]),
@@ -553,6 +556,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe2 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[2]),
+        .test_mode(test_mode),
         .start_in(event_start[2]),
         .end_in(event_end[2]),
         .wake_in(event_wake[2]),
@@ -650,6 +654,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe3 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[3]),
+        .test_mode(test_mode),
         .start_in(event_start[3]),
         .end_in(event_end[3]),
         .wake_in(event_wake[3]),
@@ -747,6 +752,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe4 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[4]),
+        .test_mode(test_mode),
         .start_in(event_start[4]),
         .end_in(event_end[4]),
         .wake_in(event_wake[4]),
@@ -844,6 +850,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe5 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[5]),
+        .test_mode(test_mode),
         .start_in(event_start[5]),
         .end_in(event_end[5]),
         .wake_in(event_wake[5]),
@@ -941,6 +948,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe6 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[6]),
+        .test_mode(test_mode),
         .start_in(event_start[6]),
         .end_in(event_end[6]),
         .wake_in(event_wake[6]),
@@ -1038,6 +1046,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe7 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[7]),
+        .test_mode(test_mode),
         .start_in(event_start[7]),
         .end_in(event_end[7]),
         .wake_in(event_wake[7]),

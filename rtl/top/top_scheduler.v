@@ -1,6 +1,7 @@
 module top_scheduler (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         push,
     input  wire [2:0]   push_lane,
     input  wire [5:0]   push_leaf,
@@ -51,11 +52,26 @@ module top_scheduler (
             timebase_q <= timebase_q + 32'd1;
     end
 
-    always @(posedge clk) begin
+    wire offset_gate_enable = !rst_n || align;
+    wire offset_clk;
+
+    bmrx_clock_gate u_offset_gate (
+        .clk(clk),
+        .enable(offset_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(offset_clk)
+    );
+
+    always @(posedge offset_clk) begin
         if (!rst_n)
             offset_q <= 32'd0;
-        else if (align)
+        else
             offset_q <= align_time + ~cycle_q;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n || align)
+            assert (offset_gate_enable);
     end
 
     always @(posedge clk) begin
@@ -72,25 +88,51 @@ module top_scheduler (
 
     // one queue of four grants for each lane
     genvar lane;
+    genvar entry;
+
     generate
         for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
-            reg [31:0] wake_time [0:3];
-            reg [5:0]  leaf [0:3];
-            reg [11:0] length [0:3];
-            reg [1:0]  write_index;
-            reg [1:0]  read_index;
-            reg [2:0]  level;
-            reg [31:0] end_time;
+            wire [127:0] wake_time;
+            wire [23:0]  leaf;
+            wire [47:0]  length;
+            reg  [1:0]   write_index;
+            reg  [1:0]   read_index;
+            reg  [2:0]   level;
+            reg  [31:0]  end_time;
 
             wire lane_push = push && (push_lane == lane);
-            wire due = (level != 3'd0) && (wake_time[read_index] == cycle_q);
+            wire due = (level != 3'd0) && (wake_time[32 * read_index +: 32] == cycle_q);
 
-            always @(posedge clk) begin
-                if (lane_push) begin
-                    wake_time[write_index] <= push_wake;
-                    leaf[write_index] <= push_leaf;
-                    length[write_index] <= push_length;
+            // queue entries, each on its own gate
+            for (entry = 0; entry < 4; entry = entry + 1) begin : g_entry
+                reg  [31:0] entry_wake;
+                reg  [5:0]  entry_leaf;
+                reg  [11:0] entry_length;
+                wire        entry_load = lane_push && (write_index == entry);
+                wire        entry_gate_enable = !rst_n || entry_load;
+                wire        entry_clk;
+
+                bmrx_clock_gate u_entry_gate (
+                    .clk(clk),
+                    .enable(entry_gate_enable),
+                    .test_enable(test_mode),
+                    .gated_clk(entry_clk)
+                );
+
+                always @(posedge entry_clk) begin
+                    entry_wake <= push_wake;
+                    entry_leaf <= push_leaf;
+                    entry_length <= push_length;
                 end
+
+                always @(posedge clk) begin
+                    if (entry_load)
+                        assert (entry_gate_enable);
+                end
+
+                assign wake_time[32 * entry +: 32] = entry_wake;
+                assign leaf[6 * entry +: 6] = entry_leaf;
+                assign length[12 * entry +: 12] = entry_length;
             end
 
             always @(posedge clk) begin
@@ -110,9 +152,23 @@ module top_scheduler (
                 end
             end
 
+            wire end_gate_enable = !rst_n || lane_push;
+            wire end_clk;
+
+            bmrx_clock_gate u_end_gate (
+                .clk(clk),
+                .enable(end_gate_enable),
+                .test_enable(test_mode),
+                .gated_clk(end_clk)
+            );
+
+            always @(posedge end_clk) begin
+                end_time <= push_end;
+            end
+
             always @(posedge clk) begin
                 if (lane_push)
-                    end_time <= push_end;
+                    assert (end_gate_enable);
             end
 
             // the decoder drops a grant for a full queue before it gets here
@@ -139,8 +195,8 @@ module top_scheduler (
 
             always @(posedge clk) begin
                 if (due) begin
-                    slot_leaf <= leaf[read_index];
-                    slot_length <= length[read_index];
+                    slot_leaf <= leaf[6 * read_index +: 6];
+                    slot_length <= length[12 * read_index +: 12];
                 end
             end
 
