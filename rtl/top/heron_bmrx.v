@@ -164,6 +164,7 @@ module heron_bmrx (
     );
 
     top_grant_ingress u_grant_ingress (
+        .test_mode(test_mode),
         .mac_clk(mac_clk_root),
         .mac_rst_n(ingress_mac_rst_n),
         .gnt_data(gnt_data),
@@ -180,6 +181,7 @@ module heron_bmrx (
     top_grant_decoder u_grant_decoder (
         .clk(dsp_clk_root),
         .rst_n(scheduler_rst_n),
+        .test_mode(test_mode),
         .flush(grant_flush),
         .word(grant_word),
         .word_valid(grant_word_valid),
@@ -234,6 +236,7 @@ module heron_bmrx (
 
     // ring: top node, lanes 0 to 7, output register
     top_ring_node u_ring_node (
+        .test_mode(test_mode),
         .ring_clk(ring_clk_root),
         .ring_rst_n(ring_node_ring_rst_n),
         .dsp_clk(dsp_clk_root),

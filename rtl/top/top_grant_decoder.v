@@ -1,6 +1,7 @@
 module top_grant_decoder (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         flush,
     input  wire [31:0]  word,
     input  wire         word_valid,
@@ -93,9 +94,25 @@ module top_grant_decoder (
             have_first <= is_first;
     end
 
+    // a first word is always taken, so its load needs no ready
+    wire first_load = take && is_first;
+    wire first_gate_enable = !rst_n || (word_valid && is_first);
+    wire first_clk;
+
+    bmrx_clock_gate u_first_gate (
+        .clk(clk),
+        .enable(first_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(first_clk)
+    );
+
+    always @(posedge first_clk) begin
+        first <= word[30:0];
+    end
+
     always @(posedge clk) begin
-        if (take && is_first)
-            first <= word[30:0];
+        if (first_load)
+            assert (first_gate_enable);
     end
 
     always @(posedge clk) begin
@@ -105,16 +122,29 @@ module top_grant_decoder (
             command_valid <= complete && !flush;
     end
 
+    wire command_gate_enable = !rst_n || complete;
+    wire command_clk;
+
+    bmrx_clock_gate u_command_gate (
+        .clk(clk),
+        .enable(command_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(command_clk)
+    );
+
     always @(posedge clk) begin
-        if (complete) begin
-            command_kind <= first[30:29];
-            command_lane <= first[28:26];
-            command_leaf <= first[25:20];
-            command_length <= first[19:8];
-            command_time <= {first[7:0], word[23:0]};
-            command_end <= record_end[32 * first[28:26] +: 32];
-            command_malformed <= first[30] || (word[30:24] != 7'd0) || (first[30:29] == KIND_GRANT && first[19:8] == 12'd0);
-        end
+        if (complete)
+            assert (command_gate_enable);
+    end
+
+    always @(posedge command_clk) begin
+        command_kind <= first[30:29];
+        command_lane <= first[28:26];
+        command_leaf <= first[25:20];
+        command_length <= first[19:8];
+        command_time <= {first[7:0], word[23:0]};
+        command_end <= record_end[32 * first[28:26] +: 32];
+        command_malformed <= first[30] || (word[30:24] != 7'd0) || (first[30:29] == KIND_GRANT && first[19:8] == 12'd0);
     end
 
     // lead, start and distance to the lane's free time
@@ -128,20 +158,33 @@ module top_grant_decoder (
             check_valid <= command_valid;
     end
 
+    wire check_gate_enable = !rst_n || command_valid;
+    wire check_clk;
+
+    bmrx_clock_gate u_check_gate (
+        .clk(clk),
+        .enable(check_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(check_clk)
+    );
+
     always @(posedge clk) begin
-        if (command_valid) begin
-            check_kind <= command_kind;
-            check_lane <= command_lane;
-            check_leaf <= command_leaf;
-            check_length <= command_length;
-            check_time <= command_time;
-            check_malformed <= command_malformed;
-            check_lead <= command_time - timebase;
-            check_start <= command_time - base_offset;
-            check_distance <= command_end - cycle;
-            check_record <= record_valid[command_lane];
-            check_full <= lane_full;
-        end
+        if (command_valid)
+            assert (check_gate_enable);
+    end
+
+    always @(posedge check_clk) begin
+        check_kind <= command_kind;
+        check_lane <= command_lane;
+        check_leaf <= command_leaf;
+        check_length <= command_length;
+        check_time <= command_time;
+        check_malformed <= command_malformed;
+        check_lead <= command_time - timebase;
+        check_start <= command_time - base_offset;
+        check_distance <= command_end - cycle;
+        check_record <= record_valid[command_lane];
+        check_full <= lane_full;
     end
 
     // rules in order
@@ -182,15 +225,28 @@ module top_grant_decoder (
         end
     end
 
+    wire push_gate_enable = !rst_n || check_valid;
+    wire push_clk;
+
+    bmrx_clock_gate u_push_gate (
+        .clk(clk),
+        .enable(push_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(push_clk)
+    );
+
     always @(posedge clk) begin
-        if (check_valid) begin
-            push_lane <= check_lane;
-            push_leaf <= check_leaf;
-            push_length <= check_length;
-            push_wake <= check_start - WAKE_AHEAD;
-            push_end <= check_start + {18'd0, span};
-            align_time <= check_time;
-        end
+        if (check_valid)
+            assert (push_gate_enable);
+    end
+
+    always @(posedge push_clk) begin
+        push_lane <= check_lane;
+        push_leaf <= check_leaf;
+        push_length <= check_length;
+        push_wake <= check_start - WAKE_AHEAD;
+        push_end <= check_start + {18'd0, span};
+        align_time <= check_time;
     end
 
     // drop flags and counters

@@ -1,4 +1,5 @@
 module top_grant_ingress (
+    input  wire        test_mode,
     input  wire        mac_clk,
     input  wire        mac_rst_n,
     input  wire [31:0] gnt_data,
@@ -147,10 +148,32 @@ module top_grant_ingress (
         end
     end
 
-    always @(posedge mac_clk) begin
-        if (push)
-            memory[write_pointer[2:0]] <= gnt_data;
-    end
+    // Each word is on its own gate, open only for a write to it. The gate
+    // stays closed during a mac_clk reset, because the words have no reset
+    // and the dsp_clk side can still read them until it sees the flush.
+    genvar word_index;
+    generate
+        for (word_index = 0; word_index < 8; word_index = word_index + 1) begin : g_word
+            wire word_load = push && (write_pointer[2:0] == word_index);
+            wire word_clk;
+
+            bmrx_clock_gate u_word_gate (
+                .clk(mac_clk),
+                .enable(word_load),
+                .test_enable(test_mode),
+                .gated_clk(word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                memory[word_index] <= gnt_data;
+            end
+
+            always @(posedge mac_clk) begin
+                if (push && write_pointer[2:0] == word_index)
+                    assert (word_load);
+            end
+        end
+    endgenerate
 
     // dsp side flush handshake
     wire dsp_flushing = !dsp_rst_n || dsp_wanted || dsp_request || dsp_acknowledge;
@@ -211,9 +234,23 @@ module top_grant_ingress (
             word_q_valid <= 1'b0;
     end
 
+    wire read_gate_enable = !dsp_rst_n || take;
+    wire read_clk;
+
+    bmrx_clock_gate u_read_gate (
+        .clk(dsp_clk),
+        .enable(read_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        word_q <= memory[read_pointer[2:0]];
+    end
+
     always @(posedge dsp_clk) begin
         if (take)
-            word_q <= memory[read_pointer[2:0]];
+            assert (read_gate_enable);
     end
 
     assign word = word_q;

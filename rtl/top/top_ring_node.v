@@ -1,6 +1,7 @@
 module top_ring_node #(
     parameter [63:0] CFG_DEFAULTS = 64'h0
 ) (
+    input  wire         test_mode,
     input  wire         ring_clk,
     input  wire         ring_rst_n,
     input  wire         dsp_clk,
@@ -112,7 +113,23 @@ module top_ring_node #(
     wire [7:0] holding_write = (write_ok && is_setting) ? 8'h01 << address[2:0] : 8'h00;
     integer holding_byte;
 
+    // one gate for the eight bytes, which keep their byte enables
+    wire holding_gate_enable = !ring_rst_n || (write_ok && is_setting);
+    wire holding_clk;
+
+    bmrx_clock_gate u_holding_gate (
+        .clk(ring_clk),
+        .enable(holding_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(holding_clk)
+    );
+
     always @(posedge ring_clk) begin
+        if (!ring_rst_n || holding_write != 8'h00)
+            assert (holding_gate_enable);
+    end
+
+    always @(posedge holding_clk) begin
         if (!ring_rst_n)
             holding <= CFG_DEFAULTS;
         else
@@ -156,7 +173,25 @@ module top_ring_node #(
     wire [15:0] wdata_write = is_wdata ? 16'h0001 << address[3:0] : 16'h0000;
     integer wdata_byte;
 
+    // one gate for the fields, which keep their own enables; a ring reset
+    // opens it for the clear
+    wire field_write = write_ok && (is_lane || is_cmd || is_addr || is_wdata);
+    wire field_gate_enable = !ring_rst_n || field_write;
+    wire field_clk;
+
+    bmrx_clock_gate u_field_gate (
+        .clk(ring_clk),
+        .enable(field_gate_enable),
+        .test_enable(test_mode),
+        .gated_clk(field_clk)
+    );
+
     always @(posedge ring_clk) begin
+        if (access_clear || (ring_rst_n && field_write))
+            assert (field_gate_enable);
+    end
+
+    always @(posedge field_clk) begin
         if (access_clear) begin
             lane_q <= 3'd0;
             cmd_q <= 2'd0;
