@@ -187,11 +187,11 @@ module top_leaf_store #(
     assign sram_address = writeback_go ? {wb_q_leaf, wb_q_index} : seed_go ? {seed_leaf, seed_step} : acc_addr;
     assign sram_write_data = writeback_go ? wb_q_data : acc_wdata;
 
-    // The gate takes the chip enable of the same cycle, so that it passes the
-    // edge that ends every access. A registered enable would come a cycle late
-    // and lose seed word 0 and writeback word 0. The reset term only adds
-    // edges with the chip enable low, which leave the SRAM as it is.
-    wire sram_gate_enable = sram_enable || !rst_n;
+    // The gate takes the chip enable of the same cycle, so that it passes
+    // exactly the edges that end an access. A registered enable would come a
+    // cycle late and lose seed word 0 and writeback word 0. The SRAM holds no
+    // reset state, so this gate alone has no reset term.
+    wire sram_gate_enable = sram_enable;
     wire sram_clk;
 
     bmrx_clock_gate u_sram_gate (
