@@ -72,7 +72,7 @@ Top-level ports
      - 1
      - static
      - 1 selects ``scan_clk`` on every clock tree and opens every
-       regional clock gate
+       clock gate
    * - ``scan_en``
      - in
      - 1
@@ -208,13 +208,15 @@ an override.
      - 131
      - dsp_clk
      - north
-     - seed words from the leaf store
+     - seed words from the leaf store, index and data valid with
+       ``seed_valid``
    * - ``wb_valid``, ``wb_index[1:0]``, ``wb_leaf[5:0]``, ``wb_data[127:0]``
      - out
      - 137
      - dsp_clk
      - north
-     - writeback words to the leaf store
+     - writeback words to the leaf store, index, leaf and data valid with
+       ``wb_valid``
    * - ``busy``
      - out
      - 1
@@ -552,6 +554,102 @@ writes its four words back at the end of the slot and sets its leaf's flag.
 At ``slot_start``, as seen at the leaf store, the store sends the four seed
 words to the lane. The lane holds all four at most 12 cycles after
 ``slot_start``.
+
+Clock gates
+-----------
+
+The top clocks its SRAMs and most of its register banks through ICG cells,
+each in the domain of the registers it drives, with ``test_mode`` on its test
+enable. A gate on a register bank is open in every cycle in which a register
+of the bank loads, and in every cycle of the reset of its unit, because the
+registers reset synchronously. Ports see the gates only in the words that are
+valid with a strobe, which hold their last value between strobes:
+
+- ``seed_index`` and ``seed_data`` at a lane change only with ``seed_valid``,
+  and ``slot_leaf`` and ``slot_length`` only with ``slot_start``.
+- The leaf store takes ``wb_index``, ``wb_leaf`` and ``wb_data`` only in a
+  cycle with ``wb_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates (k lane, e entry, s stage, i word)
+     - domain
+     - registers driven
+     - enable
+     - open in the cycles
+   * - ``u_leaf_store<k>.u_sram_gate``
+     - ``dsp_clk``
+     - the SRAM's ``clk`` pin
+     - the SRAM's chip enable
+     - that end an SRAM access
+   * - ``u_leaf_store<k>.u_writeback_gate``
+     - ``dsp_clk``
+     - 136, the registered writeback word with its index and leaf
+     - ``wb_valid`` at the lane pin, or reset
+     - with ``wb_valid``, and reset
+   * - ``u_leaf_store<k>.u_flag_gate``
+     - ``dsp_clk``
+     - 64, the leaf valid flags
+     - a ring request at the store, the fourth writeback word, or reset
+     - of those, and reset
+   * - ``u_leaf_store<k>.u_seed_gate``
+     - ``dsp_clk``
+     - 128, the word on ``seed_data`` and the access result
+     - a seed word or an access result in the read stage, or reset
+     - one before each ``seed_valid`` and each ``acc_done``, and reset
+   * - ``u_scheduler.g_lane[k].g_entry[e].u_entry_gate``
+     - ``dsp_clk``
+     - 50, the wake cycle, leaf and length of queue entry e
+     - a grant pushed into the entry, or reset
+     - of the push, and reset
+   * - ``u_scheduler.g_lane[k].u_end_gate``
+     - ``dsp_clk``
+     - 32, the free time of lane k's last slot
+     - a grant pushed for lane k, or reset
+     - of the push, and reset
+   * - ``u_scheduler.u_offset_gate``
+     - ``dsp_clk``
+     - 32, the timebase offset
+     - an alignment, or reset
+     - of the alignment, and reset
+   * - ``u_event_pipe<k>.g_stage[s].u_stage_gate``
+     - ``dsp_clk``
+     - 18, a stage of ``slot_leaf`` and ``slot_length``
+     - the start event entering the stage, or reset
+     - one a slot, and reset
+   * - ``u_grant_decoder.u_first_gate``, ``u_command_gate``,
+       ``u_check_gate``, ``u_push_gate``
+     - ``dsp_clk``
+     - 31, 88, 154 and 117, the held first word and the three command stages
+     - a first word taken, a command completed, the stage before valid, or
+       reset
+     - in which a first word is taken, d, d + 1 and d + 2 of a command, and
+       reset
+   * - ``u_grant_ingress.u_read_gate``
+     - ``dsp_clk``
+     - 32, the FIFO's word register
+     - a word read from the FIFO, or reset
+     - of the read, and reset
+   * - ``u_grant_ingress.g_word[i].u_word_gate``
+     - ``mac_clk``
+     - 32, FIFO word i
+     - a write of word i
+     - of the write, and never in reset, so that the ``dsp_clk`` side can
+       still read the word until it sees the flush
+   * - ``u_ring_node.u_holding_gate``, ``u_field_gate``
+     - ``ring_clk``
+     - 64 holding registers, 141 access fields
+     - a ring write to them, or reset
+     - of the write, and reset
+
+The SRAM gate has no reset term, because the SRAM holds no reset state. It
+passes the edge that ends every cycle with the chip enable high, and the SRAM
+holds its read data while the chip enable is low, so the gate changes no word
+read or written. The order of writeback, seed read and ring access, the seed
+load (at most 12 cycles from ``slot_start`` at the store to the lane holding
+all four words) and the cycle in which a writeback word is written are those
+of "Leaf store" above.
 
 Register ring
 -------------

@@ -3,9 +3,11 @@ Top
 
 ``heron_bmrx`` holds the eight lanes (``u_lane0`` to ``u_lane7``), one
 ``fakeram_256x128`` for each lane and the logic that the lanes share. The top's
-own logic runs on the ungated ``dsp_clk`` after the scan clock multiplexer,
-except the write side of the grant FIFO (``mac_clk``) and the ring side of the
-ring nodes (``ring_clk``). Ports and protocols are those of *Interface*
+own logic runs on ``dsp_clk`` after the scan clock multiplexer, except the
+write side of the grant FIFO (``mac_clk``) and the ring side of the ring nodes
+(``ring_clk``). In each domain the register banks that load only a few times a
+slot, and each SRAM, are clocked through gates (see "Clock gates"). Ports and
+protocols are those of *Interface*
 (interface.rst). The reference model of the grant path and the leaf store is
 ``model/top.py``.
 
@@ -216,7 +218,9 @@ Leaf n occupies addresses 4n to 4n + 3. The store serves one SRAM access a
 cycle, in the order writeback, seed read, ring access. The lane's ``wb_``
 outputs are registered at the boundary, and a registered writeback word is
 written in the next cycle. The seed and ring results leave through one output
-register, which drives the lane's ``seed_`` pins and the access result.
+register, which drives the lane's ``seed_`` pins and the access result. The
+SRAM's clock pin is driven through a gate that passes only the edges that end
+a cycle with the chip enable high.
 
 Seed
 ~~~~
@@ -348,6 +352,227 @@ gate passes the edge that ends every cycle in which the enable register is 1.
    * - ``test_mode``
      - the gate's test enable, with no register
 
+Clock gates
+-----------
+
+A register bank of 16 bits or more that loads only under one condition is
+clocked through an ICG cell behind ``bmrx_clock_gate`` instead of holding its
+value through multiplexers. Each leaf store also clocks its SRAM through such a
+gate. A gate is clocked by its domain's root after the scan clock multiplexer,
+takes its enable from that domain, and has ``test_mode`` on its test enable, so
+every gate passes the clock in shift mode. Synthesis inserts no gates of its
+own, and the regional gates, their enable logic and the trunk are not gated.
+
+The table lists every gate, with k the lane (0 to 7), e the queue entry (0 to
+3), s the event stage (0 to 3) and i the FIFO word (0 to 7). "Reset" is the
+reset of the unit, the same register that resets the bank's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - module
+     - domain
+     - registers driven
+     - enable
+     - open in the cycles
+   * - ``u_leaf_store<k>.u_sram_gate``
+     - ``top_leaf_store``
+     - ``dsp_clk``
+     - none, the SRAM's clock pin
+     - ``sram_enable``, the SRAM's chip enable
+     - of every SRAM access: a writeback word, a seed read of a leaf whose flag
+       is set, a ring read or write
+   * - ``u_leaf_store<k>.u_writeback_gate``
+     - ``top_leaf_store``
+     - ``dsp_clk``
+     - 136: ``wb_q_index``, ``wb_q_leaf``, ``wb_q_data``
+     - reset or ``wb_valid``
+     - with ``wb_valid`` at the lane pin, and reset
+   * - ``u_leaf_store<k>.u_flag_gate``
+     - ``top_leaf_store``
+     - ``dsp_clk``
+     - 64: ``leaf_valid``
+     - reset, ``acc_req``, or ``wb_q_valid`` with ``wb_count`` = 3
+     - of the fourth word of each writeback, of every ring request held at
+       the store, and reset
+   * - ``u_leaf_store<k>.u_seed_gate``
+     - ``top_leaf_store``
+     - ``dsp_clk``
+     - 128: ``seed_data``
+     - reset, ``read_seed`` or ``read_access``
+     - of the read stage of each seed word and of each ring access, and reset
+   * - ``u_scheduler.g_lane[k].g_entry[e].u_entry_gate``
+     - ``top_scheduler``
+     - ``dsp_clk``
+     - 50: ``entry_wake``, ``entry_leaf``, ``entry_length``
+     - reset, or ``push`` for lane k with ``write_index`` = e
+     - of a push into the entry, and reset
+   * - ``u_scheduler.g_lane[k].u_end_gate``
+     - ``top_scheduler``
+     - ``dsp_clk``
+     - 32: ``end_time``
+     - reset, or ``push`` for lane k
+     - of a push into lane k's queue, and reset
+   * - ``u_scheduler.u_offset_gate``
+     - ``top_scheduler``
+     - ``dsp_clk``
+     - 32: ``offset_q``
+     - reset or ``align``
+     - of an alignment, and reset
+   * - ``u_event_pipe<k>.g_stage[s].u_stage_gate``
+     - ``top_event_pipe``
+     - ``dsp_clk``
+     - 18: ``leaf_q``, ``length_q``
+     - reset, or the start event entering the stage (``start_in`` for stage
+       0, ``start_q[s-1]`` after it)
+     - of the slot's start event at the stage, once a slot, and reset
+   * - ``u_grant_decoder.u_first_gate``
+     - ``top_grant_decoder``
+     - ``dsp_clk``
+     - 31: ``first``
+     - reset, or ``word_valid`` with bit 31 of the word
+     - in which a first word is taken, and reset
+   * - ``u_grant_decoder.u_command_gate``
+     - ``top_grant_decoder``
+     - ``dsp_clk``
+     - 88: ``command_`` fields
+     - reset or ``complete``
+     - d of every command (see "Decoder"), and reset
+   * - ``u_grant_decoder.u_check_gate``
+     - ``top_grant_decoder``
+     - ``dsp_clk``
+     - 154: ``check_`` fields
+     - reset or ``command_valid``
+     - d + 1 of every command, and reset
+   * - ``u_grant_decoder.u_push_gate``
+     - ``top_grant_decoder``
+     - ``dsp_clk``
+     - 117: ``push_lane``, ``push_leaf``, ``push_length``, ``push_wake``,
+       ``push_end``, ``align_time``
+     - reset or ``check_valid``
+     - d + 2 of every command, and reset
+   * - ``u_grant_ingress.u_read_gate``
+     - ``top_grant_ingress``
+     - ``dsp_clk``
+     - 32: ``word_q``
+     - reset or ``take``
+     - in which the ``dsp_clk`` side reads a FIFO word, and reset
+   * - ``u_grant_ingress.g_word[i].u_word_gate``
+     - ``top_grant_ingress``
+     - ``mac_clk``
+     - 32: ``memory[i]``
+     - ``push`` with ``write_pointer[2:0]`` = i
+     - in which ``gnt_valid`` and ``gnt_ready`` write word i
+   * - ``u_ring_node.u_holding_gate``
+     - ``top_ring_node``
+     - ``ring_clk``
+     - 64: ``holding``, with its byte enables
+     - reset, or a ring write to a setting byte
+     - of every such write, and reset
+   * - ``u_ring_node.u_field_gate``
+     - ``top_ring_node``
+     - ``ring_clk``
+     - 141: ``lane_q``, ``cmd_q``, ``addr_q``, ``wdata_q``, with their
+       enables
+     - reset, or a ring write to an access field
+     - of every such write, and reset (the fields are cleared in reset)
+
+These are 120 gates, which drive 5,971 of the top's 8,340 registers: 5,510 on
+``dsp_clk``, 256 on ``mac_clk`` and 205 on ``ring_clk``. A bank gate replaces
+the bank's hold multiplexers, except for the holding bytes and the access
+fields, which keep their byte enables behind one gate each. Every enable
+holds, for each register, the condition on which it loaded before, and an
+assertion beside each gate checks this in every simulation.
+
+Three banks loaded in every cycle before and are now loaded only when their
+value will be read, because nothing reads them at other times. The store
+writes its registered writeback word only in a cycle with ``wb_q_valid``, the
+lane takes ``seed_data`` only with ``seed_valid`` and the access stage takes a
+store's result only with its ``acc_rdata_valid``, and the lane and the leaf
+store take ``slot_leaf`` and ``slot_length`` only with ``slot_start``
+(*Interface*, "Lane ports"). Between those cycles the lane pins hold the last
+word instead of following the SRAM output or the scheduler.
+
+Reset and shift mode
+~~~~~~~~~~~~~~~~~~~~
+
+Every register resets synchronously and needs clock edges to do so. A bank
+gate's enable therefore holds its unit's reset, and the gate is open in every
+cycle of that reset. Every load of a domain's reset leaves it in the same cycle
+(see "Resets"), and a bank without a reset of its own is read only with a
+valid that is reset, so no gate needs to stay open after the reset. Two gates
+differ:
+
+- The SRAM gate has no reset term. The SRAM holds no reset state, and an
+  edge with the chip enable low leaves it unchanged.
+- The FIFO word gates stay closed during a ``mac_clk`` reset. The words have
+  no reset, and the ``dsp_clk`` side can still read words written before the
+  reset until it sees the flush request. A reset term would overwrite them
+  with whatever ``gnt_data`` shows.
+
+In shift mode ``test_mode`` is 1 and every gate passes ``scan_clk``.
+
+Access order and seed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The access order, the seed load and the writeback timing at the lanes' ports
+are unchanged. The arbiter, its state and the read stage stay on the ungated
+clock and decide in every cycle as before. The SRAM gate takes the chip enable
+of the same cycle, so it passes the edge that ends every cycle in which the
+SRAM is selected and no access is lost. A registered enable would open a cycle
+late and lose seed word 0 and writeback word 0. With the chip enable low the
+SRAM's output holds, with or without an edge, so the gated SRAM gives the same
+read data in every cycle in which it is read. The seed word, the writeback
+word, the flags and the event stages load in exactly the cycles whose values
+are used. Every SRAM access therefore falls in the same cycle, the seed words
+reach the lane pins with ``seed_valid`` in cycles 3 to 6 after ``slot_start``
+(at most 12 cycles to the lane holding all four), and a writeback word is
+written in the cycle after it reaches the ``wb_`` pins.
+
+Not gated
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - reason
+   * - access stages' result words and lane flags (576)
+     - They clear by loading 0 in the cycle after a word passes. Gated on the
+       stage's done, a stage would keep an older word and OR it into the next
+       read of another lane.
+   * - cycle counter, timebase, slot counters, reset distribution, output
+       registers, ring stage and ring return
+     - they load in every cycle, where a gate only adds logic
+   * - regional gates' enable registers and synchronizers
+     - they control the lanes' gates
+   * - the scheduler's current slot, ``slot_leaf`` and ``slot_length`` (18 a
+       lane)
+     - Their load condition is the queue head's compare with the cycle
+       counter, the top's longest path, which a gate enable higher in the
+       tree could not take.
+   * - the crossings' words in the ring node: status snapshot (256 on each
+       side), access result (128) and settings (64 on each side)
+     - their load conditions lie inside the shared crossing modules
+       (``status_crossing``, ``access_crossing``, ``cfg_crossing``)
+   * - control registers and counters under 16 bits
+     - a gate costs more than their multiplexers
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate sits higher in the tree than the registers that it drives, so its
+enable, launched at a register at the end of the tree, loses the difference of
+their insertions. Most enables are a register or a register through one to
+three gates. The deeper ones are the SRAM gate's (the arbiter's decision, about
+nine levels, about 820 ps against about 1,280 ps required at the slow
+corner), the FIFO read gate's (``take``, through the synchronized pointer
+compare and the decoder's ready), the decoder's command gate (``complete``)
+and, on ``mac_clk``, the FIFO word gates, whose ``gnt_valid`` arrives up to
+1.28 ns into the 2.56 ns cycle. The SRAM gate's enable takes the chip enable's
+crossing rule, because both read the ring node's access fields.
+
 Resets
 ------
 
@@ -455,6 +680,58 @@ queue head compare (read index, head multiplexer, 32-bit compare, queue
 level) at about 810 ps, so the 32-bit arithmetic of the decoder and the
 counters is not the limit.
 
+With the gates of release 2.0, the sources of commit 9414509 synthesized in the
+same way, with the lane views of release 1.1, came to 23,086 cells besides the
+16 macros, 8,340 of them registers and 128 of them ICG cells (the 120 gates of
+"Clock gates" and the 8 regional gates). By the synthesis estimate of the
+layout every path met 941 ps, with no margin, and the gating checks were not
+reported on their own. By ``scripts/unit_cells.py`` the hold multiplexers fell
+from 4,441 to 1,827.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - cells, release 1.1
+     - cells, release 2.0
+   * - ``u_leaf_store0`` to ``7``
+     - 2,832
+     - 9,189
+     - 8,962
+   * - ``u_scheduler``
+     - 2,305
+     - 8,943
+     - 5,185
+   * - ``u_ring_node``
+     - 905
+     - 2,913
+     - 2,864
+   * - ``u_access_stage0`` to ``3``
+     - 584
+     - 1,612
+     - 1,810
+   * - ``u_grant_decoder``
+     - 460
+     - 2,097
+     - 1,566
+   * - ``u_event_pipe0`` to ``7``
+     - 672
+     - 1,353
+     - 1,405
+   * - ``u_grant_ingress``
+     - 342
+     - 1,184
+     - 608
+   * - the other units and shared logic
+     - 240
+     - 700
+     - 686
+   * - top's own logic
+     - 8,340
+     - 27,991
+     - 23,086
+
 Verification
 ------------
 
@@ -473,3 +750,13 @@ ran in the two-state and the four-state simulator, and no control output was
 unknown after reset. Not checked: scan shift, the clock multiplexers and gates
 beyond behavioural models of the kit cells, register access over the real
 ring, and timing after layout.
+
+With the gates of release 2.0, the locked top testbench passes its twelve runs
+unchanged, with the assertion beside each gate active in every run. The run
+``test=single_burst`` writes complementary patterns to words 252 and 253 of
+every lane and reads word 253 of lane 0 right after word 252 of lane 7, so a
+result word held in an access stage would show in the read. A trial with the
+ring request term taken out of a flag gate's enable failed ``test=late_burst``
+on that gate's assertion at the ring's flag clear. Not checked for the gates:
+gate-level simulation, the gating checks after layout, and scan shift through
+them.
