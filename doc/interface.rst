@@ -208,7 +208,7 @@ an override.
      - 131
      - dsp_clk
      - north
-     - seed words from the leaf store, index and data valid with
+     - seed words from the leaf store, index and data valid only with
        ``seed_valid``
    * - ``wb_valid``, ``wb_index[1:0]``, ``wb_leaf[5:0]``, ``wb_data[127:0]``
      - out
@@ -565,8 +565,9 @@ of the bank loads, and in every cycle of the reset of its unit, because the
 registers reset synchronously. Ports see the gates only in the words that are
 valid with a strobe, which hold their last value between strobes:
 
-- ``seed_index`` and ``seed_data`` at a lane change only with ``seed_valid``,
-  and ``slot_leaf`` and ``slot_length`` only with ``slot_start``.
+- ``seed_data`` at a lane changes only in a cycle with ``seed_valid`` or with
+  a ring access result of its store, and ``slot_leaf`` and ``slot_length``
+  only with ``slot_start``.
 - The leaf store takes ``wb_index``, ``wb_leaf`` and ``wb_data`` only in a
   cycle with ``wb_valid``.
 

@@ -35,8 +35,8 @@ module top_event_pipe (
         end
     end
 
-    // Leaf and length are read only with slot_start, so each stage loads them
-    // only with the start event that it passes on.
+    // Leaf and length are read only with slot_start. Each stage loads them
+    // with the start event that it passes on and holds them otherwise.
     wire [STAGES-1:0] stage_load = {start_q[STAGES-2:0], start_in};
     wire [6*STAGES+5:0]   leaf_chain;
     wire [12*STAGES+11:0] length_chain;

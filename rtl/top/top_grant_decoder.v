@@ -94,7 +94,7 @@ module top_grant_decoder (
             have_first <= is_first;
     end
 
-    // a first word is always taken, so its load needs no ready
+    // a first word is taken whatever the ready
     wire first_load = take && is_first;
     wire first_gate_enable = !rst_n || (word_valid && is_first);
     wire first_clk;

@@ -63,7 +63,7 @@ module top_leaf_store #(
             wb_q_valid <= wb_valid;
     end
 
-    // the word is read only with wb_q_valid, so it loads only with wb_valid
+    // loaded only with wb_valid, because it is read only with wb_q_valid
     wire writeback_gate_enable = !rst_n || wb_valid;
     wire writeback_clk;
 
@@ -269,8 +269,8 @@ module top_leaf_store #(
         seed_index <= read_index;
     end
 
-    // the word is read only with seed_valid or acc_rdata_valid, so it loads
-    // only in the read stage of a seed or an access
+    // loaded only in the read stage of a seed or an access, because it is
+    // read only with seed_valid or acc_rdata_valid
     wire seed_gate_enable = !rst_n || read_seed || read_access;
     wire seed_clk;
 

@@ -173,8 +173,7 @@ module top_ring_node #(
     wire [15:0] wdata_write = is_wdata ? 16'h0001 << address[3:0] : 16'h0000;
     integer wdata_byte;
 
-    // one gate for the fields, which keep their own enables; a ring reset
-    // opens it for the clear
+    // one gate for the fields, which keep their own enables
     wire field_write = write_ok && (is_lane || is_cmd || is_addr || is_wdata);
     wire field_gate_enable = !ring_rst_n || field_write;
     wire field_clk;
