@@ -164,6 +164,7 @@ module heron_bmrx (
     );
 
     top_grant_ingress u_grant_ingress (
+        .test_mode(test_mode),
         .mac_clk(mac_clk_root),
         .mac_rst_n(ingress_mac_rst_n),
         .gnt_data(gnt_data),
@@ -180,6 +181,7 @@ module heron_bmrx (
     top_grant_decoder u_grant_decoder (
         .clk(dsp_clk_root),
         .rst_n(scheduler_rst_n),
+        .test_mode(test_mode),
         .flush(grant_flush),
         .word(grant_word),
         .word_valid(grant_word_valid),
@@ -208,6 +210,7 @@ module heron_bmrx (
     top_scheduler u_scheduler (
         .clk(dsp_clk_root),
         .rst_n(scheduler_rst_n),
+        .test_mode(test_mode),
         .push(push),
         .push_lane(push_lane),
         .push_leaf(push_leaf),
@@ -233,6 +236,7 @@ module heron_bmrx (
 
     // ring: top node, lanes 0 to 7, output register
     top_ring_node u_ring_node (
+        .test_mode(test_mode),
         .ring_clk(ring_clk_root),
         .ring_rst_n(ring_node_ring_rst_n),
         .dsp_clk(dsp_clk_root),
@@ -359,6 +363,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe0 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[0]),
+        .test_mode(test_mode),
         .start_in(event_start[0]),
         .end_in(event_end[0]),
         .wake_in(event_wake[0]),
@@ -377,6 +382,7 @@ module heron_bmrx (
     ) u_leaf_store0 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[0]),
+        .test_mode(test_mode),
         .slot_start(slot_start[0]),
         .slot_leaf(slot_leaf[5:0]),
         .seed_valid(seed_valid[0]),
@@ -455,6 +461,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe1 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[1]),
+        .test_mode(test_mode),
         .start_in(event_start[1]),
         .end_in(event_end[1]),
         .wake_in(event_wake[1]),
@@ -473,6 +480,7 @@ module heron_bmrx (
     ) u_leaf_store1 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[1]),
+        .test_mode(test_mode),
         .slot_start(slot_start[1]),
         .slot_leaf(slot_leaf[11:6]),
         .seed_valid(seed_valid[1]),
@@ -551,6 +559,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe2 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[2]),
+        .test_mode(test_mode),
         .start_in(event_start[2]),
         .end_in(event_end[2]),
         .wake_in(event_wake[2]),
@@ -569,6 +578,7 @@ module heron_bmrx (
     ) u_leaf_store2 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[2]),
+        .test_mode(test_mode),
         .slot_start(slot_start[2]),
         .slot_leaf(slot_leaf[17:12]),
         .seed_valid(seed_valid[2]),
@@ -647,6 +657,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe3 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[3]),
+        .test_mode(test_mode),
         .start_in(event_start[3]),
         .end_in(event_end[3]),
         .wake_in(event_wake[3]),
@@ -665,6 +676,7 @@ module heron_bmrx (
     ) u_leaf_store3 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[3]),
+        .test_mode(test_mode),
         .slot_start(slot_start[3]),
         .slot_leaf(slot_leaf[23:18]),
         .seed_valid(seed_valid[3]),
@@ -743,6 +755,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe4 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[4]),
+        .test_mode(test_mode),
         .start_in(event_start[4]),
         .end_in(event_end[4]),
         .wake_in(event_wake[4]),
@@ -761,6 +774,7 @@ module heron_bmrx (
     ) u_leaf_store4 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[4]),
+        .test_mode(test_mode),
         .slot_start(slot_start[4]),
         .slot_leaf(slot_leaf[29:24]),
         .seed_valid(seed_valid[4]),
@@ -839,6 +853,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe5 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[5]),
+        .test_mode(test_mode),
         .start_in(event_start[5]),
         .end_in(event_end[5]),
         .wake_in(event_wake[5]),
@@ -857,6 +872,7 @@ module heron_bmrx (
     ) u_leaf_store5 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[5]),
+        .test_mode(test_mode),
         .slot_start(slot_start[5]),
         .slot_leaf(slot_leaf[35:30]),
         .seed_valid(seed_valid[5]),
@@ -935,6 +951,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe6 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[6]),
+        .test_mode(test_mode),
         .start_in(event_start[6]),
         .end_in(event_end[6]),
         .wake_in(event_wake[6]),
@@ -953,6 +970,7 @@ module heron_bmrx (
     ) u_leaf_store6 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[6]),
+        .test_mode(test_mode),
         .slot_start(slot_start[6]),
         .slot_leaf(slot_leaf[41:36]),
         .seed_valid(seed_valid[6]),
@@ -1031,6 +1049,7 @@ module heron_bmrx (
     top_event_pipe u_event_pipe7 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[7]),
+        .test_mode(test_mode),
         .start_in(event_start[7]),
         .end_in(event_end[7]),
         .wake_in(event_wake[7]),
@@ -1049,6 +1068,7 @@ module heron_bmrx (
     ) u_leaf_store7 (
         .clk(dsp_clk_root),
         .rst_n(column_rst_n[7]),
+        .test_mode(test_mode),
         .slot_start(slot_start[7]),
         .slot_leaf(slot_leaf[47:42]),
         .seed_valid(seed_valid[7]),
