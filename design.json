@@ -5,6 +5,7 @@
     "rtl/common/bmrx_reset_sync.v",
     "rtl/common/bmrx_clock_mux.v",
     "rtl/common/bmrx_clock_gate.v",
+    "rtl/common/bmrx_clock_gate_lvt.v",
     "rtl/common/bmrx_sram_256x128.v",
     "rtl/common/ring_stage.v",
     "rtl/common/cfg_crossing.v",
