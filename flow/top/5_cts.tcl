@@ -42,12 +42,17 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -max_skew 40
 
-# each SRAM clock hangs on the root of its own column's register tree, through a buffer beside its gate's clock pin. The SRAM
+# each SRAM clock hangs on the root of its own column's register tree, through a buffer beside the SRAM's gate. The SRAM
 # then takes its clock ahead of the registers that drive its inputs, which covers most of its 50 ps hold;
 # sram_balance.tcl below delays it to no more than the domain's skew allows ahead of the lanes' registers.
 foreach entry $sram_clocks {
-    lassign $entry pin lane
-    lassign [pin_centre $pin] x y
+    lassign $entry pin lane sram_pin
+    lassign [pin_centre $sram_pin] x y
+    # an SRAM's gate stands beside the SRAM's clock pin, and the buffer beside the gate
+    if {$pin ne $sram_pin} {
+        place_fixed [$pin getInst] [expr {$x - 3.0}] $y
+        set x [expr {$x - 3.0}]
+    }
     set name dsp_clk_sram$lane
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
     [$buffer findITerm A] connect [$block findNet [lindex $column_net_names $lane]]

@@ -202,13 +202,16 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # every former sink of the root joins the column buffer over its lane, but for the regional gates, now on the taps,
 # and the SRAM clocks, which are left out of the tree builder's macro tree and hang on the register tree afterwards.
 # An SRAM's clock is the clock pin of the gate in front of it, or the SRAM's own pin where it has none.
-proc gates_sram {gate} {
+proc gated_sram_pin {gate} {
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "fakeram_256x128"} {
-            return 1
+            return $iterm
         }
     }
-    return 0
+    return ""
+}
+proc gates_sram {gate} {
+    return [expr {[gated_sram_pin $gate] ne ""}]
 }
 set regional_gates [lmap gate [dict values $gates] {$gate getName}]
 set column_left [expr {[lindex $tap_x 0] - $pitch / 2.0}]
@@ -219,16 +222,18 @@ foreach iterm $sinks {
     if {[$inst getName] in $regional_gates} {
         continue
     }
+    set sram_pin $iterm
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set sram_pin [gated_sram_pin $inst]
+    }
+    if {$sram_pin ne "" && [[[$sram_pin getInst] getMaster] getName] eq "fakeram_256x128"} {
+        lassign [pin_centre $sram_pin] x y
+        set lane [expr {min(7, max(0, int(floor(($x - $column_left) / $pitch))))}]
+        lappend sram_clocks [list $iterm $lane $sram_pin]
+        continue
+    }
     lassign [pin_centre $iterm] x y
     set lane [expr {min(7, max(0, int(floor(($x - $column_left) / $pitch))))}]
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        lappend sram_clocks [list $iterm $lane]
-        continue
-    }
-    if {[string match ICG* [[$inst getMaster] getName]] && [gates_sram $inst]} {
-        lappend sram_clocks [list $iterm $lane]
-        continue
-    }
     $iterm connect [lindex $column_nets $lane]
     lset moved $lane [expr {[lindex $moved $lane] + 1}]
 }
