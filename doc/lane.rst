@@ -639,8 +639,10 @@ the cycle after ``dsp_rst_n`` falls at the pins to the cycle after it rises.
 These are exactly the cycles in which the registers behind the gates reset,
 because they reset from the registered ``dsp_rst_n`` (see "Resets"). The ring
 node's gate takes ``ring_rst_n`` in the same way. Every gate's test enable is
-``scan_en``, so every gate is open in shift mode. No gate is enabled by the
-lane being idle, which is the top's regional gate's task.
+``scan_en``, so every gate is open in shift mode. In a capture cycle
+``scan_en`` is 0 and each gate follows its enable as the chains left it. No
+gate is enabled by the lane being idle, which is the top's regional gate's
+task.
 
 .. list-table::
    :header-rows: 1
@@ -673,20 +675,35 @@ lane being idle, which is the top's regional gate's task.
      - one cycle a burst
    * - ``u_holding_gate``
      - ``lane_ring_node``
-     - 64: the holding registers, on ``ring_clk``
-     - a ring write to a settings byte
+     - 64: the holding registers, on ``ring_clk``, with their byte enables
+     - a ring write to a settings byte that is not refused
      - the ``ring_clk`` cycle of each such write
 
+Behind the holding gate each holding byte keeps its own enable, which is high
+on the last byte of a complete write frame to the byte's address while
+``COMMIT`` is not pending. The gate's enable is the OR of the eight byte enables, so a write
+loads only its own byte, and a refused write or a frame cut short loads none.
+
 The back end's eleven gates are listed in *Lane back end*, "Clock gates". Of
-the lane's 4,823 registers in synthesis, 2,581 are behind a gate. The enables
-are registers, or a few gates on registers, except that of the status gate,
-whose failure beat compares the 14-bit offset with a constant (about seven
-gate levels). The gates sit higher in the clock tree than the registers that
-launch their enables, so an enable path loses up to about 200 ps against a
-register path. In the lane's synthesis, timed at the slow corner with ideal
-clocks, every enable meets its gate with at least 369 ps to spare. The latest
-is the reset term, at about 495 ps through the reset's fan-out, so each gate
-keeps about 170 ps after the tree's loss.
+the lane's 4,823 registers in synthesis, 2,581 are behind a gate.
+
+Each gate is placed at the centre of the registers that it drives and is
+copied for each cluster where those spread more than 30 um in either
+direction. The tree builder builds the tree below each gate first and then
+the lane's tree above it, in which the gate's clock pin is a sink with the
+latency of its own tree, so the gated registers are balanced against the
+ungated ones (``flow/common/clock_gates.tcl``).
+
+The enables are registers, or a few gates on registers, except that of the
+status gate, whose failure beat compares the 14-bit offset with a constant
+(about seven gate levels). The gates sit higher in the clock tree than the
+registers that launch their enables, so an enable path loses up to about
+200 ps against a register path. In the lane's synthesis, timed at the slow
+corner with ideal clocks, every enable meets its gate with at least 369 ps to
+spare. The latest is the reset term, at about 495 ps through the reset's
+fan-out, so each gate keeps about 170 ps after the tree's loss. Sign-off's
+slack check times every gating check on the routed lane with propagated
+clocks.
 
 The lane's port behaviour is that of release 1.1 in every cycle: the symbol
 and writeback outputs, ``busy``, ``cfg_pending`` and the ring, the seed load

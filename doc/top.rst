@@ -358,10 +358,12 @@ Clock gates
 A register bank of 16 bits or more that loads only under one condition is
 clocked through an ICG cell behind ``bmrx_clock_gate`` instead of holding its
 value through multiplexers. Each leaf store also clocks its SRAM through such a
-gate. A gate is clocked by its domain's root after the scan clock multiplexer,
-takes its enable from that domain, and has ``test_mode`` on its test enable, so
-every gate passes the clock in shift mode. Synthesis inserts no gates of its
-own, and the regional gates, their enable logic and the trunk are not gated.
+gate. A gate takes the clock of its domain after the scan clock multiplexer and
+its enable from that domain, and has ``test_mode`` on its test enable, so every
+gate passes the clock in shift mode and in capture. Synthesis inserts no gates
+of its own, and the regional gates, their enable logic and the trunk are not
+gated. Where each gate sits in the clock tree is given in "Placement in the
+tree".
 
 The table lists every gate, with k the lane (0 to 7), e the queue entry (0 to
 3), s the event stage (0 to 3) and i the FIFO word (0 to 7). "Reset" is the
@@ -476,7 +478,8 @@ reset of the unit, the same register that resets the bank's own registers.
      - 141: ``lane_q``, ``cmd_q``, ``addr_q``, ``wdata_q``, with their
        enables
      - reset, or a ring write to an access field
-     - of every such write, and reset (the fields are cleared in reset)
+     - of every such write, and reset (in a ring reset the fields are cleared
+       only once no access runs on the ``dsp_clk`` side, as in release 1.1)
 
 These are 120 gates, which drive 5,971 of the top's 8,340 registers: 5,510 on
 ``dsp_clk``, 256 on ``mac_clk`` and 205 on ``ring_clk``. A bank gate replaces
@@ -511,7 +514,18 @@ differ:
   reset until it sees the flush request. A reset term would overwrite them
   with whatever ``gnt_data`` shows.
 
-In shift mode ``test_mode`` is 1 and every gate passes ``scan_clk``.
+In shift mode ``test_mode`` is 1 and every gate passes ``scan_clk``. It stays 1
+in a capture cycle, so every gate of the top passes the capture edge whatever
+its enable.
+
+The field gate is open in every cycle of a ring reset, so the access fields
+behave as in release 1.1. They are cleared by ``access_clear`` of
+``access_crossing``, which rises in a ring reset only after the request has
+been low for three ``ring_clk`` cycles and the synchronized ``dsp_clk`` busy
+is low. An access that the ``dsp_clk`` side is serving therefore keeps its
+fields to the end, and an access that it has not taken, such as one waiting
+through a ``dsp_rst_n``, is dropped with them (*Interface*, "Reset behaviour
+of the ring").
 
 Access order and seed timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -559,6 +573,23 @@ Not gated
    * - control registers and counters under 16 bits
      - a gate costs more than their multiplexers
 
+Placement in the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+Each bank gate is placed at the centre of the registers that it drives. Where
+those registers spread more than 80 um in either direction, the gate is copied
+for each cluster, with the same clock and enable. The tree builder builds each
+gate's own tree first and then the tree above it, in which the gate's clock
+pin is a sink with the latency of its own tree, so the gated registers are
+balanced against the rest. A ``dsp_clk`` bank gate therefore hangs on the
+register tree of its lane column below the tap, and a ``mac_clk`` or
+``ring_clk`` gate on that clock's tree.
+
+Each SRAM gate stands beside its SRAM's clock pin and hangs on the root of its
+column's register tree through a buffer of its own, where the SRAM's clock
+pin hung in release 1.1. The scripts are ``flow/common/clock_gates.tcl``,
+``flow/top/trunk.tcl`` and ``flow/top/5_cts.tcl``.
+
 Enable timing
 ~~~~~~~~~~~~~
 
@@ -566,12 +597,16 @@ A gate sits higher in the tree than the registers that it drives, so its
 enable, launched at a register at the end of the tree, loses the difference of
 their insertions. Most enables are a register or a register through one to
 three gates. The deeper ones are the SRAM gate's (the arbiter's decision, about
-nine levels, about 820 ps against about 1,280 ps required at the slow
-corner), the FIFO read gate's (``take``, through the synchronized pointer
+nine levels), the FIFO read gate's (``take``, through the synchronized pointer
 compare and the decoder's ready), the decoder's command gate (``complete``)
 and, on ``mac_clk``, the FIFO word gates, whose ``gnt_valid`` arrives up to
-1.28 ns into the 2.56 ns cycle. The SRAM gate's enable takes the chip enable's
-crossing rule, because both read the ring node's access fields.
+1.28 ns into the 2.56 ns cycle. The SRAM gate's enable is estimated to
+arrive at about 820 ps at the slow corner, counted from the clock root with
+the launching register's insertion of about 540 ps, against about 1,280 ps
+required at a gate on the column root. The SRAM gate's enable takes the chip
+enable's crossing rule, because both read the ring node's access fields.
+Sign-off's slack check times every gating check with propagated clocks and no
+exception, and it is the check that these paths must pass.
 
 Resets
 ------
