@@ -71,8 +71,8 @@ Top-level ports
      - in
      - 1
      - static
-     - 1 selects ``scan_clk`` on every clock tree and opens every
-       clock gate
+     - 1 selects ``scan_clk`` on every clock tree and opens the top's
+       clock gates (the lanes' gates open on ``scan_en``)
    * - ``scan_en``
      - in
      - 1
@@ -135,6 +135,8 @@ Top-level ports
      - register ring output
 
 ``test_mode`` and ``scan_en`` are 0 in the functional mode and 1 in shift mode.
+A capture cycle has ``test_mode`` at 1 and ``scan_en`` at 0 (*Specification*,
+"Clocks and modes").
 The sample ports of lane k connect straight to the sample pins of ``u_lane<k>``
 and the lane's scan ports straight to ``scan_in``/``scan_out`` bits 2k and
 2k+1.
@@ -851,7 +853,9 @@ rise no later than that of the node before it on the ring.
        ``ACC_RDATA`` reads 0 until the next access ends. The access registers
        return to 0, except while an access that was started before the reset
        is still running on the ``dsp_clk`` side. That access ends normally and
-       keeps its registers, and ``ACC_GO`` reads busy until it has ended.
+       keeps its registers, and ``ACC_GO`` reads busy until it has ended. An
+       access that the ``dsp_clk`` side has not taken, such as one that waits
+       through a ``dsp_rst_n``, is dropped, and its registers return to 0.
    * - ``dsp_rst_n``
      - The node's ``dsp_clk`` copy of the settings returns to the defaults
        during the reset. The committed set is then sent again by itself, so
@@ -859,7 +863,7 @@ rise no later than that of the node before it on the ring.
        served after the reset ends. An indirect access that the leaf store
        had not finished is issued again after the reset, so a write or a
        clear can be done twice. An access started during the reset waits
-       until the reset ends.
+       until the reset ends, unless a ring reset drops it first.
 
 Register map of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
