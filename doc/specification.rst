@@ -407,13 +407,23 @@ every second ``dsp_clk`` cycle, so every ``dsp_clk`` register stays on one
 tree. Paths between registers loaded on that enable are still timed in one
 cycle.
 
-=========  =============  ===========  ===============================================
-mode       ``test_mode``  ``scan_en``  clocks
-=========  =============  ===========  ===============================================
-``func``   0              0            functional clocks
-``shift``  1              1            ``scan_clk`` on every register through its own
-                                       tree, every regional gate open
-=========  =============  ===========  ===============================================
+===========  =============  ===========  ===============================================
+mode         ``test_mode``  ``scan_en``  clocks
+===========  =============  ===========  ===============================================
+``func``     0              0            functional clocks
+``shift``    1              1            ``scan_clk`` on every register through its own
+                                         tree, every clock gate open
+``capture``  1              0            ``scan_clk`` on every register, the top's gates
+                                         open, the lanes' gates on their enables
+===========  =============  ===========  ===============================================
+
+A capture cycle is a cycle of ``scan_clk`` with ``scan_en`` low between two
+shifts. The top's gates (the regional gates, the bank gates and the SRAM gates)
+take ``test_mode`` on their test enable, so they pass every capture edge and
+their enable logic is not observed in capture. The lanes' gates take
+``scan_en``, so each passes the capture edge only if its enable, as the chains
+left the registers that drive it, is 1. Capture simulation and test
+generation must model both.
 
 Clock structure
 ---------------
@@ -496,6 +506,8 @@ margin to the 600 ps insertion limit                               60
 spread at the lane pins                                            25 or less
 skew within a lane tree                                            75 or less
 skew across the domain                                             100 or less
+bank gate stage in a lane tree (LVT ICG), part of the 200          35
+bank or SRAM gate stage in the top's register tree (SLVT ICG)      28
 =================================================================  ==========
 
 The trunk runs about 880 um from the corner to every tap: about 80 um north
@@ -511,6 +523,20 @@ The spread at the lane pins adds to a lane's own skew when two lanes are
 compared, so each lane tree is built to 75 ps. That keeps the domain within
 100 ps and meets the 80 ps limit within a lane with 5 ps to spare. The top's
 register tree is balanced to the mean arrival at the lanes' registers.
+
+A bank gate adds one cell stage between the tree above it and its registers.
+The tree builder balances through it, so the ungated registers are delayed to
+match, and the stage falls inside the lane's 200 ps and inside the top's
+register tree, which follows the lanes. An SRAM gate sits in front of its
+SRAM's clock pin, whose lead on the registers is set after the tree is built.
+The gate delays are the CLK to GCLK rise delays of ``ICGx2_ASAP7_75t_L`` in
+``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib`` and ``ICGx2_ASAP7_75t_SL`` in
+``asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib``, read at an input transition of
+40 ps and a load of 5.76 fF (the fourth transition and the third load of the
+7 x 7 table): 34.6 ps and 27.6 ps. At FF the same point reads 18.2 ps and
+15.6 ps, and at SS the fall delays differ from the rise delays by at most
+1.1 ps. Where a lane tree cannot absorb the whole stage, the rest comes from
+the 60 ps margin, which holds 33 ps after the derate.
 
 Port timing
 -----------
@@ -752,31 +778,31 @@ Area
      - built
    * - cells in a lane
      - 27,000 (``EQ_TAPS`` = 5)
-     - 27,551 (``EQ_TAPS`` = 3)
+     - 26,942 (``EQ_TAPS`` = 3)
    * - cells of the top's own logic
      - 14,000 (the units add to 14,400)
-     - 27,991
+     - 23,083
    * - cells in the block
      - 8 x 27,000 + 14,000 = 230,000
-     - 8 x 27,551 + 27,991 = 248,399
+     - 8 x 26,942 + 23,083 = 238,619
    * - cell area of a lane, after scan, tree and repair
      - 3,700 um2
-     - 4,676 um2 routed
+     - 4,676 um2 routed (release 1.1)
    * - SRAMs, 16.72 x 84 um each
      - 8 x 1,404 = 11,236 um2
      - the same
    * - die
      - 850 x 170 um
-     - 959.04 x 183.60 um
+     - 959.04 x 183.60 um (release 1.1)
 
-The cell counts are those of the synthesized netlists of the release run of
-``make signoff`` from a clean checkout of commit 30094a1
-(``build/lane/1_synth.v`` and ``build/top/1_synth.v``, 2026-12-20). The
-lane's cell area is that of its sign-off run of 20:21 and the die is given in
-*Floorplan and clocking* (floorplan.rst). The top's count includes a tie cell
-and the two buffers that drive ``scan_out[16]`` and ``scan_out[17]`` low
-until the chains are stitched, which sign-off's ``size`` check leaves out
-(27,988 in the top's sign-off run of 20:35).
+The cell counts are those of release 2.0's synthesis, the netlists
+``build/lane/1_synth.v`` and ``build/top/1_synth.v`` of the sources of commit
+6e90b9b (synthesis of 19:00 and 19:06 on 2026-12-21). The lane's cell area is
+release 1.1's, from its sign-off run of 20:21, and the die is release 1.1's,
+given in *Floorplan and clocking* (floorplan.rst). The top's count includes a
+tie cell and the two buffers that drive ``scan_out[16]`` and ``scan_out[17]``
+low until the chains are stitched, which sign-off's ``size`` check leaves
+out.
 
 ``scripts/unit_cells.py`` counts each unit from a synthesized netlist.
 Registers and the cells kept by name carry their unit in their instance name.
@@ -796,25 +822,32 @@ register holding its own value, so that the equivalence and sign-off checks
 can pair registers by name (``tools/README.rst``). A register that feeds
 another register, a port or a macro pin therefore takes an inverter after it.
 A register with a load enable takes a multiplexer that holds its value,
-because the kit has no enable flip-flop and synthesis inserts no clock gates.
+because the kit has no enable flip-flop, unless its bank is clocked through one
+of the clock gates that the RTL places. Synthesis inserts no clock gates of its
+own.
 Scan adds nothing to these counts, because every flip-flop is swapped for a
 scan flip-flop one for one after the floorplan.
 
-=====  =========  ================  =================  ===========  ======
-level  registers  output inverters  hold multiplexers  other logic  cells
-=====  =========  ================  =================  ===========  ======
-lane   4,802      2,524             1,478              18,747       27,551
-top    8,340      7,024             4,441              8,186        27,991
-=====  =========  ================  =================  ===========  ======
+=====  =======  =========  ================  =================  ===========  ======
+level  release  registers  output inverters  hold multiplexers  other logic  cells
+=====  =======  =========  ================  =================  ===========  ======
+lane   1.0      4,802      2,524             1,478              18,747       27,551
+lane   2.0      4,823      2,037             816                19,266       26,942
+top    1.0      8,340      7,024             4,441              8,186        27,991
+top    2.0      8,340      4,826             1,827              8,090        23,083
+=====  =======  =========  ================  =================  ===========  ======
 
-These are the counts of release 1.0's synthesis. Release 1.1 adds one lane
-register (``u_acquisition.u_peak.late``), 4,803 in all, which joins chain
-2k + 1, and its ECO adds 262 cells to the routed lane and removes 131
-(``runs/012-late-preamble-eco.rst``).
+The rows of release 2.0 are counted from its synthesis as above, and those of
+release 1.0 from the release run of ``make signoff`` at commit 30094a1
+(2026-12-20). Release 1.1 was built from 1.0's netlists with one lane register
+more (``u_acquisition.u_peak.late``) and an ECO of 262 cells added and 131
+removed in the routed lane (``runs/012-late-preamble-eco.rst``). The 16 ICG
+cells of a lane and the 128 of the top (120 bank and SRAM gates, 8 regional
+gates) count as other logic.
 
 In the top, the registers with their inverters and hold multiplexers make
-19,805 of the 27,991 cells. In the lane the arithmetic dominates, and about
-half of its registers feed logic that absorbs the inversion.
+14,993 of the 23,083 cells. In the lane the arithmetic dominates, and more
+than half of its registers feed logic that absorbs the inversion.
 
 Synthesis aims at 941 ps at the slow corner. The sources of commit ea3cc51
 synthesized with its script and an empty constraint file (runs of 17:09 and
@@ -831,7 +864,8 @@ for the top's own netlist, and the size check fails above 1.5 times those,
 81,000 and 42,000. The locked figures are twice the estimates on purpose.
 They bar gross growth and are not the estimate, because the synthesis
 settings alone can move a count by up to half (the output inverters and hold
-multiplexers are 41% of the top). The estimates of this section are the ones
+multiplexers are 29% of the top in release 2.0, and were 41% in release
+1.0). The estimates of this section are the ones
 to compare a count with.
 
 Floorplan
@@ -869,6 +903,12 @@ sign-off as its sources. The top's mesh on M8 and M9 drops to the lanes' M5
 straps and to the SRAMs' M4 rails. Each SRAM counts 2 mW. The logic's power
 comes from the sustained workload run of the testbench.
 
+The power of releases 1.1 and 2.0 at TT, for the lane, the top's own cells,
+the SRAMs and the block, with release 2.0's goals, is tabled in
+*Integration*, "Power", and in *Releases*, "Release 2.0". Release 1.1's
+figures by unit and by group (clock, register, logic, leakage, macro) are in
+``runs/013-power-baseline.rst``.
+
 Layers and threshold voltages
 -----------------------------
 
@@ -878,7 +918,9 @@ for its supply mesh.
 
 SLVT cells may make up at most 25% of the cells, and LVT is unrestricted. The
 trunk buffers, the scan clock multiplexer and the regional gates are SLVT,
-about 60 cells. Other SLVT cells are used only where timing needs them.
+about 60 cells, and so are the top's 120 bank and SRAM gates (``ICGx2``, eight
+of them in front of the SRAMs), about 180 cells in all. The lanes' gates are
+LVT. Other SLVT cells are used only where timing needs them.
 
 Targets
 -------
