@@ -406,3 +406,211 @@ against 0.379 to 3.09).
      - low
      - Corrected.
      - none
+
+Release 2.0
+-----------
+
+Release 2.0 clocks register banks and SRAMs through gates for power (*Lane*,
+*Lane back end*, *Top* and *Interface*, "Clock gates"). P1 to P4 are the
+findings of the review of its plan, which was corrected for each before the
+design began. R1 to R8 are the findings of a second review, made apart from
+the design work from the requirements and the changed documents alone (*Lane*,
+*Lane back end*, *Top*, *Interface* and parts of the *Specification*), with
+nothing simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 8 30 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1 access stages gated
+     - ``top_access_stage`` loads its result word in every cycle as the OR of
+       the word from the east and its own two stores' words, which are 0
+       unless valid, so the word clears in the cycle after it passes. Gated on the stage's done, a stage would keep a word read from
+       lane 7 and OR it into a later read of lane 0, and its lane flags
+       would freeze.
+     - high
+     - Only registers that load under a condition are gated. The access
+       stages' result words and lane flags stay on the ungated clock
+       (*Top*, "Not gated"). Words that loaded in every cycle but are read
+       only with a valid load only with that valid.
+     - * locked top run ``single_burst`` (word 253 of lane 0 read right
+         after word 252 of lane 7)
+       * extra bench ``access_order`` (every result in all 16 bytes)
+   * - P2 SRAM gate enable
+     - The gate must pass the edge that ends an access cycle. A registered
+       copy of the chip enable opens it a cycle late, so seed word 0 is not
+       read and writeback word 0 is not written, and the leaf's next seed
+       is wrong.
+     - medium
+     - The enable is the SRAM's chip enable of the same cycle, about nine
+       levels deep, with the chip enable's crossing rule. Its gating check
+       is timed as it stands (estimated 820 ps against about 1,280 ps at
+       SS), and the plan's register beside each gate does not apply to it.
+     - * locked top runs ``single_burst``, ``same_leaf`` and ``min_gap`` on
+         the final netlist in sign-off's ``gatesim``
+       * the assertion in ``top_leaf_store`` (gate enable high in every
+         cycle with the chip enable high)
+       * sign-off ``slack`` (gating checks) and ``crossings``
+   * - P3 correlators behind the acquisition gate
+     - Delay-line entries 0 to 36 carry the data path and shift in every
+       cycle, and the correlators read 19 of their 32 taps from them. With
+       the gate closed the late half sums would still recompute in every
+       cycle.
+     - medium
+     - The 494 tapped bits are forced to zero while the gate is closed, by a
+       registered copy of the acquiring flag for each entry, kept at the
+       adders' inputs (*Lane*, "Acquisition gate"). Only the gated registers
+       count in the estimate.
+     - * "Release 2.0" run record (acquisition's power by group, before and
+         after)
+       * locked lane runs ``window_edges`` and ``late_arrival``, on the RTL
+         and in sign-off's ``gatesim``
+       * the assertion in ``lane_acquisition``
+   * - P4 top's own power
+     - With the lanes at 14.6 mW and the top's cells unchanged at 16.8 mW,
+       the block comes to about 151 mW and meets 155 mW with no saving at
+       the top's registers, while 22.6 mW of the cut rests on the SRAM's
+       clock pin charge from its typical view alone.
+     - low
+     - The top's own cells have a goal of their own (13.0 mW on the workload
+       run) in the top's sign-off configuration, and the SRAM row is
+       reported apart and marked as an estimate.
+     - * sign-off ``power`` on the top, with the goal on the top's own figure
+       * "Release 2.0" run record
+   * - R1 no power figures
+     - The changed documents give no power figure for either release, so
+       none of the three goals can be checked from them. By hand from the
+       documents the gates stop about 40% of the lane's register clock load,
+       and the block's goal leaves about 25 mW for the eight SRAMs and
+       everything outside the lanes and the top's cells.
+     - high
+     - The figures of both releases at TT, with the goals and the SRAM row
+       marked as an estimate, are tabled in *Integration*, "Power", and in
+       *Releases*, "Release 2.0". Release 1.1's figures by unit and group are
+       in ``runs/013-power-baseline.rst``. *Specification*, "Power", names
+       these places, and the changed documents stay without figures.
+     - * sign-off ``power`` on the lane (``test=bursts``) and the top
+         (``test=workload``) with release 2.0's goals
+       * "Release 2.0" run record, by unit and group before and after
+   * - R2 gate position in the tree
+     - *Top* said that every gate is clocked by its domain's root, while its
+       enable timing placed the SRAM gate at a tap. At the root the SRAM
+       gate's enable keeps about 50 ps before the gate's setup, and if the
+       820 ps were an arrival with ideal clocks it would fail by more than
+       110 ps.
+     - medium
+     - The sentence was wrong. Each bank gate is placed at the centre of
+       its registers and copied for each cluster beyond 30 um in a lane and
+       80 um at the top. Its own tree is built first and then the tree above
+       it, so its registers are balanced against the rest. Each SRAM gate
+       stands beside its SRAM's clock pin on the root of its column's tree,
+       and its 820 ps counts from the clock root with the launch insertion
+       (*Top*, "Placement in the tree", *Lane*, "Clock gates").
+     - * sign-off ``slack``, which times every gating check with propagated
+         clocks and no exception
+       * ``scripts/clock_report.tcl`` on the routed lane and top
+   * - R3 budgets with a gate stage
+     - The insertion budget (340 + 200 + 60 ps) was not revised for an ICG
+       between the lane pin and 2,581 lane registers, in front of 5,510 of
+       the top's ``dsp_clk`` registers and in front of every SRAM. The gate's
+       delay and its place in the tree were not given, and the SRAM's hold
+       padding was sized for an ungated clock pin.
+     - medium
+     - The gate stage is added to *Specification*, "Budgets", from the kit's
+       Liberty: 34.6 ps (LVT) and 27.6 ps (SLVT) at SS, 18.2 and 15.6 ps at
+       FF. The tree builder balances through each gate, so the stage falls
+       inside the trees, and what a lane tree cannot absorb comes from the
+       33 ps left in the margin. The flow's clock report of the lane's first
+       layout of release 2.0 reads 155.0 to 206.8 ps from the pin at SS.
+       The SRAM clock's lead is
+       set after the tree is built, and its hold is not worked out again by
+       hand.
+     - * ``scripts/clock_report.tcl`` (insertion and skew on the routed
+         layouts, gated and ungated sinks not reported apart)
+       * sign-off ``slack`` (hold at FF in both modes) and ``clocks``
+   * - R4 ring reset and the access fields
+     - *Top* said that the access fields are cleared in reset, and
+       *Interface* that an access running on the ``dsp_clk`` side keeps
+       them. Read as *Top* put it, a ring reset during an access of lane 7,
+       or during one that waits through a ``dsp_rst_n``, would clear the
+       fields under the request and lose the write.
+     - medium
+     - No fault. The fields are cleared by ``access_clear``, which rises in
+       a ring reset only after the request has been low for three
+       ``ring_clk`` cycles and the synchronized ``dsp_clk`` busy is low, and
+       the field gate is open in reset. A running access keeps its fields
+       and ends, and an access not yet taken is dropped with them. This is
+       release 1.1's function, and ``access_crossing`` is unchanged. *Top*
+       and *Interface*, "Reset behaviour of the ring", now say so.
+     - * the assertion beside ``u_field_gate`` (open in every cycle of
+         ``access_clear``)
+       * locked top run ``reset_ring``, which has no access in the reset
+       * no run places a ring reset in an access
+   * - R5 assertions in one direction
+     - The assertion beside each gate checks that its enable is high
+       whenever a register behind it loaded in release 1.1, but not that a
+       register holds where it held before. In a bank that shares its gate
+       with another condition (status bytes 8 to 11, ``u_x_word0_gate``,
+       ``u_flag_gate``) a register that lost its own condition passes every
+       assertion.
+     - medium
+     - The other direction is checked at the ports. The locked benches
+       compare every port with the model on the RTL and on the final
+       netlists, the extra benches compare the status bytes, writeback
+       words and access results in full, and sign-off's mutant check runs
+       the benches against changed RTL. A lockstep comparison with release
+       1.1 in every cycle is not done.
+     - * the 12 locked lane runs and 12 locked top runs, on the RTL and in
+         sign-off's ``gatesim``
+       * extra benches ``access_order``, ``dsp_idle`` and ``ring_idle``
+       * sign-off ``mutants`` at both levels
+   * - R6 lane holding gate and byte enables
+     - *Lane* did not say that each holding byte keeps its own enable.
+       Read as written, a write of 0x00 to ``SETTING3`` would load all eight
+       bytes, the threshold would become 0 after the next commit, and a
+       refused write would change a byte.
+     - medium
+     - No fault. In ``lane_ring_node`` each byte loads only on the last byte
+       of a complete frame to its address that is not refused, and the
+       gate's enable is the OR of the eight byte enables and the ring reset.
+       *Lane*, "Clock gates", now says so, as *Top* does.
+     - * the assertion beside ``u_holding_gate``
+       * locked lane run ``ring`` (a write during a pending commit is
+         refused and the byte reads back unchanged) and ``settings``
+       * extra bench ``ring_idle``
+       * a byte written alone with all eight read back, and a frame cut
+         short, are not run
+   * - R7 SRAM gate enable from ``ring_clk`` fields
+     - The SRAM gate's enable reads the ``ring_clk`` access fields through
+       the arbiter, qualified only by a logical AND with the store's copy of
+       the request. A hazard of that AND while software rewrites
+       ``ACC_LANE`` or ``ACC_CMD`` could meet the ICG's latch at a clock
+       edge and give the SRAM a short pulse, which no SRAM view defines.
+     - low
+     - Not changed. By the plan's rule (P2) the enable is the chip enable
+       of the same cycle, qualified by the synchronized request, and takes
+       the chip enable's crossing rule. A registered decode would lose seed
+       word 0 or add a cycle to every access. The fields change only while
+       no access is busy. The glitch case stays open.
+     - * sign-off ``crossings`` and ``slack`` (gating checks)
+       * the glitch case is open
+   * - R8 test enable and capture
+     - *Interface* said that ``test_mode`` opens every gate, but the lanes'
+       16 gates take ``scan_en``. In capture (``test_mode`` 1, ``scan_en``
+       0) the top's banks and SRAMs take every capture edge and a lane's
+       gated banks only with their scanned-in enable, and capture was not
+       defined.
+     - low
+     - The RTL is kept. *Interface* is corrected, and *Specification*,
+       "Clocks and modes", defines capture for both, with the top's gates
+       and the SRAM gates passing every capture edge and the lanes' gates
+       following their enables. The top's gate enables are not observed in capture.
+     - * ``scripts/scan_shift_sim.py`` through all 18 chains of the final
+         netlists, with one capture cycle that checks the chain heads
+       * a four-state simulation of a capture cycle through the gated banks
+         is not done
