@@ -681,8 +681,9 @@ task.
 
 Behind the holding gate each holding byte keeps its own enable, which is high
 on the last byte of a complete write frame to the byte's address while
-``COMMIT`` is not pending. The gate's enable is the OR of the eight byte enables, so a write
-loads only its own byte, and a refused write or a frame cut short loads none.
+``COMMIT`` is not pending. The gate's enable is the OR of the eight byte
+enables, so a write loads only its own byte, and a refused write or a frame
+cut short loads none.
 
 The back end's eleven gates are listed in *Lane back end*, "Clock gates". Of
 the lane's 4,823 registers in synthesis, 2,581 are behind a gate.

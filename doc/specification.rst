@@ -865,8 +865,7 @@ for the top's own netlist, and the size check fails above 1.5 times those,
 They bar gross growth and are not the estimate, because the synthesis
 settings alone can move a count by up to half (the output inverters and hold
 multiplexers are 29% of the top in release 2.0, and were 41% in release
-1.0). The estimates of this section are the ones
-to compare a count with.
+1.0). The estimates of this section are the ones to compare a count with.
 
 Floorplan
 ---------
