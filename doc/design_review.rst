@@ -430,9 +430,9 @@ nothing simulated.
    * - P1 access stages gated
      - ``top_access_stage`` loads its result word in every cycle as the OR of
        the word from the east and its own two stores' words, which are 0
-       unless valid, so the word clears in the cycle after it passes. Gated on the stage's done, a stage would keep a word read from
-       lane 7 and OR it into a later read of lane 0, and its lane flags
-       would freeze.
+       unless valid, so the word clears in the cycle after it passes. Gated
+       on the stage's done, a stage would keep a word read from lane 7 and
+       OR it into a later read of lane 0, and its lane flags would freeze.
      - high
      - Only registers that load under a condition are gated. The access
        stages' result words and lane flags stay on the ungated clock
@@ -609,7 +609,8 @@ nothing simulated.
      - The RTL is kept. *Interface* is corrected, and *Specification*,
        "Clocks and modes", defines capture for both, with the top's gates
        and the SRAM gates passing every capture edge and the lanes' gates
-       following their enables. The top's gate enables are not observed in capture.
+       following their enables. The top's gate enables are not observed in
+       capture.
      - * ``scripts/scan_shift_sim.py`` through all 18 chains of the final
          netlists, with one capture cycle that checks the chain heads
        * a four-state simulation of a capture cycle through the gated banks
