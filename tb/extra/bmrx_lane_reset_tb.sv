@@ -895,6 +895,67 @@ module bmrx_lane_reset_tb;
         end
     endtask
 
+    // Missed preambles one slot after another, each ended a few cycles after its failure beat, until
+    // the failed count has passed 256. The count must hold every one of them.
+    localparam COUNT_SLOTS = 260;
+    localparam MISSED_DELAY = 30;
+    localparam MISSED_END = MISSED_BEAT + 8;
+
+    task missed_slot(input integer start);
+        integer leaf;
+        begin
+            players_clear;
+            leaf = burst_leaf(source, MISSED);
+            slot_count = 0;
+            slot_next = 0;
+            slot_current = -1;
+            slot_at[0] = start;
+            slot_burst[0] = MISSED;
+            slot_leaf_of[0] = leaf;
+            slot_end_at[0] = start + MISSED_END;
+            slot_seed_delay[0] = 1;
+            slot_outcome[0] = MISSED_PREAMBLE;
+            slot_fail_beat[0] = start + MISSED_BEAT + 1;
+            slot_seed_mode[0] = 0;
+            slot_seed_backwards[0] = 0;
+            slot_noise[0] = -1;
+            slot_invalid[0] = 0;
+            slot_count = 1;
+            play(source, MISSED, start + MISSED_DELAY - LEAD_SAMPLES - burst_on_time(source, MISSED));
+            expect_output(source, MISSED, leaf, 1);
+        end
+    endtask
+
+    task test_fail_count;
+        integer slot;
+        integer start;
+        integer failed;
+        integer written;
+        begin
+            watchdog_cycles = 70000;
+            start_lane;
+            gate_open = 1;
+            start = cycle + 40;
+            for (slot = 0; slot < COUNT_SLOTS; slot = slot + 1) begin
+                missed_slot(start);
+                wait_outputs(400);
+                while (cycle <= slot_end_at[0])
+                    dsp_wait(1);
+                start = cycle + GUARD_CYCLES;
+            end
+            dsp_wait(20);
+            snapshot(1);
+            failed = {status_bytes[11], status_bytes[10]};
+            written = {status_bytes[9], status_bytes[8]};
+            if (failed != COUNT_SLOTS || written != 0 || status_bytes[1][2:0] !== 3'b100) begin
+                $display("ERROR status after %0d missed preambles: failed %0d written %0d result %b", COUNT_SLOTS,
+                         failed, written, status_bytes[1]);
+                errors = errors + 1;
+            end
+            $display("%0d missed preambles counted as %0d failed bursts", COUNT_SLOTS, failed);
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test))
             test = "dsp_idle";
@@ -904,6 +965,8 @@ module bmrx_lane_reset_tb;
             test_dsp_idle;
         else if (test == "ring_idle")
             test_ring_idle;
+        else if (test == "fail_count")
+            test_fail_count;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;
