@@ -772,6 +772,72 @@ module bmrx_access_tb;
         end
     endtask
 
+    // Every setting byte of every lane is written in turn, first with a pattern and then with its
+    // complement, and all eight bytes of every lane are read back after each write. The written
+    // byte must hold its value and every other byte the value it had before.
+    localparam COMMIT = 8'h08;
+    localparam [63:0] CFG_DEFAULTS = 64'h0000_0003_0180_0496;
+
+    function [7:0] setting_pattern(input integer lane, input integer index, input integer pass);
+        reg [7:0] value;
+        begin
+            value = {index[3:0], 1'b0, lane[2:0]} ^ 8'h96;
+            setting_pattern = pass ? ~value : value;
+        end
+    endfunction
+
+    task test_setting_bytes;
+        integer pass;
+        integer index;
+        integer lane;
+        integer written;
+        integer tries;
+        reg [7:0] value;
+        reg [63:0] expected [0:LANES-1];
+        begin
+            watchdog_cycles = 200000;
+            start_all;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                value = 8'h01;
+                tries = 0;
+                while (value[0] !== 1'b0 && tries < 20) begin
+                    ring_read(lane + 1, COMMIT, value);
+                    tries = tries + 1;
+                end
+                if (value[0] !== 1'b0) begin
+                    $display("ERROR lane %0d: settings still pending after reset", lane);
+                    errors = errors + 1;
+                end
+                expected[lane] = CFG_DEFAULTS;
+            end
+
+            for (pass = 0; pass < 2; pass = pass + 1) begin
+                for (written = 0; written < 8; written = written + 1) begin
+                    for (lane = 0; lane < LANES; lane = lane + 1) begin
+                        value = setting_pattern(lane, written, pass);
+                        ring_add(lane + 1, 1, written, value);
+                        expected[lane][8*written +: 8] = value;
+                    end
+                    ring_expect(LANES, 0);
+                    for (lane = 0; lane < LANES; lane = lane + 1)
+                        for (index = 0; index < 8; index = index + 1)
+                            ring_add(lane + 1, 0, index, 8'h00);
+                    ring_expect(8 * LANES, 0);
+                    for (lane = 0; lane < LANES; lane = lane + 1) begin
+                        for (index = 0; index < 8; index = index + 1) begin
+                            if (ring_value(8 * lane + index) !== expected[lane][8*index +: 8]) begin
+                                $display("ERROR lane %0d: setting byte %0d reads %h after a write of byte %0d, expected %h",
+                                         lane, index, ring_value(8 * lane + index), written, expected[lane][8*index +: 8]);
+                                errors = errors + 1;
+                            end
+                        end
+                    end
+                end
+            end
+            $display("16 setting writes checked in every lane");
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test))
             test = "access_order";
@@ -780,6 +846,8 @@ module bmrx_access_tb;
         random_state = 32'h2545_F491 ^ seed;
         if (test == "access_order")
             test_access_order;
+        else if (test == "setting_bytes")
+            test_setting_bytes;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;
