@@ -98,9 +98,9 @@ text = ["default: cosine = 8'sd0;"]
 reason = "The quarter-wave table is read at rest (0 to 63) and at 64 - rest (1 to 64) of a 6-bit rest, so its 7-bit index never exceeds 64."
 
 # dsp and ring resets while the acquisition is idle, each followed by slots compared with the lane model, and
-# the failed count past 256 missed preambles
+# the failed count past 256 missed preambles, with the acquisition's tap mask checked in every cycle
 [[extra_bench]]
 top = "bmrx_lane_reset_tb"
-files = ["tb/extra/bmrx_lane_reset_tb.sv"]
+files = ["tb/extra/lane_acquisition_mask_check.sv", "tb/extra/bmrx_lane_reset_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=dsp_idle", "+test=ring_idle", "+test=fail_count"]

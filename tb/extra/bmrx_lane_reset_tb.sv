@@ -644,6 +644,12 @@ module bmrx_lane_reset_tb;
 
     task finish_run;
         begin
+            if (lane_checks::mask_cycles == 0)
+                $display("acquisition mask not checked, the lane has no lane_acquisition instance");
+            else
+                $display("acquisition mask checked in %0d cycles, %0d errors", lane_checks::mask_cycles,
+                         lane_checks::mask_errors);
+            errors = errors + lane_checks::mask_errors;
             $display("FIGURE cycles %0d", cycle);
             if (errors == 0) begin
                 $display("BENCH PASS");
