@@ -79,7 +79,8 @@ are those of ``mutants/mutants.csv`` in each run's folder.
    * - lane 6
      - ``lane_acquisition.v:113``, the mask flag of entry 12 is not cleared
        at age 225
-     - open, proof undecided
+     - open in the mutant check, proof undecided. Caught on the RTL by the
+       acquisition mask check, which that check cannot run
    * - lane 9
      - ``lane_slicer.v:29``, ``z_pol`` held at 0 in ``!z_pol``, so
        ``decision_x`` also loads on Y samples
@@ -288,11 +289,111 @@ Extra benches do not count at a release, where each design's own bench
 alone binds, and there both levels keep 90 % of all mutants, the lane 95 %
 and the top 80 % of the control group.
 
+Acquisition mask check
+----------------------
+
+Lane 6 changes no port, but it breaks a rule that *Lane*, "Acquisition
+gate", states. While the gate is closed, the correlator taps of the even
+entries 0 to 36 are zero, and each of these 19 entries holds its own copy
+(``tap_enable``) of ``acquiring``. ``tb/extra/lane_acquisition_mask_check.sv``
+checks both in every cycle from the first reset on. It is bound into
+``lane_acquisition`` and reads ``tap_enable``, ``x_masked`` and ``y_masked``
+of each scope ``correlated[N].masked``. Every run of ``bmrx_lane_reset_tb``
+carries it, and the bench adds its errors to its own and prints the number
+of cycles checked.
+
+The mutant check cannot see it. That check simulates a flat copy of the lane
+written back from Yosys, whose internal nets have generated names and which
+instantiates no ``lane_acquisition``. A reference into the lane from the
+bench does not build against that copy, as a trial build showed::
+
+   %Error: hier_tb.sv:4:33: Can't find definition of 'u_acquisition' in dotted scope/variable: 'dut.u_acquisition'
+
+Such a bench would fail the whole check with no mutant on, so the mask check
+is bound to the module and is absent from the flat copy. There the bench
+prints ``acquisition mask not checked, the lane has no lane_acquisition
+instance``.
+
+The check was therefore shown on the RTL. The bench was built with the
+simulator options of the mutant check, on the RTL and on copies with a
+fault applied by hand, and run with ``+verilator+seed+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``fail_count``
+     - ``dsp_idle``
+     - ``ring_idle``
+   * - as it stands
+     - passes, 55,076 cycles checked
+     - passes, 36,118 cycles checked
+     - passes, 20,687 cycles checked
+   * - lane 6 (``tests/mutants/lane_acquisition_tap_enable.patch``)
+     - fails, 1,074 errors from checked cycle 54,003
+     - fails, 30,172 errors from cycle 390
+     - fails, 18,723 errors from cycle 390
+   * - the X taps of entry 20 left unmasked
+     - fails, 948 errors from cycle 2
+     - fails, 28,680 errors from cycle 2
+     - not run
+
+Each error of lane 6 reads ``entry 12 flag 1 acquiring 0``. In
+``fail_count`` every slot starts again before age 225, so the gate first
+closes after the last slot. The mutant check of the lane was run again with
+the check listed, from 21:17 to 21:24 (check 444 s), into
+``/var/cache/h-mut2/lane``. The bench built and passed on the flat copy, and
+lane 6 survived as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - before
+     - after
+   * - all
+     - 28 of 30, 93.3 %
+     - 28 of 30, 93.3 %
+   * - control
+     - 19 of 20, 95 %
+     - 19 of 20, 95 %
+
+Second look at the others
+-------------------------
+
+Each other open survivor was tried once more for a run that drives the
+stated interface into its case. None was found, and no run was added.
+
+- Lane 9. The equalizer forms a Y product only in the cycle after the X
+  product (``y_pending`` follows ``close``), and a burst start or a dsp
+  reset drops the Y product with or after its X product. ``sym_data`` is 0
+  between beats, so ``decision_x`` reaches a port only with a Y payload
+  beat, whose X sample came in the cycle before.
+- Lane 105. The next slot may start no earlier than ``SLOT_CYCLES(L) + 64``
+  cycles after the one before (*Interface*, "Burst format"), and the
+  writeback ends within that guard. A run that starts a slot in the
+  writeback lies outside the interface and fails the slot start assertion
+  on the RTL, although the flat copy, which has no assertions, would pass
+  it.
+- Top 5, 103 and 104, and top 102, as argued under "Open survivors". No
+  input at the top ends a slot before its first payload sample or gives the
+  decoder two words within two cycles at the stated clocks.
+- Top 11 and 95. What the partial proofs leave open lies in registers that
+  load during reset. The lane's copy of the leaf is read only after the next
+  slot start. The scheduler's end time is read for the overlap rule only
+  while the lane's record is valid (``top_scheduler.v:238``), which the
+  reset clears and the next accepted grant loads again with its own end
+  time. Neither shows at a port in any run.
+
+No extra bench of the top was changed, and its mutant check was not run
+again.
+
 Not done
 --------
 
-Seven survivors stay open (lane 6, 9 and 105, top 5, 102, 103 and 104), and
-top 11 and 95 are proved only in part. No proof of the top with its lanes
+Seven survivors stay open in the mutant check (lane 6, 9 and 105, top 5,
+102, 103 and 104), and top 11 and 95 are proved only in part. Lane 6 is
+caught on the RTL by the mask check only. No proof of the top with its lanes
 inside, and no run at other clock periods, was made. The new runs were run
 on the RTL only, not on a netlist or in the simulator outside sign-off. The
 hand patches were written from sign-off's description of each mutant and
