@@ -338,7 +338,10 @@ fault applied by hand, and run with ``+verilator+seed+1``:
      - fails, 28,680 errors from cycle 2
      - not run
 
-Each error of lane 6 reads ``entry 12 flag 1 acquiring 0``. In
+The coverage check of the lane, run with the check listed at 21:26 (check
+108 s) into ``/var/cache/h-mut2/lane-coverage``, passed, and it ran the
+mask check on the RTL in all three runs with no error and the same cycle
+counts. Each error of lane 6 reads ``entry 12 flag 1 acquiring 0``. In
 ``fail_count`` every slot starts again before age 225, so the gate first
 closes after the last slot. The mutant check of the lane was run again with
 the check listed, from 21:17 to 21:24 (check 444 s), into
@@ -393,7 +396,8 @@ Not done
 
 Seven survivors stay open in the mutant check (lane 6, 9 and 105, top 5,
 102, 103 and 104), and top 11 and 95 are proved only in part. Lane 6 is
-caught on the RTL by the mask check only. No proof of the top with its lanes
+caught on the RTL by the mask check only. The mask check was not run on a
+netlist. No proof of the top with its lanes
 inside, and no run at other clock periods, was made. The new runs were run
 on the RTL only, not on a netlist or in the simulator outside sign-off. The
 hand patches were written from sign-off's description of each mutant and
