@@ -331,22 +331,23 @@ fault applied by hand, and run with ``+verilator+seed+1``:
      - passes, 20,687 cycles checked
    * - lane 6 (``tests/mutants/lane_acquisition_tap_enable.patch``)
      - fails, 1,074 errors from checked cycle 54,003
-     - fails, 30,172 errors from cycle 390
-     - fails, 18,723 errors from cycle 390
+     - fails, 30,172 errors from checked cycle 390
+     - fails, 18,723 errors from checked cycle 390
    * - the X taps of entry 20 left unmasked
-     - fails, 948 errors from cycle 2
-     - fails, 28,680 errors from cycle 2
+     - fails, 948 errors from checked cycle 2
+     - fails, 28,680 errors from checked cycle 2
      - not run
 
-The coverage check of the lane, run with the check listed at 21:26 (check
-108 s) into ``/var/cache/h-mut2/lane-coverage``, passed, and it ran the
-mask check on the RTL in all three runs with no error and the same cycle
-counts. Each error of lane 6 reads ``entry 12 flag 1 acquiring 0``. In
+Each error of lane 6 reads ``entry 12 flag 1 acquiring 0``. In
 ``fail_count`` every slot starts again before age 225, so the gate first
-closes after the last slot. The mutant check of the lane was run again with
-the check listed, from 21:17 to 21:24 (check 444 s), into
-``/var/cache/h-mut2/lane``. The bench built and passed on the flat copy, and
-lane 6 survived as before:
+closes after the last slot. The coverage check of the lane, run with the
+check listed at 21:26 (check 108 s) into ``/var/cache/h-mut2/lane-coverage``,
+passed, and it ran the mask check on the RTL in all three runs with no
+error and the same cycle counts.
+
+The mutant check of the lane was run again with the check listed, from 21:17
+to 21:24 (check 444 s), into ``/var/cache/h-mut2/lane``. The bench built and
+passed on the flat copy, and lane 6 survived as before:
 
 .. list-table::
    :header-rows: 1
@@ -373,11 +374,11 @@ stated interface into its case. None was found, and no run was added.
   between beats, so ``decision_x`` reaches a port only with a Y payload
   beat, whose X sample came in the cycle before.
 - Lane 105. The next slot may start no earlier than ``SLOT_CYCLES(L) + 64``
-  cycles after the one before (*Interface*, "Burst format"), and the
-  writeback ends within that guard. A run that starts a slot in the
-  writeback lies outside the interface and fails the slot start assertion
-  on the RTL, although the flat copy, which has no assertions, would pass
-  it.
+  cycles after the one before (*Interface*, "Burst format"), and the lane
+  has written back by then. A run that starts a slot in the writeback lies
+  outside the interface. It fails the slot start assertion on the RTL, in
+  the coverage check, even where the flat copy, which has no assertions,
+  lets it pass.
 - Top 5, 103 and 104, and top 102, as argued under "Open survivors". No
   input at the top ends a slot before its first payload sample or gives the
   decoder two words within two cycles at the stated clocks.
@@ -396,9 +397,9 @@ Not done
 
 Seven survivors stay open in the mutant check (lane 6, 9 and 105, top 5,
 102, 103 and 104), and top 11 and 95 are proved only in part. Lane 6 is
-caught on the RTL by the mask check only. The mask check was not run on a
-netlist. No proof of the top with its lanes
-inside, and no run at other clock periods, was made. The new runs were run
+caught on the RTL by the mask check only, and the mask check was not run on
+a netlist. No proof of the top with its lanes inside, and no run at other
+clock periods, was made. The new runs were run
 on the RTL only, not on a netlist or in the simulator outside sign-off. The
 hand patches were written from sign-off's description of each mutant and
 were not compared with its mutated copy. No whole sign-off was run.
