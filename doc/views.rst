@@ -2,9 +2,7 @@ Hand-off views
 ==============
 
 Both levels are handed on as a set of views written from their routed
-databases. Release 1.1 hands on the ECO'd layouts, ``build/lane_eco/8_final.odb``
-and ``build/top_eco/8_final.odb``, and ``make views VIEW_RELEASE=1.0`` writes
-release 1.0's from ``build/lane/8_final.odb`` and ``build/top/8_final.odb``.
+databases, ``build/lane/8_final.odb`` and ``build/top/8_final.odb``.
 ``make views`` writes them into ``build/views/lane`` and ``build/views/top``,
 lists them in ``build/views/MANIFEST.tsv`` and checks each level's abstract
 against its timing views and its GDS. It reads the finished layout and builds
@@ -189,15 +187,16 @@ views in ``tests/cases/views`` and on layouts that
 Results
 -------
 
-Release 1.1's views were written by ``make views`` inside ``make signoff``
-from a clean checkout of commit 846b3c8 with an empty build folder, from the
-ECO'd layouts, after the top's sign-off (14:36 to 14:37 on 2026-12-21). Every
-view was written and the check passed at both levels (``CHECK PASS
-views_lane``, ``CHECK PASS views_top``). The manifest lists 24 files at
-846b3c8 with ``-dirty``, because sign-off's record of the same run had
-rewritten ``runs/signoff.csv`` in the checkout. The lane's LEF is byte for
-byte 1.0's. Release 1.0's views, described below, come from its release
-run.
+Release 2.0's views were written by ``make views`` on the layouts that ``make
+lane top`` built from the sources of commit ae4e5de, after the lane's
+sign-off and during the top's (22:18 to 22:20 on 2026-12-21). Every view was
+written and the check passed at both levels (``CHECK PASS views_lane``,
+``CHECK PASS views_top``). The manifest lists 24 files at commit 96e3746
+with ``-dirty``, because the run records and pictures of the release were
+not yet committed; the layout's sources are the same at both commits. The
+lane's outline and pin names are release 1.1's, and its pins stand on the
+same edges, though not in the same places, because the layout is new.
+Release 1.0's views, described below, come from its release run.
 
 ``make views`` ran inside the release run of ``make signoff`` from a clean
 checkout of commit 30094a1, from an empty ``build/views``, after the top's
