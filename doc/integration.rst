@@ -124,23 +124,24 @@ top's drop at the lane's supply pins. Each SRAM counts 2 mW.
      - VSS
      - limit
    * - lane
-     - sign-off ``ir``, lane run of 20:21, fed at the lane's M5 pins
-     - 0.075%
-     - 0.076%
+     - sign-off ``ir``, release 2.0's lane run of 19:11 on 2026-12-21, fed at
+       the lane's M5 pins
+     - 0.061%
+     - 0.061%
      - 1%
    * - top
-     - sign-off ``ir``, run of 20:35, fed at the bump points, with each
-       lane's power from the lane's own run
-     - 1.19%
-     - 1.01%
+     - sign-off ``ir``, release 2.0's top run of 20:11, fed at the bump
+       points, with each lane's power from the lane's own run
+     - 0.85%
+     - 0.79%
      - 2%
    * - top
      - the flow's own analysis of the final stage at SS, without the lanes
-     - 0.87%
-     - 0.75%
+     - 1.29%
+     - 1.16%
      - 2%
 
-No cell of the block therefore sees more than about 1.27% from the bumps.
+No cell of the block therefore sees more than about 0.91% from the bumps.
 The drop ahead of the bumps is outside this budget. The figures rest on the
 SRAM's power and on the lane's own power run, so they are estimates.
 
@@ -460,31 +461,40 @@ both timed modes, so its own transitions are not timed.
 Power
 -----
 
+The figures are at TT, from sign-off's ``power`` check on release 2.0's
+layouts: the lane on its bench run ``test=bursts`` (run of 19:11 on
+2026-12-21), the block on the top bench's run ``test=workload`` (run of
+20:11). Release 1.1's are from its release run (``runs/013-power-baseline.rst``).
+
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power at the workload (mW)
+     - 1.1 (mW)
+     - 2.0 (mW)
      - source
    * - the top's own cells
      - 16.8
-     - sign-off ``power``, run of 20:35, TT, bench run ``test=workload``,
-       less the lanes and SRAMs
+     - 8.11
+     - the top's ``power_mw`` less its ``macro_power_mw``
    * - eight SRAMs
      - 39.9 (estimate)
-     - the same run, with 2.99 mW each from the SRAM's typical view and
-       the 2 mW each that the limits add
+     - 17.08 (estimate)
+     - each SRAM's typical view, whose clock pin now charges only on access
+       cycles, and the 2 mW each that the limits add
    * - eight lanes
-     - 137.4 (estimate)
-     - 8 x 17.17 mW, lane sign-off run of 20:21, TT, lane bench run
-       ``test=bursts``
+     - 137.5
+     - 99.4
+     - 8 x the lane's own run (17.18 and 12.42 mW)
    * - block
-     - 194.0 (estimate)
-     - sign-off ``power``, run of 20:35, the sum of the rows above
+     - 194.2
+     - 124.58
+     - the top's ``power_mw``, the sum of the rows above
 
-Sign-off counts each lane with the 17.17 mW of the lane's own run, because
-the lane's timing view carries no power. That figure comes from the lane's
-own bench, whose activity differs from a lane's in the top's workload run.
+Sign-off counts each lane with the figure of the lane's own run, because the
+lane's timing view carries no power. That figure comes from the lane's own
+bench, whose activity differs from a lane's in the top's workload run. The
+SRAMs' row rests on the SRAM's typical view alone.
 
 Delivered views
 ---------------

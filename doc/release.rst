@@ -17,10 +17,83 @@ commit, with an empty build folder. No tag marks them.
      - 846b3c8 (documents at 9270e82)
      - 1.0's layouts, the late-preamble ECO on them, the ECO'd levels'
        sign-off, views and checks
+   * - 2.0
+     - ae4e5de (documents and records later on the main branch)
+     - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
 9270e82, so the ECO flow, ``eco/`` and both releases' own sign-off
 configurations are no longer on the main branch.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function at lower power, built from RTL with
+release 1.1's patches folded into the sources. Each leaf store clocks its
+SRAM through a gate on that cycle's chip enable, register banks that load
+under a condition are clocked through gates in place of their hold
+multiplexers, and each lane clocks its acquisition only from the slot start
+until its frequency estimate is done, with the correlators' taps on the data
+path's delay line entries masked while the gate is closed (*Lane*, *Top*,
+"Clock gates"). The testbenches and their cases are release 1.1's and are
+unchanged. The change was reviewed as the plan was, and its findings are
+release 2.0's rows of *Design review*.
+
+The layout places every bank gate at the centre of the registers that it
+drives, copied for each cluster where they spread, builds each gate's tree
+before the tree above it, and stands each SRAM's gate beside the SRAM's clock
+pin. The lane keeps its outline and the top its floorplan, because the lane's
+utilization stays at 58%.
+
+``make lane top`` at commit ae4e5de built both layouts, and the lane's whole
+sign-off (19:11 to 19:39 on 2026-12-21) and the top's (20:11 to 22:33)
+gave SIGNOFF PASS, with 27 and 29 checks, in the functional and the
+shift mode at SS, TT and FF. ``make signoff`` from a clean checkout of
+ae4e5de with an empty build folder (from 20:14) built the same layouts, DEF
+for DEF at both levels, and gave SIGNOFF PASS for the lane (27 checks); it
+was stopped in the top's sign-off, because it could not end within the
+session, so ``make signoff`` as one command has not run to its end for
+2.0. The project's checks ran on the same layouts (``runs/015-release-2.0.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 2.0
+   * - lane power, TT, ``test=bursts``
+     - 17.18 mW
+     - 12.42 mW (goal at most 14.6)
+   * - the top's own cells, TT, ``test=workload``
+     - 16.8 mW
+     - 8.11 mW (goal at most 13.0)
+   * - eight SRAMs (estimate)
+     - 39.9 mW
+     - 17.08 mW
+   * - block, TT, ``test=workload``
+     - 194.2 mW
+     - 124.58 mW (goal at most 155)
+   * - cells, lane and the top's own (synthesis)
+     - 27,624 and 27,991
+     - 26,942 and 23,083
+   * - worst setup, lane and top
+     - +19.9 ps, +85.7 ps
+     - +14.4 ps, +32.5 ps
+   * - worst hold, lane and top
+     - +8.8 ps, +10.0 ps
+     - +7.6 ps, +6.2 ps
+   * - ``dsp_clk`` insertion at SS (flow)
+     - 552.3 ps
+     - 574.5 ps
+   * - ``dsp_clk`` skew across the domain at SS (flow)
+     - 73.5 ps
+     - 91.7 ps
+
+Open in release 2.0: the clock script's insertion on sign-off's extraction
+(646.4 ps, the ``tool:`` row ``clock-skew-top``), the project's equivalence
+check of the placed lane, which ends without an answer (``equiv-lane-placed``
+in ``signoff/pending``), and the mutant survivors that
+``runs/014-mutants-2.0.rst`` lists without a test or a full proof.
 
 Release 1.1
 -----------

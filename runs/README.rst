@@ -339,6 +339,59 @@ the run.
      - 4,676; top 84,679 (48%)
      - 012
 
+   * - 18:38 release 1.1's sources from RTL, before any gate (reference)
+     - lane, top
+     - GDS, flow only
+     - +8.1 (lane), +142.2 (top)
+     - 0
+     - +7.0 (lane), +9.9 (top)
+     -
+     -
+     - lane 4,694 (59%); top 84,699 (48%)
+     - 015
+   * - 18:59 release 2.0, gated lane
+     - lane
+     - GDS, then sign-off 19:11 to 19:39
+     - +14.4, sign-off
+     - 0
+     - +7.6, sign-off
+     -
+     - clean; SIGNOFF PASS bmrx_lane, 27 checks, 12.42 mW
+     - 4,599 (57.8%)
+     - 015
+   * - 19:09 release 2.0, gated top, routed hold margin 3 ps
+     - top
+     - GDS, then sign-off from 19:40, stopped after slack
+     - +59.3, flow
+     - 0
+     - +9.9, flow; -2.0 at FF, sign-off
+     -
+     - slack failed on one path
+     - 84,758 (48%)
+     - 015
+   * - 20:08 release 2.0, gated top, routed hold margin 15 ps
+     - top
+     - GDS, then sign-off 20:11 to 22:33
+     - +32.5, sign-off
+     - 0
+     - +6.2, sign-off
+     -
+     - clean; SIGNOFF PASS heron_bmrx, 29 checks, 124.58 mW
+     - 85,181 (49%)
+     - 015
+   * - 20:14 make signoff for release 2.0, clean checkout of ae4e5de, empty
+       build folder, stopped at 22:03 in the top's sign-off
+     - lane, top
+     - both layouts, lane sign-off; final.def of both levels equal to the
+       builds above
+     - +14.4 (lane), sign-off
+     - 0
+     - +7.6 (lane), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks
+     - as above
+     - 015
+
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
 "estimate" are synthesis's own, with ideal clocks and fan-out wires.
