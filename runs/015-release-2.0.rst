@@ -294,7 +294,13 @@ Clock and timing
      -
 
 The top's figures of 1.1 were 552.3 ps of insertion and 73.5 ps of domain
-skew on the flow's extraction. The gates add one ICG stage (27.6 ps SLVT,
+skew on the flow's extraction. Flat timing of both levels at once passes in
+both modes at SS and FF: worst setup +14.4 ps (inside a lane) on both
+extractions, worst hold +1.4 ps (shift, FF) on sign-off's and +7.6 ps
+(functional, FF) on the flow's. The scan shift simulation passes through all
+18 chains of the top with the gates in place, and the four-state check
+passes at both levels. The equivalence checks of the placed lane and top
+against the RTL end without an answer (below). The gates add one ICG stage (27.6 ps SLVT,
 34.6 ps LVT at SS in the kit's Liberty) to the gated registers, which the
 tree balances by delaying the rest.
 
@@ -310,4 +316,8 @@ Not done
   a budget of 3,600 s, registers free to settle); each ran to its budget or
   gave up (``equiv-lane-placed``
   in ``signoff/pending``). CI therefore fails on that step alone.
+- The top's equivalence check of its placed netlist against the RTL
+  (``make check-top-equiv``) ended without an answer at its 1,800 s budget,
+  on the layout's 74 copies of bank gates (``equiv-top-placed``); the
+  settings tried on the lane were not tried there.
 - No lockstep comparison with release 1.1 (design review R5).
