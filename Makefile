@@ -107,7 +107,7 @@ define stamp
 endef
 
 .PHONY: all lane top top-trunk signoff ci-place clean-lane clean-top FORCE \
-	$(foreach level,lane top,$(foreach step,synth $(STAGES) gds equiv,$(level)-$(step))) lane-abstract
+	$(foreach level,lane top,$(foreach step,synth $(STAGES) gds equiv equiv-synth equiv-place equiv-selftest,$(level)-$(step))) lane-abstract
 all: lane top
 
 define synth_rules
@@ -158,25 +158,65 @@ $(BUILD)/%/final.gds: $(BUILD)/%/8_final.odb $(BUILD)/%/klayout.lyt
 lane-gds: $(BUILD)/lane/final.gds
 top-gds: $(BUILD)/top/final.gds
 
-# equivalence of the placed netlist with the RTL, run in the build folder's real path because the checker refuses links
+# equivalence of the placed netlist with the RTL, in two steps that chain: the synthesized netlist against the RTL,
+# and the placed netlist, with its scan stitch, gate copies, buffers and sizing, against the synthesized netlist. Each
+# runs in the build folder's real path, because the checker refuses links, with its inputs one folder below. The
+# self-test changes one AND2x2 into an OR2x2 in a copy of each step's netlist, right after the step passed on the
+# netlist itself, and wants the same job to refuse it: a difference or no proof, never a proof or a refused input.
 empty :=
 space := $(empty) $(empty)
 comma := ,
 quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+# $(1) level, $(2) folder below the level's build folder, $(3) job template
+equiv_job = sed -e "s|@TOP@|$($(1)_DESIGN)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@DIR@|$(2)|g" \
+	-e "s|@CLOCKS@|$(call quoted_list,$($(1)_CLOCKS))|" \
+	-e "s|@LIBS@|$(call quoted_list,$(call slow_libs,$($(1)_VT)) $(abspath $($(1)_EXTRA_LIBS_SS)))|" \
+	$(3) > $(BUILD)/$(1)/$(2)/job.yaml
+# $(1) level, $(2) folder: the step's log is logs/$(2).log, and its last lines are shown
+equiv_step = cd $$(realpath $(BUILD))/$(1) && if $(call equiv_run,$(2)/job.yaml) > logs/$(2).log 2>&1; \
+	then tail -3 logs/$(2).log; else tail -20 logs/$(2).log; exit 1; fi
+# $(1) level, $(2) folder of a passing step, $(3) netlist in it that the copy changes
+equiv_bad_copy = rm -rf $(BUILD)/$(1)/$(2)_bad && cp -r $(BUILD)/$(1)/$(2) $(BUILD)/$(1)/$(2)_bad && \
+	sed -E '0,/(AND2x2)(_ASAP7_75t_[A-Z]+ )/s//OR2x2\2/' $(BUILD)/$(1)/$(2)/$(3) > $(BUILD)/$(1)/$(2)_bad/$(3) && \
+	! cmp -s $(BUILD)/$(1)/$(2)/$(3) $(BUILD)/$(1)/$(2)_bad/$(3) && \
+	sed -i "s|$(2)/|$(2)_bad/|g" $(BUILD)/$(1)/$(2)_bad/job.yaml
+equiv_expect_difference = cd $$(realpath $(BUILD))/$(1) && { $(call equiv_run,$(2)_bad/job.yaml) > logs/$(2)_bad.log 2>&1; status=$$$$?; }; \
+	grep -h 'Verdict' logs/$(2)_bad.log | cut -c1-300; \
+	case " $(EQUIV_REFUSED_EXITS) " in *" $$$$status "*) echo "CHECK PASS $(1) $(2) self-test: the changed netlist is refused (exit $$$$status)";; \
+	*) echo "CHECK FAIL $(1) $(2) self-test: exit $$$$status on the changed netlist"; exit 1;; esac
 
 define equiv_rules
-$(1)-equiv: $(BUILD)/$(1)/4_place.odb
-	@mkdir -p $(BUILD)/$(1)/equiv $(BUILD)/$(1)/logs
-	@echo "$(1): equivalence"
-	@$$(call synth_reference,$($(1)_DESIGN),$(BUILD)/$(1)/equiv/ref.v,$$(call rtl_files,$($(1)_JSON)),$$(call slow_libs,$($(1)_VT)) $($(1)_EXTRA_LIBS_SS)) \
-		> $(BUILD)/$(1)/logs/equiv_ref.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/equiv_ref.log; exit 1)
-	$$(call run_layout,$(1),flow/common/equiv_netlist.tcl,equiv_netlist,EQUIV_SOURCE=$(BUILD)/$(1)/4_place.odb EQUIV_NETLIST=$(BUILD)/$(1)/equiv/net.v)
-	@sed -e "s|@TOP@|$($(1)_DESIGN)|" -e "s|@THREADS@|$(THREADS)|" \
-		-e "s|@CLOCKS@|$$(call quoted_list,$($(1)_CLOCKS))|" \
-		-e "s|@LIBS@|$$(call quoted_list,$$(call slow_libs,$($(1)_VT)) $$(abspath $($(1)_EXTRA_LIBS_SS)))|" \
-		$(EQUIV_JOB) > $(BUILD)/$(1)/equiv/job.yaml
-	@cd $$(realpath $(BUILD))/$(1) && $$(call equiv_run,equiv/job.yaml) > logs/equiv.log 2>&1 || (tail -20 logs/equiv.log; exit 1)
-	@tail -3 $(BUILD)/$(1)/logs/equiv.log
+$(1)-equiv: $(1)-equiv-synth $(1)-equiv-place
+
+$(1)-equiv-synth: $(BUILD)/$(1)/1_synth.v
+	@mkdir -p $(BUILD)/$(1)/equiv_synth $(BUILD)/$(1)/logs
+	@echo "$(1): equivalence of the synthesized netlist with the RTL"
+	@$$(call synth_reference,$($(1)_DESIGN),$(BUILD)/$(1)/equiv_synth/ref.v,$$(call rtl_files,$($(1)_JSON)),$$(call slow_libs,$($(1)_VT)) $($(1)_EXTRA_LIBS_SS)) \
+		> $(BUILD)/$(1)/logs/equiv_synth_ref.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/equiv_synth_ref.log; exit 1)
+	@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/equiv_synth/net.v
+	@$$(call equiv_job,$(1),equiv_synth,$(EQUIV_SYNTH_JOB))
+	@$(call equiv_step,$(1),equiv_synth)
+
+$(1)-equiv-place: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/1_synth.v | $(1)-equiv-synth
+	@mkdir -p $(BUILD)/$(1)/equiv_place $(BUILD)/$(1)/logs
+	@echo "$(1): equivalence of the placed netlist with the synthesized netlist"
+	@python3 scripts/equiv_golden.py $(BUILD)/$(1)/1_synth.v $($(1)_DESIGN) scan_out $(BUILD)/$(1)/equiv_place/gold.v
+	$$(call run_layout,$(1),scripts/equiv_netlist.tcl,equiv_netlist,EQUIV_SOURCE=$(BUILD)/$(1)/4_place.odb EQUIV_NETLIST=$(BUILD)/$(1)/equiv_place/net.v)
+	@$$(call equiv_job,$(1),equiv_place,$(EQUIV_PLACE_JOB))
+	@$(call equiv_step,$(1),equiv_place)
+
+$(1)-equiv-selftest: | $(1)-equiv
+	@$(call equiv_bad_copy,$(1),equiv_synth,net.v)
+	@$(call equiv_expect_difference,$(1),equiv_synth)
+	@$(call equiv_bad_copy,$(1),equiv_place,net.v)
+	@$(call equiv_expect_difference,$(1),equiv_place)
+	$$(call run_layout,$(1),tests/checks/equiv/lockup_to_d.tcl,equiv_lockup_bad,EQUIV_SOURCE=$(BUILD)/$(1)/4_place.odb BAD_ODB=$(BUILD)/$(1)/equiv_place_bad/lockup_to_d.odb)
+	@if $(call level_env,$(1)) EQUIV_SOURCE=$(BUILD)/$(1)/equiv_place_bad/lockup_to_d.odb EQUIV_NETLIST=$(BUILD)/$(1)/equiv_place_bad/lockup.v \
+		$(PNR) scripts/equiv_netlist.tcl > $(BUILD)/$(1)/logs/equiv_netlist_bad.log 2>&1 \
+		|| ! grep -q 'ERROR: lockup latch .* reaches .* D, not a scan flop' $(BUILD)/$(1)/logs/equiv_netlist_bad.log; then \
+		echo "CHECK FAIL $(1) equivalence copy self-test: a lockup latch that drives a D pin was bypassed"; exit 1; \
+	else grep -h 'ERROR: lockup latch' $(BUILD)/$(1)/logs/equiv_netlist_bad.log; \
+		echo "CHECK PASS $(1) equivalence copy self-test: the lockup latch that drives a D pin is refused"; fi
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
@@ -204,8 +244,9 @@ top-trunk: $(BUILD)/top/4_place.odb
 	$(call run_layout,top,flow/top/trunk_alone.tcl,trunk_alone)
 	@cat $(BUILD)/top/reports/trunk_arrival_trunk_alone.rpt
 
-# continuous integration runs the lane through global placement and proves that netlist against the RTL
-ci-place: lane-place lane-equiv
+# continuous integration runs the lane through global placement and proves that netlist against the RTL, with the
+# equivalence steps' self-test
+ci-place: lane-place lane-equiv lane-equiv-selftest
 
 # the release: both levels to GDS, sign-off of the lane and then the top, the hand-off views and the project's
 # checks; every step runs, and the target fails at the end if any of them failed

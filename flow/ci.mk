@@ -81,9 +81,10 @@ check-lane-scan:
 check-lane-xprop:
 	python3 scripts/xprop_check.py lane
 
-# the placed netlist against the RTL with scan_en held low, the SRAMs and the hardened lanes compared at their pins
-check-lane-equiv: lane-equiv
-check-top-equiv: top-equiv
+# the placed netlist against the RTL with scan_en held low, the SRAMs and the hardened lanes compared at their pins,
+# in its two steps, and each step seen to find a difference in a copy with one gate changed
+check-lane-equiv: lane-equiv lane-equiv-selftest
+check-top-equiv: top-equiv top-equiv-selftest
 
 check-top-floorplan:
 	python3 scripts/check_floorplan.py top
