@@ -225,12 +225,15 @@ does not exist yet, it is marked as planned.
        mended there (A7, A8). What remains is the insertion that the
        project's clock script reads on sign-off's extraction, open as a
        ``tool:`` row; the flow's extraction of the router's database stands
-       in. On the release layout with sign-off 1.6d the reading is the same:
-       the DEF reader attaches layer rules of 21 to 40 nm to the trunk's
-       routed paths although it reads the rule itself at 160 nm, and
-       sign-off cannot read the router's database, whose schema is newer.
+       in. With sign-off 1.6d the reading is the same on release 2.0's
+       layout. Sign-off's own database of the layout keeps the 160 nm rule
+       on every M6 and M7 path of the trunk. OpenROAD's extraction of the
+       same DEF reads 1,741 ohm on ``trunk_run1_out`` and the router's
+       753 ohm, so the width is lost in the extraction that sign-off runs,
+       not in reading the DEF. Sign-off
+       cannot read the router's database, whose schema is newer.
      - ``runs/007-top-rounds.rst`` (net-by-net figures),
-       ``runs/010-top-closure.rst``
+       ``runs/010-top-closure.rst``, ``runs/017-signoff-2.0.rst``
    * - A6 chain ends at the top
      - Ordered ring, dsp, mac, the top's last chain began on a ring_clk
        synchronizer and ended on a mac_clk register, so its ports, timed
