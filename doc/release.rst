@@ -18,7 +18,7 @@ commit, with an empty build folder. No tag marks them.
      - 1.0's layouts, the late-preamble ECO on them, the ECO'd levels'
        sign-off, views and checks
    * - 2.0
-     - ae4e5de (documents and records later on the main branch)
+     - 5c3f4d6 (documents and records later on the main branch)
      - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
@@ -45,15 +45,19 @@ before the tree above it, and stands each SRAM's gate beside the SRAM's clock
 pin. The lane keeps its outline and the top its floorplan, because the lane's
 utilization stays at 58%.
 
-``make lane top`` at commit ae4e5de built both layouts, and the lane's whole
-sign-off (19:11 to 19:39 on 2026-12-21) and the top's (20:11 to 22:33)
-gave SIGNOFF PASS, with 27 and 29 checks, in the functional and the
-shift mode at SS, TT and FF. ``make signoff`` from a clean checkout of
-ae4e5de with an empty build folder (from 20:14) built the same layouts, DEF
-for DEF at both levels, and gave SIGNOFF PASS for the lane (27 checks); it
-was stopped in the top's sign-off, because it could not end within the
-session, so ``make signoff`` as one command has not run to its end for
-2.0. The project's checks ran on the same layouts (``runs/015-release-2.0.rst``).
+``make signoff`` from a clean checkout of commit 5c3f4d6 with an empty build
+folder at eight threads (2026-12-22, 01:15 to about 02:50) built both
+levels to GDS and gave SIGNOFF PASS for the lane (27 checks, 01:20 to 01:31)
+and the top (29 checks, 01:31 to 02:14), in the functional and the shift
+mode at SS, TT and FF, then wrote the views and ran the project's checks,
+which pass but for the ``tool:`` row below. Its layouts are DEF for DEF those
+that the sources of ae4e5de built first, on which the release's earlier
+sign-off runs and records were made (``runs/015-release-2.0.rst``).
+The commits between the two add the extra runs ``setting_bytes`` and
+``fail_count`` and the acquisition's mask check (``tb/extra/README.rst``),
+the mutant patches and proofs (``runs/014-mutants-2.0.rst``) and the
+equivalence check in two steps (``runs/017-signoff-2.0.rst``). None changes
+the RTL, the constraints or a layout stage's commands.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +94,9 @@ session, so ``make signoff`` as one command has not run to its end for
      - 91.7 ps
 
 Open in release 2.0: the clock script's insertion on sign-off's extraction
-(646.4 ps, the ``tool:`` row ``clock-skew-top``), the project's equivalence
-check of the placed lane, which ends without an answer (``equiv-lane-placed``
-in ``signoff/pending``), and the mutant survivors that
-``runs/014-mutants-2.0.rst`` lists without a test or a full proof.
+(646.4 ps, the ``tool:`` row ``clock-skew-top``), the mutant survivors
+without a test or a full proof (``runs/014-mutants-2.0.rst``), and a
+cycle-by-cycle comparison with release 1.1's lane (review row R5).
 
 Release 1.1
 -----------

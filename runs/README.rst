@@ -391,6 +391,19 @@ the run.
      - SIGNOFF PASS bmrx_lane, 27 checks
      - as above
      - 015
+   * - 2026-12-22 01:15 make signoff for release 2.0, clean checkout of
+       5c3f4d6, empty build folder, to 02:45
+     - lane, top
+     - both layouts, both sign-offs, views, checks; final.def of both levels
+       equal to the builds above
+     - +14.4 (lane), +32.5 (top), sign-off
+     - 0
+     - +7.6 (lane), +6.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row
+     - as above
+     - 017
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
