@@ -52,7 +52,8 @@ Reach
 -----
 
 No survivor can be caught by a run that keeps to the interface and checks
-its outputs against the specification, so no extra bench was added. The reasons follow, one survivor or group at a time.
+its outputs against the specification, so no extra bench was added. The
+reasons follow, one survivor or group at a time.
 
 Top 5 and 103. The scheduler loads its slot counter with 2L + 703 at the
 launch, and the end event reaches the lane 2L + 703 cycles after
@@ -255,8 +256,8 @@ excludes them.
 
 The first form of ``top_grant_paced`` passed the push fields and
 ``align_time`` out raw. The checker's difference there lies in
-``align_time``, where the simulation found one as well. The form in the repository masks them and
-leaves out ``gnt_ready``.
+``align_time``, where the simulation found one as well. The form in the
+repository masks them and leaves out ``gnt_ready``.
 
 Failed tries
 ------------
