@@ -5,8 +5,10 @@ The survivors that ``runs/014-mutants-2.0.rst`` left open were taken up
 again. Each was first searched for a run within the interface that reaches
 it, and then given to the equivalence checker in two steps: the synthesized
 sources against the RTL, and the synthesized mutant against the synthesized
-sources. All times are of 2026-12-22 (UTC), with sign-off 1.6d, the
-checker at 0.14.0 and synthesis at 0.19.0 (``tools/README.rst``).
+sources. Lane 105 was proved equivalent in a harness of the lane's
+controller, and no other survivor was closed. All times are of 2026-12-22
+(UTC), with sign-off 1.6d, the checker at 0.14.0 and synthesis at 0.19.0
+(``tools/README.rst``).
 
 The mutant checks
 -----------------
@@ -162,6 +164,9 @@ it as sign-off builds it, with a plain model of the clock gate cell, and
    * - ``bmrx_lane_top_slots``
      - lane 106, ``wb_final`` inverted (``+test=early_end``)
      - not equivalent at ``busy``, 25 s
+   * - ``lane_control_idle_start``
+     - lane 106
+     - not equivalent at ``status[10]``, 50 s
    * - ``lane_acquisition``
      - flag of entry 12 never set (``+test=exact``, 132 errors, first
        ``status byte 2 is 50, expected ac`` in slot 0)
@@ -203,6 +208,10 @@ it as sign-off builds it, with a plain model of the clock gate cell, and
      - the same, with 2,100 s for the search
      - 2,400 s
      - undecided after 1,793 s
+   * - lane 105
+     - ``lane_control_idle_start``
+     - 1,200 s
+     - equivalent, 9 s
    * - lane 6
      - ``lane_acquisition``
      - 1,500 s
@@ -247,6 +256,17 @@ share of the budget. For top 5 and 103 the checker named status bit
 The closing lines of every run are in
 ``tools/excerpts/mutant_equivalence.txt``.
 
+Lane 105 was proved in ``lane_control_idle_start``, which keeps the lane's
+input registers, burst controller and output registers and leaves every
+signal from the rest of the lane free. Every output of these modules that
+the rest of the lane reads is an output of the harness, so the proof holds
+for the whole lane, for every run in which ``slot_start`` comes only while
+``busy`` is low. The guard of *Interface*, "Burst format", gives that,
+because ``busy`` is low from 58 cycles after ``slot_end`` (*Lane*, "Busy and
+the slot gap"). The same job refused lane 106. The whole lane in
+the top-slots harness, which holds the same registers and more, ended
+undecided twice.
+
 The names pair nearly every register of the two netlists, and the mutant
 differs from the design only in states that no run reaches, such as a slot
 end at age 600 with the preamble decided (top 5), or the controller draining
@@ -267,9 +287,9 @@ Failed tries
   Top 5 and 103 stayed undecided after 753 s. The fault of lane 106 was
   refused in the top-slots harness (73 s), but stayed undecided in the
   harness ``bmrx_lane_idle_start`` of 014 after 900 s, and again after
-  521 s from equal power-ups. That harness therefore serves no proof, and lane
-  105 was run in the top-slots harness, whose slot starts are a subset of
-  its own.
+  521 s from equal power-ups. That harness therefore serves no proof, and
+  lane 105 was run in the top-slots harness, whose slot starts are a subset
+  of its own, before the controller harness was written.
 - The earlier try had written top-level patches that give lanes 1 and 4 a
   parameter for the mutant. A proof of the top with its lanes inside is out
   of reach at the lane's own size, so they were replaced by patches of the
@@ -279,8 +299,8 @@ Failed tries
   the top both resets are registers that load the same synchronized reset
   (``top_reset_ctrl.v:78``), so one input now drives both.
 
-Open
-----
+Before and after
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +317,7 @@ Open
      - unchanged
    * - lane 105
      - proof undecided
-     - unchanged, proof undecided with the top's slot timing
+     - proved equivalent, for slot starts only while ``busy`` is low
    * - top 5, 103
      - neither test nor proof
      - not reached at the top (above), proof undecided with the top's slot
@@ -315,5 +335,7 @@ Open
      - unchanged, wider proofs undecided
 
 The scores are those of 014 after its new runs: the lane 28 of 30 and 19
-of 20, the top 28 of 30 and 16 of 20. No run of this record was made on a
+of 20, the top 28 of 30 and 16 of 20. They do not change, because the
+mutant check replaces a survivor only on a proof of its own, so lane 105
+stays a survivor there with this record as its answer. No run of this record was made on a
 netlist or at other clock periods, and no whole sign-off was run.
