@@ -337,5 +337,6 @@ Before and after
 The scores are those of 014 after its new runs: the lane 28 of 30 and 19
 of 20, the top 28 of 30 and 16 of 20. They do not change, because the
 mutant check replaces a survivor only on a proof of its own, so lane 105
-stays a survivor there with this record as its answer. No run of this record was made on a
-netlist or at other clock periods, and no whole sign-off was run.
+stays a survivor there with this record as its answer. No run of this
+record was made on a netlist or at other clock periods, and no whole
+sign-off was run.
