@@ -140,7 +140,7 @@ stand are synthesized once for each scope and proved against their
 reference (each base passed in under a minute), and each mutant is
 synthesized with the same choices and compared with that netlist. Both
 netlists start from the same power-up, registers that no reset sets
-included, and are compared after a reset of 4 cycles, with 2 or 3 threads
+included, and are compared after a reset of 4 cycles, with 2 to 4 threads
 and the budget given (``tools/README.rst`` gives the job). Times are the
 checker's own.
 
