@@ -95,7 +95,9 @@ the RTL, the constraints or a layout stage's commands.
 
 Open in release 2.0: the clock script's insertion on sign-off's extraction
 (646.4 ps, the ``tool:`` row ``clock-skew-top``), the mutant survivors
-without a test or a full proof (``runs/014-mutants-2.0.rst``), and a
+without a test or a full proof (``runs/014-mutants-2.0.rst``,
+``runs/016-mutant-survivors.rst``; lane 105 is proved equivalent there in a
+harness of the lane's controller), and a
 cycle-by-cycle comparison with release 1.1's lane (review row R5).
 
 Release 1.1

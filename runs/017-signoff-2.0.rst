@@ -135,11 +135,11 @@ and ``runs/signoff.csv`` as written by ``--record`` is unchanged.
    * - lane sign-off, 27 checks
      - 01:20 to 01:31
      - SIGNOFF PASS: setup +14.4 ps, hold +7.6 ps, 12.424 mW, 26,942 cells,
-       mutants 27 of 30 and 19 of 20
+       mutants 28 of 30 and 19 of 20
    * - top sign-off, 29 checks
      - 01:31 to 02:14
      - SIGNOFF PASS: setup +32.5 ps, hold +6.2 ps, 124.58 mW (top's own
-       cells 8.112 mW), 17.003 Gb/s, DRC clean, mutants 27 of 30 and 16 of
+       cells 8.112 mW), 17.003 Gb/s, DRC clean, mutants 28 of 30 and 16 of
        20
    * - views
      - 02:14 to 02:15
@@ -164,7 +164,9 @@ So ``make signoff`` exits 1, on that line alone. The summaries are in
 The layout stages took about five minutes on this machine, against about a
 quarter of an hour on the machine of the first build, with the same DEFs.
 The surviving mutants are the nine of ``runs/014-mutants-2.0.rst``, by the
-same numbers.
+same numbers, and the scores count the extra benches (27 of 30 at both
+levels by the locked benches alone). ``runs/016-mutant-survivors.rst`` takes
+them up again.
 
 The ``tool:`` row tried again
 ----------------------------
