@@ -18,7 +18,7 @@ commit, with an empty build folder. No tag marks them.
      - 1.0's layouts, the late-preamble ECO on them, the ECO'd levels'
        sign-off, views and checks
    * - 2.0
-     - 5c3f4d6 (documents and records later on the main branch)
+     - 52d11f4 (documents and records later on the main branch)
      - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
@@ -45,19 +45,21 @@ before the tree above it, and stands each SRAM's gate beside the SRAM's clock
 pin. The lane keeps its outline and the top its floorplan, because the lane's
 utilization stays at 58%.
 
-``make signoff`` from a clean checkout of commit 5c3f4d6 with an empty build
-folder at eight threads (2026-12-22, 01:15 to about 02:50) built both
-levels to GDS and gave SIGNOFF PASS for the lane (27 checks, 01:20 to 01:31)
-and the top (29 checks, 01:31 to 02:14), in the functional and the shift
-mode at SS, TT and FF, then wrote the views and ran the project's checks,
-which pass but for the ``tool:`` row below. Its layouts are DEF for DEF those
-that the sources of ae4e5de built first, on which the release's earlier
-sign-off runs and records were made (``runs/015-release-2.0.rst``).
-The commits between the two add the extra runs ``setting_bytes`` and
+``make signoff`` from a clean checkout of commit 52d11f4 with an empty build
+folder at eight threads (2026-12-22, 03:36 to 05:02) built both levels to
+GDS and gave SIGNOFF PASS for the lane (27 checks, 03:40 to 03:50) and the
+top (29 checks, 03:50 to 04:34), in the functional and the shift mode at
+SS, TT and FF, then wrote the views and ran the project's checks, which pass
+but for the ``tool:`` row below. The same command from commit 5c3f4d6
+(01:15 to 02:45) had ended the same way. Both built the layouts, DEF for
+DEF, that the sources of ae4e5de built first, on which the release's earlier
+sign-off runs and records were made (``runs/015-release-2.0.rst``). The
+commits after ae4e5de add the extra runs ``setting_bytes`` and
 ``fail_count`` and the acquisition's mask check (``tb/extra/README.rst``),
-the mutant patches and proofs (``runs/014-mutants-2.0.rst``) and the
-equivalence check in two steps (``runs/017-signoff-2.0.rst``). None changes
-the RTL, the constraints or a layout stage's commands.
+the mutant patches and proofs (``runs/014-mutants-2.0.rst``,
+``runs/016-mutant-survivors.rst``) and the equivalence check in two steps
+(``runs/017-signoff-2.0.rst``). None changes the RTL, the constraints or a
+layout stage's commands.
 
 .. list-table::
    :header-rows: 1

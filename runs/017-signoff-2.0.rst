@@ -150,16 +150,24 @@ and ``runs/signoff.csv`` as written by ``--record`` is unchanged.
        sign-off's extraction, the ``tool:`` row); its stand-in on the flow's
        extraction passes at 574.5 ps
 
-So ``make signoff`` exits 1, on that line alone. The summaries are in
-``runs/excerpts/bmrx_lane-signoff-2.0.txt``,
-``runs/excerpts/heron_bmrx-signoff-2.0.txt`` and
-``runs/excerpts/checks-2.0.txt``.
+So ``make signoff`` exits 1, on that line alone.
 
 ::
 
    SIGNOFF PASS bmrx_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS heron_bmrx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    CHECK FAIL clock_report_top: SS: insertion 646.4 ps over 600
+
+The same command ran again from a clean clone of commit 52d11f4, after the
+records above and the mutant proofs of ``runs/016-mutant-survivors.rst``
+had landed, from 03:36 to 05:02: layouts to 03:40, the lane's sign-off 03:40
+to 03:50, the top's 03:50 to 04:34, the views and the checks to 05:02. Its
+DEFs, sign-off figures and check results equal those of the first run (the
+two logs differ only in times and in the order of notes), and it also ends
+on the ``tool:`` line alone. The excerpts in ``runs/excerpts`` are this
+second run's. ``make ci`` from a clean clone of 52d11f4, with an empty build
+folder and HOME at the same reduced width, passed in 9 min 19 s (03:36 to
+03:45).
 
 The layout stages took about five minutes on this machine, against about a
 quarter of an hour on the machine of the first build, with the same DEFs.

@@ -404,6 +404,18 @@ the run.
        checks; checks pass but the ``tool:`` row
      - as above
      - 017
+   * - 2026-12-22 03:36 make signoff for release 2.0, clean checkout of
+       52d11f4, empty build folder, to 05:02
+     - lane, top
+     - as the run above, with the same DEFs, figures and check results
+     - +14.4 (lane), +32.5 (top), sign-off
+     - 0
+     - +7.6 (lane), +6.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row
+     - as above
+     - 017
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
