@@ -177,7 +177,7 @@ levels by the locked benches alone). ``runs/016-mutant-survivors.rst`` takes
 them up again.
 
 The ``tool:`` row tried again
-----------------------------
+-----------------------------
 
 The row ``clock-skew-top`` holds the clock script's insertion on sign-off's
 extraction of the top, which reads the trunk's 0.16 um M6 and M7 wires at the
