@@ -310,13 +310,13 @@ Symbol output
 A lane puts out one beat every second cycle while a burst's payload leaves it.
 ``sym_first`` marks the first payload symbol and ``sym_last`` the last, and
 ``sym_leaf`` holds the slot's leaf on every beat. A burst that fails (preamble
-missed or late, or ``slot_end`` before the first payload sample has arrived)
+missed or late, or ``slot_end`` before the cycle of the first payload sample)
 puts out a single beat with ``sym_valid``, ``sym_first``, ``sym_last`` and
 ``sym_error`` all 1 and ``sym_data`` 0, and writes nothing back. Decision bits
-are 1 for a negative component. A ``slot_end`` that comes after the first
-payload sample has arrived is ignored. The burst then puts out all L payload
-beats, decided on whatever the sample pins carry after the slot's end, and
-writes back.
+are 1 for a negative component. A ``slot_end`` in the cycle of the first
+payload sample (p + 578, *Lane*, "Sample timing") or later is ignored. The
+burst then puts out all L payload beats, decided on whatever the sample pins
+carry after the slot's end, and writes back.
 
 .. list-table:: outcome of a burst
    :header-rows: 1
@@ -496,7 +496,9 @@ is full. The FIFO holds 8 words. A ``dsp_rst_n`` reaches ``gnt_ready`` through
 the reset synchronizer and the flush crossing, so ``gnt_ready`` falls up to
 20 ns after the port falls. Words taken in that time are dropped by the flush.
 A ``mac_rst_n`` clears ``gnt_ready`` once it has passed its synchronizer
-(*Top*, "Grant FIFO").
+(*Top*, "Grant FIFO"). Words taken before ``gnt_ready`` falls are decoded or
+dropped by the flush, depending on whether the ``dsp_clk`` side has read them,
+and no command pairs words from both sides of the flush.
 
 Reset behaviour
 ---------------
@@ -754,7 +756,9 @@ clock is gated keeps the commit pending until its clock runs again.
 ``COMMIT`` also reads 1 while the node sends the defaults after a ring reset and
 while it sends the committed set again after a ``dsp_rst_n`` reset. Writes to
 the settings are refused during these transfers as well, which includes the
-first frames after a ring reset.
+first frames after a ring reset. While ``dsp_clk`` runs, ``COMMIT`` reads 0
+again no later than 12 ``ring_clk`` cycles after the reset has ended at the
+node, 15 after the reset port of ``heron_bmrx`` rises.
 
 Status snapshots
 ~~~~~~~~~~~~~~~~
@@ -783,8 +787,11 @@ Indirect access
 The top's node gives the ring access to the leaf stores. Software writes
 ``ACC_LANE``, ``ACC_CMD``, ``ACC_ADDR`` and, for a write, ``ACC_WDATA0`` to
 ``ACC_WDATA15`` (byte k is bits 8k+7 to 8k of the word). It then writes
-``ACC_GO`` (any data) and polls ``ACC_GO`` until bit 0 (busy) reads 0. The
-result is then in ``ACC_RDATA0`` to ``ACC_RDATA15``, in the same byte order.
+``ACC_GO`` (any data) and polls ``ACC_GO`` until bit 0 (busy) reads 0. While
+``dsp_clk`` runs and no reset comes between, busy reads 0 again no later than
+10 ``ring_clk`` cycles after the ``ACC_GO`` frame's last byte has reached the
+node. The result is then in ``ACC_RDATA0`` to ``ACC_RDATA15``, in the same
+byte order.
 
 .. list-table::
    :header-rows: 1
@@ -901,12 +908,12 @@ bits 8k+7 to 8k.
      - ``ACC_LANE``
      - read, write
      - 0x00
-     - lane of the access, bits 2:0
+     - lane of the access, bits 2:0, and bits 7:3 read 0
    * - 0x0B
      - ``ACC_CMD``
      - read, write
      - 0x00
-     - command of the access, bits 1:0
+     - command of the access, bits 1:0, and bits 7:2 read 0
    * - 0x0C
      - ``ACC_ADDR``
      - read, write

@@ -256,8 +256,9 @@ where s is the bit length of the best metric less 8, and at least 0. F is
 summed in 16 products on two multipliers. Its angle is found by 12 vectoring
 steps of a CORDIC after a half-turn fold into the right half plane, in units
 of 2^-14 turn, with the step angles 2048, 1209, 639, 324, 163, 81, 41, 20, 10,
-5, 3 and 1. That angle is the phase advance over 64 samples, so in units of
-2^-20 turn per sample it is the frequency itself.
+5, 3 and 1. A step treats y = 0 as positive, so F = 0 gives an angle of 4544.
+The angle is the phase advance over 64 samples, so in units of 2^-20 turn per
+sample it is the frequency itself.
 
 The measured angle is taken modulo 2^14 around the seed (word 3 bits 15:0):
 
@@ -427,7 +428,7 @@ A burst fails in three cases, and then puts out a single beat with
        that marks it
      - cycle 135 for g up to 128, cycle g + 7 for a later g
      - one cycle after the failure beat
-   * - ``slot_end`` before the first payload sample has arrived
+   * - ``slot_end`` before the cycle of the first payload sample
      - 2 cycles after ``slot_end``
      - 3 cycles after ``slot_end``, or 14 cycles after it when the stream
        had begun, once its tail has left the derotator
@@ -604,16 +605,17 @@ last writeback word.
 
 A failure beat takes the acquisition's results as they stand. For a missed or
 late preamble, bytes 2, 3 and 6 and bits 3 and 4 of byte 1 are those of the
-burst. Bytes 4 and 5 hold the last frequency estimate that the lane
-completed, which is that of an earlier slot. A burst's own estimate starts
-when position p + 64 is compared and takes 23 more cycles, so it is completed
-after every missed or late failure beat. The estimate runs in every slot,
-found or not, and its register is not reset, so bytes 4 and 5 are undefined
-after a dsp reset until the first slot's estimate has been completed. For a
-slot ended before the decision (``slot_end`` in cycle 132 or earlier), bits 3
-and 4 of byte 1 and byte 6 still hold the previous burst's values, and bytes
-2 and 3 the best metric of the positions compared so far. A slot that ends
-during training has its own estimate in bytes 4 and 5.
+burst. Bytes 4 and 5 hold the last frequency estimate that the lane completed,
+which is that of an earlier slot. A burst's own estimate starts when position
+p + 64 is compared, and a failure beat from cycle p + 95 on reports it, so
+every missed or late failure beat shows an earlier estimate. The estimate runs
+in every slot, found or not, and its register is not reset, so bytes 4 and 5
+are undefined after a dsp reset until the first slot's estimate has been
+completed. For a slot ended in cycle 131 or earlier, bits 3 and 4 of byte 1
+and byte 6 hold the last decision that the lane made, in an earlier slot, and
+bytes 2 and 3 the best metric of the positions compared so far. With
+``slot_end`` in cycle 132 they are the slot's own, and bit 0 is clear. A slot
+that ends during training has its own estimate in bytes 4 and 5.
 
 Resets
 ------

@@ -214,9 +214,9 @@ The layout of leaf store word 3 (frequency offset, timing phase and
 polarization state) and the fixed-point formats are given in *Lane*. The known
 sequences are generated as below, and ``model/sequences.py`` produces them.
 Both generators are Fibonacci registers that shift towards the most
-significant bit, put out their last stage and feed back the XOR of the tapped
-stages. Each symbol takes two bits, I first, and a 1 bit is the negative
-component.
+significant bit and feed back the XOR of the tapped stages. They put out their
+last stage before each shift, so the first bit is the seed's last stage. Each
+symbol takes two bits, I first, and a 1 bit is the negative component.
 
 =========================  ====================  ======  ======  =======
 sequence                   generator             seed X  seed Y  symbols

@@ -68,9 +68,8 @@ delays. Each session times the routed database on that corner's SPEF with
 the functional constraints, less the ``set_driving_cell`` lines that name
 the slow library, as the lane's models are made. ``scan_en`` is left free
 and the chain inputs keep their setup checks. The model leaves out the path
-exceptions given with ``-through`` or ``-to``, such as the bound from
-``scan_in`` to ``ring_clk``, so its checks at those pins can be tighter
-than the block's own.
+exceptions given with ``-through`` or ``-to``, so its checks at the pins that
+they cover can be tighter than the block's own.
 
 The constraints source the sign-off command's SDC helper for
 ``at_mean_arrival``, which the chip team needs in order to read them.
