@@ -354,10 +354,13 @@ against 0.379 to 3.09).
        burst is found 32 symbols late, is not marked, and is written back
        with a wrong payload.
      - medium
-     - No design change. The limits are stated from measurement (d = 0 from
-       1.1-fold with a leaf's channel, d = 1 from 2.2-fold). The search
-       behaviour is 1.0's.
-     - ``model/arrivals.py``, rising case
+     - Positions 125 and 126 do not replace a best position of 62 or 63
+       whose metric reaches the threshold, and a burst found there whose best
+       position still ends at 125 or 126 is marked late (*Lane*, "Peak
+       search"). Every burst found inside the window at a wrong timing is now
+       marked late.
+     - * ``model/arrivals.py``, rising case and level steps
+       * ``bmrx_lane_slots_tb +test=window_repeat``
    * - B3 threshold below the noise
      - With a threshold under the noise metric (about 320) noise is found,
        the guard sees no rise, and a wrong payload is written back.

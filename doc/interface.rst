@@ -389,16 +389,10 @@ window is missed (*Lane*, "Arrivals after the window", gives the arrivals).
 These outcomes hold for a threshold above the largest metric of noise alone
 (about 320, below the default of 384) and were measured with noise as in the
 benches. At a constant level they hold over the whole frequency range. A lower threshold lets the search find noise, and such a burst is
-not marked late and writes back a wrong payload. The outcomes also have these
-limits (*Lane*, "Peak search" and "Arrivals after the window"):
-
-* A burst at d = 0 or 1 whose level rises from the first preamble half to
-  the second, and a few at d = 0 at a constant level, can be found 32 symbols
-  late. Unless the rise is steep such a burst is not marked late, and it is
-  received with a wrong payload and written back.
-* A burst inside the window whose level rises steeply between the preamble
-  halves can be marked late and fail, with its leaf's entry and flag
-  unchanged.
+not marked late and writes back a wrong payload. A burst inside the window
+whose level rises steeply between the preamble halves can be marked late and
+fail, with its leaf's entry and flag unchanged (*Lane*, "Peak search" and
+"Arrivals after the window").
 
 Ranging must still place every burst within the window, because a burst
 after it is lost. It no longer changes its leaf's entry or flag.
@@ -980,4 +974,6 @@ status bytes is given in doc/lane.rst.
 
 Every other address of either node has no register. The ``dsp_clk`` copy of
 the settings is the ``cfg`` port of the node, with setting k in bits 8k+7 to
-8k, and the lane's ``cfg_pending`` port carries the value of ``COMMIT`` bit 0.
+8k. The lane's ``cfg_pending`` port is a ``ring_clk`` register that follows
+``COMMIT`` bit 0. It rises together with the bit on a write to ``COMMIT``,
+otherwise one cycle after it, and falls one cycle after it.

@@ -137,22 +137,19 @@ correlators makes the metric nearly independent of the polarization.
 
 The search runs over positions 62 to 126, which are the values of p for d = 0
 to 64. Position 62 is taken first, and a later position replaces the best one
-only when its metric is strictly greater. A burst at d = 0 shows its first
-half's peak again at position 126, with the second half. At position 126 the
-best position therefore stays at 62 or 63 when twice its metric is at least
-M(126).
+only when its metric is strictly greater. The window is one sample longer than
+a preamble half, so a burst at d = 0 or 1 shows its peak again with the second
+half, at position 126 or one sample before it at 125. Positions 125 and 126
+therefore replace a best position of 62 or 63 only when its metric is below
+the threshold. A burst at d = 63 or 64 has only noise at positions 62 and 63,
+below a threshold set as "Ranges" asks, so it is still found at its own
+timing.
 
-The rule holds only while the level rises little between the preamble halves.
-For a rise of a, position 125 shows the second half one sample before its
-peak at d = 0, a times M(61), and position 126 shows it at d = 1, a times
-M(62). Once such a metric exceeds the best, the best position moves to 125 or
-126. In the lane model a burst at d = 0 moved from a rise of 1.1 when its
-sampling instant lay about half a sample early (M(61) near M(62)), and from
-1.5 to 1.8 without delay. At d = 1 it moved from a rise of 2.2 with a leaf's
-channel and of 3.0 without delay. At a constant level 5 of 240 bursts at
-d = 0 moved as well. Such a burst is found at timing 63 or 64, 32 symbols off.
-Unless its level rises steeply its guard metrics stay below the bound of the
-late-preamble check, and it is received with a wrong payload and written back.
+A level that rises steeply between the halves can still carry the best of a
+burst at d = 0 or 1 through the positions between to 125 or 126. A burst whose
+metric reached the threshold at position 62 or 63 and whose best position
+ends at 125 or 126 is therefore marked late at the window's end (see "Late
+preamble"), so no burst inside the window is taken at its second half.
 
 The burst is found when the best metric is at least the threshold (settings
 bytes 2 and 3). The timing is d = best position - 62, and the received
@@ -183,6 +180,10 @@ preamble half. For a best timing of 0 to 2 the guard is empty, and such a
 burst is never marked late. The check uses the measured best position, so a
 burst whose stored timing is kept is checked in the same way. The mark is
 cleared when position 62 of the next slot is compared.
+
+A burst found at position 62 or 63 whose best position ends at 125 or 126
+(see "Peak search") is marked late in the same way, in the cycle in which
+position 127 is compared.
 
 A found burst that is marked late fails as a late preamble (see "Burst
 phases"). Its best position and metric are still reported in the status.
@@ -227,13 +228,9 @@ guard ratio max M(g) / M(p) of every found burst, from which *Specification*,
   nothing, so its leaf keeps the entry and flag of its last received burst.
   In release 1.0 it was received.
 * A weak first preamble half also lets the search find the second half at a
-  wrong timing inside the window. In the rising case every one of the 727
-  bursts so found from d = 2 on is marked late, where release 1.0 received it
-  with a wrong payload. Of the 48 found at timing 63 or 64 from d = 0 or 1
-  (see "Peak search") 9 are marked late, and the others are still received
-  with a wrong payload and written back. So are the bursts at d = 0 that
-  move at a constant level (leaf, offset and +7.2 x 10^-3 cases), whose
-  ratios stay below 0.62.
+  wrong timing inside the window. Every one of the 775 bursts so found is
+  marked late, 48 of them from d = 0 or 1 (see "Peak search"), so none is
+  received with a wrong payload or written back.
 
 These figures hold for a threshold above the largest metric of noise alone
 (see "Ranges"). A lower threshold lets the search find noise, either in a slot
@@ -425,7 +422,8 @@ A burst fails in three cases, and then puts out a single beat with
      - cycle 134
      - cycle 135
    * - found and marked late (late preamble), g the first guard position
-       that marks it
+       that marks it, 127 for a best position of 125 or 126 after a found
+       position 62 or 63
      - cycle 135 for g up to 128, cycle g + 7 for a later g
      - one cycle after the failure beat
    * - ``slot_end`` before the cycle of the first payload sample
@@ -737,6 +735,16 @@ returned its counter to idle. The estimate starts when position p + 64 is
 compared, in cycle p + 69, and its counter reaches idle 31 cycles later, with
 the edge at the end of cycle 226 for p = 126. A ``slot_start`` that arrives
 while the gate is still open sets the flag again, and a dsp reset clears it.
+
+The lane clock can stop before the gate closes, because ``busy`` falls 3
+cycles after a ``slot_end`` that ends the slot early while the acquisition
+runs on to cycle 226. The acquisition then waits where it stopped, and the
+clock edges before the next registered ``slot_start`` can advance it by two
+cycles while the controller is idle. The slot start drops what is left: no
+decision is taken in its cycle, and the estimate's counter returns to idle, so
+the next slot decides and estimates from its own samples alone. A decision or
+estimate that the two edges complete counts as the last one that the lane
+made (see "Status").
 
 After the gate closes, every register behind it that a later cycle reads holds
 its last value of the slot: the decision, the best metric and position, the

@@ -658,8 +658,9 @@ is kept apart from the holding writes, the settings in use after either reset
 do not depend on the history of earlier commits.
 
 The copy registers of a lane run on its gated clock. Each lane's
-``cfg_pending`` is therefore synchronized into the top's ungated ``dsp_clk``
-and held in the lane's gate enable until the copy is done.
+``cfg_pending``, which leaves the lane from a ``ring_clk`` register, is
+therefore synchronized into the top's ungated ``dsp_clk`` and held in the
+lane's gate enable until the copy is done.
 
 Status and leaf store access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

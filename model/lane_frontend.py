@@ -193,7 +193,7 @@ def acquire(samples_x, samples_y, settings, state):
     for position in range(SEARCH_FIRST + 1, SEARCH_LAST + 1):
         metric = metrics[position][0]
         replace = metric > best
-        if position == SEARCH_LAST and best_position <= SEARCH_FIRST + 1 and 2 * best >= metric:
+        if position >= SEARCH_LAST - 1 and best_position <= SEARCH_FIRST + 1 and best >= settings.threshold:
             replace = False
         if replace:
             best, best_position = metric, position
@@ -203,6 +203,11 @@ def acquire(samples_x, samples_y, settings, state):
     # a burst that starts after the window keeps rising past it
     guard = [metrics[position][0] for position in range(SEARCH_LAST + 1, best_position + GUARD_END + 1)]
     late_position = next((SEARCH_LAST + 1 + n for n, metric in enumerate(guard) if rising(metric, best)), -1)
+
+    # a burst found at 62 or 63 whose rising level carries the best to its repeat at 125 or 126 is late as well
+    early_found = max(metrics[SEARCH_FIRST][0], metrics[SEARCH_FIRST + 1][0]) >= settings.threshold
+    if early_found and best_position >= SEARCH_LAST - 1:
+        late_position = SEARCH_LAST + 1
 
     # stored state keeps the timing within one sample and the polarization order
     use_stored = settings.use_stored_state and state.valid

@@ -27,12 +27,13 @@ module lane_acq_frequency (
         if (!rst_n) begin
             start <= 1'b0;
         end else begin
-            start <= take_second;
+            start <= take_second && !clear;
         end
     end
 
+    // an estimate cut off by a stopped clock is dropped at the next slot start
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || clear) begin
             count <= IDLE_COUNT;
         end else if (start) begin
             count <= 5'd1;

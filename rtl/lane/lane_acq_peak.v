@@ -3,6 +3,7 @@ module lane_acq_peak (
     input  wire          rst_n,
     input  wire [7:0]    age,
     input  wire [103:0]  corr,
+    input  wire [15:0]   threshold,
     output reg  [14:0]   best,
     output reg  [6:0]    position,
     output reg  [13:0]   best_direct,
@@ -41,8 +42,10 @@ module lane_acq_peak (
     wire        searching = (age >= SEARCH_FIRST_AGE) && (age <= SEARCH_LAST_AGE);
     wire [6:0]  candidate = age[6:0] - SEARCH_FIRST_AGE[6:0];
 
-    // a burst at offset 0 repeats its peak at the last position, so a near peak at the first two stays
-    wire        window_end_hold = (age == SEARCH_LAST_AGE) && (position <= 7'd1) && ({best, 1'b0} >= {1'b0, metric});
+    // a burst at d = 0 or 1 shows its peak again with the second half at positions 125 and 126, so a found best
+    // at 62 or 63 keeps them out; a burst at d = 63 or 64 has only noise there, below the threshold
+    wire        window_end = (age == SEARCH_LAST_AGE - 8'd1) || (age == SEARCH_LAST_AGE);
+    wire        window_end_hold = window_end && (position <= 7'd1) && ({1'b0, best} >= threshold);
     wire        replace = (age == SEARCH_FIRST_AGE) || (searching && (metric > best) && !window_end_hold);
     wire [6:0]  position_next = replace ? candidate : position;
 
@@ -64,17 +67,34 @@ module lane_acq_peak (
     wire [16:0] best_thrice = {2'b00, best} + {1'b0, best, 1'b0};
     wire        rising = (metric_twice > best_thrice);
 
+    // a rising level can carry the best of a burst found at 62 or 63 through the positions between to its repeat
+    // at 125 or 126, so such a burst is marked late at the window's end
+    wire        metric_found = ({1'b0, metric} >= threshold);
+    reg         early_found;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            early_found <= 1'b0;
+        end else if (age == SEARCH_FIRST_AGE) begin
+            early_found <= metric_found;
+        end else if ((age == SEARCH_FIRST_AGE + 8'd1) && metric_found) begin
+            early_found <= 1'b1;
+        end
+    end
+
+    wire        repeat_found = (age == SEARCH_LAST_AGE + 8'd1) && early_found && (position >= 7'd63);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             late <= 1'b0;
         end else if (age == SEARCH_FIRST_AGE) begin
             late <= 1'b0;
-        end else if (guard && rising) begin
+        end else if ((guard && rising) || repeat_found) begin
             late <= 1'b1;
         end
     end
 
-    assign loading = replace || (guard && rising);
+    assign loading = replace || (guard && rising) || repeat_found || (age == SEARCH_FIRST_AGE + 8'd1);
 
     always @(posedge clk) begin
         if (replace) begin

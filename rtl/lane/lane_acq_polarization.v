@@ -1,6 +1,7 @@
 module lane_acq_polarization (
     input  wire          clk,
     input  wire          rst_n,
+    input  wire          slot_start,
     input  wire [7:0]    age,
     input  wire [14:0]   best,
     input  wire [6:0]    position,
@@ -26,7 +27,10 @@ module lane_acq_polarization (
     wire [7:0] position_reach = {1'b0, position} + 8'd1;
     wire       near = (stored_timing <= 7'd64) && (stored_reach >= {1'b0, position}) && (position_reach >= {1'b0, stored_timing});
 
-    assign loading = (age == DECISION_AGE) || done;
+    // an age left over from a slot whose clock stopped early must not decide at the next slot start
+    wire       decide = (age == DECISION_AGE) && !slot_start;
+
+    assign loading = decide || done;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -36,8 +40,8 @@ module lane_acq_polarization (
             swap <= 1'b0;
             stored_used <= 1'b0;
         end else begin
-            done <= (age == DECISION_AGE);
-            if (age == DECISION_AGE) begin
+            done <= decide;
+            if (decide) begin
                 found <= ({1'b0, best} >= threshold);
                 timing <= (apply_stored && near) ? stored_timing : position;
                 swap <= apply_stored ? stored_swap : (best_cross > best_direct);

@@ -184,6 +184,7 @@ module lane_acquisition #(
         .rst_n(rst_n),
         .age(age),
         .corr(corr),
+        .threshold(threshold),
         .best(metric),
         .position(position),
         .best_direct(metric_direct),
@@ -199,6 +200,7 @@ module lane_acquisition #(
     lane_acq_polarization u_polarization (
         .clk(acquisition_clk),
         .rst_n(rst_n),
+        .slot_start(slot_start),
         .age(age),
         .best(metric),
         .position(position),

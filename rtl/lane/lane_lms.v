@@ -314,7 +314,7 @@ reg        loop_pending;
 reg  [3:0] loop_stamp;
 
 always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || burst_start) begin
         loop_pending <= 1'b0;
     end else if (step_valid && step_pol) begin
         loop_pending <= 1'b1;

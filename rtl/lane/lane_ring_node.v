@@ -132,6 +132,18 @@ module lane_ring_node #(
         .status(status)
     );
 
-    assign cfg_pending = pending;
+    // the top synchronizes cfg_pending into a clock gate enable, so it leaves from a register, loaded with the
+    // settled value of pending in the next cycle
+    reg pending_held;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            pending_held <= 1'b1;
+        end else begin
+            pending_held <= pending || (write_ok && is_commit);
+        end
+    end
+
+    assign cfg_pending = pending_held;
 
 endmodule
