@@ -60,7 +60,7 @@ ci-selftest:
 
 # the project's own measurements on the signed-off layouts, each a target of its own so that make -k runs them all;
 # the lane's clock figures come first because the top's clock script reads them
-LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop check-lane-equiv
+LANE_CHECKS := check-lane-floorplan check-lane-clock check-lane-scan check-lane-xprop check-lane-equiv check-lane-ports
 TOP_CHECKS := check-top-floorplan check-top-clock check-top-clock-flow check-top-flat check-top-flat-flow \
 	check-top-scan check-top-xprop check-top-equiv
 .PHONY: $(LANE_CHECKS) $(TOP_CHECKS)
@@ -80,6 +80,10 @@ check-lane-scan:
 
 check-lane-xprop:
 	python3 scripts/xprop_check.py lane
+
+# cfg_pending feeds the top's synchronizer, so a register must drive it, in the synthesized and the final netlist
+check-lane-ports:
+	python3 scripts/check_port_driver.py
 
 # the placed netlist against the RTL with scan_en held low, the SRAMs and the hardened lanes compared at their pins,
 # in its two steps, and each step seen to find a difference in a copy with one gate changed

@@ -67,6 +67,12 @@ expect fail "bits out" scan_stuck_enable $scan --netlist $cases/scan/lane_bad.v 
 expect fail "captured x" scan_head_enable_high $scan --netlist $cases/scan/lane_bad_capture.v --out $out/scan_bad_capture
 expect fail "cannot run" scan_missing $scan --netlist $out/none.v --out $out/scan_missing
 
+# outputs into another domain's synchronizer
+ports="python3 scripts/check_port_driver.py"
+expect pass "" ports_good $ports --netlist $cases/ports/lane_good.v
+expect fail "driven by a logic cell" ports_or_gate $ports --netlist $cases/ports/lane_bad.v
+expect fail "cannot run" ports_missing $ports --netlist $out/none.v
+
 # four-state simulation out of reset
 xprop="python3 scripts/xprop_check.py lane"
 expect pass "" xprop_good $xprop --design-json $cases/xprop/good.json --out $out/xprop_good
