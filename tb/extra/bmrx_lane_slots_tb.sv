@@ -1,0 +1,1018 @@
+`timescale 1ns/1ps
+
+module bmrx_lane_slots_tb;
+
+`include "bmrx_cases.svh"
+
+    localparam RESET_SETTLE = 8;
+
+    // lane timing: cycles from slot_start, from slot_end, or from the last payload sample at the pins
+    localparam EARLY_BEAT = 2;
+    localparam LATE_BEAT_LAST = 195;
+    localparam BUSY_RISE = 2;
+    localparam SYMBOL_LATENCY = (EQ_TAPS == 3) ? 48 : (EQ_TAPS == 6) ? 50 : 49;
+    localparam WRITEBACK_AFTER_LAST = 54;
+    localparam IDLE_AFTER_LAST = 58;
+    localparam FIRST_PAYLOAD = 640;
+
+    // clocks; the gated lane runs on dsp_clk through a gate built as the top's, its twin on dsp_clk itself
+    real period_ns;
+    real dsp_high;
+    reg dsp_clk;
+    reg ring_clk;
+    reg gate_enable;
+    integer gate_open;
+    reg gate_latch;
+    wire lane_clk;
+    wire free_clk;
+
+    initial begin
+        period_ns = 0.941;
+        if (!$value$plusargs("period_ns=%f", period_ns))
+            period_ns = 0.941;
+        dsp_high = $itor($rtoi(period_ns * 500.0)) / 1000.0;
+        dsp_clk = 1'b0;
+        #(0.2);
+        forever begin
+            dsp_clk = 1'b1;
+            #(dsp_high);
+            dsp_clk = 1'b0;
+            #(period_ns - dsp_high);
+        end
+    end
+
+    initial begin
+        ring_clk = 1'b0;
+        #(2.3);
+        forever begin
+            ring_clk = 1'b1;
+            #(5.0);
+            ring_clk = 1'b0;
+            #(5.0);
+        end
+    end
+
+    always_latch begin
+        if (!dsp_clk)
+            gate_latch = gate_enable;
+    end
+
+    assign lane_clk = dsp_clk & gate_latch;
+    assign free_clk = dsp_clk;
+
+    // inputs, shared by both lanes
+    reg dsp_rst_n;
+    reg ring_rst_n;
+    reg smp_valid;
+    reg [5:0] smp_xi;
+    reg [5:0] smp_xq;
+    reg [5:0] smp_yi;
+    reg [5:0] smp_yq;
+    reg slot_start;
+    reg [5:0] slot_leaf;
+    reg [11:0] slot_length;
+    reg slot_end;
+    reg seed_valid;
+    reg [1:0] seed_index;
+    reg [127:0] seed_data;
+    reg [7:0] ring_in_data;
+    reg ring_in_valid;
+    reg scan_en;
+    reg [1:0] scan_in;
+
+    // outputs of the gated lane
+    wire wb_valid;
+    wire [1:0] wb_index;
+    wire [5:0] wb_leaf;
+    wire [127:0] wb_data;
+    wire busy;
+    wire cfg_pending;
+    wire sym_valid;
+    wire [3:0] sym_data;
+    wire [5:0] sym_leaf;
+    wire sym_first;
+    wire sym_last;
+    wire sym_error;
+    wire [7:0] ring_out_data;
+    wire ring_out_valid;
+    wire [1:0] scan_out;
+
+    // outputs of the free-running twin
+    wire twin_wb_valid;
+    wire [1:0] twin_wb_index;
+    wire [5:0] twin_wb_leaf;
+    wire [127:0] twin_wb_data;
+    wire twin_busy;
+    wire twin_cfg_pending;
+    wire twin_sym_valid;
+    wire [3:0] twin_sym_data;
+    wire [5:0] twin_sym_leaf;
+    wire twin_sym_first;
+    wire twin_sym_last;
+    wire twin_sym_error;
+    wire [7:0] twin_ring_out_data;
+    wire twin_ring_out_valid;
+    wire [1:0] twin_scan_out;
+
+    bmrx_lane dut (
+        .dsp_clk(lane_clk),
+        .ring_clk(ring_clk),
+        .dsp_rst_n(dsp_rst_n),
+        .ring_rst_n(ring_rst_n),
+        .smp_valid(smp_valid),
+        .smp_xi(smp_xi),
+        .smp_xq(smp_xq),
+        .smp_yi(smp_yi),
+        .smp_yq(smp_yq),
+        .slot_start(slot_start),
+        .slot_leaf(slot_leaf),
+        .slot_length(slot_length),
+        .slot_end(slot_end),
+        .seed_valid(seed_valid),
+        .seed_index(seed_index),
+        .seed_data(seed_data),
+        .wb_valid(wb_valid),
+        .wb_index(wb_index),
+        .wb_leaf(wb_leaf),
+        .wb_data(wb_data),
+        .busy(busy),
+        .cfg_pending(cfg_pending),
+        .sym_valid(sym_valid),
+        .sym_data(sym_data),
+        .sym_leaf(sym_leaf),
+        .sym_first(sym_first),
+        .sym_last(sym_last),
+        .sym_error(sym_error),
+        .ring_in_data(ring_in_data),
+        .ring_in_valid(ring_in_valid),
+        .ring_out_data(ring_out_data),
+        .ring_out_valid(ring_out_valid),
+        .scan_en(scan_en),
+        .scan_in(scan_in),
+        .scan_out(scan_out)
+    );
+
+    bmrx_lane twin (
+        .dsp_clk(free_clk),
+        .ring_clk(ring_clk),
+        .dsp_rst_n(dsp_rst_n),
+        .ring_rst_n(ring_rst_n),
+        .smp_valid(smp_valid),
+        .smp_xi(smp_xi),
+        .smp_xq(smp_xq),
+        .smp_yi(smp_yi),
+        .smp_yq(smp_yq),
+        .slot_start(slot_start),
+        .slot_leaf(slot_leaf),
+        .slot_length(slot_length),
+        .slot_end(slot_end),
+        .seed_valid(seed_valid),
+        .seed_index(seed_index),
+        .seed_data(seed_data),
+        .wb_valid(twin_wb_valid),
+        .wb_index(twin_wb_index),
+        .wb_leaf(twin_wb_leaf),
+        .wb_data(twin_wb_data),
+        .busy(twin_busy),
+        .cfg_pending(twin_cfg_pending),
+        .sym_valid(twin_sym_valid),
+        .sym_data(twin_sym_data),
+        .sym_leaf(twin_sym_leaf),
+        .sym_first(twin_sym_first),
+        .sym_last(twin_sym_last),
+        .sym_error(twin_sym_error),
+        .ring_in_data(ring_in_data),
+        .ring_in_valid(ring_in_valid),
+        .ring_out_data(twin_ring_out_data),
+        .ring_out_valid(twin_ring_out_valid),
+        .scan_en(scan_en),
+        .scan_in(scan_in),
+        .scan_out(twin_scan_out)
+    );
+
+    wire [151:0] gated_outputs = {sym_valid, sym_data, sym_leaf, sym_first, sym_last, sym_error,
+                                  wb_valid, wb_index, wb_leaf, wb_data, busy};
+    wire [151:0] twin_outputs = {twin_sym_valid, twin_sym_data, twin_sym_leaf, twin_sym_first, twin_sym_last,
+                                 twin_sym_error, twin_wb_valid, twin_wb_index, twin_wb_leaf, twin_wb_data, twin_busy};
+
+    // bursts of tests/cases/lane_slots.hex, written by tests/gen_slots.py
+    localparam SLOT_WORDS = 32768;
+    localparam ENTRY_BASE = 16;
+    localparam ENTRY_WORDS = 8;
+    localparam KIND_PAIR = 1;
+    localparam KIND_REPEAT = 2;
+    localparam KIND_EDGE = 3;
+
+    localparam EARLY_A = 0;
+    localparam EARLY_B = 1;
+    localparam CUT_A = 2;
+    localparam FULL_B = 3;
+
+    reg [31:0] slot_words [0:SLOT_WORDS-1];
+    integer bursts_in_file;
+    integer noise_base;
+    integer noise_count;
+
+    function integer entry_word(input integer burst, input integer field);
+        begin
+            entry_word = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + field];
+        end
+    endfunction
+
+    function integer burst_samples(input integer burst);
+        begin
+            burst_samples = entry_word(burst, 0);
+        end
+    endfunction
+
+    function integer burst_count(input integer burst);
+        begin
+            burst_count = entry_word(burst, 1);
+        end
+    endfunction
+
+    function integer burst_symbols(input integer burst);
+        begin
+            burst_symbols = entry_word(burst, 2);
+        end
+    endfunction
+
+    function integer burst_payload(input integer burst);
+        begin
+            burst_payload = entry_word(burst, 3);
+        end
+    endfunction
+
+    function integer burst_lead(input integer burst);
+        begin
+            burst_lead = entry_word(burst, 4);
+        end
+    endfunction
+
+    function integer burst_d(input integer burst);
+        begin
+            burst_d = entry_word(burst, 5);
+        end
+    endfunction
+
+    function integer burst_leaf_of(input integer burst);
+        begin
+            burst_leaf_of = entry_word(burst, 6);
+        end
+    endfunction
+
+    function integer burst_kind(input integer burst);
+        reg [31:0] tags;
+        begin
+            tags = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + 7];
+            burst_kind = tags[7:0];
+        end
+    endfunction
+
+    function integer burst_rise(input integer burst);
+        reg [31:0] tags;
+        begin
+            tags = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + 7];
+            burst_rise = tags[19:8];
+        end
+    endfunction
+
+    task load_slots;
+        integer index;
+        begin
+            for (index = 0; index < SLOT_WORDS; index = index + 1)
+                slot_words[index] = 32'd0;
+            $readmemh("tests/cases/lane_slots.hex", slot_words);
+            bursts_in_file = slot_words[0];
+            noise_base = slot_words[1];
+            noise_count = slot_words[2];
+            if (bursts_in_file < 6 || noise_count == 0 || burst_payload(EARLY_A) != 5) begin
+                $display("BENCH FAIL tests/cases/lane_slots.hex not read, run from the project root");
+                verdict_given = 1;
+                $finish;
+            end
+        end
+    endtask
+
+    function [127:0] default_seed(input integer index);
+        integer slot;
+        integer tap;
+        reg [127:0] word;
+        begin
+            word = 128'd0;
+            for (slot = 0; slot < 8; slot = slot + 1) begin
+                tap = 8 * index + slot;
+                if (index < 3 && (tap == EQ_TAPS / 2 || tap == 18 + EQ_TAPS / 2))
+                    word[16*slot +: 16] = 16'h0040;
+            end
+            default_seed = word;
+        end
+    endfunction
+
+    // what a slot must end in
+    localparam EXPECT_RECEIVED = 0;
+    localparam EXPECT_ENDED = 1;
+    localparam EXPECT_EITHER = 2;
+
+    // run state
+    string test;
+    integer cycle;
+    integer watchdog_cycles;
+    integer dsp_high_count;
+    integer outputs_judged;
+    integer verdict_given;
+    integer mismatches;
+    integer gated_cycles;
+
+    // the slot scheduled next and the slot running
+    integer next_at;
+    integer next_burst;
+    integer next_d;
+    integer next_end;
+    integer next_expect;
+    integer slot_at;
+    integer slot_burst;
+    integer slot_d;
+    integer slot_end_at;
+    integer slot_expect;
+    integer slots_played;
+
+    // samples: the burst's block where it plays, the noise block elsewhere
+    integer block_at;
+    integer block_base;
+    integer block_length;
+    integer noise_index;
+    integer seed_step;
+
+    // what the gated lane put out in the running slot
+    integer payload_beats;
+    integer fail_beats;
+    integer fail_cycle;
+    integer other_beats;
+    integer wrong_beats;
+    integer flag_errors;
+    integer previous_beat;
+    integer last_cycle;
+    integer wb_count;
+    integer wb_first;
+    integer wb_order_errors;
+    integer busy_was_high;
+    integer busy_fall;
+    reg [127:0] wb_words [0:3];
+
+    initial begin
+        errors = 0;
+        cycle = 0;
+        watchdog_cycles = 20000;
+        dsp_high_count = 0;
+        outputs_judged = 0;
+        verdict_given = 0;
+        mismatches = 0;
+        gated_cycles = 0;
+        gate_open = 1;
+        gate_enable = 1'b1;
+        gate_latch = 1'b1;
+        dsp_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        smp_valid = 1'b1;
+        smp_xi = 6'd0;
+        smp_xq = 6'd0;
+        smp_yi = 6'd0;
+        smp_yq = 6'd0;
+        slot_start = 1'b0;
+        slot_leaf = 6'd0;
+        slot_length = 12'd0;
+        slot_end = 1'b0;
+        seed_valid = 1'b0;
+        seed_index = 2'd0;
+        seed_data = 128'd0;
+        ring_in_data = 8'd0;
+        ring_in_valid = 1'b0;
+        scan_en = 1'b0;
+        scan_in = 2'd0;
+        next_at = -1;
+        slot_at = -1;
+        slot_burst = 0;
+        slot_d = 0;
+        slot_end_at = -1;
+        slot_expect = EXPECT_RECEIVED;
+        slots_played = 0;
+        block_at = -1;
+        block_base = 0;
+        block_length = 0;
+        noise_index = 0;
+        seed_step = 4;
+    end
+
+    // An RTL assertion ends a run before its verdict: Verilator stops at it, and the four-state
+    // simulator must be told to stop at the first error. The verdict is then given here.
+    final begin
+        if (!verdict_given) begin
+            $display("ERROR the run stopped at cycle %0d before its verdict", cycle);
+            $display("BENCH FAIL");
+        end
+    end
+
+    task clear_slot_record;
+        begin
+            payload_beats = 0;
+            fail_beats = 0;
+            fail_cycle = -1;
+            other_beats = 0;
+            wrong_beats = 0;
+            flag_errors = 0;
+            previous_beat = -1;
+            last_cycle = -1;
+            wb_count = 0;
+            wb_first = -1;
+            wb_order_errors = 0;
+            busy_was_high = 0;
+            busy_fall = -1;
+        end
+    endtask
+
+    // per cycle: both lanes compared, the gated lane's outputs recorded, gate enable, slot events,
+    // seeds and samples driven
+    integer busy_seen;
+    integer pending_first;
+    integer pending_second;
+    integer pending_late;
+    integer wake;
+    integer beat_index;
+    integer expected_symbol;
+    reg [31:0] sample_word;
+
+    initial begin
+        busy_seen = 1;
+        pending_first = 1;
+        pending_second = 1;
+        pending_late = 1;
+        clear_slot_record;
+    end
+
+    always @(posedge dsp_clk) begin
+        cycle = cycle + 1;
+        if (dsp_rst_n === 1'b1)
+            dsp_high_count = dsp_high_count + 1;
+        else
+            dsp_high_count = 0;
+        if (dsp_high_count > RESET_SETTLE)
+            outputs_judged = 1;
+        if (gate_latch !== 1'b1)
+            gated_cycles = gated_cycles + 1;
+
+        if (outputs_judged) begin
+            if ($isunknown(gated_outputs) || $isunknown(twin_outputs)) begin
+                $display("ERROR cycle %0d: unknown output after reset, gated lane %h, free-running lane %h", cycle,
+                         gated_outputs, twin_outputs);
+                errors = errors + 1;
+            end else if (gated_outputs !== twin_outputs) begin
+                mismatches = mismatches + 1;
+                errors = errors + 1;
+                if (mismatches <= 10)
+                    $display("ERROR cycle %0d (slot cycle %0d): gated lane sym %b %h %0d %b%b%b wb %b %0d %0d %h busy %b, free-running lane sym %b %h %0d %b%b%b wb %b %0d %0d %h busy %b",
+                             cycle, cycle - 1 - slot_at, sym_valid, sym_data, sym_leaf, sym_first, sym_last, sym_error,
+                             wb_valid, wb_index, wb_leaf, wb_data, busy, twin_sym_valid, twin_sym_data,
+                             twin_sym_leaf, twin_sym_first, twin_sym_last, twin_sym_error, twin_wb_valid,
+                             twin_wb_index, twin_wb_leaf, twin_wb_data, twin_busy);
+            end
+
+            if (sym_valid === 1'b1) begin
+                if (sym_leaf !== burst_leaf_of(slot_burst)) begin
+                    $display("ERROR cycle %0d: beat of leaf %0d in a slot of leaf %0d", cycle, sym_leaf,
+                             burst_leaf_of(slot_burst));
+                    errors = errors + 1;
+                end
+                if (sym_error === 1'b1) begin
+                    fail_beats = fail_beats + 1;
+                    fail_cycle = cycle;
+                    if (sym_first !== 1'b1 || sym_last !== 1'b1 || sym_data !== 4'd0) begin
+                        $display("ERROR cycle %0d: failure beat with first %b last %b data %h", cycle, sym_first,
+                                 sym_last, sym_data);
+                        errors = errors + 1;
+                    end
+                end else begin
+                    beat_index = payload_beats;
+                    payload_beats = payload_beats + 1;
+                    if (beat_index < burst_payload(slot_burst)) begin
+                        expected_symbol = slot_words[burst_symbols(slot_burst) + beat_index];
+                        if (sym_data !== expected_symbol[3:0])
+                            wrong_beats = wrong_beats + 1;
+                    end
+                    if (sym_first !== (beat_index == 0) || sym_last !== (beat_index == burst_payload(slot_burst) - 1)
+                        || (beat_index > 0 && cycle - previous_beat != 2))
+                        flag_errors = flag_errors + 1;
+                    previous_beat = cycle;
+                    if (sym_last === 1'b1)
+                        last_cycle = cycle;
+                end
+            end
+            if (wb_valid === 1'b1) begin
+                if (wb_count == 0)
+                    wb_first = cycle;
+                if (wb_index !== wb_count[1:0] || cycle != wb_first + wb_count || wb_leaf !== burst_leaf_of(slot_burst))
+                    wb_order_errors = wb_order_errors + 1;
+                wb_words[wb_count % 4] = wb_data;
+                wb_count = wb_count + 1;
+            end
+            if (busy === 1'b1)
+                busy_was_high = 1;
+            else if (busy_was_high && busy_fall < 0)
+                busy_fall = cycle;
+            busy_seen = (busy === 1'b1) ? 1 : 0;
+        end else begin
+            busy_seen = 1;
+        end
+
+        // gate enable register, as the top builds it
+        wake = 0;
+        if (next_at >= 0 && cycle >= next_at - 1)
+            wake = 1;
+        if (slot_at >= 0 && cycle <= slot_end_at + 1)
+            wake = 1;
+        pending_late = pending_second;
+        pending_second = pending_first;
+        pending_first = (cfg_pending === 1'b1) ? 1 : 0;
+        gate_enable <= (gate_open || wake || busy_seen || dsp_rst_n !== 1'b1 || dsp_high_count < RESET_SETTLE
+                        || pending_late) ? 1'b1 : 1'b0;
+
+        slot_start <= 1'b0;
+        slot_end <= 1'b0;
+        seed_valid <= 1'b0;
+        if (next_at >= 0 && cycle == next_at) begin
+            slot_at = next_at;
+            slot_burst = next_burst;
+            slot_d = next_d;
+            slot_end_at = next_end;
+            slot_expect = next_expect;
+            next_at = -1;
+            slots_played = slots_played + 1;
+            clear_slot_record;
+            slot_start <= 1'b1;
+            slot_leaf <= burst_leaf_of(slot_burst);
+            slot_length <= burst_payload(slot_burst);
+            seed_step = 0;
+        end
+        if (slot_at >= 0 && cycle == slot_end_at)
+            slot_end <= 1'b1;
+        if (slot_at >= 0 && seed_step < 4 && cycle == slot_at + 3 + seed_step) begin
+            seed_valid <= 1'b1;
+            seed_index <= seed_step;
+            seed_data <= default_seed(seed_step);
+            seed_step = seed_step + 1;
+        end
+
+        if (block_at >= 0 && cycle >= block_at && cycle < block_at + block_length) begin
+            sample_word = slot_words[block_base + cycle - block_at];
+        end else begin
+            sample_word = slot_words[noise_base + noise_index];
+            noise_index = (noise_index + 1) % noise_count;
+        end
+        smp_valid <= 1'b1;
+        smp_xi <= sample_word[23:18];
+        smp_xq <= sample_word[17:12];
+        smp_yi <= sample_word[11:6];
+        smp_yq <= sample_word[5:0];
+
+        if (cycle > watchdog_cycles) begin
+            $display("ERROR watchdog at cycle %0d", cycle);
+            errors = errors + 1;
+            finish_run;
+        end
+    end
+
+    task dsp_wait(input integer count);
+        begin
+            repeat (count) @(negedge dsp_clk);
+        end
+    endtask
+
+    // The burst plays from d - lead of the slot. A slot ended early gives slot_end at that slot cycle.
+    task schedule_slot(input integer start, input integer burst, input integer d, input integer ended_at,
+                       input integer expect_kind);
+        begin
+            if (cycle >= start - 12 || cycle >= start + d - burst_lead(burst) - 1) begin
+                $display("ERROR bench: slot at cycle %0d scheduled in cycle %0d", start, cycle);
+                errors = errors + 1;
+            end
+            next_at = start;
+            next_burst = burst;
+            next_d = d;
+            next_expect = expect_kind;
+            next_end = start + ((ended_at >= 0) ? ended_at : slot_cycles(burst_payload(burst)) - 1);
+            block_at = start + d - burst_lead(burst);
+            block_base = burst_samples(burst);
+            block_length = burst_count(burst);
+        end
+    endtask
+
+    // the slot's outputs are over once both lanes are idle and the slot has ended
+    task wait_slot_done;
+        integer waited;
+        begin
+            waited = 0;
+            while ((next_at >= 0 || cycle <= slot_end_at + 3 || busy !== 1'b0 || twin_busy !== 1'b0) && waited < 4000) begin
+                dsp_wait(1);
+                waited = waited + 1;
+            end
+            dsp_wait(4);
+            if (busy !== 1'b0 || twin_busy !== 1'b0) begin
+                $display("ERROR slot at cycle %0d: busy %b %b long after slot_end", slot_at, busy, twin_busy);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // register ring of each lane alone, both driven with the same frames; hop 0 is the lane
+    localparam RING_TIMEOUT = 16;
+    localparam SNAPSHOT = 8'h09;
+    localparam LANE_STATUS = 8'h10;
+
+    reg [7:0] gated_reply [0:3];
+    reg [7:0] twin_reply [0:3];
+    integer gated_replies;
+    integer twin_replies;
+
+    initial begin
+        gated_replies = 0;
+        twin_replies = 0;
+    end
+
+    always @(posedge ring_clk) begin
+        if (ring_out_valid === 1'b1) begin
+            if (gated_replies < 4)
+                gated_reply[gated_replies] = ring_out_data;
+            gated_replies = gated_replies + 1;
+        end
+        if (twin_ring_out_valid === 1'b1) begin
+            if (twin_replies < 4)
+                twin_reply[twin_replies] = twin_ring_out_data;
+            twin_replies = twin_replies + 1;
+        end
+    end
+
+    task ring_access(input integer write, input [7:0] address, input [7:0] data, output [7:0] gated_value,
+                     output [7:0] twin_value);
+        integer waited;
+        begin
+            @(negedge ring_clk);
+            gated_replies = 0;
+            twin_replies = 0;
+            ring_in_valid = 1'b1;
+            ring_in_data = write ? 8'h80 : 8'h00;
+            @(negedge ring_clk);
+            ring_in_data = address;
+            @(negedge ring_clk);
+            ring_in_data = data;
+            @(negedge ring_clk);
+            ring_in_data = 8'h00;
+            @(negedge ring_clk);
+            ring_in_valid = 1'b0;
+            waited = 0;
+            while ((gated_replies < 4 || twin_replies < 4) && waited < RING_TIMEOUT) begin
+                @(negedge ring_clk);
+                waited = waited + 1;
+            end
+            gated_value = gated_reply[2];
+            twin_value = twin_reply[2];
+            if (gated_replies != 4 || twin_replies != 4 || gated_reply[3][2:0] !== 3'b001
+                || twin_reply[3][2:0] !== 3'b001) begin
+                $display("ERROR ring: %s of %h came back with %0d and %0d bytes, status %h and %h",
+                         write ? "write" : "read", address, gated_replies, twin_replies, gated_reply[3], twin_reply[3]);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // status snapshot of both lanes, byte 0 last; the gated lane's clock is opened for it
+    reg [7:0] status_bytes [0:15];
+    reg [7:0] twin_status [0:15];
+
+    task snapshot;
+        integer index;
+        integer tries;
+        integer gate_before;
+        reg [7:0] value;
+        reg [7:0] twin_value;
+        begin
+            gate_before = gate_open;
+            gate_open = 1;
+            dsp_wait(6);
+            ring_access(1, SNAPSHOT, 8'h01, value, twin_value);
+            value = 8'h00;
+            twin_value = 8'h00;
+            tries = 0;
+            while ((value[0] !== 1'b1 || twin_value[0] !== 1'b1) && tries < 4) begin
+                ring_access(0, SNAPSHOT, 8'h00, value, twin_value);
+                tries = tries + 1;
+            end
+            if (value[1:0] !== 2'b11 || twin_value[1:0] !== 2'b11) begin
+                $display("ERROR snapshot not taken (%h and %h)", value, twin_value);
+                errors = errors + 1;
+            end
+            for (index = 15; index >= 0; index = index - 1) begin
+                ring_access(0, LANE_STATUS + index, 8'h00, value, twin_value);
+                status_bytes[index] = value;
+                twin_status[index] = twin_value;
+            end
+            gate_open = gate_before;
+            dsp_wait(4);
+        end
+    endtask
+
+    task start_lanes;
+        begin
+            load_slots;
+            repeat (10) @(negedge ring_clk);
+            dsp_rst_n = 1'b1;
+            ring_rst_n = 1'b1;
+            dsp_wait(40);
+        end
+    endtask
+
+    task finish_run;
+        begin
+            $display("%0d slots, %0d cycles of the gated lane's clock stopped, %0d cycles in which the lanes differ",
+                     slots_played, gated_cycles, mismatches);
+            $display("FIGURE cycles %0d", cycle);
+            verdict_given = 1;
+            if (errors == 0) begin
+                $display("BENCH PASS");
+            end else begin
+                $display("errors: %0d", errors);
+                $display("BENCH FAIL");
+            end
+            $finish;
+        end
+    endtask
+
+    // A slot that ended before its first payload sample puts out its failure beat 2 cycles after
+    // slot_end and nothing else. Its busy is not judged here: the lane may keep its clock request
+    // up to finish the slot's acquisition.
+    task judge_ended(input string name);
+        begin
+            if (fail_beats != 1 || fail_cycle != slot_end_at + 1 + EARLY_BEAT || payload_beats != 0) begin
+                $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected one failure beat in slot cycle %0d",
+                         name, fail_beats, fail_cycle - slot_at, payload_beats, slot_end_at + EARLY_BEAT - slot_at);
+                errors = errors + 1;
+            end
+            if (wb_count != 0) begin
+                $display("ERROR %s: %0d writeback words from a slot ended early", name, wb_count);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // every tap beyond EQ_TAPS zero, and word 3 as laid out
+    task check_words(input string name, input integer d, input integer tolerance);
+        integer word;
+        integer timing;
+        reg [127:0] state;
+        begin
+            for (word = 0; word < 3; word = word + 1) begin
+                if (!unused_taps_zero(wb_words[word], word)) begin
+                    $display("ERROR %s: writeback word %0d %h has a tap beyond EQ_TAPS", name, word, wb_words[word]);
+                    errors = errors + 1;
+                end
+            end
+            state = wb_words[3];
+            timing = state[22:16];
+            if (state[127] !== 1'b1 || state[126:64] !== 63'd0 || state[31:25] !== 7'd0 || state[23] !== 1'b0
+                || timing > 64 || timing < d - tolerance || timing > d + tolerance) begin
+                $display("ERROR %s: writeback word 3 %h, timing %0d where the burst is at d = %0d", name, state, timing, d);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // A received slot: its payload as sent, sym_last, the writeback and busy at their cycles from the
+    // last payload sample. The timing is that of word 3, within tolerance of the burst's d.
+    integer received_timing;
+
+    task judge_received(input string name, input integer tolerance);
+        integer last_sample;
+        reg [127:0] state;
+        begin
+            state = wb_words[3];
+            received_timing = (wb_count == 4) ? state[22:16] : slot_d;
+            last_sample = slot_at + received_timing + 62 + 577 + 2 * burst_payload(slot_burst);
+            if (fail_beats != 0 || payload_beats != burst_payload(slot_burst) || wrong_beats != 0 || flag_errors != 0) begin
+                $display("ERROR %s: %0d failure beats, %0d of %0d payload symbols with %0d wrong and %0d with wrong flags or spacing",
+                         name, fail_beats, payload_beats, burst_payload(slot_burst), wrong_beats, flag_errors);
+                errors = errors + 1;
+            end else if (last_cycle != last_sample + SYMBOL_LATENCY + 1) begin
+                $display("ERROR %s: sym_last %0d cycles after the last payload sample, expected %0d", name,
+                         last_cycle - 1 - last_sample, SYMBOL_LATENCY);
+                errors = errors + 1;
+            end
+            if (wb_count != 4 || wb_order_errors != 0 || wb_first != last_sample + WRITEBACK_AFTER_LAST + 1) begin
+                $display("ERROR %s: %0d writeback words, %0d out of order, the first %0d cycles after the last payload sample, expected 4 from %0d",
+                         name, wb_count, wb_order_errors, wb_first - 1 - last_sample, WRITEBACK_AFTER_LAST);
+                errors = errors + 1;
+            end else begin
+                check_words(name, slot_d, tolerance);
+            end
+            if (busy_fall != last_sample + IDLE_AFTER_LAST + 1) begin
+                $display("ERROR %s: busy low %0d cycles after the last payload sample, expected %0d", name,
+                         busy_fall - 1 - last_sample, IDLE_AFTER_LAST);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // status after a received slot: documented fields, and every byte the same in both lanes
+    integer written_total;
+    integer failed_total;
+
+    // Bytes 1 (bits 3 and 4), 4 to 6 of a slot ended before its decision hold the last decision and
+    // estimate that the lane completed, which the two lanes may have reached at different slots.
+    localparam SLOT_FAILED = 0;
+    localparam SLOT_RECEIVED = 1;
+    localparam SLOT_UNDECIDED = 2;
+
+    task judge_status(input string name, input integer outcome);
+        integer index;
+        integer written;
+        integer failed;
+        begin
+            snapshot;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (outcome == SLOT_UNDECIDED && (index == 1 || (index >= 4 && index <= 6)))
+                    continue;
+                if (status_bytes[index] !== twin_status[index]) begin
+                    $display("ERROR %s: status byte %0d reads %h in the gated lane and %h in the free-running one", name,
+                             index, status_bytes[index], twin_status[index]);
+                    errors = errors + 1;
+                end
+            end
+            written = {status_bytes[9], status_bytes[8]};
+            failed = {status_bytes[11], status_bytes[10]};
+            if (written != written_total || failed != failed_total || status_bytes[0] !== 8'h00
+                || status_bytes[7] !== burst_leaf_of(slot_burst)) begin
+                $display("ERROR %s: status shows phase %0d, leaf %0d, %0d written and %0d failed, expected idle, leaf %0d, %0d and %0d",
+                         name, status_bytes[0], status_bytes[7], written, failed, burst_leaf_of(slot_burst),
+                         written_total, failed_total);
+                errors = errors + 1;
+            end
+            if (outcome == SLOT_RECEIVED && ((status_bytes[1] & 8'h67) !== 8'h03 || status_bytes[6] !== received_timing)) begin
+                $display("ERROR %s: status byte 1 %h and timing %0d after a burst written back with timing %0d", name,
+                         status_bytes[1], status_bytes[6], received_timing);
+                errors = errors + 1;
+            end
+            if (outcome == SLOT_UNDECIDED && ((status_bytes[1] & 8'h67) !== 8'h24 || (twin_status[1] & 8'h67) !== 8'h24)) begin
+                $display("ERROR %s: status byte 1 %h and %h after a slot ended before its decision, expected bits 2 and 5 alone of 0, 1, 2, 5, 6",
+                         name, status_bytes[1], twin_status[1]);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Slot A ended early in slot cycle ended_at, then slot B a whole slot and guard after A's start,
+    // B ended in slot cycle b_ended_at or at the slot's end.
+    localparam PAIR_GAP = 778;
+
+    task slot_pair(input integer a_burst, input integer a_d, input integer ended_at, input integer b_burst,
+                   input integer b_d, input integer b_ended_at);
+        string name;
+        integer start;
+        integer gated_before;
+        begin
+            name = $sformatf("slot A at d = %0d ended in cycle %0d, slot B at d = %0d with L = %0d", a_d, ended_at, b_d,
+                             burst_payload(b_burst));
+            if (b_ended_at >= 0)
+                name = $sformatf("%s ended in cycle %0d", name, b_ended_at);
+            start = cycle + 40;
+            schedule_slot(start, a_burst, a_d, ended_at, EXPECT_ENDED);
+            wait_slot_done;
+            judge_ended(name);
+            failed_total = failed_total + 1;
+            gated_before = gated_cycles;
+            schedule_slot(start + PAIR_GAP, b_burst, b_d, b_ended_at, (b_ended_at >= 0) ? EXPECT_ENDED : EXPECT_RECEIVED);
+            wait_slot_done;
+            if (gate_open == 0 && gated_cycles == gated_before) begin
+                $display("ERROR bench: %s: the lane clock was never stopped between the slots", name);
+                errors = errors + 1;
+            end
+            if (b_ended_at >= 0) begin
+                judge_ended(name);
+                failed_total = failed_total + 1;
+                judge_status(name, (b_ended_at <= 132) ? SLOT_UNDECIDED : SLOT_FAILED);
+            end else begin
+                judge_received(name, 0);
+                written_total = written_total + 1;
+                judge_status(name, SLOT_RECEIVED);
+            end
+        end
+    endtask
+
+    // Slot A ended early with the lane clock gated as the top gates it, over the acquisition
+    // (decision in cycle 133, late guard to 193, frequency estimate to about p + 100 with p = 96)
+    // and over training, each followed by slot B. The reported case comes first, again with a
+    // longer slot B that has a frequency offset.
+    localparam ENDS = 33;
+    integer end_cycles [0:ENDS-1];
+
+    task test_gated_end;
+        integer index;
+        begin
+            watchdog_cycles = 120000;
+            end_cycles = '{126, 40, 100, 120, 121, 122, 123, 124, 125, 127, 128, 129, 130, 131, 132, 133, 134,
+                           150, 165, 170, 180, 193, 196, 205, 215, 226, 232, 250, 320, 450, 600, 640, 673};
+            start_lanes;
+            gate_open = 0;
+            slot_pair(EARLY_A, 34, 126, EARLY_B, 10, 127);
+            slot_pair(EARLY_A, 34, 126, FULL_B, 10, -1);
+            for (index = 0; index < ENDS; index = index + 1)
+                slot_pair(EARLY_A, 34, end_cycles[index], EARLY_B, 10, -1);
+        end
+    endtask
+
+    // Slot A at d = 20 cut in training at offsets from p = 82, the last training sample first, then
+    // odd offsets over the training and every offset of the last 32 training samples, so that the
+    // cut meets every phase of the symbol pair and of the back end's 16-cycle loop count. Each is
+    // followed by slot B after the guard, with the lane clock running.
+    localparam LISTED_CUTS = 14;
+    localparam LAST_CUTS = 32;
+    integer listed_cuts [0:LISTED_CUTS-1];
+
+    task test_training_cut;
+        integer index;
+        begin
+            watchdog_cycles = 200000;
+            listed_cuts = '{577, 105, 177, 195, 213, 321, 339, 357, 465, 483, 501, 561, 563, 565};
+            start_lanes;
+            gate_open = 1;
+            for (index = 0; index < LISTED_CUTS; index = index + 1)
+                slot_pair(CUT_A, 20, 82 + listed_cuts[index], EARLY_B, 10, -1);
+            for (index = 577 - LAST_CUTS; index < 577; index = index + 1)
+                slot_pair(CUT_A, 20, 82 + index, EARLY_B, 10, -1);
+        end
+    endtask
+
+    // Bursts at d = 0 and 1 whose level rises from the second preamble half on, a constant-level
+    // burst at d = 0 with its symbols half a sample early, and bursts at d = 63 and 64. A burst
+    // at d = 0 or 1 is either received within one sample of its timing with its payload as sent,
+    // or fails with a single beat and writes nothing. One at d = 63 or 64 must be received.
+    task test_window_repeat;
+        integer burst;
+        integer start;
+        integer received;
+        string name;
+        begin
+            watchdog_cycles = 40000;
+            start_lanes;
+            gate_open = 0;
+            for (burst = 0; burst < bursts_in_file; burst = burst + 1) begin
+                if (burst_kind(burst) == KIND_REPEAT || burst_kind(burst) == KIND_EDGE) begin
+                    name = $sformatf("burst %0d at d = %0d, rise %0d%%", burst, burst_d(burst), burst_rise(burst));
+                    start = cycle + 40;
+                    schedule_slot(start, burst, burst_d(burst), -1,
+                                  (burst_kind(burst) == KIND_EDGE) ? EXPECT_RECEIVED : EXPECT_EITHER);
+                    wait_slot_done;
+                    received = (fail_beats == 0) ? 1 : 0;
+                    if (burst_kind(burst) == KIND_EDGE || received) begin
+                        judge_received(name, 1);
+                        written_total = written_total + 1;
+                    end else begin
+                        if (fail_beats != 1 || payload_beats != 0 || fail_cycle - slot_at - 1 > LATE_BEAT_LAST) begin
+                            $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats",
+                                     name, fail_beats, fail_cycle - 1 - slot_at, payload_beats);
+                            errors = errors + 1;
+                        end
+                        if (wb_count != 0) begin
+                            $display("ERROR %s: failed and wrote back %0d words", name, wb_count);
+                            errors = errors + 1;
+                        end
+                        failed_total = failed_total + 1;
+                    end
+                    judge_status(name, received ? SLOT_RECEIVED : SLOT_FAILED);
+                    if (!received && status_bytes[1][2] !== 1'b1) begin
+                        $display("ERROR %s: failed with status byte 1 %h", name, status_bytes[1]);
+                        errors = errors + 1;
+                    end
+                    $display("%s: %s, timing %0d, best metric %0d", name, received ? "received" : "failed",
+                             status_bytes[6], {status_bytes[3], status_bytes[2]});
+                end
+            end
+        end
+    endtask
+
+    initial begin
+        written_total = 0;
+        failed_total = 0;
+        if (!$value$plusargs("test=%s", test))
+            test = "gated_end";
+        if (test == "gated_end")
+            test_gated_end;
+        else if (test == "training_cut")
+            test_training_cut;
+        else if (test == "window_repeat")
+            test_window_repeat;
+        else begin
+            $display("ERROR unknown test %s", test);
+            errors = errors + 1;
+        end
+        finish_run;
+    end
+
+endmodule
