@@ -104,3 +104,11 @@ top = "bmrx_lane_reset_tb"
 files = ["tb/extra/lane_acquisition_mask_check.sv", "tb/extra/bmrx_lane_reset_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=dsp_idle", "+test=ring_idle", "+test=fail_count"]
+
+# slots after an early slot_end, with the lane clock gated as the top gates it, against a free-running twin; cuts in
+# training; bursts at d = 0 and 1 whose level rises at the second preamble half, and bursts at d = 63 and 64
+[[extra_bench]]
+top = "bmrx_lane_slots_tb"
+files = ["tb/extra/bmrx_lane_slots_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=gated_end", "+test=training_cut", "+test=window_repeat"]
