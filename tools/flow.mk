@@ -24,4 +24,6 @@ EQUIV_REFUSED_EXITS = 1 2
 # simulator settings for the project's own scan shift and four-state checks
 SIM_FLAGS = --threads $(THREADS) --build-threads $(THREADS)
 NETLIST_SIM_FLAGS = -nospecify
-export SIM SIM_FLAGS NETLIST_SIM_FLAGS
+# a bench run ends at its first failed assertion, so no BENCH PASS follows one
+BENCH_SIM_FLAGS = --stop-after-errors 1
+export SIM SIM_FLAGS NETLIST_SIM_FLAGS BENCH_SIM_FLAGS
