@@ -11,7 +11,7 @@ CI_TOP_JOBS := 8
 CI_THREADS := 3
 
 .PHONY: ci ci-run ci-sources ci-sources-lane ci-sources-top ci-gate ci-gate-selftest ci-early ci-early-lane \
-	ci-early-top ci-checks ci-floorplan ci-selftest checks checks-lane checks-top
+	ci-early-top ci-checks ci-floorplan ci-selftest ci-bench-wide checks checks-lane checks-top
 
 # every step runs, and each step's output is printed whole when it ends
 ci:
@@ -50,13 +50,18 @@ ci-early-lane: lane-place
 ci-early-top: top-synth
 	signoff run signoff/heron_bmrx.toml --early $(BUILD)/top/1_synth.v -j $(THREADS) --out $(CI_OUT)/top-early
 
-ci-checks: ci-floorplan ci-selftest
+ci-checks: ci-floorplan ci-selftest ci-bench-wide
 
 ci-floorplan: lane-place
 	python3 scripts/check_floorplan.py lane
 
 ci-selftest:
 	bash scripts/selftest.sh
+
+# the slot bench on a lane and cases with six equalizer taps, where a training cut shows the LMS loop check's state;
+# sign-off's bench builds the lane with its default of three
+ci-bench-wide:
+	python3 scripts/bench_wide.py --taps 6
 
 # the project's own measurements on the signed-off layouts, each a target of its own so that make -k runs them all;
 # the lane's clock figures come first because the top's clock script reads them

@@ -73,6 +73,9 @@ expect pass "" ports_good $ports --netlist $cases/ports/lane_good.v
 expect fail "driven by a logic cell" ports_or_gate $ports --netlist $cases/ports/lane_bad.v
 expect fail "cannot run" ports_missing $ports --netlist $out/none.v
 
+# slot bench on a wider lane
+expect fail "cannot run" bench_wide_missing python3 scripts/bench_wide.py --source $out/none --out $out/bench_wide
+
 # four-state simulation out of reset
 xprop="python3 scripts/xprop_check.py lane"
 expect pass "" xprop_good $xprop --design-json $cases/xprop/good.json --out $out/xprop_good
