@@ -17,7 +17,7 @@ import sequences  # noqa: E402
 
 # word addresses in the file
 ENTRY_BASE = 0x10
-ENTRY_WORDS = 8
+ENTRY_WORDS = 16
 SAMPLE_BASE = 0x400
 NOISE_SAMPLES = 512
 
@@ -30,6 +30,11 @@ BENCH_EQ_TAPS = gen_cases.BENCH_EQ_TAPS
 SLOT_PAIR = 1
 REPEAT = 2
 EDGE = 3
+RISING = 4
+HOLD = 5
+
+# outcomes in the entry
+OUTCOME_CODES = {"received": 0, "late preamble": 1, "missed preamble": 2}
 
 
 def steps_to_snr(noise_steps):
@@ -39,13 +44,13 @@ def steps_to_snr(noise_steps):
     return -20.0 * math.log10(noise_steps / channel.AMPLITUDE)
 
 
-# name, kind, payload, d, leaf, frequency (turn per sample), noise (steps per component), level
-# of the second preamble half and after over the first, symbol delay (samples)
+# name, kind, payload, d, leaf, frequency (turn per sample), noise (steps per component), level of the
+# first preamble half, level of the second preamble half and after, symbol delay (samples)
 SLOT_BURSTS = [
-    ("early_a", SLOT_PAIR, 5, 34, 0, 0.0, 0.0, 1.0, 0.0),
-    ("early_b", SLOT_PAIR, 5, 10, 0, 0.0, 0.0, 1.0, 0.0),
-    ("cut_a", SLOT_PAIR, 5, 20, 0, 0.0, 0.0, 1.0, 0.0),
-    ("full_b", SLOT_PAIR, 40, 10, 0, 2e-3, 0.3, 1.0, 0.0),
+    ("early_a", SLOT_PAIR, 5, 34, 0, 0.0, 0.0, 1.0, 1.0, 0.0),
+    ("early_b", SLOT_PAIR, 5, 10, 0, 0.0, 0.0, 1.0, 1.0, 0.0),
+    ("cut_a", SLOT_PAIR, 5, 20, 0, 0.0, 0.0, 1.0, 1.0, 0.0),
+    ("full_b", SLOT_PAIR, 40, 10, 0, 2e-3, 0.3, 1.0, 1.0, 0.0),
 ]
 
 REPEAT_FREQUENCY = -1.465e-3
@@ -67,19 +72,37 @@ REPEAT_SET = [
 ]
 EDGE_SET = [63, 64]
 
+# the rising case of model/arrivals.py at d = 0 and 1: d, trials
+RISING_FIRST = 0.35
+RISING_AFTER = 2.3
+RISING_SET = [(0, 2), (1, 2)]
+
+# bursts at d = 0 whose repeat at position 125 is above every metric before it: rise, symbol delay, trials
+HOLD_SET = [(1.75, 0.5, 2), (2.0, 0.5, 2)]
+
 
 def burst_list():
     bursts = list(SLOT_BURSTS)
     for d, rise, delay, trials in REPEAT_SET:
         for trial in range(trials):
             name = "repeat_d%d_rise%.2f_delay%+.1f_%d" % (d, rise, delay, trial)
-            bursts.append((name, REPEAT, REPEAT_PAYLOAD, d, REPEAT_LEAF, REPEAT_FREQUENCY, REPEAT_NOISE, rise, delay))
+            bursts.append((name, REPEAT, REPEAT_PAYLOAD, d, REPEAT_LEAF, REPEAT_FREQUENCY, REPEAT_NOISE, 1.0, rise,
+                           delay))
     for d in EDGE_SET:
-        bursts.append(("edge_d%d" % d, EDGE, REPEAT_PAYLOAD, d, REPEAT_LEAF, REPEAT_FREQUENCY, REPEAT_NOISE, 1.0, 0.0))
+        bursts.append(("edge_d%d" % d, EDGE, REPEAT_PAYLOAD, d, REPEAT_LEAF, REPEAT_FREQUENCY, REPEAT_NOISE, 1.0, 1.0,
+                       0.0))
+    for d, trials in RISING_SET:
+        for trial in range(trials):
+            bursts.append(("rising_d%d_%d" % (d, trial), RISING, REPEAT_PAYLOAD, d, REPEAT_LEAF, REPEAT_FREQUENCY,
+                           REPEAT_NOISE, RISING_FIRST, RISING_AFTER, 0.0))
+    for rise, delay, trials in HOLD_SET:
+        for trial in range(trials):
+            name = "hold_rise%.2f_delay%+.1f_%d" % (rise, delay, trial)
+            bursts.append((name, HOLD, REPEAT_PAYLOAD, 0, REPEAT_LEAF, REPEAT_FREQUENCY, REPEAT_NOISE, 1.0, rise, delay))
     return bursts
 
 
-def make_burst(rng, payload, frequency, noise_steps, rise, delay):
+def make_burst(rng, payload, frequency, noise_steps, first, rise, delay):
     leaf = channel.Leaf(rng)
     leaf.frequency = 2.0 * frequency
     leaf.delay = delay
@@ -90,9 +113,9 @@ def make_burst(rng, payload, frequency, noise_steps, rise, delay):
     payload_y = channel.random_payload(rng, payload)
     block = channel.burst(rng, leaf, payload_x, payload_y, steps_to_snr(noise_steps))
     lead = channel.LEAD_SAMPLES + gen_cases.on_time(leaf)
-    if rise != 1.0:
+    if (first, rise) != (1.0, 1.0):
         second_half = lead + 2 * sequences.PREAMBLE_HALF
-        block = [gen_cases.scaled(sample, rise) if index >= second_half else sample
+        block = [gen_cases.scaled(sample, rise if index >= second_half else first)
                  for index, sample in enumerate(block)]
     symbols = [channel.symbol_nibble(x, y) for x, y in zip(payload_x, payload_y)]
     return block, lead, symbols
@@ -123,13 +146,62 @@ def slot_stimulus(block, lead, payload, d, leaf, noise_block):
 
 
 def model_slot(block, lead, payload, d, leaf, noise_block, symbols):
-    """The lane model's timing and outcome of one slot, and whether it put out the payload as sent."""
+    """The lane model's burst of one slot, whether it put out the payload as sent, and the metric of
+    every search position."""
+    searched = []
+    acquire = lane_model.fe.acquire
+
+    def recording_acquire(samples_x, samples_y, settings, state):
+        searched.append((samples_x, samples_y))
+        return acquire(samples_x, samples_y, settings, state)
+
     model = lane_model.Lane(BENCH_EQ_TAPS)
-    ports = model.run(slot_stimulus(block, lead, payload, d, leaf, noise_block))
+    lane_model.fe.acquire = recording_acquire
+    try:
+        ports = model.run(slot_stimulus(block, lead, payload, d, leaf, noise_block))
+    finally:
+        lane_model.fe.acquire = acquire
     beats = [ports["sym_data"][t] for t in range(len(ports["sym_valid"]))
              if ports["sym_valid"][t] and not ports["sym_error"][t]]
-    burst = model.bursts[0]
-    return burst.acquisition, burst.outcome, beats == symbols
+    return model.bursts[0], beats == symbols, window_metrics(*searched[0])
+
+
+def window_metrics(samples_x, samples_y):
+    fe = lane_model.fe
+    folded_x = [fe.sum_difference(s) for s in samples_x]
+    folded_y = [fe.sum_difference(s) for s in samples_y]
+    metrics = {}
+    for position in range(fe.SEARCH_FIRST, fe.SEARCH_LAST + 1):
+        values = fe.correlations(folded_x, folded_y, position)
+        metrics[position] = sum(fe.magnitude(value) for value in values)
+    return metrics
+
+
+def check_burst(name, kind, d, burst, recovered, metrics, moved):
+    """Raises unless the burst is of the kind that its entry says."""
+    fe = lane_model.fe
+    acquisition = burst.acquisition
+    outcome = burst.outcome
+    threshold = fe.Settings().threshold
+    first = fe.SEARCH_FIRST
+    if kind == REPEAT:
+        moved_burst, moved_recovered = moved
+        if moved_burst.outcome != "received" or abs(moved_burst.acquisition.timing - d - 2) > 1 or not moved_recovered:
+            raise ValueError("%s: at d = %d the lane model gives %s at timing %d" % (
+                name, d + 2, moved_burst.outcome, moved_burst.acquisition.timing))
+    elif kind == RISING:
+        early = max(metrics[first], metrics[first + 1])
+        if outcome != "late preamble" or acquisition.position < fe.SEARCH_LAST - 1 or early < threshold:
+            raise ValueError("%s: the lane model gives %s at position %d, first metric %d" % (
+                name, outcome, acquisition.position, early))
+    elif kind == HOLD:
+        before = max(metrics[position] for position in range(first, fe.SEARCH_LAST - 1))
+        if (outcome != "received" or acquisition.timing != 0 or not recovered or metrics[first] < threshold
+                or metrics[fe.SEARCH_LAST - 1] <= before):
+            raise ValueError("%s: the lane model gives %s at timing %d, metric %d before position 125 and %d there" % (
+                name, outcome, acquisition.timing, before, metrics[fe.SEARCH_LAST - 1]))
+    elif outcome != "received" or abs(acquisition.timing - d) > 1 or not recovered:
+        raise ValueError("%s: the lane model does not receive it at d = %d" % (name, d))
 
 
 def generate(seed):
@@ -139,29 +211,35 @@ def generate(seed):
     nibbles = []
     entries = []
     notes = []
-    for number, (name, kind, payload, d, leaf, frequency, noise_steps, rise, delay) in enumerate(burst_list()):
-        block, lead, symbols = make_burst(rng, payload, frequency, noise_steps, rise, delay)
-        acquisition, outcome, recovered = model_slot(block, lead, payload, d, leaf, noise_block, symbols)
+    bursts = burst_list()
+    if ENTRY_BASE + ENTRY_WORDS * len(bursts) > SAMPLE_BASE - NOISE_SAMPLES:
+        raise ValueError("%d entries do not fit ahead of the samples" % len(bursts))
+    for number, (name, kind, payload, d, leaf, frequency, noise_steps, first, rise, delay) in enumerate(bursts):
+        block, lead, symbols = make_burst(rng, payload, frequency, noise_steps, first, rise, delay)
+        burst, recovered, metrics = model_slot(block, lead, payload, d, leaf, noise_block, symbols)
+        acquisition = burst.acquisition
         note = "burst %d %s: lane model %s at timing %d, metric %d" % (
-            number, name, outcome, acquisition.timing, acquisition.metric)
-        if outcome == "received":
+            number, name, burst.outcome, acquisition.timing, acquisition.metric)
+        if burst.outcome == "received":
             note += ", payload as sent" if recovered else ", payload wrong"
+        else:
+            note += ", failure beat in slot cycle %d" % (burst.fail_cycle - burst.start)
 
         # A burst taken at its second preamble half is placed two samples later as well, where the
         # half falls past the window, to show that its samples carry the payload at the true timing.
+        moved = None
         if kind == REPEAT:
-            moved, moved_outcome, moved_recovered = model_slot(block, lead, payload, d + 2, leaf, noise_block, symbols)
-            if moved_outcome != "received" or abs(moved.timing - d - 2) > 1 or not moved_recovered:
-                raise ValueError("%s: at d = %d the lane model gives %s at timing %d" % (
-                    name, d + 2, moved_outcome, moved.timing))
-            note += "; at d %d received at timing %d, payload as sent" % (d + 2, moved.timing)
-        elif outcome != "received" or abs(acquisition.timing - d) > 1 or not recovered:
-            raise ValueError("%s: the lane model does not receive it at d = %d" % (name, d))
+            moved_burst, moved_recovered, _ = model_slot(block, lead, payload, d + 2, leaf, noise_block, symbols)
+            moved = (moved_burst, moved_recovered)
+            note += "; at d %d %s at timing %d" % (d + 2, moved_burst.outcome, moved_burst.acquisition.timing)
+        check_burst(name, kind, d, burst, recovered, metrics, moved)
         notes.append(note)
 
         tags = kind | (int(round(rise * 100)) << 8) | ((int(round(delay * 10)) & 0xFF) << 20)
+        fail_cycle = burst.fail_cycle - burst.start if burst.failed else 0
         entries.append([len(samples) + SAMPLE_BASE - NOISE_SAMPLES, len(block), len(nibbles), payload, lead, d,
-                        leaf, tags])
+                        leaf, tags, OUTCOME_CODES[burst.outcome], acquisition.timing, fail_cycle, acquisition.metric,
+                        burst.result] + [0] * (ENTRY_WORDS - 13))
         samples.extend(block)
         nibbles.extend(symbols)
 
