@@ -198,10 +198,15 @@ module bmrx_lane_slots_tb;
     // bursts of tests/cases/lane_slots.hex, written by tests/gen_slots.py
     localparam SLOT_WORDS = 32768;
     localparam ENTRY_BASE = 16;
-    localparam ENTRY_WORDS = 8;
+    localparam ENTRY_WORDS = 16;
     localparam KIND_PAIR = 1;
     localparam KIND_REPEAT = 2;
     localparam KIND_EDGE = 3;
+    localparam KIND_RISING = 4;
+    localparam KIND_HOLD = 5;
+
+    localparam MODEL_RECEIVED = 0;
+    localparam MODEL_LATE = 1;
 
     localparam EARLY_A = 0;
     localparam EARLY_B = 1;
@@ -274,6 +279,37 @@ module bmrx_lane_slots_tb;
         begin
             tags = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + 7];
             burst_rise = tags[19:8];
+        end
+    endfunction
+
+    // the lane model's outcome of the burst in a full slot
+    function integer model_outcome(input integer burst);
+        begin
+            model_outcome = entry_word(burst, 8);
+        end
+    endfunction
+
+    function integer model_timing(input integer burst);
+        begin
+            model_timing = entry_word(burst, 9);
+        end
+    endfunction
+
+    function integer model_fail_cycle(input integer burst);
+        begin
+            model_fail_cycle = entry_word(burst, 10);
+        end
+    endfunction
+
+    function integer model_metric(input integer burst);
+        begin
+            model_metric = entry_word(burst, 11);
+        end
+    endfunction
+
+    function integer model_result(input integer burst);
+        begin
+            model_result = entry_word(burst, 12);
         end
     endfunction
 
@@ -789,7 +825,7 @@ module bmrx_lane_slots_tb;
     // last payload sample. The timing is that of word 3, within tolerance of the burst's d.
     integer received_timing;
 
-    task judge_received(input string name, input integer tolerance);
+    task judge_received(input string name, input integer timing);
         integer last_sample;
         reg [127:0] state;
         begin
@@ -810,7 +846,7 @@ module bmrx_lane_slots_tb;
                          name, wb_count, wb_order_errors, wb_first - 1 - last_sample, WRITEBACK_AFTER_LAST);
                 errors = errors + 1;
             end else begin
-                check_words(name, slot_d, tolerance);
+                check_words(name, timing, 0);
             end
             if (busy_fall != last_sample + IDLE_AFTER_LAST + 1) begin
                 $display("ERROR %s: busy low %0d cycles after the last payload sample, expected %0d", name,
@@ -898,7 +934,7 @@ module bmrx_lane_slots_tb;
                 failed_total = failed_total + 1;
                 judge_status(name, (b_ended_at <= 132) ? SLOT_UNDECIDED : SLOT_FAILED);
             end else begin
-                judge_received(name, 0);
+                judge_received(name, b_d);
                 written_total = written_total + 1;
                 judge_status(name, SLOT_RECEIVED);
             end
@@ -950,50 +986,193 @@ module bmrx_lane_slots_tb;
     endtask
 
     // Bursts at d = 0 and 1 whose level rises from the second preamble half on, a constant-level
-    // burst at d = 0 with its symbols half a sample early, and bursts at d = 63 and 64. A burst
-    // at d = 0 or 1 is either received within one sample of its timing with its payload as sent,
-    // or fails with a single beat and writes nothing. One at d = 63 or 64 must be received.
+    // burst at d = 0 with its symbols half a sample early, bursts at d = 63 and 64, the rising case
+    // at d = 0 and 1, and bursts at d = 0 whose repeat at position 125 is above every metric before
+    // it. Each must end as the lane model's entry says, received at the model's timing or failed
+    // as a late preamble in the model's cycle, with the model's status bytes 1, 2, 3 and 6.
+    task window_burst(input integer burst);
+        integer late;
+        integer metric;
+        string name;
+        string outcome;
+        begin
+            name = $sformatf("burst %0d at d = %0d, rise %0d%%", burst, burst_d(burst), burst_rise(burst));
+            late = (model_outcome(burst) == MODEL_LATE) ? 1 : 0;
+            schedule_slot(cycle + 40, burst, burst_d(burst), -1, late ? EXPECT_ENDED : EXPECT_RECEIVED);
+            wait_slot_done;
+            if (!late) begin
+                judge_received(name, model_timing(burst));
+                written_total = written_total + 1;
+            end else begin
+                if (fail_beats != 1 || payload_beats != 0 || fail_cycle - 1 - slot_at != model_fail_cycle(burst)) begin
+                    $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected a late preamble failing in slot cycle %0d",
+                             name, fail_beats, fail_cycle - 1 - slot_at, payload_beats, model_fail_cycle(burst));
+                    errors = errors + 1;
+                end
+                if (wb_count != 0) begin
+                    $display("ERROR %s: failed and wrote back %0d words", name, wb_count);
+                    errors = errors + 1;
+                end
+                failed_total = failed_total + 1;
+                received_timing = model_timing(burst);
+            end
+            judge_status(name, late ? SLOT_FAILED : SLOT_RECEIVED);
+            metric = {status_bytes[3], status_bytes[2]};
+            if (status_bytes[1] !== model_result(burst) || metric != model_metric(burst)
+                || status_bytes[6] !== model_timing(burst)) begin
+                $display("ERROR %s: status byte 1 %h, metric %0d, timing %0d, the lane model gives %h, %0d, %0d", name,
+                         status_bytes[1], metric, status_bytes[6], model_result(burst), model_metric(burst),
+                         model_timing(burst));
+                errors = errors + 1;
+            end
+            outcome = late ? "late preamble" : "received";
+            $display("%s: %s, timing %0d, best metric %0d", name, outcome, status_bytes[6], metric);
+        end
+    endtask
+
+    // A full slot decided at timing 34, then a slot at d = 10 ended in cycle 100, before its decision,
+    // with the lane clock running. That slot's status keeps the earlier decision in byte 6 and bits 3
+    // and 4 of byte 1, and shows the best metric so far, which the burst's peak at position 72 sets.
+    localparam UNDECIDED_END = 100;
+
+    task undecided_status;
+        string name;
+        reg [7:0] decided_result;
+        integer metric;
+        begin
+            gate_open = 1;
+            name = "slot at d = 34 received";
+            schedule_slot(cycle + 40, EARLY_A, 34, -1, EXPECT_RECEIVED);
+            wait_slot_done;
+            judge_received(name, 34);
+            written_total = written_total + 1;
+            judge_status(name, SLOT_RECEIVED);
+            decided_result = status_bytes[1];
+
+            name = $sformatf("slot at d = 10 ended in cycle %0d after one decided at 34", UNDECIDED_END);
+            schedule_slot(cycle + 40, EARLY_B, 10, UNDECIDED_END, EXPECT_ENDED);
+            wait_slot_done;
+            judge_ended(name);
+            failed_total = failed_total + 1;
+            judge_status(name, SLOT_UNDECIDED);
+            metric = {status_bytes[3], status_bytes[2]};
+            if (status_bytes[6] !== 8'd34 || twin_status[6] !== 8'd34 || status_bytes[1][4:3] !== decided_result[4:3]
+                || twin_status[1][4:3] !== decided_result[4:3] || metric != model_metric(EARLY_B)) begin
+                $display("ERROR %s: status byte 1 %h, timing %0d and %0d, metric %0d, expected bits 4:3 %b of the decided slot, timing 34 and metric %0d",
+                         name, status_bytes[1], status_bytes[6], twin_status[6], metric, decided_result[4:3],
+                         model_metric(EARLY_B));
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // COMMIT written with the settings unchanged, then COMMIT read in back-to-back frames after
+    // 0 to 3 idle cycles, so that over the four commits a read meets the cycle in which COMMIT
+    // falls. cfg_pending must rise at the edge that takes the write's last byte, as COMMIT does,
+    // and in the cycle after every read show the value that the read returned.
+    localparam COMMIT = 8'h08;
+    localparam COMMIT_READS = 4;
+    localparam COMMIT_CYCLES = 4 + 3 + 4 * COMMIT_READS + 2;
+
+    reg [8:0] commit_frames [0:COMMIT_CYCLES-1];
+    reg [1:0] pending_trace [0:COMMIT_CYCLES-1];
+    reg [7:0] gated_out [0:COMMIT_CYCLES-1];
+    reg [7:0] twin_out [0:COMMIT_CYCLES-1];
+    integer falls_placed;
+
+    task commit_pending(input integer idle);
+        integer index;
+        integer read;
+        integer at;
+        reg [8:0] frame;
+        begin
+            for (index = 0; index < COMMIT_CYCLES; index = index + 1)
+                commit_frames[index] = 9'h000;
+            commit_frames[0] = 9'h180;
+            commit_frames[1] = {1'b1, COMMIT};
+            commit_frames[2] = 9'h101;
+            commit_frames[3] = 9'h100;
+            for (read = 0; read < COMMIT_READS; read = read + 1) begin
+                at = 4 + idle + 4 * read;
+                commit_frames[at] = 9'h100;
+                commit_frames[at + 1] = {1'b1, COMMIT};
+                commit_frames[at + 2] = 9'h100;
+                commit_frames[at + 3] = 9'h100;
+            end
+
+            // byte k enters in ring cycle k and leaves the lane in cycle k + 1
+            for (index = 0; index < COMMIT_CYCLES; index = index + 1) begin
+                @(negedge ring_clk);
+                pending_trace[index] = {cfg_pending, twin_cfg_pending};
+                if (index > 0) begin
+                    gated_out[index - 1] = ring_out_valid ? ring_out_data : 8'hxx;
+                    twin_out[index - 1] = twin_ring_out_valid ? twin_ring_out_data : 8'hxx;
+                end
+                frame = commit_frames[index];
+                ring_in_valid = frame[8];
+                ring_in_data = frame[7:0];
+            end
+
+            if (gated_out[3] !== 8'h01 || twin_out[3] !== 8'h01) begin
+                $display("ERROR commit after %0d idle cycles: write status %h and %h", idle, gated_out[3], twin_out[3]);
+                errors = errors + 1;
+            end
+            if (pending_trace[3] !== 2'b00 || pending_trace[4] !== 2'b11) begin
+                $display("ERROR commit after %0d idle cycles: cfg_pending %b in the cycle of the write's last byte and %b after it, expected 00 and 11",
+                         idle, pending_trace[3], pending_trace[4]);
+                errors = errors + 1;
+            end
+            for (read = 0; read < COMMIT_READS; read = read + 1) begin
+                at = 4 + idle + 4 * read;
+                if (gated_out[at + 3] !== 8'h01 || twin_out[at + 3] !== 8'h01 || gated_out[at + 2][7:1] !== 7'd0
+                    || twin_out[at + 2] !== gated_out[at + 2]) begin
+                    $display("ERROR commit after %0d idle cycles: read %0d of COMMIT gives %h %h and %h %h", idle, read,
+                             gated_out[at + 2], gated_out[at + 3], twin_out[at + 2], twin_out[at + 3]);
+                    errors = errors + 1;
+                end else if (pending_trace[at + 3] !== {2{gated_out[at + 2][0]}}) begin
+                    $display("ERROR commit after %0d idle cycles: COMMIT read %0d in ring cycle %0d, cfg_pending %b in the cycle after",
+                             idle, gated_out[at + 2][0], at + 2, pending_trace[at + 3]);
+                    errors = errors + 1;
+                end else if (gated_out[at + 2][0] === 1'b0 && pending_trace[at + 2] === 2'b11) begin
+                    falls_placed = falls_placed + 1;
+                end
+            end
+            if (gated_out[4 + idle + 4 * (COMMIT_READS - 1) + 2] !== 8'h00) begin
+                $display("ERROR commit after %0d idle cycles: COMMIT still pending %0d ring cycles after the write", idle,
+                         4 * COMMIT_READS + idle);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task commit_checks;
+        integer idle;
+        begin
+            gate_open = 1;
+            falls_placed = 0;
+            dsp_wait(20);
+            for (idle = 0; idle < 4; idle = idle + 1)
+                commit_pending(idle);
+            if (falls_placed == 0) begin
+                $display("ERROR no COMMIT read met the cycle in which COMMIT fell");
+                errors = errors + 1;
+            end
+            $display("cfg_pending checked over 4 commits, %0d reads of COMMIT in the cycle it fell", falls_placed);
+        end
+    endtask
+
     task test_window_repeat;
         integer burst;
-        integer start;
-        integer received;
-        string name;
         begin
-            watchdog_cycles = 40000;
+            watchdog_cycles = 60000;
             start_lanes;
             gate_open = 0;
             for (burst = 0; burst < bursts_in_file; burst = burst + 1) begin
-                if (burst_kind(burst) == KIND_REPEAT || burst_kind(burst) == KIND_EDGE) begin
-                    name = $sformatf("burst %0d at d = %0d, rise %0d%%", burst, burst_d(burst), burst_rise(burst));
-                    start = cycle + 40;
-                    schedule_slot(start, burst, burst_d(burst), -1,
-                                  (burst_kind(burst) == KIND_EDGE) ? EXPECT_RECEIVED : EXPECT_EITHER);
-                    wait_slot_done;
-                    received = (fail_beats == 0) ? 1 : 0;
-                    if (burst_kind(burst) == KIND_EDGE || received) begin
-                        judge_received(name, 1);
-                        written_total = written_total + 1;
-                    end else begin
-                        if (fail_beats != 1 || payload_beats != 0 || fail_cycle - slot_at - 1 > LATE_BEAT_LAST) begin
-                            $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats",
-                                     name, fail_beats, fail_cycle - 1 - slot_at, payload_beats);
-                            errors = errors + 1;
-                        end
-                        if (wb_count != 0) begin
-                            $display("ERROR %s: failed and wrote back %0d words", name, wb_count);
-                            errors = errors + 1;
-                        end
-                        failed_total = failed_total + 1;
-                    end
-                    judge_status(name, received ? SLOT_RECEIVED : SLOT_FAILED);
-                    if (!received && status_bytes[1][2] !== 1'b1) begin
-                        $display("ERROR %s: failed with status byte 1 %h", name, status_bytes[1]);
-                        errors = errors + 1;
-                    end
-                    $display("%s: %s, timing %0d, best metric %0d", name, received ? "received" : "failed",
-                             status_bytes[6], {status_bytes[3], status_bytes[2]});
-                end
+                if (burst_kind(burst) != KIND_PAIR)
+                    window_burst(burst);
             end
+            undecided_status;
+            commit_checks;
         end
     endtask
 
