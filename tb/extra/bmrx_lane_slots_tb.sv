@@ -1002,7 +1002,6 @@ module bmrx_lane_slots_tb;
             wait_slot_done;
             if (!late) begin
                 judge_received(name, model_timing(burst));
-                written_total = written_total + 1;
             end else begin
                 if (fail_beats != 1 || payload_beats != 0 || fail_cycle - 1 - slot_at != model_fail_cycle(burst)) begin
                     $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected a late preamble failing in slot cycle %0d",
@@ -1013,9 +1012,14 @@ module bmrx_lane_slots_tb;
                     $display("ERROR %s: failed and wrote back %0d words", name, wb_count);
                     errors = errors + 1;
                 end
-                failed_total = failed_total + 1;
                 received_timing = model_timing(burst);
             end
+
+            // the counts follow what the lane put out, so that one wrong outcome fails its own burst alone
+            if (fail_beats > 0)
+                failed_total = failed_total + 1;
+            else if (wb_count > 0)
+                written_total = written_total + 1;
             judge_status(name, late ? SLOT_FAILED : SLOT_RECEIVED);
             metric = {status_bytes[3], status_bytes[2]};
             if (status_bytes[1] !== model_result(burst) || metric != model_metric(burst)
@@ -1025,7 +1029,7 @@ module bmrx_lane_slots_tb;
                          model_timing(burst));
                 errors = errors + 1;
             end
-            outcome = late ? "late preamble" : "received";
+            outcome = (fail_beats > 0) ? "failed" : "received";
             $display("%s: %s, timing %0d, best metric %0d", name, outcome, status_bytes[6], metric);
         end
     endtask
