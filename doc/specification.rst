@@ -52,8 +52,8 @@ training and tracking.
 5. At the slot end the lane drains. A burst that reached tracking writes its
    four words back and sets its leaf's valid flag. A burst whose preamble was
    not found or was marked late (*Lane*, "Late preamble"), or whose slot
-   ended before its first payload sample arrived, writes nothing and puts out
-   a single beat with ``sym_error`` set.
+   ended before the cycle of its first payload sample, writes nothing and
+   puts out a single beat with ``sym_error`` set.
 
 The acquisition window takes the first preamble symbol from 0 to 64 samples
 after the slot start. A burst that arrives later can be found on the leading
