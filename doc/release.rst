@@ -20,10 +20,84 @@ commit, with an empty build folder. No tag marks them.
    * - 2.0
      - 52d11f4 (documents and records later on the main branch)
      - both levels from RTL, their sign-off, views and checks
+   * - 2.1
+     - 3a66bbc (documents and records later on the main branch)
+     - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
 9270e82, so the ECO flow, ``eco/`` and both releases' own sign-off
 configurations are no longer on the main branch.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with four faults of the lane mended, each with a
+test that fails on 2.0 (``runs/018-release-2.1.rst``):
+
+- A slot start drops an acquisition that a stopped lane clock left
+  unfinished, so no decision or estimate of an earlier slot reaches a later
+  one (*Lane*, "Acquisition gate").
+- The LMS loop check's state is cleared at every burst start.
+- ``cfg_pending`` leaves the lane from a ``ring_clk`` register
+  (*Interface*, "Register ring").
+- No burst inside the window is taken at its second preamble half. Positions
+  125 and 126 do not replace a found best at 62 or 63, and a burst found
+  there whose best still moves to 125 or 126 fails as a late preamble
+  (*Lane*, "Peak search").
+
+The ports, the register map and every timing at the ports are 2.0's, but
+``cfg_pending``, which now falls one ``ring_clk`` cycle after ``COMMIT`` bit
+0. Both levels are rebuilt from RTL with 2.0's constraints and layout
+scripts. No ECO or metal change is made, so no script or patch of one is
+kept for this release.
+
+``make signoff`` from a clean checkout of commit 3a66bbc with an empty build
+folder at eight threads (2026-12-22, 20:36 to 22:00) built both levels to
+GDS and gave SIGNOFF PASS for the lane (27 checks, 20:40 to 20:50) and the
+top (29 checks, 20:49 to 21:28), in the functional and the shift mode at SS,
+TT and FF, then wrote the views, which pass their check, and ran the
+project's checks. They pass but for the ``tool:`` row below and flat timing
+in the shift mode, where the hold of the top's ``sym_`` outputs misses by up
+to 80.4 ps against the mean ``scan_clk`` arrival of both levels together
+(``runs/018-release-2.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - 2.1
+   * - lane power, TT, ``test=bursts``
+     - 12.42 mW
+     - 12.43 mW (goal at most 14.6)
+   * - the top's own cells, TT, ``test=workload``
+     - 8.11 mW
+     - 7.79 mW (goal at most 13.0)
+   * - block, TT, ``test=workload``
+     - 124.58 mW
+     - 124.32 mW (goal at most 155)
+   * - cells, lane and the top's own (synthesis)
+     - 26,942 and 23,083
+     - 27,285 and 23,114
+   * - worst setup, lane and top
+     - +14.4 ps, +32.5 ps
+     - +13.6 ps, +53.7 ps
+   * - worst hold, lane and top
+     - +7.6 ps, +6.2 ps
+     - +5.2 ps, +12.2 ps
+   * - ``dsp_clk`` insertion at SS (flow)
+     - 574.5 ps
+     - 568.6 ps
+   * - ``dsp_clk`` skew across the domain at SS (flow)
+     - 91.7 ps
+     - 81.2 ps
+   * - flat timing, shift mode, hold (sign-off's extraction)
+     - +1.4 ps (FF)
+     - -80.4 ps (SS), -21.8 ps (FF)
+
+Open in release 2.1: the flat shift-mode hold of the ``sym_`` outputs, the
+``tool:`` row ``clock-skew-top`` (641.0 ps), the mutant survivors without a
+test or a full proof (``runs/018-release-2.1.rst``), and review row R5.
 
 Release 2.0
 -----------

@@ -416,6 +416,19 @@ the run.
        checks; checks pass but the ``tool:`` row
      - as above
      - 017
+   * - 2026-12-22 20:36 make signoff for release 2.1, clean checkout of
+       3a66bbc, empty build folder, to 22:00
+     - lane, top
+     - both layouts, both sign-offs, views, checks
+     - +13.6 (lane), +53.7 (top), sign-off
+     - 0
+     - +5.2 (lane), +12.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row and flat timing's shift-mode
+       hold
+     - as above
+     - 018
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
