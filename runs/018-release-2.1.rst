@@ -191,7 +191,9 @@ but less in sign-off's top, so it was not tried in this release.
 
 ``make ci`` from a clean clone of 3a66bbc with an empty build folder and an
 empty HOME passed in 9 min 23 s at reduced width
-(``CI_TOP_JOBS=3 CI_THREADS=2``), beside the release run.
+(``CI_TOP_JOBS=3 CI_THREADS=2``), beside the release run. ``.ci/run`` from
+a clean clone of dd9a798, which adds documents and run records only, passed
+in 6 min 3 s at full width with nothing else running.
 
 Not run or not checked:
 
