@@ -40,7 +40,9 @@ set_output_delay {*}$scan_outside -min 0 [all_outputs]
 # against the mean arrival, as the port budgets ask, and the ring and grant ports, whose trees stand later in this
 # mode, take their hold buffers. The chain inputs (SI), the lock-up latches, the SRAMs, which keep writing in this
 # mode, and the outputs stay timed. A netlist from before scan insertion holds no scan flop, and nothing is cut there.
-set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+# Where the lanes' netlists are read under their instances, as in the block's flat timing (scripts/flat_timing.tcl),
+# the search through the hierarchy finds the lanes' scan flops too, and their D pins are cut on the same grounds.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
 if {[llength $scan_flops]} {
     set_false_path -hold -from [all_registers] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
     set lane_data_inputs {smp_valid smp_xi* smp_xq* smp_yi* smp_yq* slot_* seed_* ring_in_* dsp_rst_n ring_rst_n}

@@ -26,7 +26,7 @@ proc run_sessions {} {
             set status [catch {exec [info nameofexecutable] -no_init -no_splash -threads [env_or THREADS 4] -exit [info script] > $stem.log 2>@1}]
             if {![file exists $stem.txt]} {
                 lappend faults "$mode $corner session gave no result (see $stem.log)"
-                lappend rows [list $mode $corner - - - - - - "no result"]
+                lappend rows [list $mode $corner - - - - - - - "no result"]
                 continue
             }
             set file [open $stem.txt]
@@ -45,24 +45,24 @@ proc run_sessions {} {
                 lappend faults "$mode $corner session ended with an error (see $stem.log)"
             }
             if {![dict exists $values partial]} {
-                lappend rows [list $mode $corner - - - - - - "no result"]
+                lappend rows [list $mode $corner - - - - - - - "no result"]
                 continue
             }
             set row [list $mode $corner]
-            foreach key {setup_wns setup_tns hold_wns hold_tns unannotated partial} {
+            foreach key {setup_wns setup_tns hold_wns hold_tns unannotated partial unclocked} {
                 lappend row [lindex [dict get $values $key] 0]
             }
             lappend row [expr {[dict exists $values fault] ? "MISS" : "ok"}]
             lappend rows $row
         }
     }
-    set format "%-6s  %-6s  %10s  %12s  %10s  %12s  %13s  %8s  %s"
-    puts [format $format mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "no parasitics" partial result]
-    puts [format $format ------ ------ ---------- ------------ ---------- ------------ ------------- -------- ------]
+    set format "%-6s  %-6s  %10s  %12s  %10s  %12s  %13s  %8s  %9s  %s"
+    puts [format $format mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" "no parasitics" partial unclocked result]
+    puts [format $format ------ ------ ---------- ------------ ---------- ------------ ------------- -------- --------- ------]
     foreach row $rows {
         puts [format $format {*}$row]
     }
-    puts "slacks in ps; the limit is 0 for every slack and no loaded net without parasitics"
+    puts "slacks in ps; the limit is 0 for every slack, no loaded net without parasitics and no register without a clock"
     puts "partial counts the drivers whose loads are not all joined to them by resistors, which is reported only"
     puts ""
     foreach fault $faults {
@@ -96,8 +96,14 @@ set top_spef [env_or TOP_SPEF $top_dir/parasitics/$corner.spef]
 set lane_spef [env_or LANE_SPEF $lane_dir/parasitics/$corner.spef]
 set sdc [env_or SDC_DIR $root/constraints]/$top.$mode.sdc
 set platform $::env(FLOW_HOME)/platforms/asap7
+# The sequential cells are read as sign-off reads them, from the copies in its liberty folder, in which the clock
+# gates' falling arc from CLK to GCLK carries no condition on ENA and SE. With the kit's own views and the constraints
+# read before the parasitics, the mean clock arrival that the shift mode's port budgets stand against was taken over
+# the 3,933 registers behind no clock gate alone, of 46,960 (release 2.1's layout, runs/019).
+set seq_dir [env_or SEQ_LIB_DIR $top_dir/liberty$platform/lib/NLDM]
+set seq_libs [lmap flavour {LVT RVT SLVT} {format %s/asap7sc7p5t_SEQ_%s_%s_nldm_220123.lib $seq_dir $flavour $corner}]
 
-set inputs [list $top_netlist $lane_netlist $sdc]
+set inputs [list $top_netlist $lane_netlist $sdc {*}$seq_libs]
 if {$top_spef ne "none"} {
     lappend inputs $top_spef $lane_spef
 }
@@ -123,7 +129,7 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_211120.lib.gz
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    read_liberty $seq_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
@@ -136,16 +142,18 @@ if {[info commands read_lef] ne ""} {
     link_design $top
 }
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
+# parasitics before constraints, as sign-off reads them, so that the port budgets' reference registers are chosen
+# on the extracted layout
 if {$top_spef ne "none"} {
     read_spef $top_spef
     for {set index 0} {$index < $lanes} {incr index} {
         read_spef -path u_lane$index $lane_spef
     }
 }
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # slacks
 set scale [expr {[get_property [lindex [all_clocks] 0] period] < 100.0 ? 1000.0 : 1.0}]
@@ -163,6 +171,28 @@ foreach {kind delay} {setup max hold min} {
     if {$wns < 0} {
         lappend faults [format "$kind WNS %.1f ps, TNS %.1f ps" $wns $tns]
     }
+}
+
+# every register of both levels takes a clock in the mode, and the clock's edges arrive at it; a register that takes
+# none, or whose clock stops at a cell on the way, goes untimed
+set unclocked 0
+set unclocked_example ""
+foreach pin [all_registers -clock_pins] {
+    set arrives 0
+    foreach property {arrival_max_rise arrival_max_fall} {
+        if {[string is double -strict [get_property $pin $property]]} {
+            set arrives 1
+        }
+    }
+    if {![llength [get_property $pin clocks]] || !$arrives} {
+        incr unclocked
+        if {$unclocked_example eq ""} {
+            set unclocked_example [get_full_name $pin]
+        }
+    }
+}
+if {$unclocked > 0} {
+    lappend faults "$unclocked registers reached by no clock, such as $unclocked_example"
 }
 
 # every loaded net carries parasitics once the SPEF files are read; a driver on a net with no load may have none
@@ -212,6 +242,7 @@ if {$top_spef ne "none"} {
     lappend faults "no parasitics read"
 }
 puts $file "partial $partial"
+puts $file "unclocked $unclocked"
 puts $file "unannotated $unannotated"
 foreach fault $faults {
     puts $file "fault $fault"

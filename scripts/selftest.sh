@@ -95,13 +95,14 @@ expect fail "lane pin spread" clock_top_spread clock top $cases/clock/top_bad.v
 
 # flat timing across the lane boundary
 flat() {
-    env RESULT_DIR=$out/flat_$1 SDC_DIR=$cases/flat MODES=func CORNERS=SS \
+    env RESULT_DIR=$out/flat_$1 SDC_DIR=$cases/flat MODES=func CORNERS=SS SEQ_LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM \
         TOP_NETLIST=$2 LANE_NETLIST=$cases/flat/lane.v TOP_SPEF=$3 LANE_SPEF=$cases/flat/lane.spef \
         $tcl_session scripts/flat_timing.tcl
 }
 expect pass "" flat_good flat good $cases/flat/top_good.v $cases/flat/top_good.spef
 expect fail "setup WNS" flat_long_path flat bad $cases/flat/top_bad.v $cases/flat/top_bad.spef
 expect fail "missing" flat_missing flat missing $cases/flat/top_good.v $out/none.spef
+expect fail "reached by no clock" flat_unclocked flat unclocked $cases/flat/top_unclocked.v $cases/flat/top_good.spef
 
 # hand-off views: abstract against timing view, GDS extent, lane merged into the top
 views_cases=tests/cases/views

@@ -1,0 +1,46 @@
+// top_good.v with sym_reg_7 clocked from an input port: a register that no clock reaches
+module heron_bmrx (dsp_clk, smp_valid, sym_valid);
+ input dsp_clk;
+ input [7:0] smp_valid;
+ output [7:0] sym_valid;
+ wire clock_root;
+ wire [7:0] start;
+ wire [7:0] start_q;
+ wire [7:0] lane_busy;
+
+ wire register_clock;
+ BUFx4_ASAP7_75t_L clock_buffer (.A(dsp_clk), .Y(clock_root));
+ BUFx4_ASAP7_75t_L register_buffer (.A(clock_root), .Y(register_clock));
+ DFFHQNx1_ASAP7_75t_L start_reg_0 (.CLK(register_clock), .D(smp_valid[0]), .QN(start_q[0]));
+ BUFx2_ASAP7_75t_L start_buffer_0 (.A(start_q[0]), .Y(start[0]));
+ bmrx_lane u_lane0 (.dsp_clk(clock_root), .slot_start(start[0]), .busy(lane_busy[0]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_0 (.CLK(register_clock), .D(lane_busy[0]), .QN(sym_valid[0]));
+ DFFHQNx1_ASAP7_75t_L start_reg_1 (.CLK(register_clock), .D(smp_valid[1]), .QN(start_q[1]));
+ BUFx2_ASAP7_75t_L start_buffer_1 (.A(start_q[1]), .Y(start[1]));
+ bmrx_lane u_lane1 (.dsp_clk(clock_root), .slot_start(start[1]), .busy(lane_busy[1]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_1 (.CLK(register_clock), .D(lane_busy[1]), .QN(sym_valid[1]));
+ DFFHQNx1_ASAP7_75t_L start_reg_2 (.CLK(register_clock), .D(smp_valid[2]), .QN(start_q[2]));
+ BUFx2_ASAP7_75t_L start_buffer_2 (.A(start_q[2]), .Y(start[2]));
+ bmrx_lane u_lane2 (.dsp_clk(clock_root), .slot_start(start[2]), .busy(lane_busy[2]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_2 (.CLK(register_clock), .D(lane_busy[2]), .QN(sym_valid[2]));
+ DFFHQNx1_ASAP7_75t_L start_reg_3 (.CLK(register_clock), .D(smp_valid[3]), .QN(start_q[3]));
+ BUFx2_ASAP7_75t_L start_buffer_3 (.A(start_q[3]), .Y(start[3]));
+ bmrx_lane u_lane3 (.dsp_clk(clock_root), .slot_start(start[3]), .busy(lane_busy[3]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_3 (.CLK(register_clock), .D(lane_busy[3]), .QN(sym_valid[3]));
+ DFFHQNx1_ASAP7_75t_L start_reg_4 (.CLK(register_clock), .D(smp_valid[4]), .QN(start_q[4]));
+ BUFx2_ASAP7_75t_L start_buffer_4 (.A(start_q[4]), .Y(start[4]));
+ bmrx_lane u_lane4 (.dsp_clk(clock_root), .slot_start(start[4]), .busy(lane_busy[4]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_4 (.CLK(register_clock), .D(lane_busy[4]), .QN(sym_valid[4]));
+ DFFHQNx1_ASAP7_75t_L start_reg_5 (.CLK(register_clock), .D(smp_valid[5]), .QN(start_q[5]));
+ BUFx2_ASAP7_75t_L start_buffer_5 (.A(start_q[5]), .Y(start[5]));
+ bmrx_lane u_lane5 (.dsp_clk(clock_root), .slot_start(start[5]), .busy(lane_busy[5]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_5 (.CLK(register_clock), .D(lane_busy[5]), .QN(sym_valid[5]));
+ DFFHQNx1_ASAP7_75t_L start_reg_6 (.CLK(register_clock), .D(smp_valid[6]), .QN(start_q[6]));
+ BUFx2_ASAP7_75t_L start_buffer_6 (.A(start_q[6]), .Y(start[6]));
+ bmrx_lane u_lane6 (.dsp_clk(clock_root), .slot_start(start[6]), .busy(lane_busy[6]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_6 (.CLK(register_clock), .D(lane_busy[6]), .QN(sym_valid[6]));
+ DFFHQNx1_ASAP7_75t_L start_reg_7 (.CLK(register_clock), .D(smp_valid[7]), .QN(start_q[7]));
+ BUFx2_ASAP7_75t_L start_buffer_7 (.A(start_q[7]), .Y(start[7]));
+ bmrx_lane u_lane7 (.dsp_clk(clock_root), .slot_start(start[7]), .busy(lane_busy[7]));
+ DFFHQNx1_ASAP7_75t_L sym_reg_7 (.CLK(smp_valid[7]), .D(lane_busy[7]), .QN(sym_valid[7]));
+endmodule
