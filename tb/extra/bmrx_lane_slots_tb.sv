@@ -1083,11 +1083,18 @@ module bmrx_lane_slots_tb;
     reg [7:0] gated_out [0:COMMIT_CYCLES-1];
     reg [7:0] twin_out [0:COMMIT_CYCLES-1];
     integer falls_placed;
+    // the most ring_clk cycles, after the one that takes the write's last byte, in which COMMIT reads 1; cfg_pending
+    // rises at the edge that takes that byte and falls one cycle after COMMIT, so the first low cfg_pending at
+    // pending_trace[f] puts COMMIT's last 1 in cycle f - 2 and gives f - 5 such cycles
+    localparam COMMIT_BOUND = 10;
+    integer commit_longest;
 
     task commit_pending(input integer idle);
         integer index;
         integer read;
         integer at;
+        integer lane;
+        integer fall;
         reg [8:0] frame;
         begin
             for (index = 0; index < COMMIT_CYCLES; index = index + 1)
@@ -1141,6 +1148,25 @@ module bmrx_lane_slots_tb;
                     falls_placed = falls_placed + 1;
                 end
             end
+            for (lane = 0; lane < 2; lane = lane + 1) begin
+                fall = 0;
+                for (index = COMMIT_CYCLES - 1; index >= 5; index = index - 1)
+                    if (pending_trace[index][lane] === 1'b0)
+                        fall = index;
+                if (fall == 0) begin
+                    $display("ERROR commit after %0d idle cycles: cfg_pending of the %s lane never falls", idle,
+                             lane ? "gated" : "free-running");
+                    errors = errors + 1;
+                end else begin
+                    if (fall - 5 > commit_longest)
+                        commit_longest = fall - 5;
+                    if (fall - 5 > COMMIT_BOUND) begin
+                        $display("ERROR commit after %0d idle cycles: COMMIT of the %s lane reads 1 for %0d ring_clk cycles after the write's last byte, more than %0d",
+                                 idle, lane ? "gated" : "free-running", fall - 5, COMMIT_BOUND);
+                        errors = errors + 1;
+                    end
+                end
+            end
             if (gated_out[4 + idle + 4 * (COMMIT_READS - 1) + 2] !== 8'h00) begin
                 $display("ERROR commit after %0d idle cycles: COMMIT still pending %0d ring cycles after the write", idle,
                          4 * COMMIT_READS + idle);
@@ -1154,6 +1180,7 @@ module bmrx_lane_slots_tb;
         begin
             gate_open = 1;
             falls_placed = 0;
+            commit_longest = 0;
             dsp_wait(20);
             for (idle = 0; idle < 4; idle = idle + 1)
                 commit_pending(idle);
@@ -1162,6 +1189,8 @@ module bmrx_lane_slots_tb;
                 errors = errors + 1;
             end
             $display("cfg_pending checked over 4 commits, %0d reads of COMMIT in the cycle it fell", falls_placed);
+            $display("COMMIT reads 1 for at most %0d ring_clk cycles after the write's last byte (bound %0d)", commit_longest,
+                     COMMIT_BOUND);
         end
     endtask
 
