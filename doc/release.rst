@@ -21,7 +21,8 @@ commit, with an empty build folder. No tag marks them.
      - 52d11f4 (documents and records later on the main branch)
      - both levels from RTL, their sign-off, views and checks
    * - 2.1
-     - 3a66bbc (documents and records later on the main branch)
+     - 3402081 (documents and records later on the main branch; its
+       layouts are those of 3a66bbc, DEF for DEF)
      - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
@@ -48,18 +49,26 @@ test that fails on 2.0 (``runs/018-release-2.1.rst``):
 The ports, the register map and every timing at the ports are 2.0's, but
 ``cfg_pending``, which now falls one ``ring_clk`` cycle after ``COMMIT`` bit
 0. Both levels are rebuilt from RTL with 2.0's constraints and layout
-scripts. No ECO or metal change is made, so no script or patch of one is
+scripts; the one change to the constraints, the shift mode's search for scan
+flops through the hierarchy, finds no other flop in the top's own netlist. No ECO or metal change is made, so no script or patch of one is
 kept for this release.
 
-``make signoff`` from a clean checkout of commit 3a66bbc with an empty build
-folder at eight threads (2026-12-22, 20:36 to 22:00) built both levels to
-GDS and gave SIGNOFF PASS for the lane (27 checks, 20:40 to 20:50) and the
-top (29 checks, 20:49 to 21:28), in the functional and the shift mode at SS,
-TT and FF, then wrote the views, which pass their check, and ran the
-project's checks. They pass but for the ``tool:`` row below and flat timing
-in the shift mode, where the hold of the top's ``sym_`` outputs misses by up
-to 80.4 ps against the mean ``scan_clk`` arrival of both levels together
-(``runs/018-release-2.1.rst``).
+``make signoff`` from a clean checkout of commit 3402081 with an empty build
+folder at eight threads (from 23:27 on 2026-12-22 to 00:54 on 2026-12-23) built both
+levels to GDS and gave SIGNOFF PASS for the lane (27 checks, 23:31 to 23:40)
+and the top (29 checks, 23:40 to 00:21), in the functional and the shift
+mode at SS, TT and FF, then wrote the views, which pass their check, and ran
+the project's checks, which pass but for the ``tool:`` row below
+(``runs/019-flat-timing-check.rst``). The same command from commit 3a66bbc
+(20:36 to 22:00) had built the same layouts, DEF for DEF, with the same
+sign-off figures, but the project's flat timing check failed then in the
+shift mode (``runs/018-release-2.1.rst``). Between the two commits the check
+was corrected: it took the mean clock arrival of the port budgets over 3,933
+of the 46,960 registers, and now reads the sequential cells as sign-off
+does and the parasitics before the constraints. The shift mode's
+constraints now find the lanes' scan flops through the hierarchy, which
+leaves the top's layout unchanged, and the slot bench measures the
+``COMMIT`` bound.
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +101,16 @@ to 80.4 ps against the mean ``scan_clk`` arrival of both levels together
      - 91.7 ps
      - 81.2 ps
    * - flat timing, shift mode, hold (sign-off's extraction)
-     - +1.4 ps (FF)
-     - -80.4 ps (SS), -21.8 ps (FF)
+     - +1.4 ps (FF), by the check before its correction
+     - +7.2 ps (FF), +20.6 ps (SS)
+   * - ``COMMIT`` reads 0 after a commit, ``ring_clk`` cycles
+     - not measured
+     - 6 (bound 10)
 
-Open in release 2.1: the flat shift-mode hold of the ``sym_`` outputs, the
-``tool:`` row ``clock-skew-top`` (641.0 ps), the mutant survivors without a
-test or a full proof (``runs/018-release-2.1.rst``), and review row R5.
+Open in release 2.1: the ``tool:`` row ``clock-skew-top`` (641.0 ps), the
+mutant survivors without a test or a full proof
+(``runs/019-flat-timing-check.rst``), the six-tap payload misses of the slot
+bench's ``window_repeat`` (``tb/extra/README.rst``), and review row R5.
 
 Release 2.0
 -----------

@@ -189,6 +189,11 @@ outputs against the later reference would take up to about 140 ps of hold
 delay on paths whose functional setup slack is about 250 ps in the flat view
 but less in sign-off's top, so it was not tried in this release.
 
+The reading above is withdrawn in ``runs/019-flat-timing-check.rst``: the
+check took that mean over only 3,933 of the 46,960 registers, those whose
+clock arrival its session had found when the constraints were read. With the
+check corrected, this layout passes flat timing in both modes.
+
 ``make ci`` from a clean clone of 3a66bbc with an empty build folder and an
 empty HOME passed in 9 min 23 s at reduced width
 (``CI_TOP_JOBS=3 CI_THREADS=2``), beside the release run. ``.ci/run`` from

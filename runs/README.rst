@@ -429,6 +429,20 @@ the run.
        hold
      - as above
      - 018
+   * - 2026-12-22 23:27 make signoff for release 2.1 with the corrected
+       flat timing check, clean checkout of 3402081, empty build folder, to
+       00:54 on 2026-12-23
+     - lane, top
+     - both layouts (DEF for DEF those of 3a66bbc), both sign-offs, views,
+       checks
+     - +13.6 (lane), +53.7 (top), sign-off
+     - 0
+     - +5.2 (lane), +12.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row
+     - as above
+     - 019
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
