@@ -174,7 +174,10 @@ and 107; top 28 of 30 (27) and 16 of 20, survivors 5, 11, 95, 102, 103 and
 ``make ci`` from a clean clone of 3402081 with an empty build folder and an
 empty HOME passed in 9 min 3 s at reduced width (``CI_TOP_JOBS=3
 CI_THREADS=2``), beside the run; its self-test passed its 41 cases and
-``make ci-bench-wide`` both six-tap runs.
+``make ci-bench-wide`` both six-tap runs. ``.ci/run`` from a clean clone of
+e371ef1, which adds documents and run records to 3402081, with an empty
+HOME and build folder, passed in 6 min 13 s at full width with nothing else
+running.
 
 Not run or not checked:
 
