@@ -10,6 +10,8 @@ PORT_NAMES = ("sym_valid", "sym_data", "sym_leaf", "sym_first", "sym_last", "sym
 
 # port cycles after slot_start
 BUSY_RISE = 2
+# busy stays high to this cycle at least, so that the seed check of cycle 13 has its clock
+BUSY_HOLD = 13
 FAIL_LATENCY = fe.DECISION_LATENCY + 1
 ABORT_LATENCY = 2
 LATE_LATENCY = 7
@@ -236,6 +238,7 @@ class Lane:
                     ports["wb_leaf"][t] = burst.leaf
                     ports["wb_data"][t] = backend_out[t - 1]["taps"][index] if index < 3 else state
                 last_activity = max(first_word + 3, symbols_done)
+            last_activity = max(last_activity, burst.start + BUSY_HOLD)
             for t in range(burst.start + BUSY_RISE, min(end, last_activity + 1)):
                 ports["busy"][t] = 1
         self.bursts = bursts

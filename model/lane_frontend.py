@@ -25,6 +25,10 @@ WRITEBACK_DELAY = 12
 LATE_NUMERATOR = 3
 LATE_DENOMINATOR = 2
 GUARD_END = HALF_SPAN - 2
+# a best at position SEARCH_LAST - 1 or SEARCH_LAST must repeat HALF_SPAN positions later with at least
+# REPEAT_NUMERATOR / REPEAT_DENOMINATOR of its metric
+REPEAT_NUMERATOR = 2
+REPEAT_DENOMINATOR = 3
 
 PHASE_BITS = 20
 PHASE_START = 1 << (PHASE_BITS - 9)
@@ -168,12 +172,17 @@ class Acquisition:
     frequency: int
     stored_used: int
     guard: int = 0
+    repeat: int = 0
     late: int = 0
     late_position: int = -1
 
 
 def rising(metric, best):
     return LATE_DENOMINATOR * metric > LATE_NUMERATOR * best
+
+
+def repeated(metric, best):
+    return REPEAT_DENOMINATOR * metric >= REPEAT_NUMERATOR * best
 
 
 def acquire(samples_x, samples_y, settings, state):
@@ -209,6 +218,11 @@ def acquire(samples_x, samples_y, settings, state):
     if early_found and best_position >= SEARCH_LAST - 1:
         late_position = SEARCH_LAST + 1
 
+    # a best at 125 or 126 without its repeat 64 positions later was the second half of a burst at d = 0 or 1
+    repeat = metrics[best_position + HALF_SPAN][0]
+    if late_position < 0 and best_position >= SEARCH_LAST - 1 and not repeated(repeat, best):
+        late_position = best_position + HALF_SPAN
+
     # stored state keeps the timing within one sample and the polarization order
     use_stored = settings.use_stored_state and state.valid
     timing = best_position - SEARCH_FIRST
@@ -232,7 +246,7 @@ def acquire(samples_x, samples_y, settings, state):
     return Acquisition(found=int(best >= settings.threshold), position=best_position, timing=timing,
                        swap=swap, metric=best, direct=direct, cross=cross, shift=shift,
                        frequency=frequency, stored_used=int(bool(use_stored)), guard=max(guard, default=0),
-                       late=int(late_position >= 0), late_position=late_position)
+                       repeat=repeat, late=int(late_position >= 0), late_position=late_position)
 
 
 @dataclass

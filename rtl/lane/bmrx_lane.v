@@ -143,6 +143,7 @@ module bmrx_lane #(
         .rst_n(rst_n),
         .scan_en(scan_en),
         .slot_start(in_slot_start),
+        .slot_end(in_slot_end),
         .in_valid(in_valid),
         .in_xi(in_xi),
         .in_xq(in_xq),

@@ -31,7 +31,7 @@ module lane_acq_frequency (
         end
     end
 
-    // an estimate cut off by a stopped clock is dropped at the next slot start
+    // a slot start or a slot end returns the sequence to idle, so an estimate cut off by either completes nothing
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             count <= IDLE_COUNT;
@@ -143,8 +143,8 @@ module lane_acq_frequency (
             operand_valid <= 1'b0;
             product_valid <= 1'b0;
         end else begin
-            operand_valid <= operand_load;
-            product_valid <= operand_valid;
+            operand_valid <= operand_load && !clear;
+            product_valid <= operand_valid && !clear;
         end
     end
 

@@ -84,17 +84,23 @@ module lane_acq_peak (
 
     wire        repeat_found = (age == SEARCH_LAST_AGE + 8'd1) && early_found && (position >= 7'd63);
 
+    // a burst found at 125 or 126 repeats its peak 64 positions later with its second preamble half; a metric there
+    // of less than two thirds of the best shows that the best was itself the second half of a burst at d = 0 or 1
+    wire [16:0] metric_thrice = {2'b00, metric} + {1'b0, metric, 1'b0};
+    wire [16:0] best_twice = {1'b0, best, 1'b0};
+    wire        repeat_missing = take_second && (position >= 7'd63) && (metric_thrice < best_twice);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             late <= 1'b0;
         end else if (age == SEARCH_FIRST_AGE) begin
             late <= 1'b0;
-        end else if ((guard && rising) || repeat_found) begin
+        end else if ((guard && rising) || repeat_found || repeat_missing) begin
             late <= 1'b1;
         end
     end
 
-    assign loading = replace || (guard && rising) || repeat_found || (age == SEARCH_FIRST_AGE + 8'd1);
+    assign loading = replace || (guard && rising) || repeat_found || repeat_missing || (age == SEARCH_FIRST_AGE + 8'd1);
 
     always @(posedge clk) begin
         if (replace) begin

@@ -1,7 +1,7 @@
 module lane_acq_polarization (
     input  wire          clk,
     input  wire          rst_n,
-    input  wire          slot_start,
+    input  wire          drop,
     input  wire [7:0]    age,
     input  wire [14:0]   best,
     input  wire [6:0]    position,
@@ -27,8 +27,8 @@ module lane_acq_polarization (
     wire [7:0] position_reach = {1'b0, position} + 8'd1;
     wire       near = (stored_timing <= 7'd64) && (stored_reach >= {1'b0, position}) && (position_reach >= {1'b0, stored_timing});
 
-    // an age left over from a slot whose clock stopped early must not decide at the next slot start
-    wire       decide = (age == DECISION_AGE) && !slot_start;
+    // a slot start or a slot end in the decision's cycle leaves the decision of the last slot in place
+    wire       decide = (age == DECISION_AGE) && !drop;
 
     assign loading = decide || done;
 

@@ -5,6 +5,7 @@ module lane_acquisition #(
     input  wire          rst_n,
     input  wire          scan_en,
     input  wire          slot_start,
+    input  wire          slot_end,
     input  wire          in_valid,
     input  wire [5:0]    in_xi,
     input  wire [5:0]    in_xq,
@@ -32,31 +33,35 @@ module lane_acquisition #(
     output wire          frequency_ready
 );
 
-    // cycles since the registered slot start
+    // cycles since the registered slot start; a slot end stops the acquisition, so none of its work for the slot
+    // runs after the slot, whose clock the top keeps only to the cycle after slot_end
     reg [7:0] age;
+    reg       acquiring;
+    wire      stop = slot_end && acquiring && !slot_start;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             age <= 8'hff;
         end else if (slot_start) begin
             age <= 8'd1;
+        end else if (stop) begin
+            age <= 8'hff;
         end else if (age != 8'hff) begin
             age <= age + 8'd1;
         end
     end
 
     // the correlators, the later delay-line entries, the peak search and the estimators run only from the slot
-    // start to the last frequency step, which comes 31 cycles after the second half is taken at age 194 at the latest
+    // start to the last frequency step, which comes 31 cycles after the second half is taken at age 194 at the latest,
+    // or to the slot's end if that comes first
     localparam [7:0] CLOSE_AGE = 8'd225;
-
-    reg acquiring;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             acquiring <= 1'b0;
         end else if (slot_start) begin
             acquiring <= 1'b1;
-        end else if (age == CLOSE_AGE) begin
+        end else if ((age == CLOSE_AGE) || stop) begin
             acquiring <= 1'b0;
         end
     end
@@ -109,7 +114,7 @@ module lane_acquisition #(
                         tap_enable <= 1'b0;
                     end else if (slot_start) begin
                         tap_enable <= 1'b1;
-                    end else if (age == CLOSE_AGE) begin
+                    end else if ((age == CLOSE_AGE) || stop) begin
                         tap_enable <= 1'b0;
                     end
                 end
@@ -200,7 +205,7 @@ module lane_acquisition #(
     lane_acq_polarization u_polarization (
         .clk(acquisition_clk),
         .rst_n(rst_n),
-        .slot_start(slot_start),
+        .drop(slot_start || stop),
         .age(age),
         .best(metric),
         .position(position),
@@ -222,7 +227,7 @@ module lane_acquisition #(
     lane_acq_frequency u_frequency (
         .clk(acquisition_clk),
         .rst_n(rst_n),
-        .clear(slot_start),
+        .clear(slot_start || stop),
         .held(held),
         .take_first(take_first),
         .take_second(take_second),

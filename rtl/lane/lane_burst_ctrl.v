@@ -75,7 +75,7 @@ module lane_burst_ctrl #(
     localparam [4:0]  WRITEBACK_LAST = WRITEBACK_FIRST + 5'd3;
 
     reg [2:0]  state;
-    reg [13:0] age;
+    reg [3:0]  age;
     reg [13:0] stream_end;
     reg [12:0] final_symbol;
     reg [13:0] offset;
@@ -147,16 +147,23 @@ module lane_burst_ctrl #(
         end
     end
 
-    // slot age, 1 in the cycle after slot_start
+    // slot age, 1 in the cycle after slot_start, counted to the seed check at 12 and then idle (0)
+    localparam [3:0] SEED_CHECK_AGE = 4'd12;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            age <= 14'h3fff;
+            age <= 4'd0;
         end else if (slot_start) begin
-            age <= 14'd1;
-        end else if (age != 14'h3fff) begin
-            age <= age + 14'd1;
+            age <= 4'd1;
+        end else if (age == SEED_CHECK_AGE) begin
+            age <= 4'd0;
+        end else if (age != 4'd0) begin
+            age <= age + 4'd1;
         end
     end
+
+    // the lane asks for its clock up to the seed check, however early the slot ends
+    wire seed_hold = (age != 4'd0) && (age != SEED_CHECK_AGE);
 
     // offset of the sample at the delay-line tap, counted from the decision on
     always @(posedge clk) begin
@@ -275,14 +282,14 @@ module lane_burst_ctrl #(
     assign fail_beat = !slot_start && (miss || abort);
     assign wb_issue = wb_active && !slot_start;
     assign wb_word = drain_count[1:0] - WRITEBACK_FIRST[1:0];
-    assign active_next = (state_next != IDLE) || tap_valid || pipe_busy;
+    assign active_next = (state_next != IDLE) || tap_valid || pipe_busy || seed_hold;
 
     assign state_word = {1'b1, 63'd0, 2'b00, acq_cross, 2'b00, acq_direct, 7'd0, acq_swap, 1'b0, acq_timing, acq_frequency};
 
     // seed words must all be in by the twelfth cycle after slot_start at the pins
     reg [2:0] seed_count;
     wire [2:0] seeds_seen = seed_count + {2'd0, seed_valid};
-    wire       seed_check = (age == 14'd12);
+    wire       seed_check = (age == SEED_CHECK_AGE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
