@@ -50,7 +50,8 @@ top_HOOKS := $(wildcard tools/hooks/*.tcl)
 
 LEVELS := lane top
 STAGES := floorplan pdn place cts groute groute_shift route route_hold route_shift final
-lane_STAGES := floorplan pdn place cts groute route final
+# the lane repairs hold in the shift mode at global route, in a session of its own with that mode's constraints alone
+lane_STAGES := floorplan pdn place cts groute groute_shift route final
 # the top repairs hold in the shift mode at global route, and in both modes on the routed layout, each in a session
 # of its own with that mode's constraints alone
 top_STAGES := floorplan pdn place cts groute groute_shift route route_hold route_shift final
@@ -74,9 +75,11 @@ previous_route := 6_groute.odb
 previous_route_hold := 7_route.odb
 previous_route_shift := 7_route_hold.odb
 previous_final := 7_route.odb
+lane_previous_route := 6_groute_shift.odb
 top_previous_route := 6_groute_shift.odb
 top_previous_final := 7_route_shift.odb
 # the two routed repairs share their body, and the shift-mode ones read that mode's constraints
+lane_groute_shift_DEPS := constraints/bmrx_lane.shift.sdc
 top_groute_shift_DEPS := constraints/heron_bmrx.shift.sdc
 top_route_hold_DEPS := flow/top/routed_hold.tcl
 top_route_shift_DEPS := flow/top/routed_hold.tcl flow/top/shift_skew.tcl constraints/heron_bmrx.shift.sdc

@@ -510,7 +510,11 @@ In shift mode ``scan_clk`` reaches all three trees through their
 multiplexers, and the functional paths between the trees (the grant FIFO and
 the ring node's crossings), which the functional mode bounds without a hold
 check, are then timed for hold. So does each lane, whose two clock pins both
-carry ``scan_clk`` in that mode. The trees' own delays from multiplexer to
+carry ``scan_clk`` in that mode. The lane's functional constraints leave the
+crossings between its two trees and the chain heads on its ``ring_clk`` tree
+without a hold check, so the lane repairs hold in the shift mode at global
+routing, in a session that reads that mode's constraints alone
+(``flow/lane/6_groute_shift.tcl``). The trees' own delays from multiplexer to
 registers differ widely: at global routing 456 ps for ``dsp_clk`` with the
 trunk, 199 ps for ``mac_clk`` and 558 ps for ``ring_clk``, which spans the die
 from the west edge and waits for the lanes' own ring insertion.
