@@ -1,6 +1,7 @@
 """Writes tests/cases/lane_slots.hex, the bursts of the lane bench tb/extra/bmrx_lane_slots_tb.sv."""
 
 import argparse
+import cmath
 import math
 import os
 import random
@@ -32,6 +33,8 @@ REPEAT = 2
 EDGE = 3
 RISING = 4
 HOLD = 5
+SECOND_HALF = 6
+NEAR = 7
 
 # outcomes in the entry
 OUTCOME_CODES = {"received": 0, "late preamble": 1, "missed preamble": 2}
@@ -80,6 +83,38 @@ RISING_SET = [(0, 2), (1, 2)]
 # bursts at d = 0 whose repeat at position 125 is above every metric before it: rise, symbol delay, trials
 HOLD_SET = [(1.75, 0.5, 2), (2.0, 0.5, 2)]
 
+# The bursts below are placed after the nibbles of those above, with a table of their own, and each
+# comes from a generator of its own, so the entries and samples above keep their addresses and values.
+LATER_ENTRY_COUNT = 3
+LATER_TABLE = 4
+
+# the third slot of the clock runs, clean as the slot pairs: name, payload, d, leaf
+CLOCK_BURSTS = [("clock_c", 8, 12, 0)]
+
+# bursts at d = 0 whose first preamble half stays below the threshold while its repeat at position
+# 125 or 126 reaches it: name, payload, level of the first preamble half and after it (steps per
+# component), frequency (turn per sample), polarization rotation, its cross-path phase and the carrier
+# phase (rad)
+SECOND_HALF_BURSTS = [
+    ("input_a", 18, 1.7, 1.7, -1.58e-3, 0.87, 4.79, 0.47),
+    ("input_b", 20, 2.0, 12.0, 0.64e-3, 0.15, 1.48, 6.09),
+]
+SECOND_HALF_NOISE = 0.3
+SECOND_HALF_LEAF = 21
+
+# constant-level bursts on the channel of input_a with carrier phases of their own: d, level (steps per
+# component), draws. At d = 0 and 1 a draw is kept when its metric at position 62 + d lies from
+# NEAR_LOW to NEAR_HIGH times the threshold. A draw that the model receives with a wrong payload, at
+# the bench's taps or at six, is passed over, because the bench judges a received payload as sent.
+NEAR_PAYLOAD = 18
+NEAR_LEVELS = (1.4, 1.6, 1.8, 2.0)
+NEAR_SET = ([(d, level, 3) for d in (0, 1) for level in NEAR_LEVELS]
+            + [(d, level, 1) for d in (63, 64) for level in NEAR_LEVELS])
+NEAR_LOW = 0.7
+NEAR_HIGH = 1.1
+NEAR_TRIES = 20
+WIDE_EQ_TAPS = 6
+
 
 def burst_list():
     bursts = list(SLOT_BURSTS)
@@ -121,7 +156,38 @@ def make_burst(rng, payload, frequency, noise_steps, first, rise, delay):
     return block, lead, symbols
 
 
-def slot_stimulus(block, lead, payload, d, leaf, noise_block):
+def rotation_matrix(angle, cross_phase):
+    """Unitary Jones matrix that turns the polarizations by angle, with cross_phase on the cross paths."""
+    cosine = math.cos(angle)
+    sine = math.sin(angle)
+    cross = cmath.exp(1j * cross_phase)
+    return ((cosine + 0j, -sine * cross.conjugate()), (sine * cross, cosine + 0j))
+
+
+def level_burst(rng, payload, first, level, frequency, jones, phase, noise_steps):
+    """A burst with its first preamble symbol on time at its lead and no echo, the first preamble half at
+    level first and the rest at level, in steps per component ahead of the noise."""
+    payload_x = channel.random_payload(rng, payload)
+    payload_y = channel.random_payload(rng, payload)
+    x_bits, y_bits = channel.burst_symbols(payload_x, payload_y)
+    count = channel.block_samples(payload)
+    tx_x = channel.shape([sequences.qpsk(s) for s in x_bits], 0.0, count)
+    tx_y = channel.shape([sequences.qpsk(s) for s in y_bits], 0.0, count)
+    second_half = channel.LEAD_SAMPLES + 2 * sequences.PREAMBLE_HALF
+    sigma = channel.noise_sigma(steps_to_snr(noise_steps))
+    (j00, j01), (j10, j11) = jones
+    rx_x = []
+    rx_y = []
+    for m, (a, b) in enumerate(zip(tx_x, tx_y)):
+        gain = (first if m < second_half else level) / channel.AMPLITUDE
+        carrier = gain * cmath.exp(1j * (phase + 2.0 * math.pi * frequency * m))
+        rx_x.append((j00 * a + j01 * b) * carrier + complex(rng.gauss(0.0, sigma), rng.gauss(0.0, sigma)))
+        rx_y.append((j10 * a + j11 * b) * carrier + complex(rng.gauss(0.0, sigma), rng.gauss(0.0, sigma)))
+    symbols = [channel.symbol_nibble(x, y) for x, y in zip(payload_x, payload_y)]
+    return channel.to_samples(rx_x, rx_y), channel.LEAD_SAMPLES, symbols
+
+
+def slot_stimulus(block, lead, payload, d, leaf, noise_block, eq_taps=BENCH_EQ_TAPS):
     """One full slot at the lane pins with default seeds in cycles 3 to 6, as the bench plays it."""
     cycles = SLOT_AT + sequences.slot_cycles(payload) + sequences.GUARD_CYCLES + 200
     begin = SLOT_AT + d - lead
@@ -141,11 +207,11 @@ def slot_stimulus(block, lead, payload, d, leaf, noise_block):
         t = SLOT_AT + SEED_DELAY + index
         stim["seed_valid"][t] = 1
         stim["seed_index"][t] = index
-        stim["seed_data"][t] = gen_cases.default_seed(index, BENCH_EQ_TAPS) if index < 3 else 0
+        stim["seed_data"][t] = gen_cases.default_seed(index, eq_taps) if index < 3 else 0
     return stim
 
 
-def model_slot(block, lead, payload, d, leaf, noise_block, symbols):
+def model_slot(block, lead, payload, d, leaf, noise_block, symbols, eq_taps=BENCH_EQ_TAPS):
     """The lane model's burst of one slot, whether it put out the payload as sent, and the metric of
     every search position."""
     searched = []
@@ -155,10 +221,10 @@ def model_slot(block, lead, payload, d, leaf, noise_block, symbols):
         searched.append((samples_x, samples_y))
         return acquire(samples_x, samples_y, settings, state)
 
-    model = lane_model.Lane(BENCH_EQ_TAPS)
+    model = lane_model.Lane(eq_taps)
     lane_model.fe.acquire = recording_acquire
     try:
-        ports = model.run(slot_stimulus(block, lead, payload, d, leaf, noise_block))
+        ports = model.run(slot_stimulus(block, lead, payload, d, leaf, noise_block, eq_taps))
     finally:
         lane_model.fe.acquire = acquire
     beats = [ports["sym_data"][t] for t in range(len(ports["sym_valid"]))
@@ -171,7 +237,7 @@ def window_metrics(samples_x, samples_y):
     folded_x = [fe.sum_difference(s) for s in samples_x]
     folded_y = [fe.sum_difference(s) for s in samples_y]
     metrics = {}
-    for position in range(fe.SEARCH_FIRST, fe.SEARCH_LAST + 1):
+    for position in range(fe.SEARCH_FIRST, fe.SEARCH_LAST + fe.HALF_SPAN + 1):
         values = fe.correlations(folded_x, folded_y, position)
         metrics[position] = sum(fe.magnitude(value) for value in values)
     return metrics
@@ -202,6 +268,154 @@ def check_burst(name, kind, d, burst, recovered, metrics, moved):
                 name, outcome, acquisition.timing, before, metrics[fe.SEARCH_LAST - 1]))
     elif outcome != "received" or abs(acquisition.timing - d) > 1 or not recovered:
         raise ValueError("%s: the lane model does not receive it at d = %d" % (name, d))
+
+
+def search_without_repeat(metrics, threshold):
+    """Best position and metric of the search without the repeat check at positions 125 and 126, as
+    release 2.1 has it: a found best at 62 or 63 is held against them, and nothing else."""
+    fe = lane_model.fe
+    best, position = metrics[fe.SEARCH_FIRST], fe.SEARCH_FIRST
+    for candidate in range(fe.SEARCH_FIRST + 1, fe.SEARCH_LAST + 1):
+        held = candidate >= fe.SEARCH_LAST - 1 and position <= fe.SEARCH_FIRST + 1 and best >= threshold
+        if metrics[candidate] > best and not held:
+            best, position = metrics[candidate], candidate
+    return position, best
+
+
+def metric_text(metrics):
+    fe = lane_model.fe
+    return "M(62) %d, M(63) %d, M(125) %d, M(126) %d, M(189) %d, M(190) %d" % tuple(
+        metrics[position] for position in (fe.SEARCH_FIRST, fe.SEARCH_FIRST + 1, fe.SEARCH_LAST - 1, fe.SEARCH_LAST,
+                                           fe.SEARCH_LAST - 1 + fe.HALF_SPAN, fe.SEARCH_LAST + fe.HALF_SPAN))
+
+
+def outcome_text(burst, recovered):
+    acquisition = burst.acquisition
+    text = "lane model %s at timing %d, metric %d" % (burst.outcome, acquisition.timing, acquisition.metric)
+    if burst.outcome == "received":
+        return text + (", payload as sent" if recovered else ", payload wrong")
+    return text + ", failure beat in slot cycle %d" % (burst.fail_cycle - burst.start)
+
+
+def check_window(name, d, burst, recovered):
+    """Raises unless a burst inside the window is received within one sample with its payload, or
+    fails with a single beat, a late one at a best of 125 or 126 in slot cycle p + 71."""
+    fe = lane_model.fe
+    acquisition = burst.acquisition
+    if burst.outcome == "received":
+        if abs(acquisition.timing - d) > 1 or not recovered:
+            raise ValueError("%s: the lane model receives it at timing %d, %s" % (
+                name, acquisition.timing, "payload as sent" if recovered else "payload wrong"))
+    elif burst.outcome == "late preamble" and acquisition.position >= fe.SEARCH_LAST - 1 and d <= 1:
+        if burst.fail_cycle - burst.start != acquisition.position + fe.HALF_SPAN + lane_model.LATE_LATENCY:
+            raise ValueError("%s: late at position %d, failure beat in slot cycle %d" % (
+                name, acquisition.position, burst.fail_cycle - burst.start))
+
+
+def wide_recovered(name, burst, block, lead, payload, d, leaf, noise_block, symbols):
+    """Raises unless the model at six taps gives the same outcome and timing, and tells whether it puts
+    out the payload as sent there."""
+    wide, recovered, _ = model_slot(block, lead, payload, d, leaf, noise_block, symbols, WIDE_EQ_TAPS)
+    if (wide.outcome, wide.acquisition.timing) != (burst.outcome, burst.acquisition.timing):
+        raise ValueError("%s: at %d taps the lane model gives %s at timing %d" % (
+            name, WIDE_EQ_TAPS, wide.outcome, wide.acquisition.timing))
+    return recovered
+
+
+def later_entry(number, name, kind, payload, d, leaf, first, level, block, lead, symbols, noise_block):
+    """Entry of a burst of the later table, with the model's outcome at the bench's taps."""
+    burst, recovered, metrics = model_slot(block, lead, payload, d, leaf, noise_block, symbols)
+    acquisition = burst.acquisition
+    note = "burst %d %s: %s" % (number, name, outcome_text(burst, recovered))
+    if kind != SLOT_PAIR:
+        note += "; %s" % metric_text(metrics)
+    rise = level / first
+    tags = kind | (int(round(rise * 100)) << 8)
+    fail_cycle = burst.fail_cycle - burst.start if burst.failed else 0
+    entry = [len(block), payload, lead, d, leaf, tags, OUTCOME_CODES[burst.outcome], acquisition.timing, fail_cycle,
+             acquisition.metric, burst.result, int(round(first * 100))]
+    return entry, burst, recovered, metrics, note
+
+
+def later_bursts(seed, noise_block):
+    """The clock runs' slot and the bursts near the window's repeat: entries (with the sample and
+    nibble offsets first), samples, nibbles and notes."""
+    fe = lane_model.fe
+    threshold = fe.Settings().threshold
+    first_number = len(burst_list())
+    rows = []
+    notes = []
+
+    def add(entry, block, symbols, note):
+        rows.append((entry, block, symbols))
+        notes.append(note)
+
+    for name, payload, d, leaf in CLOCK_BURSTS:
+        rng = random.Random("%d %s" % (seed, name))
+        block, lead, symbols = make_burst(rng, payload, 0.0, 0.0, 1.0, 1.0, 0.0)
+        entry, burst, recovered, _, note = later_entry(first_number + len(rows), name, SLOT_PAIR, payload, d, leaf,
+                                                       1.0, 1.0, block, lead, symbols, noise_block)
+        if burst.outcome != "received" or burst.acquisition.timing != d or not recovered:
+            raise ValueError("%s: the lane model does not receive it at d = %d" % (name, d))
+        add(entry, block, symbols, note)
+
+    # each must show the fault under the search without the repeat check
+    for name, payload, first, level, frequency, angle, cross_phase, phase in SECOND_HALF_BURSTS:
+        rng = random.Random("%d %s" % (seed, name))
+        block, lead, symbols = level_burst(rng, payload, first, level, frequency, rotation_matrix(angle, cross_phase),
+                                           phase, SECOND_HALF_NOISE)
+        entry, burst, recovered, metrics, note = later_entry(first_number + len(rows), name, SECOND_HALF, payload, 0,
+                                                             SECOND_HALF_LEAF, first, level, block, lead, symbols,
+                                                             noise_block)
+        position, best = search_without_repeat(metrics, threshold)
+        note += "; without the repeat check best at %d with %d" % (position, best)
+        early = max(metrics[fe.SEARCH_FIRST], metrics[fe.SEARCH_FIRST + 1])
+        if early >= threshold or position < fe.SEARCH_LAST - 1 or best < threshold:
+            raise ValueError("%s: first half %d, best at %d with %d without the repeat check" % (
+                name, early, position, best))
+        recovered = wide_recovered(name, burst, block, lead, payload, 0, SECOND_HALF_LEAF, noise_block,
+                                   symbols) and recovered
+        check_window(name, 0, burst, recovered)
+        add(entry, block, symbols, note)
+
+    for d, level, draws in NEAR_SET:
+        kept = 0
+        for trial in range(NEAR_TRIES):
+            if kept == draws:
+                break
+            name = "near_d%d_level%.2f_%d" % (d, level, trial)
+            rng = random.Random("%d %s" % (seed, name))
+            frequency, angle, cross_phase = SECOND_HALF_BURSTS[0][4:7]
+            phase = rng.uniform(0.0, 2.0 * math.pi)
+            block, lead, symbols = level_burst(rng, NEAR_PAYLOAD, level, level, frequency,
+                                               rotation_matrix(angle, cross_phase), phase, SECOND_HALF_NOISE)
+            entry, burst, recovered, metrics, note = later_entry(first_number + len(rows), name, NEAR, NEAR_PAYLOAD, d,
+                                                                 SECOND_HALF_LEAF, level, level, block, lead, symbols,
+                                                                 noise_block)
+            if d <= 1 and not NEAR_LOW <= metrics[fe.SEARCH_FIRST + d] / threshold <= NEAR_HIGH:
+                continue
+            recovered = wide_recovered(name, burst, block, lead, NEAR_PAYLOAD, d, SECOND_HALF_LEAF, noise_block,
+                                       symbols) and recovered
+            if burst.outcome == "received" and not recovered:
+                continue
+            position, best = search_without_repeat(metrics, threshold)
+            note += "; without the repeat check best at %d with %d" % (position, best)
+            if d > 1 and burst.acquisition.metric >= threshold and burst.outcome != "received":
+                raise ValueError("%s: found with metric %d and %s" % (name, burst.acquisition.metric, burst.outcome))
+            check_window(name, d, burst, recovered)
+            add(entry, block, symbols, note)
+            kept += 1
+        if kept < draws:
+            raise ValueError("%d of %d draws kept at d = %d, level %.2f" % (kept, draws, d, level))
+
+    entries = []
+    samples = []
+    nibbles = []
+    for entry, block, symbols in rows:
+        entries.append([len(samples), entry[0], len(nibbles)] + entry[1:])
+        samples.extend(block)
+        nibbles.extend(symbols)
+    return entries, samples, nibbles, notes
 
 
 def generate(seed):
@@ -246,16 +460,33 @@ def generate(seed):
     symbol_base = SAMPLE_BASE - NOISE_SAMPLES + len(samples)
     for entry in entries:
         entry[2] += symbol_base
-    return entries, samples, nibbles, notes
+
+    # the later table follows the nibbles, and its samples and nibbles follow it
+    later, later_samples, later_nibbles, later_notes = later_bursts(seed, noise_block)
+    later_base = symbol_base + len(nibbles)
+    later_samples_at = later_base + ENTRY_WORDS * len(later)
+    later_nibbles_at = later_samples_at + len(later_samples)
+    for entry in later:
+        entry[0] += later_samples_at
+        entry[2] += later_nibbles_at
+        entry.extend([0] * (ENTRY_WORDS - len(entry)))
+    return (entries, samples, nibbles, notes), (later_base, later, later_samples, later_nibbles, later_notes)
 
 
-def write(path, seed, entries, samples, nibbles, notes):
+def write(path, seed, first, later):
+    entries, samples, nibbles, notes = first
+    later_base, later_entries, later_samples, later_nibbles, later_notes = later
+    header = [0] * (LATER_TABLE + 1)
+    header[0:3] = [len(entries) + len(later_entries), SAMPLE_BASE - NOISE_SAMPLES, NOISE_SAMPLES]
+    header[LATER_ENTRY_COUNT] = len(entries)
+    header[LATER_TABLE] = later_base
     with open(path, "w") as out:
         out.write("// generated by tests/gen_slots.py --seed %d, do not edit\n" % seed)
-        for note in notes:
+        for note in notes + later_notes:
             out.write("// %s\n" % note)
         out.write("@%x\n" % 0)
-        out.write("%08x\n%08x\n%08x\n" % (len(entries), SAMPLE_BASE - NOISE_SAMPLES, NOISE_SAMPLES))
+        for word in header:
+            out.write("%08x\n" % word)
         out.write("@%x\n" % ENTRY_BASE)
         for entry in entries:
             for word in entry:
@@ -265,6 +496,14 @@ def write(path, seed, entries, samples, nibbles, notes):
             out.write("%08x\n" % gen_cases.sample_word(sample))
         for nibble in nibbles:
             out.write("%08x\n" % nibble)
+        out.write("@%x\n" % later_base)
+        for entry in later_entries:
+            for word in entry:
+                out.write("%08x\n" % word)
+        for sample in later_samples:
+            out.write("%08x\n" % gen_cases.sample_word(sample))
+        for nibble in later_nibbles:
+            out.write("%08x\n" % nibble)
 
 
 def main():
@@ -273,9 +512,9 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "lane_slots.hex"))
     args = parser.parse_args()
 
-    entries, samples, nibbles, notes = generate(args.seed)
-    write(args.out, args.seed, entries, samples, nibbles, notes)
-    for note in notes:
+    first, later = generate(args.seed)
+    write(args.out, args.seed, first, later)
+    for note in first[3] + later[4]:
         print(note)
     return 0
 

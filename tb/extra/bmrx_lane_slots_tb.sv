@@ -8,8 +8,11 @@ module bmrx_lane_slots_tb;
 
     // lane timing: cycles from slot_start, from slot_end, or from the last payload sample at the pins
     localparam EARLY_BEAT = 2;
-    localparam LATE_BEAT_LAST = 195;
+    localparam LATE_BEAT_LAST = 197;
     localparam BUSY_RISE = 2;
+    localparam EARLY_IDLE = 3;
+    localparam SEED_IDLE = 14;
+    localparam UNDECIDED_LAST = 132;
     localparam SYMBOL_LATENCY = (EQ_TAPS == 3) ? 48 : (EQ_TAPS == 6) ? 50 : 49;
     localparam WRITEBACK_AFTER_LAST = 54;
     localparam IDLE_AFTER_LAST = 58;
@@ -196,7 +199,7 @@ module bmrx_lane_slots_tb;
                                  twin_sym_error, twin_wb_valid, twin_wb_index, twin_wb_leaf, twin_wb_data, twin_busy};
 
     // bursts of tests/cases/lane_slots.hex, written by tests/gen_slots.py
-    localparam SLOT_WORDS = 32768;
+    localparam SLOT_WORDS = 65536;
     localparam ENTRY_BASE = 16;
     localparam ENTRY_WORDS = 16;
     localparam KIND_PAIR = 1;
@@ -204,23 +207,33 @@ module bmrx_lane_slots_tb;
     localparam KIND_EDGE = 3;
     localparam KIND_RISING = 4;
     localparam KIND_HOLD = 5;
+    localparam KIND_SECOND_HALF = 6;
+    localparam KIND_NEAR = 7;
 
     localparam MODEL_RECEIVED = 0;
     localparam MODEL_LATE = 1;
+    localparam MODEL_MISSED = 2;
 
     localparam EARLY_A = 0;
     localparam EARLY_B = 1;
     localparam CUT_A = 2;
     localparam FULL_B = 3;
+    localparam CLOCK_C = 29;
 
     reg [31:0] slot_words [0:SLOT_WORDS-1];
     integer bursts_in_file;
     integer noise_base;
     integer noise_count;
+    integer first_table;
+    integer later_base;
 
+    // the entries after the first table's are in a table of their own
     function integer entry_word(input integer burst, input integer field);
         begin
-            entry_word = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + field];
+            if (burst < first_table)
+                entry_word = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + field];
+            else
+                entry_word = slot_words[later_base + ENTRY_WORDS * (burst - first_table) + field];
         end
     endfunction
 
@@ -269,7 +282,7 @@ module bmrx_lane_slots_tb;
     function integer burst_kind(input integer burst);
         reg [31:0] tags;
         begin
-            tags = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + 7];
+            tags = entry_word(burst, 7);
             burst_kind = tags[7:0];
         end
     endfunction
@@ -277,8 +290,15 @@ module bmrx_lane_slots_tb;
     function integer burst_rise(input integer burst);
         reg [31:0] tags;
         begin
-            tags = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + 7];
+            tags = entry_word(burst, 7);
             burst_rise = tags[19:8];
+        end
+    endfunction
+
+    // level of the first preamble half in hundredths of a step, in the later table
+    function integer burst_level(input integer burst);
+        begin
+            burst_level = entry_word(burst, 13);
         end
     endfunction
 
@@ -322,7 +342,10 @@ module bmrx_lane_slots_tb;
             bursts_in_file = slot_words[0];
             noise_base = slot_words[1];
             noise_count = slot_words[2];
-            if (bursts_in_file < 6 || noise_count == 0 || burst_payload(EARLY_A) != 5) begin
+            first_table = slot_words[3];
+            later_base = slot_words[4];
+            if (bursts_in_file <= CLOCK_C || first_table != CLOCK_C || noise_count == 0 || burst_payload(EARLY_A) != 5
+                || burst_payload(CLOCK_C) != 8) begin
                 $display("BENCH FAIL tests/cases/lane_slots.hex not read, run from the project root");
                 verdict_given = 1;
                 $finish;
@@ -378,7 +401,9 @@ module bmrx_lane_slots_tb;
     integer block_base;
     integer block_length;
     integer noise_index;
-    integer seed_step;
+    integer next_seed_at [0:3];
+    integer seed_at [0:3];
+    integer seed_word;
 
     // what the gated lane put out in the running slot
     integer payload_beats;
@@ -393,6 +418,7 @@ module bmrx_lane_slots_tb;
     integer wb_first;
     integer wb_order_errors;
     integer busy_was_high;
+    integer busy_rise;
     integer busy_fall;
     reg [127:0] wb_words [0:3];
 
@@ -437,7 +463,8 @@ module bmrx_lane_slots_tb;
         block_base = 0;
         block_length = 0;
         noise_index = 0;
-        seed_step = 4;
+        next_seed_at = '{3, 4, 5, 6};
+        seed_at = '{-1, -1, -1, -1};
     end
 
     // An RTL assertion ends a run before its verdict: Verilator stops at it, and the four-state
@@ -463,6 +490,7 @@ module bmrx_lane_slots_tb;
             wb_first = -1;
             wb_order_errors = 0;
             busy_was_high = 0;
+            busy_rise = -1;
             busy_fall = -1;
         end
     endtask
@@ -474,6 +502,7 @@ module bmrx_lane_slots_tb;
     integer pending_second;
     integer pending_late;
     integer wake;
+    integer pending_cycles;
     integer beat_index;
     integer expected_symbol;
     reg [31:0] sample_word;
@@ -483,6 +512,7 @@ module bmrx_lane_slots_tb;
         pending_first = 1;
         pending_second = 1;
         pending_late = 1;
+        pending_cycles = 0;
         clear_slot_record;
     end
 
@@ -551,10 +581,13 @@ module bmrx_lane_slots_tb;
                 wb_words[wb_count % 4] = wb_data;
                 wb_count = wb_count + 1;
             end
-            if (busy === 1'b1)
+            if (busy === 1'b1) begin
                 busy_was_high = 1;
-            else if (busy_was_high && busy_fall < 0)
+                if (busy_rise < 0)
+                    busy_rise = cycle;
+            end else if (busy_was_high && busy_fall < 0) begin
                 busy_fall = cycle;
+            end
             busy_seen = (busy === 1'b1) ? 1 : 0;
         end else begin
             busy_seen = 1;
@@ -571,6 +604,8 @@ module bmrx_lane_slots_tb;
         pending_first = (cfg_pending === 1'b1) ? 1 : 0;
         gate_enable <= (gate_open || wake || busy_seen || dsp_rst_n !== 1'b1 || dsp_high_count < RESET_SETTLE
                         || pending_late) ? 1'b1 : 1'b0;
+        if (pending_late && !(gate_open || wake || busy_seen))
+            pending_cycles = pending_cycles + 1;
 
         slot_start <= 1'b0;
         slot_end <= 1'b0;
@@ -587,15 +622,17 @@ module bmrx_lane_slots_tb;
             slot_start <= 1'b1;
             slot_leaf <= burst_leaf_of(slot_burst);
             slot_length <= burst_payload(slot_burst);
-            seed_step = 0;
+            for (seed_word = 0; seed_word < 4; seed_word = seed_word + 1)
+                seed_at[seed_word] = next_seed_at[seed_word];
         end
         if (slot_at >= 0 && cycle == slot_end_at)
             slot_end <= 1'b1;
-        if (slot_at >= 0 && seed_step < 4 && cycle == slot_at + 3 + seed_step) begin
-            seed_valid <= 1'b1;
-            seed_index <= seed_step;
-            seed_data <= default_seed(seed_step);
-            seed_step = seed_step + 1;
+        for (seed_word = 0; seed_word < 4; seed_word = seed_word + 1) begin
+            if (slot_at >= 0 && cycle == slot_at + seed_at[seed_word]) begin
+                seed_valid <= 1'b1;
+                seed_index <= seed_word;
+                seed_data <= default_seed(seed_word);
+            end
         end
 
         if (block_at >= 0 && cycle >= block_at && cycle < block_at + block_length) begin
@@ -623,6 +660,16 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
+    // seed words 0 to 3 of the slot scheduled next, in these slot cycles
+    task set_seeds(input integer word0, input integer word1, input integer word2, input integer word3);
+        begin
+            next_seed_at[0] = word0;
+            next_seed_at[1] = word1;
+            next_seed_at[2] = word2;
+            next_seed_at[3] = word3;
+        end
+    endtask
+
     // The burst plays from d - lead of the slot. A slot ended early gives slot_end at that slot cycle.
     task schedule_slot(input integer start, input integer burst, input integer d, input integer ended_at,
                        input integer expect_kind);
@@ -635,6 +682,7 @@ module bmrx_lane_slots_tb;
             next_burst = burst;
             next_d = d;
             next_expect = expect_kind;
+            set_seeds(3, 4, 5, 6);
             next_end = start + ((ended_at >= 0) ? ended_at : slot_cycles(burst_payload(burst)) - 1);
             block_at = start + d - burst_lead(burst);
             block_base = burst_samples(burst);
@@ -783,17 +831,27 @@ module bmrx_lane_slots_tb;
     endtask
 
     // A slot that ended before its first payload sample puts out its failure beat 2 cycles after
-    // slot_end and nothing else. Its busy is not judged here: the lane may keep its clock request
-    // up to finish the slot's acquisition.
+    // slot_end and nothing else. Before the decision no stream has begun, so busy rises in cycle 2
+    // and is low 3 cycles after slot_end, but not before cycle 14, which the seed check needs.
     task judge_ended(input string name);
+        integer ended;
+        integer idle;
         begin
+            ended = slot_end_at - slot_at;
             if (fail_beats != 1 || fail_cycle != slot_end_at + 1 + EARLY_BEAT || payload_beats != 0) begin
                 $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected one failure beat in slot cycle %0d",
-                         name, fail_beats, fail_cycle - slot_at, payload_beats, slot_end_at + EARLY_BEAT - slot_at);
+                         name, fail_beats, (fail_beats > 0) ? fail_cycle - 1 - slot_at : -1, payload_beats,
+                         ended + EARLY_BEAT);
                 errors = errors + 1;
             end
             if (wb_count != 0) begin
                 $display("ERROR %s: %0d writeback words from a slot ended early", name, wb_count);
+                errors = errors + 1;
+            end
+            idle = (ended + EARLY_IDLE < SEED_IDLE) ? SEED_IDLE : ended + EARLY_IDLE;
+            if (ended <= UNDECIDED_LAST && (busy_rise != slot_at + BUSY_RISE + 1 || busy_fall != slot_at + idle + 1)) begin
+                $display("ERROR %s: busy high in slot cycle %0d and low in %0d, expected %0d and %0d", name,
+                         busy_rise - 1 - slot_at, busy_fall - 1 - slot_at, BUSY_RISE, idle);
                 errors = errors + 1;
             end
         end
@@ -860,11 +918,13 @@ module bmrx_lane_slots_tb;
     integer written_total;
     integer failed_total;
 
-    // Bytes 1 (bits 3 and 4), 4 to 6 of a slot ended before its decision hold the last decision and
-    // estimate that the lane completed, which the two lanes may have reached at different slots.
+    // Bytes 4 and 5 hold the last frequency estimate, whose register has no reset, so they are
+    // compared once a slot has been received and its estimate completed.
     localparam SLOT_FAILED = 0;
     localparam SLOT_RECEIVED = 1;
     localparam SLOT_UNDECIDED = 2;
+
+    integer late_seeds_total;
 
     task judge_status(input string name, input integer outcome);
         integer index;
@@ -873,7 +933,7 @@ module bmrx_lane_slots_tb;
         begin
             snapshot;
             for (index = 0; index < 16; index = index + 1) begin
-                if (outcome == SLOT_UNDECIDED && (index == 1 || (index >= 4 && index <= 6)))
+                if ((index == 4 || index == 5) && written_total == 0)
                     continue;
                 if (status_bytes[index] !== twin_status[index]) begin
                     $display("ERROR %s: status byte %0d reads %h in the gated lane and %h in the free-running one", name,
@@ -888,6 +948,11 @@ module bmrx_lane_slots_tb;
                 $display("ERROR %s: status shows phase %0d, leaf %0d, %0d written and %0d failed, expected idle, leaf %0d, %0d and %0d",
                          name, status_bytes[0], status_bytes[7], written, failed, burst_leaf_of(slot_burst),
                          written_total, failed_total);
+                errors = errors + 1;
+            end
+            if (status_bytes[14] !== late_seeds_total || twin_status[14] !== late_seeds_total) begin
+                $display("ERROR %s: status byte 14 reads %0d and %0d, expected %0d slots with a late seed word", name,
+                         status_bytes[14], twin_status[14], late_seeds_total);
                 errors = errors + 1;
             end
             if (outcome == SLOT_RECEIVED && ((status_bytes[1] & 8'h67) !== 8'h03 || status_bytes[6] !== received_timing)) begin
@@ -932,7 +997,7 @@ module bmrx_lane_slots_tb;
             if (b_ended_at >= 0) begin
                 judge_ended(name);
                 failed_total = failed_total + 1;
-                judge_status(name, (b_ended_at <= 132) ? SLOT_UNDECIDED : SLOT_FAILED);
+                judge_status(name, (b_ended_at <= UNDECIDED_LAST) ? SLOT_UNDECIDED : SLOT_FAILED);
             end else begin
                 judge_received(name, b_d);
                 written_total = written_total + 1;
@@ -989,23 +1054,32 @@ module bmrx_lane_slots_tb;
     // burst at d = 0 with its symbols half a sample early, bursts at d = 63 and 64, the rising case
     // at d = 0 and 1, and bursts at d = 0 whose repeat at position 125 is above every metric before
     // it. Each must end as the lane model's entry says, received at the model's timing or failed
-    // as a late preamble in the model's cycle, with the model's status bytes 1, 2, 3 and 6.
+    // in the model's cycle, with the model's status bytes 1, 2, 3 and 6. A burst at d = 0 or 1 that
+    // is written back must carry a timing of 0 to 2.
     task window_burst(input integer burst);
-        integer late;
+        integer failed;
         integer metric;
+        integer timing;
+        reg [127:0] state;
         string name;
         string outcome;
         begin
             name = $sformatf("burst %0d at d = %0d, rise %0d%%", burst, burst_d(burst), burst_rise(burst));
-            late = (model_outcome(burst) == MODEL_LATE) ? 1 : 0;
-            schedule_slot(cycle + 40, burst, burst_d(burst), -1, late ? EXPECT_ENDED : EXPECT_RECEIVED);
+            if (burst_kind(burst) >= KIND_SECOND_HALF)
+                name = $sformatf("%s, first half at %0d.%02d steps", name, burst_level(burst) / 100,
+                                 burst_level(burst) % 100);
+            failed = (model_outcome(burst) != MODEL_RECEIVED) ? 1 : 0;
+            schedule_slot(cycle + 40, burst, burst_d(burst), -1, failed ? EXPECT_ENDED : EXPECT_RECEIVED);
             wait_slot_done;
-            if (!late) begin
+            if (!failed) begin
                 judge_received(name, model_timing(burst));
             end else begin
-                if (fail_beats != 1 || payload_beats != 0 || fail_cycle - 1 - slot_at != model_fail_cycle(burst)) begin
-                    $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected a late preamble failing in slot cycle %0d",
-                             name, fail_beats, fail_cycle - 1 - slot_at, payload_beats, model_fail_cycle(burst));
+                outcome = (model_outcome(burst) == MODEL_LATE) ? "late" : "missed";
+                if (fail_beats != 1 || payload_beats != 0 || fail_cycle - 1 - slot_at != model_fail_cycle(burst)
+                    || (model_outcome(burst) == MODEL_LATE && fail_cycle - 1 - slot_at > LATE_BEAT_LAST)) begin
+                    $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected a %s preamble failing in slot cycle %0d",
+                             name, fail_beats, (fail_beats > 0) ? fail_cycle - 1 - slot_at : -1, payload_beats, outcome,
+                             model_fail_cycle(burst));
                     errors = errors + 1;
                 end
                 if (wb_count != 0) begin
@@ -1014,13 +1088,19 @@ module bmrx_lane_slots_tb;
                 end
                 received_timing = model_timing(burst);
             end
+            state = wb_words[3];
+            timing = state[22:16];
+            if (burst_d(burst) <= 1 && wb_count >= 4 && timing > 2) begin
+                $display("ERROR %s: written back with timing %0d", name, timing);
+                errors = errors + 1;
+            end
 
             // the counts follow what the lane put out, so that one wrong outcome fails its own burst alone
             if (fail_beats > 0)
                 failed_total = failed_total + 1;
             else if (wb_count > 0)
                 written_total = written_total + 1;
-            judge_status(name, late ? SLOT_FAILED : SLOT_RECEIVED);
+            judge_status(name, failed ? SLOT_FAILED : SLOT_RECEIVED);
             metric = {status_bytes[3], status_bytes[2]};
             if (status_bytes[1] !== model_result(burst) || metric != model_metric(burst)
                 || status_bytes[6] !== model_timing(burst)) begin
@@ -1201,7 +1281,7 @@ module bmrx_lane_slots_tb;
             start_lanes;
             gate_open = 0;
             for (burst = 0; burst < bursts_in_file; burst = burst + 1) begin
-                if (burst_kind(burst) != KIND_PAIR)
+                if (burst_kind(burst) >= KIND_REPEAT && burst_kind(burst) <= KIND_HOLD)
                     window_burst(burst);
             end
             undecided_status;
@@ -1209,9 +1289,205 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
+    // A settings commit while the lane is idle with its clock gated. The threshold's low byte is
+    // written with its default, so the next slot's outcome stays as the entry says. COMMIT is polled
+    // until it reads 0 in both lanes, and the gated lane's clock must have run on cfg_pending alone.
+    localparam SETTING_THRESHOLD_LOW = 8'h02;
+    localparam COMMIT_POLLS = 8;
+
+    task commit_settings(input string name);
+        integer polls;
+        integer pending_before;
+        reg [7:0] value;
+        reg [7:0] twin_value;
+        begin
+            pending_before = pending_cycles;
+            ring_access(1, SETTING_THRESHOLD_LOW, 8'h80, value, twin_value);
+            ring_access(1, COMMIT, 8'h01, value, twin_value);
+            value = 8'h01;
+            twin_value = 8'h01;
+            polls = 0;
+            while ((value[0] !== 1'b0 || twin_value[0] !== 1'b0) && polls < COMMIT_POLLS) begin
+                ring_access(0, COMMIT, 8'h00, value, twin_value);
+                polls = polls + 1;
+            end
+            if (value[0] !== 1'b0 || twin_value[0] !== 1'b0) begin
+                $display("ERROR %s: COMMIT reads %h and %h after %0d polls", name, value, twin_value, polls);
+                errors = errors + 1;
+            end
+            if (gate_open == 0 && pending_cycles == pending_before) begin
+                $display("ERROR bench: %s: the commit never opened the lane clock", name);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // the ended slot's record runs on to the next slot start, so nothing may have come from it since
+    task judge_quiet(input string name);
+        begin
+            if (fail_beats != 1 || payload_beats != 0 || wb_count != 0 || busy !== 1'b0 || twin_busy !== 1'b0) begin
+                $display("ERROR %s: %0d failure beats, %0d payload beats, %0d writeback words and busy %b %b since slot_start",
+                         name, fail_beats, payload_beats, wb_count, busy, twin_busy);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Slot A (d = 30) received, slot B (d = 20) ended early with its seed words in the given cycles,
+    // a commit COMMIT_AFTER cycles after B's start, and slot C (d = 12, L = 8) received. The gated
+    // lane's clock stops after B and runs again only for the commit.
+    localparam CLOCK_B_AFTER = 1100;
+    localparam COMMIT_AFTER = 300;
+
+    task clock_sequence(input integer b_end, input integer seed_first);
+        string name;
+        integer start;
+        begin
+            name = $sformatf("slot B ended in cycle %0d with seed words from cycle %0d", b_end, seed_first);
+            start = cycle + 40;
+            schedule_slot(start, EARLY_A, 30, -1, EXPECT_RECEIVED);
+            wait_slot_done;
+            judge_received({name, ", slot A"}, 30);
+            written_total = written_total + 1;
+
+            schedule_slot(start + CLOCK_B_AFTER, CUT_A, 20, b_end, EXPECT_ENDED);
+            set_seeds(seed_first, seed_first + 1, seed_first + 2, seed_first + 3);
+            wait_slot_done;
+            judge_ended(name);
+            failed_total = failed_total + 1;
+            while (cycle < slot_at + COMMIT_AFTER)
+                dsp_wait(1);
+            commit_settings(name);
+            dsp_wait(40);
+            judge_quiet({name, ", after the commit"});
+
+            schedule_slot(cycle + 40, CLOCK_C, 12, -1, EXPECT_RECEIVED);
+            wait_slot_done;
+            judge_received({name, ", slot C"}, 12);
+            written_total = written_total + 1;
+            judge_status({name, ", slot C"}, SLOT_RECEIVED);
+        end
+    endtask
+
+    // Slot R (d = 7, with a frequency offset) received and read, slot X (d = 40) ended before its
+    // decision, a commit, and slot Y (d = 20) ended in cycle 100. X and Y have no offset, and no
+    // decision or estimate is made for either, so Y shows R's timing, bits 3 and 4 of byte 1 and
+    // frequency, and its own best metric so far.
+    task decision_sequence(input integer x_end);
+        string name;
+        reg [7:0] decided [0:15];
+        integer index;
+        integer metric;
+        begin
+            name = $sformatf("slot X ended in cycle %0d", x_end);
+            schedule_slot(cycle + 40, FULL_B, 7, -1, EXPECT_RECEIVED);
+            wait_slot_done;
+            judge_received({name, ", slot R"}, 7);
+            written_total = written_total + 1;
+            judge_status({name, ", slot R"}, SLOT_RECEIVED);
+            for (index = 0; index < 16; index = index + 1)
+                decided[index] = status_bytes[index];
+
+            schedule_slot(cycle + 40, EARLY_A, 40, x_end, EXPECT_ENDED);
+            wait_slot_done;
+            judge_ended(name);
+            failed_total = failed_total + 1;
+            while (cycle < slot_at + COMMIT_AFTER)
+                dsp_wait(1);
+            commit_settings(name);
+            dsp_wait(40);
+            judge_quiet({name, ", after the commit"});
+
+            name = {name, ", slot Y ended in cycle 100"};
+            schedule_slot(cycle + 40, CUT_A, 20, UNDECIDED_END, EXPECT_ENDED);
+            wait_slot_done;
+            judge_ended(name);
+            failed_total = failed_total + 1;
+            judge_status(name, SLOT_UNDECIDED);
+            metric = {status_bytes[3], status_bytes[2]};
+            if (status_bytes[6] !== decided[6] || status_bytes[1][4:3] !== decided[1][4:3]
+                || status_bytes[4] !== decided[4] || status_bytes[5] !== decided[5]
+                || twin_status[6] !== decided[6] || twin_status[1][4:3] !== decided[1][4:3]
+                || twin_status[4] !== decided[4] || twin_status[5] !== decided[5] || metric != model_metric(CUT_A)) begin
+                $display("ERROR %s: status byte 1 %h, frequency %h%h, timing %0d and %0d, metric %0d, expected bits 4:3 %b, frequency %h%h and timing %0d of slot R and metric %0d",
+                         name, status_bytes[1], status_bytes[5], status_bytes[4], status_bytes[6], twin_status[6],
+                         metric, decided[1][4:3], decided[5], decided[4], decided[6], model_metric(CUT_A));
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Slot ended early whose seed word 3 comes in cycle 13, after the seed check of cycle 12. The
+    // lane must count it in byte 14 with its clock gated as with it running.
+    localparam LATE_SEED = 13;
+
+    task late_seed_slot(input integer ended_at, input integer seed_first);
+        string name;
+        begin
+            name = $sformatf("slot ended in cycle %0d with seed words in cycles %0d, %0d, %0d and %0d", ended_at,
+                             seed_first, seed_first + 1, seed_first + 2, LATE_SEED);
+            schedule_slot(cycle + 40, CUT_A, 20, ended_at, EXPECT_ENDED);
+            set_seeds(seed_first, seed_first + 1, seed_first + 2, LATE_SEED);
+            wait_slot_done;
+            judge_ended(name);
+            failed_total = failed_total + 1;
+            late_seeds_total = late_seeds_total + 1;
+            judge_status(name, SLOT_UNDECIDED);
+        end
+    endtask
+
+    localparam ALIGNED_FIRST = 9;
+    localparam ALIGNED_ENDS = 8;
+    localparam DECISION_ENDS = 3;
+    integer decision_ends [0:DECISION_ENDS-1];
+
+    task test_slot_clock;
+        integer ended;
+        begin
+            watchdog_cycles = 150000;
+            decision_ends = '{60, 80, 100};
+            start_lanes;
+            gate_open = 0;
+            clock_sequence(2, 3);
+            for (ended = 1; ended <= ALIGNED_ENDS; ended = ended + 1)
+                clock_sequence(ended, ALIGNED_FIRST);
+            for (ended = 0; ended < DECISION_ENDS; ended = ended + 1)
+                decision_sequence(decision_ends[ended]);
+        end
+    endtask
+
+    // A late seed word also fires the seed-load assertion of *Lane*, "Seed load and writeback",
+    // which ends the run, so these slots are a run of their own.
+    task test_late_seed;
+        begin
+            watchdog_cycles = 40000;
+            start_lanes;
+            gate_open = 0;
+            clock_sequence(2, 3);
+            late_seed_slot(2, 3);
+            late_seed_slot(1, 10);
+        end
+    endtask
+
+    // the bursts at d = 0 and 1 whose first preamble half is near or below the threshold, and those
+    // at d = 63 and 64 at the same levels
+    task test_second_half;
+        integer burst;
+        begin
+            watchdog_cycles = 150000;
+            start_lanes;
+            gate_open = 0;
+            for (burst = 0; burst < bursts_in_file; burst = burst + 1) begin
+                if (burst_kind(burst) == KIND_SECOND_HALF || burst_kind(burst) == KIND_NEAR)
+                    window_burst(burst);
+            end
+        end
+    endtask
+
     initial begin
         written_total = 0;
         failed_total = 0;
+        late_seeds_total = 0;
         if (!$value$plusargs("test=%s", test))
             test = "gated_end";
         if (test == "gated_end")
@@ -1220,6 +1496,12 @@ module bmrx_lane_slots_tb;
             test_training_cut;
         else if (test == "window_repeat")
             test_window_repeat;
+        else if (test == "slot_clock")
+            test_slot_clock;
+        else if (test == "second_half")
+            test_second_half;
+        else if (test == "late_seed")
+            test_late_seed;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;
