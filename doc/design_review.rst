@@ -391,7 +391,8 @@ against 0.379 to 3.09).
    * - B7 ``busy`` after an early ``slot_end``
      - The cycle at which ``busy`` falls was not given.
      - low
-     - 3 cycles after ``slot_end`` without a stream, 14 with one.
+     - 3 cycles after ``slot_end`` without a stream and not before cycle
+       14, 14 with one.
      - none (read from the RTL)
    * - B8 two conditions for an early end
      - *Lane* and *Interface* gave different conditions for a slot that ends

@@ -224,7 +224,8 @@ an override.
      - 1
      - dsp_clk
      - north
-     - lane needs its clock (burst, drain, writeback)
+     - lane needs its clock (burst, drain, writeback, and the seed check
+       up to cycle 13)
    * - ``cfg_pending``
      - out
      - 1
@@ -338,7 +339,7 @@ carry after the slot's end, and writes back.
      - bit 2
      - bytes 10, 11 count it
    * - late preamble
-     - failure beat in cycle 135 to 195
+     - failure beat in cycle 135 to 197
      - none, entry and flag unchanged
      - bits 2 and 6
      - bytes 10, 11 count it
@@ -369,7 +370,13 @@ every d from 0 to 130 is tabled in *Lane*, "Arrivals after the window".
    * - d
      - best metric in the window
      - outcome
-   * - 0 to 64
+   * - 0 or 1
+     - at least the threshold at the burst's own timing
+     - received, at a timing within one sample
+   * - 0 or 1
+     - at least the threshold only with the second preamble half
+     - late preamble
+   * - 2 to 64
      - at least the threshold
      - received, at a timing within one sample
    * - 65
@@ -392,7 +399,10 @@ benches. At a constant level they hold over the whole frequency range. A lower t
 not marked late and writes back a wrong payload. A burst inside the window
 whose level rises steeply between the preamble halves can be marked late and
 fail, with its leaf's entry and flag unchanged (*Lane*, "Peak search" and
-"Arrivals after the window").
+"Arrivals after the window"). A burst at d = 0 or 1 whose first preamble half
+stays below the threshold while its second half reaches it fails in the same
+way at any level, because the search never takes a burst inside the window at
+its second half.
 
 Ranging must still place every burst within the window, because a burst
 after it is lost. It no longer changes its leaf's entry or flag.

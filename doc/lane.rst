@@ -139,17 +139,30 @@ The search runs over positions 62 to 126, which are the values of p for d = 0
 to 64. Position 62 is taken first, and a later position replaces the best one
 only when its metric is strictly greater. The window is one sample longer than
 a preamble half, so a burst at d = 0 or 1 shows its peak again with the second
-half, at position 126 or one sample before it at 125. Positions 125 and 126
-therefore replace a best position of 62 or 63 only when its metric is below
-the threshold. A burst at d = 63 or 64 has only noise at positions 62 and 63,
-below a threshold set as "Ranges" asks, so it is still found at its own
-timing.
+half, at position 126 or one sample before it at 125. Three rules keep such a
+burst from being taken at its second half:
 
-A level that rises steeply between the halves can still carry the best of a
-burst at d = 0 or 1 through the positions between to 125 or 126. A burst whose
-metric reached the threshold at position 62 or 63 and whose best position
-ends at 125 or 126 is therefore marked late at the window's end (see "Late
-preamble"), so no burst inside the window is taken at its second half.
+- Positions 125 and 126 replace a best position of 62 or 63 only when its
+  metric is below the threshold.
+- A level that rises steeply between the halves can still carry the best
+  through the positions between to 125 or 126. A burst whose metric reached
+  the threshold at position 62 or 63 and whose best position ends at 125 or
+  126 is marked late.
+- A best position p of 125 or 126 must repeat its peak at p + 64, where a
+  burst at d = 63 or 64 shows its second preamble half. The second half of a
+  burst at d = 0 or 1 is followed there by training symbols instead. The
+  burst is marked late when 3 x M(p + 64) < 2 x M(p), a repeat ratio
+  M(p + 64)/M(p) below 2/3. This catches a burst whose first half stayed
+  below the threshold, at any level.
+
+Both marks fail the burst as a late preamble (see "Late preamble"), so no
+burst inside the window is taken at its second half. A burst at d = 63 or 64
+has only noise at positions 62 and 63, below a threshold set as "Ranges" asks,
+and repeats its peak with its own second half, so it is still found at its
+own timing. The lane model measures repeat ratios of 0.88 and more for such
+bursts and at most 0.54 for the second half of a burst at d = 0 or 1 that no
+other rule marks (table "repeat"), so the bound of 2/3 keeps a margin of 1.32
+and 1.24 on either side.
 
 The burst is found when the best metric is at least the threshold (settings
 bytes 2 and 3). The timing is d = best position - 62, and the received
@@ -183,7 +196,9 @@ cleared when position 62 of the next slot is compared.
 
 A burst found at position 62 or 63 whose best position ends at 125 or 126
 (see "Peak search") is marked late in the same way, in the cycle in which
-position 127 is compared.
+position 127 is compared. A best position p of 125 or 126 without its repeat
+is marked late in the cycle in which position p + 64 is compared, when no
+guard position has marked it before.
 
 A found burst that is marked late fails as a late preamble (see "Burst
 phases"). Its best position and metric are still reported in the status.
@@ -231,6 +246,10 @@ guard ratio max M(g) / M(p) of every found burst, from which *Specification*,
   wrong timing inside the window. Every one of the 775 bursts so found is
   marked late, 48 of them from d = 0 or 1 (see "Peak search"), so none is
   received with a wrong payload or written back.
+* Bursts at d = 0 or 1 at the levels and rises of table "repeat", whose best
+  lies at position 125 or 126, are all marked late (2,969 bursts, 568 of them
+  by the repeat check alone). None of the 5,228 bursts at d = 63 or 64 found
+  there is marked late by the repeat check.
 
 These figures hold for a threshold above the largest metric of noise alone
 (see "Ranges"). A lower threshold lets the search find noise, either in a slot
@@ -421,25 +440,27 @@ A burst fails in three cases, and then puts out a single beat with
    * - best metric below the threshold (missed preamble)
      - cycle 134
      - cycle 135
-   * - found and marked late (late preamble), g the first guard position
-       that marks it, 127 for a best position of 125 or 126 after a found
-       position 62 or 63
+   * - found and marked late (late preamble), g the first position that
+       marks it: a guard position, 127 for a best position of 125 or 126
+       after a found position 62 or 63, or p + 64 for a best position p of
+       125 or 126 without its repeat
      - cycle 135 for g up to 128, cycle g + 7 for a later g
      - one cycle after the failure beat
    * - ``slot_end`` before the cycle of the first payload sample
      - 2 cycles after ``slot_end``
-     - 3 cycles after ``slot_end``, or 14 cycles after it when the stream
-       had begun, once its tail has left the derotator
+     - 3 cycles after ``slot_end`` and not before cycle 14, or 14 cycles
+       after it when the stream had begun, once its tail has left the
+       derotator
 
 After an early ``slot_end`` the stream stops with the sample then at entry 36,
 followed by the 8 tail samples.
 
 The decision, found or missed, is made in cycle 133, and a missed preamble's
-failure beat follows in cycle 134. Guard position g is compared in cycle
-g + 5, and a late preamble fails in the cycle after both the decision and the
-mark, so its failure beat comes in cycle 135 at the earliest and cycle 195 at
-the latest (g = 188, for a best timing of 64). No sample has been streamed by
-then, so nothing reaches the back end.
+failure beat follows in cycle 134. Position g is compared in cycle g + 5, and
+a late preamble fails in the cycle after both the decision and the mark, so
+its failure beat comes in cycle 135 at the earliest and cycle 197 at the
+latest (g = 190, a best position of 126 without its repeat). No sample has
+been streamed by then, so nothing reaches the back end.
 
 A ``slot_end`` in cycle s reaches the controller in cycle s + 1, together
 with the decision when s is 132. It fails a burst that has not failed yet, and
@@ -458,7 +479,8 @@ pass to the back end one cycle after they reach the pins. The lane keeps the
 fields of word 3 that it uses, cleared at the slot start, so a burst that
 receives no word 3 runs with a seed frequency of 0 and no stored state. An
 assertion in ``lane_burst_ctrl`` fails when fewer than four seed words have
-arrived by cycle 12.
+arrived by cycle 12. The check is made in cycle 13, and ``busy`` keeps the
+lane clock to it however early the slot ends (see "Busy and the slot gap").
 
 A burst that reached tracking writes back on four consecutive cycles, with
 ``wb_index`` 0 to 3 and ``wb_leaf`` the slot's leaf. Words 0 to 2 are the back
@@ -500,7 +522,9 @@ Busy and the slot gap
 
 ``busy`` is registered. It rises 2 cycles after ``slot_start`` and falls in
 the cycle after the last symbol beat, the last writeback word and the last
-sample of the derotator have left. Every output register holds 0 whenever
+sample of the derotator have left, but not before cycle 14, so that the seed
+check of cycle 13 has its clock however early the slot ends. Every output
+register holds 0 whenever
 its valid is 0, so every output is at 0 when ``busy`` falls and stays there
 while the clock is gated.
 
@@ -607,13 +631,16 @@ burst. Bytes 4 and 5 hold the last frequency estimate that the lane completed,
 which is that of an earlier slot. A burst's own estimate starts when position
 p + 64 is compared, and a failure beat from cycle p + 95 on reports it, so
 every missed or late failure beat shows an earlier estimate. The estimate runs
-in every slot, found or not, and its register is not reset, so bytes 4 and 5
-are undefined after a dsp reset until the first slot's estimate has been
-completed. For a slot ended in cycle 131 or earlier, bits 3 and 4 of byte 1
-and byte 6 hold the last decision that the lane made, in an earlier slot, and
-bytes 2 and 3 the best metric of the positions compared so far. With
-``slot_end`` in cycle 132 they are the slot's own, and bit 0 is clear. A slot
-that ends during training has its own estimate in bytes 4 and 5.
+in every slot, found or not, until the slot ends, and its register is not
+reset, so bytes 4 and 5 are undefined after a dsp reset until the first slot's
+estimate has been completed. A ``slot_end`` stops the acquisition (see
+"Acquisition gate"), so a slot ended in cycle 131 or earlier makes no
+decision, and one ended before its estimate was complete completes none. For
+such a slot, bits 3 and 4 of byte 1 and byte 6 hold the last decision that the
+lane made, in an earlier slot, and bytes 2 and 3 the best metric of the
+positions compared so far. With ``slot_end`` in cycle 132 they are the slot's
+own, and bit 0 is clear. A slot that ends during training has its own
+estimate in bytes 4 and 5.
 
 Resets
 ------
@@ -657,7 +684,8 @@ task.
      - 1,570: delay-line entries 37 to 62 (676), correlators (296), peak
        search (183), decision (11), frequency estimate (404)
      - the registered ``slot_start``, or ``acquiring``
-     - cycles 1 to 226 of every slot
+     - cycles 1 to 226 of every slot, or to cycle s + 1 after a
+       ``slot_end`` in cycle s
    * - ``u_settings_gate``
      - ``lane_burst_ctrl``
      - 63: settings (30), leaf, stream end and last symbol of the slot (33)
@@ -706,15 +734,13 @@ fan-out, so each gate keeps about 170 ps after the tree's loss. Sign-off's
 slack check times every gating check on the routed lane with propagated
 clocks.
 
-The lane's port behaviour is that of release 1.1 in every cycle: the symbol
-and writeback outputs, ``busy``, ``cfg_pending`` and the ring, the seed load
-and the writeback timing are unchanged. A gated register loads a new value
-in the cycles in which it did before, except the acquisition's delay line and
-pipeline registers, which stop outside the gate's window (see "Acquisition
-gate"). The only other loads are those in reset of registers that have no
-reset of their own (the slot fields, and in the back end the taps and the
-delay line), and nothing reads these before the next slot start or seed word
-loads them again.
+The gates change no port of the lane in any cycle. A gated register loads a
+new value in every cycle in which it would load on the ungated clock, except
+the acquisition's delay line and pipeline registers, which stop outside the
+gate's window (see "Acquisition gate"). The only other loads are those in
+reset of registers that have no reset of their own (the slot fields, and in
+the back end the taps and the delay line), and nothing reads these before the
+next slot start or seed word loads them again.
 
 Each module with a gate asserts, on its ungated clock, that the gate's enable
 is high in every cycle in which a register behind it loaded before (in reset,
@@ -729,22 +755,23 @@ Acquisition gate
 
 The gate opens with the registered ``slot_start`` in cycle 1, and the
 ``acquiring`` flag, set in the same edge, holds it open until age 225 (cycle
-226). By then the decision has been made in cycle 133, the late-preamble guard
-has ended by cycle 193, and the frequency estimate has loaded its result and
+226). By then the decision has been made in cycle 133, the last late mark by
+cycle 195, and the frequency estimate has loaded its result and
 returned its counter to idle. The estimate starts when position p + 64 is
 compared, in cycle p + 69, and its counter reaches idle 31 cycles later, with
 the edge at the end of cycle 226 for p = 126. A ``slot_start`` that arrives
 while the gate is still open sets the flag again, and a dsp reset clears it.
 
-The lane clock can stop before the gate closes, because ``busy`` falls 3
-cycles after a ``slot_end`` that ends the slot early while the acquisition
-runs on to cycle 226. The acquisition then waits where it stopped, and the
-clock edges before the next registered ``slot_start`` can advance it by two
-cycles while the controller is idle. The slot start drops what is left: no
-decision is taken in its cycle, and the estimate's counter returns to idle, so
-the next slot decides and estimates from its own samples alone. A decision or
-estimate that the two edges complete counts as the last one that the lane
-made (see "Status").
+A ``slot_end`` in cycle s that comes while the gate is open stops the
+acquisition. The registered ``slot_end`` reaches it in cycle s + 1, and in
+that cycle no decision is taken, no estimate starts, and the estimate's
+sequence returns to idle with its valid flags clear. The same edge clears
+``acquiring`` and sets the age to its idle value, so the gate stays closed
+from cycle s + 2 to the next slot start. The top's wake term passes the edge
+at the end of cycle s + 1 (*Top*, "Clock control"), so nothing of the slot's
+acquisition is left for a later opening of the lane clock, such as one for a
+settings transfer, and a lane on the gated clock decides and estimates exactly
+as one on ``dsp_clk`` itself.
 
 After the gate closes, every register behind it that a later cycle reads holds
 its last value of the slot: the decision, the best metric and position, the
