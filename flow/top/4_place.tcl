@@ -38,6 +38,12 @@ source flow/top/scan_paths.tcl
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# test_mode is a constant in both modes, so timing gives its tree to the gates' test enables no slew, and electrical
+# repair sees that tree only with the constant lifted
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # setup repair on the placed design

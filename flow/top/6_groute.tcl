@@ -25,6 +25,12 @@ estimate_parasitics -global_routing
 run_hook design_repair
 repair_design
 
+# test_mode is a constant in both modes, so timing gives its tree to the gates' test enables no slew, and electrical
+# repair sees that tree only with the constant lifted
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # sign-off reads the trunk's 0.16 um wires at the default width's resistance, so there the lane pins arrive later and
 # the derate between the ports' reference register and a lane pin grows by up to 25 ps at the fast corner; the dsp_clk
 # inputs that go straight to a lane are repaired with 35 ps more hold than they need here

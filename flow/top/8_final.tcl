@@ -23,6 +23,11 @@ foreach corner $corners {
     read_spef -corner $corner $build/final.spef
 }
 report_stage 8_final
+
+# slew and load with the test enable tree in view, which the constant on test_mode hides from timing
+unset_case_analysis [get_ports test_mode]
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/8_final_electrical.rpt
+set_case_analysis 0 [get_ports test_mode]
 source flow/common/clock_report.tcl
 set trunk_stage 8_final
 source flow/top/trunk_report.tcl
