@@ -24,10 +24,90 @@ commit, with an empty build folder. No tag marks them.
      - 3402081 (documents and records later on the main branch; its
        layouts are those of 3a66bbc, DEF for DEF)
      - both levels from RTL, their sign-off, views and checks
+   * - 2.2
+     - 74c318c (documents and records later on the main branch)
+     - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
 9270e82, so the ECO flow, ``eco/`` and both releases' own sign-off
 configurations are no longer on the main branch.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two faults of the lane mended at their cause,
+each with a test that fails on 2.1 (``runs/020-release-2.2.rst``):
+
+- No unit of the lane works on a slot after the slot's clock has stopped.
+  ``busy`` stays high to the seed check of cycle 13, and a ``slot_end``
+  stops the acquisition, which then makes no decision and completes no
+  estimate for that slot (*Lane*, "Busy and the slot gap", "Acquisition
+  gate").
+- No burst inside the window is taken at its second preamble half at any
+  level. A best position of 125 or 126 whose metric 64 positions later is
+  below two thirds of it fails as a late preamble (*Lane*, "Peak search").
+
+At the ports, ``busy`` after a ``slot_end`` in cycle 10 or earlier now falls
+in cycle 14 instead of 3 cycles after the ``slot_end``, a late preamble's
+failure beat can come in cycle 196 or 197, and a burst at d = 0 or 1 whose
+first preamble half stays below the threshold fails as a late preamble
+instead of being received at timing 63 or 64 (*Interface*, "outcome by
+arrival"). Every other timing at the ports is 2.1's. The lane's flow repairs
+hold in the shift mode at global routing, and the top's flow repairs the
+test enable tree with the constant on ``test_mode`` lifted. No ECO or metal
+change is made, so no script or patch of one is kept for this release.
+
+``make signoff`` from a clean checkout of commit 74c318c with an empty build
+folder at eight threads (2026-12-23, 05:12 to 06:45) built both levels to
+GDS and gave SIGNOFF PASS for the lane (27 checks, 05:16 to 05:25) and the
+top (29 checks, 05:25 to 06:07), in the functional and the shift mode at SS,
+TT and FF, then wrote the views, which pass their check, and ran the
+project's checks, which pass but for the ``tool:`` row below. The same
+command from commit f69e810 (03:50 to 05:25) built the same lane, DEF for
+DEF, and passed its sign-off, but the top failed sign-off's ``electrical``
+check on the test enable tree (``runs/020-release-2.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - 2.2
+   * - lane power, TT, ``test=bursts``
+     - 12.43 mW
+     - 12.61 mW (goal at most 14.6)
+   * - the top's own cells, TT, ``test=workload``
+     - 7.79 mW
+     - 7.50 mW (goal at most 13.0)
+   * - block, TT, ``test=workload``
+     - 124.32 mW
+     - 125.45 mW (goal at most 155)
+   * - cells, lane and the top's own (synthesis)
+     - 27,285 and 23,114
+     - 27,336 and 23,114
+   * - worst setup, lane and top
+     - +13.6 ps, +53.7 ps
+     - +18.1 ps, +78.0 ps
+   * - worst hold, lane and top
+     - +5.2 ps, +12.2 ps
+     - +7.6 ps, +11.2 ps
+   * - ``dsp_clk`` insertion at SS (flow)
+     - 568.6 ps
+     - 568.3 ps
+   * - ``dsp_clk`` skew across the domain at SS (flow)
+     - 81.2 ps
+     - 71.8 ps
+   * - flat timing, shift mode, hold (sign-off's extraction)
+     - +7.2 ps (FF), +20.6 ps (SS)
+     - +8.7 ps (FF), +27.1 ps (SS)
+   * - ``COMMIT`` reads 0 after a commit, ``ring_clk`` cycles
+     - 6 (bound 10)
+     - 6 (bound 10)
+
+Open in release 2.2: the ``tool:`` row ``clock-skew-top`` (659.0 ps), the
+mutant survivors without a test or a full proof, the slot bench's
+``late_seed`` run, the six-tap payload misses of the slot bench's
+``window_repeat`` (``tb/extra/README.rst``), and review row R5.
 
 Release 2.1
 -----------

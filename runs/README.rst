@@ -443,6 +443,32 @@ the run.
        checks; checks pass but the ``tool:`` row
      - as above
      - 019
+   * - 2026-12-23 03:50 make signoff for release 2.2, clean checkout of
+       f69e810, empty build folder, to 05:25
+     - lane, top
+     - both layouts, both sign-offs, views, checks
+     - +18.1 (lane), +77.6 (top), sign-off
+     - 0
+     - +7.6 (lane), +13.9 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF FAIL heron_bmrx,
+       ``electrical`` (33 test enable pins over the slew limit); checks pass
+       but the ``tool:`` row
+     - lane 8,410.3, top 176,079.7
+     - 020
+   * - 2026-12-23 05:12 make signoff for release 2.2, clean checkout of
+       74c318c, empty build folder, to 06:45
+     - lane, top
+     - both layouts (the lane DEF for DEF that of f69e810), both sign-offs,
+       views, checks
+     - +18.1 (lane), +78.0 (top), sign-off
+     - 0
+     - +7.6 (lane), +11.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row
+     - lane 8,410.3, top 176,079.7
+     - 020
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
