@@ -128,7 +128,8 @@ sign-off run of the lane on that layout, which is the release run's DEF for
 DEF, then passed. The stage's cells take the lane's routed utilization to
 59.03% (``scripts/check_floorplan.py`` on the final DEF; 57.99% in 2.1),
 0.03 points above the band of 58% within one point, while placement stays at
-57.45%. A margin of 5 ps, which would add fewer cells, was not tried.
+57.45%. A lane laid out with a margin of 5 ps (outside the release run)
+took 172 cells and reached 59.01%, so the margin stays at 10 ps.
 
 Release run
 -----------
