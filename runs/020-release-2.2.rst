@@ -244,5 +244,5 @@ and the other setup figures 344.8, 682.1 and 798.8 ps.
 ``make ci`` from a clean clone of f69e810 with an empty build folder and an
 empty HOME passed in 11 min 0 s at reduced width, beside the first release
 run, and ``.ci/run`` from a clean clone of 35e28cd, which adds to 74c318c
-documents, run records, log excerpts and a mutant patch only, passed in
+documents, run records and log excerpts only, passed in
 8 min 51 s at full width with nothing else running.
