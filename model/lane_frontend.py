@@ -26,9 +26,10 @@ LATE_NUMERATOR = 3
 LATE_DENOMINATOR = 2
 GUARD_END = HALF_SPAN - 2
 # a best at position SEARCH_LAST - 1 or SEARCH_LAST must repeat HALF_SPAN positions later with at least
-# REPEAT_NUMERATOR / REPEAT_DENOMINATOR of its metric
-REPEAT_NUMERATOR = 2
-REPEAT_DENOMINATOR = 3
+# REPEAT_NUMERATOR / REPEAT_DENOMINATOR of its repeat metric, which sums |re| + |im| + max(|re|, |im|) of the
+# four correlations and so varies with their phase by 12% at most, where |re| + |im| varies by 41%
+REPEAT_NUMERATOR = 5
+REPEAT_DENOMINATOR = 8
 
 PHASE_BITS = 20
 PHASE_START = 1 << (PHASE_BITS - 9)
@@ -115,6 +116,11 @@ def magnitude(value):
     return abs(value[0]) + abs(value[1])
 
 
+def repeat_magnitude(value):
+    """|re| + |im| + max(|re|, |im|), from 2 to 2.24 times the correlation's modulus at any phase."""
+    return abs(value[0]) + abs(value[1]) + max(abs(value[0]), abs(value[1]))
+
+
 def correlations(folded_x, folded_y, position):
     """The four correlations xx, xy, yx, yy (received polarization, sequence)."""
     return (correlate(folded_x, position, PREAMBLE_X), correlate(folded_x, position, PREAMBLE_Y),
@@ -173,6 +179,7 @@ class Acquisition:
     stored_used: int
     guard: int = 0
     repeat: int = 0
+    repeat_best: int = 0
     late: int = 0
     late_position: int = -1
 
@@ -218,9 +225,11 @@ def acquire(samples_x, samples_y, settings, state):
     if early_found and best_position >= SEARCH_LAST - 1:
         late_position = SEARCH_LAST + 1
 
-    # a best at 125 or 126 without its repeat 64 positions later was the second half of a burst at d = 0 or 1
-    repeat = metrics[best_position + HALF_SPAN][0]
-    if late_position < 0 and best_position >= SEARCH_LAST - 1 and not repeated(repeat, best):
+    # a best at 125 or 126 without its repeat 64 positions later was the second half of a burst at d = 0 or 1;
+    # the repeat metric keeps a burst at d = 63 or 64 whose phase turns between the halves from looking weaker
+    repeat_best = sum(repeat_magnitude(value) for value in first)
+    repeat = sum(repeat_magnitude(value) for value in second)
+    if late_position < 0 and best_position >= SEARCH_LAST - 1 and not repeated(repeat, repeat_best):
         late_position = best_position + HALF_SPAN
 
     # stored state keeps the timing within one sample and the polarization order
@@ -246,7 +255,7 @@ def acquire(samples_x, samples_y, settings, state):
     return Acquisition(found=int(best >= settings.threshold), position=best_position, timing=timing,
                        swap=swap, metric=best, direct=direct, cross=cross, shift=shift,
                        frequency=frequency, stored_used=int(bool(use_stored)), guard=max(guard, default=0),
-                       repeat=repeat, late=int(late_position >= 0), late_position=late_position)
+                       repeat=repeat, repeat_best=repeat_best, late=int(late_position >= 0), late_position=late_position)
 
 
 @dataclass

@@ -27,13 +27,25 @@ module lane_acq_peak (
         end
     endfunction
 
-    // metric stage
+    function [12:0] larger;
+        input [12:0] real_part;
+        input [12:0] imag_part;
+        begin
+            larger = (magnitude(real_part) > magnitude(imag_part)) ? magnitude(real_part) : magnitude(imag_part);
+        end
+    endfunction
+
+    // metric stage: |re| + |im| of the four correlations by path, and the sum of their max(|re|, |im|)
     reg [13:0] direct_metric;
     reg [13:0] cross_metric;
+    reg [13:0] larger_metric;
+    reg [13:0] best_larger;
 
     always @(posedge clk) begin
         direct_metric <= magnitude(corr[12:0]) + magnitude(corr[25:13]) + magnitude(corr[90:78]) + magnitude(corr[103:91]);
         cross_metric <= magnitude(corr[38:26]) + magnitude(corr[51:39]) + magnitude(corr[64:52]) + magnitude(corr[77:65]);
+        larger_metric <= larger(corr[12:0], corr[25:13]) + larger(corr[38:26], corr[51:39])
+                         + larger(corr[64:52], corr[77:65]) + larger(corr[90:78], corr[103:91]);
         held <= corr;
     end
 
@@ -84,11 +96,16 @@ module lane_acq_peak (
 
     wire        repeat_found = (age == SEARCH_LAST_AGE + 8'd1) && early_found && (position >= 7'd63);
 
-    // a burst found at 125 or 126 repeats its peak 64 positions later with its second preamble half; a metric there
-    // of less than two thirds of the best shows that the best was itself the second half of a burst at d = 0 or 1
-    wire [16:0] metric_thrice = {2'b00, metric} + {1'b0, metric, 1'b0};
-    wire [16:0] best_twice = {1'b0, best, 1'b0};
-    wire        repeat_missing = take_second && (position >= 7'd63) && (metric_thrice < best_twice);
+    // a burst found at 125 or 126 repeats its peak 64 positions later with its second preamble half; a repeat metric
+    // there of less than 5/8 of the best's shows that the best was itself the second half of a burst at d = 0 or 1.
+    // The repeat metric adds max(|re|, |im|) of each correlation to the metric, so that it lies within 2 to 2.24
+    // times the sum of their moduli at any phase; |re| + |im| alone moves by up to 1.41 times when a frequency
+    // offset turns the correlations between the halves
+    wire [15:0] repeat_metric = {1'b0, metric} + {2'b00, larger_metric};
+    wire [15:0] best_repeat_metric = {1'b0, best} + {2'b00, best_larger};
+    wire [18:0] repeat_eightfold = {repeat_metric, 3'b000};
+    wire [18:0] best_fivefold = {1'b0, best_repeat_metric, 2'b00} + {3'b000, best_repeat_metric};
+    wire        repeat_missing = take_second && (position >= 7'd63) && (repeat_eightfold < best_fivefold);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -107,6 +124,7 @@ module lane_acq_peak (
             best <= metric;
             best_direct <= direct_metric;
             best_cross <= cross_metric;
+            best_larger <= larger_metric;
         end
     end
 
