@@ -395,7 +395,11 @@ window is missed (*Lane*, "Arrivals after the window", gives the arrivals).
 
 These outcomes hold for a threshold above the largest metric of noise alone
 (about 320, below the default of 384) and were measured with noise as in the
-benches. At a constant level they hold over the whole frequency range. A lower threshold lets the search find noise, and such a burst is
+benches. At a constant level they hold over the whole frequency range. At the
+window's ends (d = 0, 1, 63 and 64) they were also measured without noise at
+every offset of the range, 24 carrier phases, four polarization cases and
+levels from the threshold up (*Lane*, "Arrivals after the window", table
+"phase"). A lower threshold lets the search find noise, and such a burst is
 not marked late and writes back a wrong payload. A burst inside the window
 whose level rises steeply between the preamble halves can be marked late and
 fail, with its leaf's entry and flag unchanged (*Lane*, "Peak search" and

@@ -151,18 +151,36 @@ burst from being taken at its second half:
 - A best position p of 125 or 126 must repeat its peak at p + 64, where a
   burst at d = 63 or 64 shows its second preamble half. The second half of a
   burst at d = 0 or 1 is followed there by training symbols instead. The
-  burst is marked late when 3 x M(p + 64) < 2 x M(p), a repeat ratio
-  M(p + 64)/M(p) below 2/3. This catches a burst whose first half stayed
+  check compares the repeat metric R(n), the sum of |re| + |im| +
+  max(|re|, |im|) over the four correlations of position n, and the burst is
+  marked late when 8 x R(p + 64) < 5 x R(p), a repeat ratio
+  R(p + 64)/R(p) below 5/8. This catches a burst whose first half stayed
   below the threshold, at any level.
 
 Both marks fail the burst as a late preamble (see "Late preamble"), so no
 burst inside the window is taken at its second half. A burst at d = 63 or 64
 has only noise at positions 62 and 63, below a threshold set as "Ranges" asks,
 and repeats its peak with its own second half, so it is still found at its
-own timing. The lane model measures repeat ratios of 0.88 and more for such
-bursts and at most 0.54 for the second half of a burst at d = 0 or 1 that no
-other rule marks (table "repeat"), so the bound of 2/3 keeps a margin of 1.32
-and 1.24 on either side.
+own timing.
+
+The repeat check does not use M, because |re| + |im| of one correlation lies
+between 1 and 1.41 times its modulus, depending on its phase. A frequency
+offset turns every correlation between the two halves, by 45 degrees at 1/512
+turn per sample, so M(p + 64)/M(p) of a burst at d = 63 or 64 falls to about
+0.71 when the first half's correlations lie near 45 degrees, and lower near
+the threshold, where the rounding of the samples to 6 bits adds to it.
+|re| + |im| + max(|re|, |im|) lies between 2 and 2.24 times the modulus, so
+R follows the correlations' moduli within 12% at any phase. The lane model
+measures repeat ratios of 0.722 and more for bursts at d = 63 or 64 and at
+most 0.515 for the second half of a burst at d = 0 or 1 that no other rule
+marks (tables "repeat" and "phase" under "Arrivals after the window"). The
+bound of 5/8 therefore keeps margins of 1.16 and 1.21 on either side. The
+smallest ratio comes from a burst at the threshold's level (1.85 steps per
+component at d = 63, -4 x 10^-4 turn per sample, carrier phase 45 degrees).
+Over the same bursts M(p + 64)/M(p) falls to 0.639.
+
+R is 16 bits wide, and both sides of the comparison are formed as 19-bit
+integers, so the comparison is exact.
 
 The burst is found when the best metric is at least the threshold (settings
 bytes 2 and 3). The timing is d = best position - 62, and the received
@@ -250,6 +268,12 @@ guard ratio max M(g) / M(p) of every found burst, from which *Specification*,
   lies at position 125 or 126, are all marked late (2,969 bursts, 568 of them
   by the repeat check alone). None of the 5,228 bursts at d = 63 or 64 found
   there is marked late by the repeat check.
+* Table "phase" runs the search over constant-level bursts without noise at
+  d = 0, 1, 63 and 64 at every offset of the frequency range, 24 carrier
+  phases, four polarization cases and levels from 1.5 to 12 steps per
+  component. Every one of the 68,960 bursts at d = 63 or 64 that is found is
+  found at its own timing and none is marked late. All 4,000 bursts at d = 0
+  or 1 found at position 125 or 126 are marked late by the repeat check.
 
 These figures hold for a threshold above the largest metric of noise alone
 (see "Ranges"). A lower threshold lets the search find noise, either in a slot

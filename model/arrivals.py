@@ -1,6 +1,7 @@
 """Outcome of a burst at every arrival in its slot, in release 1.0 and with the late-preamble guard."""
 
 import argparse
+import cmath
 import math
 import random
 import sys
@@ -305,9 +306,106 @@ def run_repeat(job):
         if not acquisition.found or acquisition.position < fe.SEARCH_LAST - 1:
             continue
         repeat_marked = acquisition.late_position == acquisition.position + fe.HALF_SPAN
-        found.append((d, acquisition.repeat / acquisition.metric, repeat_marked, acquisition.late, case, trial,
+        found.append((d, acquisition.repeat / acquisition.repeat_best, repeat_marked, acquisition.late, case, trial,
                       first_gain, gain))
     return found
+
+
+# phase scan: constant-level bursts without noise or echo, symbols on the even samples and the mean of their
+# neighbours between them, at every offset, carrier phase and polarization; levels in steps per component
+PHASE_LEVELS = (1.5, 1.6, 1.7, 1.75, 1.8, 1.85, 1.9, 1.95, 2.0, 2.25, 2.5, 3.0, 4.0, 6.0, 9.0, 12.0)
+PHASE_OFFSETS = tuple(round(-7.2e-3 + 0.4e-3 * k, 6) for k in range(37)) + (-1.0 / 512, 1.0 / 512, -2.0e-3, 2.0e-3)
+PHASE_STEPS = 24
+OFFSET_END_TEXT = "7.2 x 10^-3"
+PHASE_JONES = {"none": ((1 + 0j, 0j), (0j, 1 + 0j)), "swapped": SWAPPED, "mixed": MIXED,
+               "quarter": QUARTER_TURN_MIX}
+
+
+def even_samples(symbols, d, level, count):
+    """Symbol k at sample d + 2k, the samples between two symbols at their mean, zero before and after."""
+    out = [0j] * count
+    for n in range(max(0, d - 1), count):
+        k, odd = divmod(n - d, 2)
+        here = symbols[k] if 0 <= k < len(symbols) else 0j
+        after = symbols[k + 1] if 0 <= k + 1 < len(symbols) else 0j
+        out[n] = level * ((here + after) / 2 if odd else here)
+    return out
+
+
+def run_phase(job):
+    """Acquisition of one constant-level burst at d = 0, 1, 63 and 64: the best position, whether it
+    is found and marked late, and the ratios of the repeat metric and of M 64 positions after the best."""
+    level, offset, jones_name = job
+    count = fe.SEARCH_LAST + 2 * fe.HALF_SPAN + 1
+    x_symbols = [sequences.qpsk(s) for s in sequences.preamble("x") + sequences.training("x")]
+    y_symbols = [sequences.qpsk(s) for s in sequences.preamble("y") + sequences.training("y")]
+    (j00, j01), (j10, j11) = PHASE_JONES[jones_name]
+    rows = []
+    for d in REPEAT_ARRIVALS:
+        sent_x = even_samples(x_symbols, d, level, count)
+        sent_y = even_samples(y_symbols, d, level, count)
+        for step in range(PHASE_STEPS):
+            phase = 2.0 * math.pi * step / PHASE_STEPS
+            samples_x = []
+            samples_y = []
+            for n, (a, b) in enumerate(zip(sent_x, sent_y)):
+                carrier = cmath.exp(1j * (phase + 2.0 * math.pi * offset * n))
+                samples_x.append(quantized((j00 * a + j01 * b) * carrier))
+                samples_y.append(quantized((j10 * a + j11 * b) * carrier))
+            acquisition = fe.acquire(samples_x, samples_y, fe.Settings(), fe.State())
+            if not acquisition.found:
+                continue
+            position = acquisition.position
+            repeat_ratio = None
+            metric_ratio = None
+            if position >= fe.SEARCH_LAST - 1:
+                folded_x = [fe.sum_difference(sample) for sample in samples_x]
+                folded_y = [fe.sum_difference(sample) for sample in samples_y]
+                repeat = sum(fe.magnitude(value) for value in fe.correlations(folded_x, folded_y,
+                                                                              position + fe.HALF_SPAN))
+                repeat_ratio = acquisition.repeat / acquisition.repeat_best
+                metric_ratio = repeat / acquisition.metric
+            repeat_marked = acquisition.late_position == position + fe.HALF_SPAN
+            rows.append((d, position - fe.SEARCH_FIRST, acquisition.late, repeat_marked, repeat_ratio, metric_ratio,
+                         level, offset, phase, jones_name))
+    return rows
+
+
+def quantized(value):
+    return tuple(max(channel.SAMPLE_MIN, min(channel.SAMPLE_MAX, int(math.floor(part + 0.5))))
+                 for part in (value.real, value.imag))
+
+
+def phase_where(item):
+    return "d = %d, %g steps, %+.4g turn per sample, %.3f rad, %s" % (item[0], item[6], item[7], item[8], item[9])
+
+
+def phase_rows(phases):
+    """By group: found bursts, those found within one sample of their timing, those whose best lies at
+    125 or 126, their smallest or largest ratios, and the marks."""
+    items = [item for rows in phases for item in rows]
+    rows = []
+    late_edge = [item for item in items if item[0] >= WINDOW_LAST - 1]
+    near = [item for item in late_edge if abs(item[1] - item[0]) <= 1]
+    at_end = [item for item in late_edge if item[4] is not None]
+    low = min(at_end, key=lambda item: item[4]) if at_end else None
+    low_metric = min(at_end, key=lambda item: item[5]) if at_end else None
+    rows.append([REPEAT_GROUPS[0].split(",")[0], "%d" % len(late_edge), "%d" % len(near), "%d" % len(at_end),
+                 "%.3f (%s)" % (low[4], phase_where(low)) if low else "-",
+                 "%.3f" % low_metric[5] if low_metric else "-",
+                 "%d, %d by the repeat" % (sum(item[2] for item in late_edge), sum(item[3] for item in late_edge))])
+    early_edge = [item for item in items if item[0] <= 1]
+    near = [item for item in early_edge if abs(item[1] - item[0]) <= 1]
+    at_end = [item for item in early_edge if item[4] is not None]
+    unmarked_end = [item for item in at_end if not item[2] or item[3]]
+    high = max(unmarked_end, key=lambda item: item[4]) if unmarked_end else None
+    high_metric = max(unmarked_end, key=lambda item: item[5]) if unmarked_end else None
+    rows.append([REPEAT_GROUPS[1].split(",")[0], "%d" % len(early_edge), "%d" % len(near), "%d" % len(at_end),
+                 "%.3f (%s)" % (high[4], phase_where(high)) if high else "-",
+                 "%.3f" % high_metric[5] if high_metric else "-",
+                 "%d of %d, %d by the repeat" % (sum(item[2] for item in at_end), len(at_end),
+                                                 sum(item[3] for item in at_end))])
+    return rows
 
 
 def repeat_rows(repeats):
@@ -342,9 +440,9 @@ def step_rows(steps):
     return rows
 
 
-def write_rst(path, tables, results, steps, repeats, trials):
+def write_rst(path, tables, results, steps, repeats, phases, trials):
     cases = [entry[0] for entry in CASES]
-    lines = [".. generated by model/arrivals.py with its defaults (%d bursts of every case, about 4 minutes"
+    lines = [".. generated by model/arrivals.py with its defaults (%d bursts of every case, about 6 minutes"
              % trials,
              "   on 4 threads), rerun with",
              "   cd model && python3 arrivals.py --rst ../doc/lane_arrivals.inc", ""]
@@ -392,8 +490,8 @@ def write_rst(path, tables, results, steps, repeats, trials):
                         step_rows(steps))
 
     # repeat
-    lines.append("A best position of %d or %d is marked late when %d x M(p + %d) < %d x M(p), a repeat ratio "
-                 "M(p + %d)/M(p) below %s. Found bursts at d = 0, 1, %d and %d whose best lies there, over %d "
+    lines.append("A best position of %d or %d is marked late when %d x R(p + %d) < %d x R(p), a repeat ratio "
+                 "R(p + %d)/R(p) below %s. Found bursts at d = 0, 1, %d and %d whose best lies there, over %d "
                  "bursts of every case but noise at each pair of gains, the first preamble half at the first "
                  "gain and the rest of the burst at the second (%s):"
                  % (fe.SEARCH_LAST - 1, fe.SEARCH_LAST, fe.REPEAT_DENOMINATOR, fe.HALF_SPAN, fe.REPEAT_NUMERATOR,
@@ -403,6 +501,22 @@ def write_rst(path, tables, results, steps, repeats, trials):
     lines += list_table("repeat", ["found bursts", "count", "smallest ratio", "largest ratio",
                                    "marked late before the repeat", "marked late by the repeat",
                                    "not marked late"], repeat_rows(repeats))
+
+    lines.append("The same check over constant-level bursts without noise, built from their symbols at %s steps "
+                 "per component (the symbols on the even samples from d on, the samples between at the mean of "
+                 "their neighbours, rounded to 6 bits), at %d frequency offsets from -%s to %s turn per sample "
+                 "(steps of 4 x 10^-4, and plus and minus 1/512 and 2 x 10^-3), %d carrier phases %d degrees apart "
+                 "and %d polarization cases (%s), at d = 0, 1, %d and %d. For d = %d and %d the smallest ratios "
+                 "are given, for d = 0 and 1 the largest of the bursts found at %d or %d that no earlier rule "
+                 "marks:" % (", ".join("%g" % level for level in PHASE_LEVELS), len(PHASE_OFFSETS),
+                             OFFSET_END_TEXT, OFFSET_END_TEXT, PHASE_STEPS, 360 // PHASE_STEPS,
+                             len(PHASE_JONES), ", ".join(PHASE_JONES), WINDOW_LAST - 1, WINDOW_LAST,
+                             WINDOW_LAST - 1, WINDOW_LAST, fe.SEARCH_LAST - 1, fe.SEARCH_LAST))
+    lines.append("")
+    lines += list_table("phase", ["bursts", "found", "found within one sample of their timing",
+                                  "best at %d or %d" % (fe.SEARCH_LAST - 1, fe.SEARCH_LAST),
+                                  "repeat ratio R(p + %d)/R(p)" % fe.HALF_SPAN, "same for M(p + %d)/M(p)" % fe.HALF_SPAN,
+                                  "marked late"], phase_rows(phases))
 
     # cases
     lines += list_table("cases", ["case", "channel"], [[case, CASE_TEXT[case]] for case in cases])
@@ -459,6 +573,8 @@ def main():
         steps = list(pool.map(run_step, [(rise, trial) for rise in STEP_RISES for trial in range(args.trials)]))
         repeats = list(pool.map(run_repeat, [(case, trial) + level for case in cases if case != "noise"
                                              for trial in range(args.trials) for level in REPEAT_LEVELS]))
+        phases = list(pool.map(run_phase, [(level, offset, jones) for level in PHASE_LEVELS
+                                           for offset in PHASE_OFFSETS for jones in PHASE_JONES], chunksize=8))
 
     print("%-4s %s" % ("d", " ".join("%-22s" % case for case in cases)))
     for d in ARRIVALS:
@@ -489,8 +605,12 @@ def main():
             if item[0] <= 1 and not item[3]:
                 print("not marked: %s burst %d, d = %d, gains %g and %g, repeat ratio %.3f" % (
                     item[4], item[5], item[0], item[6], item[7], item[1]))
+    print("phase group  bursts found  within one sample  best at 125 or 126  extreme repeat ratio  extreme M ratio  "
+          "marked late")
+    for line in phase_rows(phases):
+        print("  ".join(str(cell) for cell in line))
     if args.rst:
-        write_rst(args.rst, tables, results, steps, repeats, args.trials)
+        write_rst(args.rst, tables, results, steps, repeats, phases, args.trials)
     return 0
 
 
