@@ -18,7 +18,7 @@ from report_table import print_table, run
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "bmrx_lane_slots_tb"
-RUNS = ["training_cut", "gated_end", "slot_clock", "second_half"]
+RUNS = ["training_cut", "gated_end", "slot_clock", "second_half", "repeat_phase"]
 
 
 def widened(text, pattern, taps, path):

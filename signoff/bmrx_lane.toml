@@ -111,4 +111,4 @@ plusargs = ["+test=dsp_idle", "+test=ring_idle", "+test=fail_count"]
 top = "bmrx_lane_slots_tb"
 files = ["tb/extra/bmrx_lane_slots_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=gated_end", "+test=training_cut", "+test=window_repeat", "+test=slot_clock", "+test=second_half"]
+plusargs = ["+test=gated_end", "+test=training_cut", "+test=window_repeat", "+test=slot_clock", "+test=second_half", "+test=repeat_phase"]

@@ -16,11 +16,12 @@ import gen_cases  # noqa: E402
 import lane as lane_model  # noqa: E402
 import sequences  # noqa: E402
 
-# word addresses in the file
+# word addresses in the file, and the bench's memory
 ENTRY_BASE = 0x10
 ENTRY_WORDS = 16
 SAMPLE_BASE = 0x400
 NOISE_SAMPLES = 512
+SLOT_WORDS = 65536
 
 # the bench's slot timing, as the model plays it
 SLOT_AT = 16
@@ -114,6 +115,45 @@ NEAR_LOW = 0.7
 NEAR_HIGH = 1.1
 NEAR_TRIES = 20
 WIDE_EQ_TAPS = 6
+
+# Bursts of a third table, after the later table's nibbles, built without the channel model: every symbol
+# at a constant level on the even samples from d on, each odd sample the mean of its two neighbours (the
+# one ahead of the first symbol half of it), both polarizations without rotation, the carrier counted from
+# slot_start, no noise and zero outside the burst, which the bench plays as zero samples.
+PHASE = 8
+PHASE_FIRST = 5
+PHASE_TABLE = 6
+PHASE_LEAF = 5
+PHASE_PAYLOAD = 27
+
+# name, d, level (steps per component), frequency (turn per sample), carrier phase (rad)
+PHASE_FIXED = [
+    ("phase_d63", 63, 1.85, -2.0e-3, 5.105),
+    ("phase_d64", 64, 1.85, -2.0e-3, 5.105),
+]
+# metrics that the fixed bursts must show: d, {position: M}, direct and cross part at p, highest M from 62
+# to p - 1
+PHASE_FIGURES = {
+    63: ({62: 8, 63: 16, 125: 408, 189: 252}, (352, 56), 184),
+    64: ({126: 404, 190: 252}, None, None),
+}
+
+# bursts at d = 63 and 64 whose carrier phase puts the first half's correlations near 45 degrees and the
+# repeat's near 0 or 90, where |re| + |im| is smallest: levels, frequencies, and the phase grid searched
+DIAGONAL_LEVELS = (1.85, 1.9, 2.0)
+DIAGONAL_FREQUENCIES = (2.0e-3, -2.0e-3)
+DIAGONAL_D = (63, 64)
+PHASE_STEPS = 360
+
+# the lowest repeat ratio of the model's sweeps at d = 63 and 64
+SLOW_BURSTS = [("slow_d63", 63, 1.85, -0.4e-3, 0.785)]
+
+# Bursts at d = 0 whose first preamble half stays below the threshold while the second reaches it at
+# position 126: level, frequency. The phase is the one with the widest margin on both sides of the
+# threshold. At d = 1 the window ends a sample ahead of the second half's peak, and at these levels and
+# offsets no phase lifts M(126) above 0.86 of the first half's metric, so no such burst is made there.
+SECOND_FIRST_SET = [(level, frequency) for level in (1.9, 2.0) for frequency in (2.0e-3, -2.0e-3)]
+SECOND_FIRST_MARGIN = 1.04
 
 
 def burst_list():
@@ -418,6 +458,202 @@ def later_bursts(seed, noise_block):
     return entries, samples, nibbles, notes
 
 
+def phase_block(d, level, frequency, phase, payload_x, payload_y):
+    """Samples from LEAD_SAMPLES ahead of the first symbol at d to TAIL_SAMPLES after the last, and the
+    lead."""
+    lead = channel.LEAD_SAMPLES
+    x_bits, y_bits = channel.burst_symbols(payload_x, payload_y)
+    last = lead + 2 * (len(x_bits) - 1)
+    count = last + 1 + channel.TAIL_SAMPLES
+    points = [(0j, 0j)] * count
+    for k, (x, y) in enumerate(zip(x_bits, y_bits)):
+        points[lead + 2 * k] = (level * sequences.qpsk(x), level * sequences.qpsk(y))
+    for m in range(lead - 1, last + 2, 2):
+        before = points[m - 1]
+        after = points[m + 1] if m + 1 < count else (0j, 0j)
+        points[m] = ((before[0] + after[0]) / 2, (before[1] + after[1]) / 2)
+
+    def rounded(value):
+        return max(channel.SAMPLE_MIN, min(channel.SAMPLE_MAX, int(math.floor(value + 0.5))))
+
+    block = []
+    for m, (x, y) in enumerate(points):
+        carrier = cmath.exp(1j * (phase + 2.0 * math.pi * frequency * (d - lead + m)))
+        x, y = x * carrier, y * carrier
+        block.append((rounded(x.real), rounded(x.imag), rounded(y.real), rounded(y.imag)))
+    return block, lead
+
+
+def slot_correlations(block, lead, d, positions):
+    """The four correlations at each position, counted from slot_start, of a block alone in its slot."""
+    fe = lane_model.fe
+    begin = d - lead
+    folded_x = {}
+    folded_y = {}
+    for position in positions:
+        for n in range(position - 2 * (sequences.PREAMBLE_HALF - 1), position + 1, 2):
+            sample = block[n - begin] if 0 <= n - begin < len(block) else (0, 0, 0, 0)
+            folded_x[n] = fe.sum_difference(sample[0:2])
+            folded_y[n] = fe.sum_difference(sample[2:4])
+    return {position: fe.correlations(folded_x, folded_y, position) for position in positions}
+
+
+def metric_of(values):
+    return sum(lane_model.fe.magnitude(value) for value in values)
+
+
+def direct_angles(values):
+    """Angles of the direct correlations xX and yY in degrees, modulo the quarter turn over which
+    |re| + |im| repeats."""
+    return tuple(math.degrees(math.atan2(values[k][1], values[k][0])) % 90.0 for k in (0, 3))
+
+
+def grid_phase(step):
+    return 2.0 * math.pi * step / PHASE_STEPS
+
+
+def diagonal_phase(d, level, frequency, payload_x, payload_y):
+    """The grid phase at which M(p) reaches the threshold and M(p) / M(p + 64) is highest."""
+    fe = lane_model.fe
+    threshold = fe.Settings().threshold
+    position = fe.SEARCH_FIRST + d
+    best = None
+    for step in range(PHASE_STEPS):
+        block, lead = phase_block(d, level, frequency, grid_phase(step), payload_x, payload_y)
+        values = slot_correlations(block, lead, d, (position, position + fe.HALF_SPAN))
+        peak = metric_of(values[position])
+        ratio = peak / max(1, metric_of(values[position + fe.HALF_SPAN]))
+        if peak >= threshold and (best is None or ratio > best[0]):
+            best = (ratio, step)
+    if best is None:
+        raise ValueError("d = %d, level %.3f, %+.1e: no phase reaches the threshold at %d" % (
+            d, level, frequency, position))
+    return grid_phase(best[1])
+
+
+def second_phase(d, level, frequency, payload_x, payload_y):
+    """The grid phase at which the second preamble half reaches the threshold at position 125 or 126 and
+    the first stays below it by the widest margin on both sides, or None."""
+    fe = lane_model.fe
+    threshold = fe.Settings().threshold
+    early = (fe.SEARCH_FIRST, fe.SEARCH_FIRST + 1)
+    late = (fe.SEARCH_LAST - 1, fe.SEARCH_LAST)
+    best = None
+    for step in range(PHASE_STEPS):
+        block, lead = phase_block(d, level, frequency, grid_phase(step), payload_x, payload_y)
+        values = slot_correlations(block, lead, d, early + late)
+        first = max(metric_of(values[position]) for position in early)
+        second = max(metric_of(values[position]) for position in late)
+        margin = min(second / threshold, threshold / max(1, first))
+        if best is None or margin > best[0]:
+            best = (margin, step)
+    return grid_phase(best[1]) if best[0] >= SECOND_FIRST_MARGIN else None
+
+
+def metric_check(name, d, metrics, burst):
+    """Raises unless a fixed burst shows the metrics of PHASE_FIGURES."""
+    figures, parts, highest = PHASE_FIGURES[d]
+    position = lane_model.fe.SEARCH_FIRST + d
+    shown = {n: metrics[n] for n in figures}
+    if shown != figures:
+        raise ValueError("%s: metrics %s, expected %s" % (name, shown, figures))
+    if parts is not None and (burst.acquisition.direct, burst.acquisition.cross) != parts:
+        raise ValueError("%s: D %d and X %d at %d, expected %d and %d" % (
+            name, burst.acquisition.direct, burst.acquisition.cross, position, parts[0], parts[1]))
+    if highest is not None and max(metrics[n] for n in range(lane_model.fe.SEARCH_FIRST, position)) != highest:
+        raise ValueError("%s: highest metric ahead of %d is not %d" % (name, position, highest))
+
+
+def phase_bursts(seed, first_number):
+    """The phase table: entries (with the sample and nibble offsets first), samples, nibbles and notes."""
+    fe = lane_model.fe
+    threshold = fe.Settings().threshold
+    quiet = [(0, 0, 0, 0)] * NOISE_SAMPLES
+    chosen = [("fixed",) + burst for burst in PHASE_FIXED]
+    for d in DIAGONAL_D:
+        for frequency in DIAGONAL_FREQUENCIES:
+            for level in DIAGONAL_LEVELS:
+                name = "diagonal_d%d_level%.2f_%+.1f" % (d, level, frequency * 1e3)
+                chosen.append(("diagonal", name, d, level, frequency, None))
+    chosen += [("slow",) + burst for burst in SLOW_BURSTS]
+    for level, frequency in SECOND_FIRST_SET:
+        name = "second_d0_level%.2f_%+.1f" % (level, frequency * 1e3)
+        chosen.append(("second", name, 0, level, frequency, None))
+
+    rows = []
+    notes = []
+    for role, name, d, level, frequency, phase in chosen:
+        rng = random.Random("%d %s" % (seed, name))
+        payload_x = channel.random_payload(rng, PHASE_PAYLOAD)
+        payload_y = channel.random_payload(rng, PHASE_PAYLOAD)
+        symbols = [channel.symbol_nibble(x, y) for x, y in zip(payload_x, payload_y)]
+        if role == "diagonal":
+            phase = diagonal_phase(d, level, frequency, payload_x, payload_y)
+        elif role == "second":
+            phase = second_phase(d, level, frequency, payload_x, payload_y)
+            if phase is None:
+                raise ValueError("%s: no carrier phase keeps the first half below %d and takes the second to it" % (
+                    name, threshold))
+        block, lead = phase_block(d, level, frequency, phase, payload_x, payload_y)
+        burst, recovered, metrics = model_slot(block, lead, PHASE_PAYLOAD, d, PHASE_LEAF, quiet, symbols)
+        acquisition = burst.acquisition
+        position = acquisition.position
+        values = slot_correlations(block, lead, d, (position, position + fe.HALF_SPAN))
+        first_angles = direct_angles(values[position])
+        repeat_angles = direct_angles(values[position + fe.HALF_SPAN])
+        note = "burst %d %s: d %d, %.3f steps, %+.1f x 10^-3 turn per sample, carrier phase %.3f rad: %s" % (
+            first_number + len(rows), name, d, level, frequency * 1e3, phase, outcome_text(burst, recovered))
+        note += "; M(62) %d, M(63) %d" % (metrics[fe.SEARCH_FIRST], metrics[fe.SEARCH_FIRST + 1])
+        if d <= 1:
+            note += ", M(125) %d" % metrics[fe.SEARCH_LAST - 1]
+        note += ", M(%d) %d (D %d, X %d), M(%d) %d" % (
+            position, metrics[position], acquisition.direct, acquisition.cross, position + fe.HALF_SPAN,
+            metrics[position + fe.HALF_SPAN])
+        note += "; direct correlations at %.0f and %.0f degrees, %.0f and %.0f at the repeat" % (
+            first_angles + repeat_angles)
+        if position >= fe.SEARCH_LAST - 1:
+            ratio = metrics[position + fe.HALF_SPAN] / metrics[position]
+            marked = 3 * metrics[position + fe.HALF_SPAN] < 2 * metrics[position]
+            note += "; M(p + 64) / M(p) %.3f, %s under a bound of 2/3; repeat metric %d of %d, %.3f against 5/8" % (
+                ratio, "late" if marked else "kept", acquisition.repeat, acquisition.repeat_best,
+                acquisition.repeat / acquisition.repeat_best)
+
+        if d <= 1:
+            early = max(metrics[fe.SEARCH_FIRST], metrics[fe.SEARCH_FIRST + 1])
+            if (early >= threshold or position < fe.SEARCH_LAST - 1 or acquisition.metric < threshold
+                    or burst.outcome != "late preamble"
+                    or burst.fail_cycle - burst.start != position + fe.HALF_SPAN + lane_model.LATE_LATENCY):
+                raise ValueError("%s: first half %d, %s at position %d" % (name, early, burst.outcome, position))
+        else:
+            if burst.outcome != "received" or abs(acquisition.timing - d) > 1 or not recovered:
+                raise ValueError("%s: the lane model does not receive it at d = %d" % (name, d))
+            if role == "diagonal" and not 3 * metrics[position + fe.HALF_SPAN] < 2 * metrics[position]:
+                raise ValueError("%s: M(p + 64) %d and M(p) %d keep the bound of 2/3" % (
+                    name, metrics[position + fe.HALF_SPAN], metrics[position]))
+        if role == "fixed":
+            metric_check(name, d, metrics, burst)
+        wide = wide_recovered(name, burst, block, lead, PHASE_PAYLOAD, d, PHASE_LEAF, quiet, symbols)
+        if d > 1 and not wide:
+            raise ValueError("%s: the lane model at %d taps puts out a wrong payload" % (name, WIDE_EQ_TAPS))
+
+        tags = PHASE | (100 << 8)
+        fail_cycle = burst.fail_cycle - burst.start if burst.failed else 0
+        entry = [len(block), PHASE_PAYLOAD, lead, d, PHASE_LEAF, tags, OUTCOME_CODES[burst.outcome],
+                 acquisition.timing, fail_cycle, acquisition.metric, burst.result, int(round(level * 100)),
+                 int(round(frequency * 1e6)) & 0xFFFFFFFF, int(round(phase * 1000))]
+        rows.append((entry, block, symbols))
+        notes.append(note)
+
+    entries = []
+    samples = []
+    nibbles = []
+    for entry, block, symbols in rows:
+        entries.append([len(samples), entry[0], len(nibbles)] + entry[1:])
+        samples.extend(block)
+        nibbles.extend(symbols)
+    return entries, samples, nibbles, notes
+
+
 def generate(seed):
     rng = random.Random(seed)
     noise_block = channel.noise(rng, NOISE_SAMPLES, steps_to_snr(REPEAT_NOISE))
@@ -470,19 +706,36 @@ def generate(seed):
         entry[0] += later_samples_at
         entry[2] += later_nibbles_at
         entry.extend([0] * (ENTRY_WORDS - len(entry)))
-    return (entries, samples, nibbles, notes), (later_base, later, later_samples, later_nibbles, later_notes)
+
+    # the phase table follows the later table's nibbles in the same way
+    phase, phase_samples, phase_nibbles, phase_notes = phase_bursts(seed, len(entries) + len(later))
+    phase_base = later_nibbles_at + len(later_nibbles)
+    phase_samples_at = phase_base + ENTRY_WORDS * len(phase)
+    phase_nibbles_at = phase_samples_at + len(phase_samples)
+    if phase_nibbles_at + len(phase_nibbles) > SLOT_WORDS:
+        raise ValueError("the file ends at word %d, past the bench's %d" % (
+            phase_nibbles_at + len(phase_nibbles), SLOT_WORDS))
+    for entry in phase:
+        entry[0] += phase_samples_at
+        entry[2] += phase_nibbles_at
+    return ((entries, samples, nibbles, notes), (later_base, later, later_samples, later_nibbles, later_notes),
+            (phase_base, phase, phase_samples, phase_nibbles, phase_notes))
 
 
-def write(path, seed, first, later):
+def write(path, seed, first, later, phase):
     entries, samples, nibbles, notes = first
     later_base, later_entries, later_samples, later_nibbles, later_notes = later
-    header = [0] * (LATER_TABLE + 1)
-    header[0:3] = [len(entries) + len(later_entries), SAMPLE_BASE - NOISE_SAMPLES, NOISE_SAMPLES]
+    phase_base, phase_entries, phase_samples, phase_nibbles, phase_notes = phase
+    header = [0] * (PHASE_TABLE + 1)
+    header[0:3] = [len(entries) + len(later_entries) + len(phase_entries), SAMPLE_BASE - NOISE_SAMPLES,
+                   NOISE_SAMPLES]
     header[LATER_ENTRY_COUNT] = len(entries)
     header[LATER_TABLE] = later_base
+    header[PHASE_FIRST] = len(entries) + len(later_entries)
+    header[PHASE_TABLE] = phase_base
     with open(path, "w") as out:
         out.write("// generated by tests/gen_slots.py --seed %d, do not edit\n" % seed)
-        for note in notes + later_notes:
+        for note in notes + later_notes + phase_notes:
             out.write("// %s\n" % note)
         out.write("@%x\n" % 0)
         for word in header:
@@ -504,6 +757,13 @@ def write(path, seed, first, later):
             out.write("%08x\n" % gen_cases.sample_word(sample))
         for nibble in later_nibbles:
             out.write("%08x\n" % nibble)
+        for entry in phase_entries:
+            for word in entry:
+                out.write("%08x\n" % word)
+        for sample in phase_samples:
+            out.write("%08x\n" % gen_cases.sample_word(sample))
+        for nibble in phase_nibbles:
+            out.write("%08x\n" % nibble)
 
 
 def main():
@@ -512,9 +772,9 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "lane_slots.hex"))
     args = parser.parse_args()
 
-    first, later = generate(args.seed)
-    write(args.out, args.seed, first, later)
-    for note in first[3] + later[4]:
+    first, later, phase = generate(args.seed)
+    write(args.out, args.seed, first, later, phase)
+    for note in first[3] + later[4] + phase[4]:
         print(note)
     return 0
 

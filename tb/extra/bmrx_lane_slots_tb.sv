@@ -209,6 +209,7 @@ module bmrx_lane_slots_tb;
     localparam KIND_HOLD = 5;
     localparam KIND_SECOND_HALF = 6;
     localparam KIND_NEAR = 7;
+    localparam KIND_PHASE = 8;
 
     localparam MODEL_RECEIVED = 0;
     localparam MODEL_LATE = 1;
@@ -226,14 +227,18 @@ module bmrx_lane_slots_tb;
     integer noise_count;
     integer first_table;
     integer later_base;
+    integer phase_first;
+    integer phase_base;
 
-    // the entries after the first table's are in a table of their own
+    // the entries after the first table's are in tables of their own
     function integer entry_word(input integer burst, input integer field);
         begin
             if (burst < first_table)
                 entry_word = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + field];
-            else
+            else if (burst < phase_first)
                 entry_word = slot_words[later_base + ENTRY_WORDS * (burst - first_table) + field];
+            else
+                entry_word = slot_words[phase_base + ENTRY_WORDS * (burst - phase_first) + field];
         end
     endfunction
 
@@ -302,6 +307,19 @@ module bmrx_lane_slots_tb;
         end
     endfunction
 
+    // frequency in 10^-6 turn per sample and carrier phase in mrad, in the phase table
+    function integer burst_frequency(input integer burst);
+        begin
+            burst_frequency = entry_word(burst, 14);
+        end
+    endfunction
+
+    function integer burst_phase(input integer burst);
+        begin
+            burst_phase = entry_word(burst, 15);
+        end
+    endfunction
+
     // the lane model's outcome of the burst in a full slot
     function integer model_outcome(input integer burst);
         begin
@@ -344,8 +362,10 @@ module bmrx_lane_slots_tb;
             noise_count = slot_words[2];
             first_table = slot_words[3];
             later_base = slot_words[4];
-            if (bursts_in_file <= CLOCK_C || first_table != CLOCK_C || noise_count == 0 || burst_payload(EARLY_A) != 5
-                || burst_payload(CLOCK_C) != 8) begin
+            phase_first = slot_words[5];
+            phase_base = slot_words[6];
+            if (bursts_in_file <= CLOCK_C || first_table != CLOCK_C || phase_first <= CLOCK_C || noise_count == 0
+                || burst_payload(EARLY_A) != 5 || burst_payload(CLOCK_C) != 8) begin
                 $display("BENCH FAIL tests/cases/lane_slots.hex not read, run from the project root");
                 verdict_given = 1;
                 $finish;
@@ -401,6 +421,7 @@ module bmrx_lane_slots_tb;
     integer block_base;
     integer block_length;
     integer noise_index;
+    integer noise_on;
     integer next_seed_at [0:3];
     integer seed_at [0:3];
     integer seed_word;
@@ -463,6 +484,7 @@ module bmrx_lane_slots_tb;
         block_base = 0;
         block_length = 0;
         noise_index = 0;
+        noise_on = 1;
         next_seed_at = '{3, 4, 5, 6};
         seed_at = '{-1, -1, -1, -1};
     end
@@ -637,9 +659,11 @@ module bmrx_lane_slots_tb;
 
         if (block_at >= 0 && cycle >= block_at && cycle < block_at + block_length) begin
             sample_word = slot_words[block_base + cycle - block_at];
-        end else begin
+        end else if (noise_on) begin
             sample_word = slot_words[noise_base + noise_index];
             noise_index = (noise_index + 1) % noise_count;
+        end else begin
+            sample_word = 32'd0;
         end
         smp_valid <= 1'b1;
         smp_xi <= sample_word[23:18];
@@ -1484,6 +1508,120 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
+    // A burst of the phase table alone in a full slot, with zero samples around it. From d = 2 on it
+    // must be received within one sample of d, with its payload as sent and written back. At d = 0 it
+    // is taken at its second preamble half, so it must fail as a late preamble with one beat in slot
+    // cycle p + 71, busy low in the cycle after it and nothing written back. Status bytes 1, 2, 3 and
+    // 6 must also equal the lane model's.
+    localparam SEARCH_FIRST = 62;
+    localparam WINDOW_LAST = 126;
+    localparam REPEAT_BEAT = 71;
+
+    task phase_burst(input integer burst);
+        integer d;
+        integer late;
+        integer beat;
+        integer metric;
+        integer frequency;
+        string name;
+        begin
+            d = burst_d(burst);
+            late = (d <= 1) ? 1 : 0;
+            frequency = burst_frequency(burst);
+            name = $sformatf("burst %0d at d = %0d, %0d.%02d steps, %s%0d.%0d x 10^-3 turn per sample, carrier phase %0d.%03d rad",
+                             burst, d, burst_level(burst) / 100, burst_level(burst) % 100, (frequency < 0) ? "-" : "+",
+                             ((frequency < 0) ? -frequency : frequency) / 1000,
+                             (((frequency < 0) ? -frequency : frequency) % 1000) / 100, burst_phase(burst) / 1000,
+                             burst_phase(burst) % 1000);
+            if (model_outcome(burst) != (late ? MODEL_LATE : MODEL_RECEIVED)) begin
+                $display("ERROR bench: %s: the lane model's outcome in the file is %0d", name, model_outcome(burst));
+                errors = errors + 1;
+            end
+            schedule_slot(cycle + 40, burst, d, -1, late ? EXPECT_ENDED : EXPECT_RECEIVED);
+            wait_slot_done;
+            beat = (fail_beats > 0) ? fail_cycle - 1 - slot_at : -1;
+
+            if (!late) begin
+                if (fail_beats != 0) begin
+                    $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, %0d payload beats and %0d writeback words, expected its payload received at timing %0d",
+                             name, fail_beats, beat, payload_beats, wb_count, d);
+                    errors = errors + 1;
+                    received_timing = model_timing(burst);
+                end else begin
+                    judge_received(name, model_timing(burst));
+                    if (received_timing < d - 1 || received_timing > d + 1) begin
+                        $display("ERROR %s: received at timing %0d", name, received_timing);
+                        errors = errors + 1;
+                    end
+                end
+            end else begin
+                if (fail_beats != 1 || payload_beats != 0 || beat < WINDOW_LAST - 1 + REPEAT_BEAT
+                    || beat > WINDOW_LAST + REPEAT_BEAT || beat != model_fail_cycle(burst)) begin
+                    $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected a late preamble failing in slot cycle %0d",
+                             name, fail_beats, beat, payload_beats, model_fail_cycle(burst));
+                    errors = errors + 1;
+                end else if (busy_fall != fail_cycle + 1) begin
+                    $display("ERROR %s: busy low in slot cycle %0d after the failure beat in %0d", name,
+                             busy_fall - 1 - slot_at, beat);
+                    errors = errors + 1;
+                end
+                if (wb_count != 0) begin
+                    $display("ERROR %s: failed and wrote back %0d words", name, wb_count);
+                    errors = errors + 1;
+                end
+                received_timing = model_timing(burst);
+            end
+
+            if (fail_beats > 0)
+                failed_total = failed_total + 1;
+            else if (wb_count > 0)
+                written_total = written_total + 1;
+            judge_status(name, late ? SLOT_FAILED : SLOT_RECEIVED);
+            metric = {status_bytes[3], status_bytes[2]};
+            if (late && ((status_bytes[1] & 8'h67) !== 8'h44 || beat != status_bytes[6] + SEARCH_FIRST + REPEAT_BEAT)) begin
+                $display("ERROR %s: status byte 1 %h and timing %0d after a late preamble failing in slot cycle %0d",
+                         name, status_bytes[1], status_bytes[6], beat);
+                errors = errors + 1;
+            end
+            if (status_bytes[1] !== model_result(burst) || metric != model_metric(burst)
+                || status_bytes[6] !== model_timing(burst)) begin
+                $display("ERROR %s: status byte 1 %h, metric %0d, timing %0d, the lane model gives %h, %0d, %0d", name,
+                         status_bytes[1], metric, status_bytes[6], model_result(burst), model_metric(burst),
+                         model_timing(burst));
+                errors = errors + 1;
+            end
+            if (fail_beats > 0)
+                $display("%s: failed in slot cycle %0d, timing %0d, best metric %0d, status byte 1 %h", name, beat,
+                         status_bytes[6], metric, status_bytes[1]);
+            else
+                $display("%s: received, timing %0d, best metric %0d, status byte 1 %h", name, status_bytes[6], metric,
+                         status_bytes[1]);
+        end
+    endtask
+
+    // the phase table's bursts in the file's order, with zero samples between them
+    task test_repeat_phase;
+        integer burst;
+        integer played;
+        begin
+            watchdog_cycles = 60000;
+            noise_on = 0;
+            start_lanes;
+            gate_open = 0;
+            played = 0;
+            for (burst = 0; burst < bursts_in_file; burst = burst + 1) begin
+                if (burst_kind(burst) == KIND_PHASE) begin
+                    phase_burst(burst);
+                    played = played + 1;
+                end
+            end
+            if (played == 0) begin
+                $display("ERROR bench: no burst of the phase table in tests/cases/lane_slots.hex");
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     initial begin
         written_total = 0;
         failed_total = 0;
@@ -1502,6 +1640,8 @@ module bmrx_lane_slots_tb;
             test_second_half;
         else if (test == "late_seed")
             test_late_seed;
+        else if (test == "repeat_phase")
+            test_repeat_phase;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;
