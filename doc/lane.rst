@@ -151,9 +151,9 @@ burst from being taken at its second half:
 - A best position p of 125 or 126 must repeat its peak at p + 64, where a
   burst at d = 63 or 64 shows its second preamble half. The second half of a
   burst at d = 0 or 1 is followed there by training symbols instead. The
-  check compares the repeat metric R(n), the sum of |re| + |im| +
-  max(|re|, |im|) over the four correlations of position n, and the burst is
-  marked late when 8 x R(p + 64) < 5 x R(p), a repeat ratio
+  check compares the repeat metric R(n), which adds to M(n) the larger of
+  the absolute real and imaginary parts of each of the four correlations,
+  and the burst is marked late when 8 x R(p + 64) < 5 x R(p), a repeat ratio
   R(p + 64)/R(p) below 5/8. This catches a burst whose first half stayed
   below the threshold, at any level.
 
@@ -163,14 +163,15 @@ has only noise at positions 62 and 63, below a threshold set as "Ranges" asks,
 and repeats its peak with its own second half, so it is still found at its
 own timing.
 
-The repeat check does not use M, because |re| + |im| of one correlation lies
-between 1 and 1.41 times its modulus, depending on its phase. A frequency
+The repeat check does not use M, because the sum of the absolute real and
+imaginary parts of one correlation lies between 1 and 1.41 times its modulus,
+depending on its phase. A frequency
 offset turns every correlation between the two halves, by 45 degrees at 1/512
 turn per sample, so M(p + 64)/M(p) of a burst at d = 63 or 64 falls to about
 0.71 when the first half's correlations lie near 45 degrees, and lower near
 the threshold, where the rounding of the samples to 6 bits adds to it.
-|re| + |im| + max(|re|, |im|) lies between 2 and 2.24 times the modulus, so
-R follows the correlations' moduli within 12% at any phase. The lane model
+With the larger part added, the sum lies between 2 and 2.24 times the
+modulus, so R follows the correlations' moduli within 12% at any phase. The lane model
 measures repeat ratios of 0.722 and more for bursts at d = 63 or 64 and at
 most 0.515 for the second half of a burst at d = 0 or 1 that no other rule
 marks (tables "repeat" and "phase" under "Arrivals after the window"). The

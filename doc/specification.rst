@@ -101,8 +101,9 @@ costs bursts inside the window instead. In the rising case 241 of 785 bursts
 found within one sample of their timing fail as late preambles, and their
 leaves' entries and flags stay as they were. A best at the window's last two
 positions must also repeat its peak 64 samples later with at least 5/8 of its
-repeat metric, a sum over the correlations of |re| + |im| + max(|re|, |im|),
-which changes by 12% at most with their phase. This tells a burst at d = 63
+repeat metric, which adds the larger of the absolute real and imaginary
+parts of each correlation to the metric and so changes by 12% at most with
+their phase. This tells a burst at d = 63
 or 64 from the second preamble half of one at d = 0 or 1 at every frequency
 offset and carrier phase. The lane model measures repeat ratios from 0.722 for
 the first and up to 0.515 for the second, margins of 1.16 and 1.21 on the
