@@ -155,6 +155,33 @@ SLOW_BURSTS = [("slow_d63", 63, 1.85, -0.4e-3, 0.785)]
 SECOND_FIRST_SET = [(level, frequency) for level in (1.9, 2.0) for frequency in (2.0e-3, -2.0e-3)]
 SECOND_FIRST_MARGIN = 1.04
 
+# Bursts of a fourth table, after the phase table's nibbles, built as those of the phase table except that the
+# level falls to a share of the first half's at the first symbol of the second preamble half. That brings the
+# repeat ratio R(p + 64) / R(p) of *Lane*, "Peak search" to its bound of 5/8 at p = 125 and 126. A kept burst
+# has 8 R(p + 64) - 5 R(p) = 0, and a late one lies at most BOUND_CLOSE below, where a unit less of R(p) keeps
+# it. Bit BOUND_BIT of the sum of max(|re|, |im|) at p is clear in a kept burst and set in a late one, so that
+# inverting it in the stored best moves 5 R(p) by 20 across the bound in both.
+BOUND = 9
+BOUND_FIRST = 7
+BOUND_TABLE = 8
+BOUND_LATE_TAG = 28
+BOUND_LEVEL = 3.0
+BOUND_BIT = 2
+BOUND_CLOSE = 4
+
+# name, d, kept by the repeat check
+BOUND_SET = [
+    ("bound_kept_d63", 63, True),
+    ("bound_late_d63", 63, False),
+    ("bound_kept_d64", 64, True),
+    ("bound_late_d64", 64, False),
+]
+
+# The grid is searched in this order, falls nearest 0.62 first. A quarter turn of the carrier maps the QPSK
+# points onto each other, so the phase runs over a quarter turn in steps of 1 degree.
+BOUND_FALLS = (0.62, 0.61, 0.63, 0.60, 0.64, 0.59, 0.65, 0.58, 0.66, 0.57, 0.67, 0.56, 0.68)
+BOUND_FREQUENCIES = (0.0, 0.5e-3, -0.5e-3, 1.0e-3, -1.0e-3, 1.5e-3, -1.5e-3, 2.0e-3, -2.0e-3)
+
 
 def burst_list():
     bursts = list(SLOT_BURSTS)
@@ -458,16 +485,17 @@ def later_bursts(seed, noise_block):
     return entries, samples, nibbles, notes
 
 
-def phase_block(d, level, frequency, phase, payload_x, payload_y):
+def phase_block(d, level, frequency, phase, payload_x, payload_y, fall=1.0):
     """Samples from LEAD_SAMPLES ahead of the first symbol at d to TAIL_SAMPLES after the last, and the
-    lead."""
+    lead. From the second preamble half on the level is fall times level."""
     lead = channel.LEAD_SAMPLES
     x_bits, y_bits = channel.burst_symbols(payload_x, payload_y)
     last = lead + 2 * (len(x_bits) - 1)
     count = last + 1 + channel.TAIL_SAMPLES
     points = [(0j, 0j)] * count
     for k, (x, y) in enumerate(zip(x_bits, y_bits)):
-        points[lead + 2 * k] = (level * sequences.qpsk(x), level * sequences.qpsk(y))
+        scale = level if k < sequences.PREAMBLE_HALF else level * fall
+        points[lead + 2 * k] = (scale * sequences.qpsk(x), scale * sequences.qpsk(y))
     for m in range(lead - 1, last + 2, 2):
         before = points[m - 1]
         after = points[m + 1] if m + 1 < count else (0j, 0j)
@@ -654,6 +682,112 @@ def phase_bursts(seed, first_number):
     return entries, samples, nibbles, notes
 
 
+def repeat_figures(first, second):
+    """M(p), R(p), R(p + 64) and the sum of max(|re|, |im|) at p, from the correlations at p and p + 64."""
+    fe = lane_model.fe
+    larger = sum(max(abs(value[0]), abs(value[1])) for value in first)
+    return (metric_of(first), sum(fe.repeat_magnitude(value) for value in first),
+            sum(fe.repeat_magnitude(value) for value in second), larger)
+
+
+def bound_difference(figures):
+    return 8 * figures[2] - 5 * figures[1]
+
+
+def on_target(kept, figures):
+    difference = bound_difference(figures)
+    bit = (figures[3] >> BOUND_BIT) & 1
+    if kept:
+        return difference == 0 and bit == 0
+    return -BOUND_CLOSE <= difference < 0 and bit == 1
+
+
+def bound_search(name, d, kept, payload_x, payload_y, symbols, quiet):
+    """The first point of the grid whose figures meet the burst's target, passing over a kept burst that the
+    model receives with a wrong payload at three or six taps: fall, frequency, phase, block, lead, the model's
+    burst, whether it put out the payload as sent, and the figures."""
+    fe = lane_model.fe
+    position = fe.SEARCH_FIRST + d
+    for fall in BOUND_FALLS:
+        for frequency in BOUND_FREQUENCIES:
+            for step in range(PHASE_STEPS // 4):
+                phase = grid_phase(step)
+                block, lead = phase_block(d, BOUND_LEVEL, frequency, phase, payload_x, payload_y, fall)
+                values = slot_correlations(block, lead, d, (position, position + fe.HALF_SPAN))
+                figures = repeat_figures(values[position], values[position + fe.HALF_SPAN])
+                if not on_target(kept, figures):
+                    continue
+                burst, recovered, _ = model_slot(block, lead, PHASE_PAYLOAD, d, PHASE_LEAF, quiet, symbols)
+                if burst.outcome == "received" and not recovered:
+                    continue
+                wide = wide_recovered(name, burst, block, lead, PHASE_PAYLOAD, d, PHASE_LEAF, quiet, symbols)
+                if burst.outcome == "received" and not wide:
+                    continue
+                return fall, frequency, phase, block, lead, burst, recovered, figures
+    raise ValueError("%s: no point of the grid meets its target" % name)
+
+
+def bound_bursts(seed, first_number):
+    """The bound table: entries (with the sample and nibble offsets first), samples, nibbles and notes."""
+    fe = lane_model.fe
+    threshold = fe.Settings().threshold
+    quiet = [(0, 0, 0, 0)] * NOISE_SAMPLES
+    rows = []
+    notes = []
+    for name, d, kept in BOUND_SET:
+        rng = random.Random("%d %s" % (seed, name))
+        payload_x = channel.random_payload(rng, PHASE_PAYLOAD)
+        payload_y = channel.random_payload(rng, PHASE_PAYLOAD)
+        symbols = [channel.symbol_nibble(x, y) for x, y in zip(payload_x, payload_y)]
+        fall, frequency, phase, block, lead, burst, recovered, figures = bound_search(name, d, kept, payload_x,
+                                                                                      payload_y, symbols, quiet)
+        acquisition = burst.acquisition
+        position = fe.SEARCH_FIRST + d
+        peak, best, repeat, larger = figures
+        difference = bound_difference(figures)
+        note = "burst %d %s: d %d, %.3f steps falling to %.2f of it at the second preamble half, %+.1f x 10^-3 turn " \
+               "per sample, carrier phase %.3f rad: %s" % (
+                   first_number + len(rows), name, d, BOUND_LEVEL, fall, frequency * 1e3, phase,
+                   outcome_text(burst, recovered))
+        note += "; M(%d) %d, R(%d) %d, R(%d) %d, 8 R(p + 64) - 5 R(p) %d; sum of max(|re|, |im|) at p %d, bit %d %s" % (
+            position, peak, position, best, position + fe.HALF_SPAN, repeat, difference, larger, BOUND_BIT,
+            "set" if (larger >> BOUND_BIT) & 1 else "clear")
+
+        # the model must follow the rule on its own figures, and mark nothing else
+        if acquisition.position != position or acquisition.metric != peak or peak < threshold:
+            raise ValueError("%s: best %d at position %d, expected %d at %d" % (
+                name, acquisition.metric, acquisition.position, peak, position))
+        if (acquisition.repeat_best, acquisition.repeat) != (best, repeat):
+            raise ValueError("%s: the lane model's repeat metrics %d and %d differ from R(p) %d and R(p + 64) %d" % (
+                name, acquisition.repeat_best, acquisition.repeat, best, repeat))
+        if kept and (burst.outcome != "received" or acquisition.timing != d):
+            raise ValueError("%s: kept by the repeat check, but the lane model gives %s at timing %d" % (
+                name, burst.outcome, acquisition.timing))
+        if not kept and (burst.outcome != "late preamble" or acquisition.late_position != position + fe.HALF_SPAN
+                         or burst.fail_cycle - burst.start != position + fe.HALF_SPAN + lane_model.LATE_LATENCY):
+            raise ValueError("%s: marked late by the repeat check, but the lane model gives %s, failing in slot "
+                             "cycle %d" % (name, burst.outcome, burst.fail_cycle - burst.start))
+        if any(value in (channel.SAMPLE_MIN, channel.SAMPLE_MAX) for sample in block for value in sample):
+            raise ValueError("%s: a sample clips" % name)
+
+        tags = BOUND | (int(round(fall * 100)) << 8) | ((0 if kept else 1) << BOUND_LATE_TAG)
+        fail_cycle = burst.fail_cycle - burst.start if burst.failed else 0
+        entry = [len(block), PHASE_PAYLOAD, lead, d, PHASE_LEAF, tags, OUTCOME_CODES[burst.outcome],
+                 acquisition.timing, fail_cycle, acquisition.metric, burst.result, int(round(BOUND_LEVEL * 100)),
+                 int(round(frequency * 1e6)) & 0xFFFFFFFF, int(round(phase * 1000))]
+        rows.append((entry, block, symbols))
+        notes.append(note)
+
+    entries = []
+    samples = []
+    nibbles = []
+    for entry, block, symbols in rows:
+        entries.append([len(samples), entry[0], len(nibbles)] + entry[1:])
+        samples.extend(block)
+        nibbles.extend(symbols)
+    return entries, samples, nibbles, notes
+
+
 def generate(seed):
     rng = random.Random(seed)
     noise_block = channel.noise(rng, NOISE_SAMPLES, steps_to_snr(REPEAT_NOISE))
@@ -712,30 +846,43 @@ def generate(seed):
     phase_base = later_nibbles_at + len(later_nibbles)
     phase_samples_at = phase_base + ENTRY_WORDS * len(phase)
     phase_nibbles_at = phase_samples_at + len(phase_samples)
-    if phase_nibbles_at + len(phase_nibbles) > SLOT_WORDS:
-        raise ValueError("the file ends at word %d, past the bench's %d" % (
-            phase_nibbles_at + len(phase_nibbles), SLOT_WORDS))
     for entry in phase:
         entry[0] += phase_samples_at
         entry[2] += phase_nibbles_at
+
+    # the bound table follows the phase table's nibbles
+    bound, bound_samples, bound_nibbles, bound_notes = bound_bursts(seed, len(entries) + len(later) + len(phase))
+    bound_base = phase_nibbles_at + len(phase_nibbles)
+    bound_samples_at = bound_base + ENTRY_WORDS * len(bound)
+    bound_nibbles_at = bound_samples_at + len(bound_samples)
+    if bound_nibbles_at + len(bound_nibbles) > SLOT_WORDS:
+        raise ValueError("the file ends at word %d, past the bench's %d" % (
+            bound_nibbles_at + len(bound_nibbles), SLOT_WORDS))
+    for entry in bound:
+        entry[0] += bound_samples_at
+        entry[2] += bound_nibbles_at
     return ((entries, samples, nibbles, notes), (later_base, later, later_samples, later_nibbles, later_notes),
-            (phase_base, phase, phase_samples, phase_nibbles, phase_notes))
+            (phase_base, phase, phase_samples, phase_nibbles, phase_notes),
+            (bound_base, bound, bound_samples, bound_nibbles, bound_notes))
 
 
-def write(path, seed, first, later, phase):
+def write(path, seed, first, later, phase, bound):
     entries, samples, nibbles, notes = first
     later_base, later_entries, later_samples, later_nibbles, later_notes = later
     phase_base, phase_entries, phase_samples, phase_nibbles, phase_notes = phase
-    header = [0] * (PHASE_TABLE + 1)
-    header[0:3] = [len(entries) + len(later_entries) + len(phase_entries), SAMPLE_BASE - NOISE_SAMPLES,
-                   NOISE_SAMPLES]
+    bound_base, bound_entries, bound_samples, bound_nibbles, bound_notes = bound
+    header = [0] * (BOUND_TABLE + 1)
+    header[0:3] = [len(entries) + len(later_entries) + len(phase_entries) + len(bound_entries),
+                   SAMPLE_BASE - NOISE_SAMPLES, NOISE_SAMPLES]
     header[LATER_ENTRY_COUNT] = len(entries)
     header[LATER_TABLE] = later_base
     header[PHASE_FIRST] = len(entries) + len(later_entries)
     header[PHASE_TABLE] = phase_base
+    header[BOUND_FIRST] = len(entries) + len(later_entries) + len(phase_entries)
+    header[BOUND_TABLE] = bound_base
     with open(path, "w") as out:
         out.write("// generated by tests/gen_slots.py --seed %d, do not edit\n" % seed)
-        for note in notes + later_notes + phase_notes:
+        for note in notes + later_notes + phase_notes + bound_notes:
             out.write("// %s\n" % note)
         out.write("@%x\n" % 0)
         for word in header:
@@ -764,6 +911,13 @@ def write(path, seed, first, later, phase):
             out.write("%08x\n" % gen_cases.sample_word(sample))
         for nibble in phase_nibbles:
             out.write("%08x\n" % nibble)
+        for entry in bound_entries:
+            for word in entry:
+                out.write("%08x\n" % word)
+        for sample in bound_samples:
+            out.write("%08x\n" % gen_cases.sample_word(sample))
+        for nibble in bound_nibbles:
+            out.write("%08x\n" % nibble)
 
 
 def main():
@@ -772,9 +926,9 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "lane_slots.hex"))
     args = parser.parse_args()
 
-    first, later, phase = generate(args.seed)
-    write(args.out, args.seed, first, later, phase)
-    for note in first[3] + later[4] + phase[4]:
+    first, later, phase, bound = generate(args.seed)
+    write(args.out, args.seed, first, later, phase, bound)
+    for note in first[3] + later[4] + phase[4] + bound[4]:
         print(note)
     return 0
 

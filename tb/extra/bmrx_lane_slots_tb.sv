@@ -210,6 +210,7 @@ module bmrx_lane_slots_tb;
     localparam KIND_SECOND_HALF = 6;
     localparam KIND_NEAR = 7;
     localparam KIND_PHASE = 8;
+    localparam KIND_BOUND = 9;
 
     localparam MODEL_RECEIVED = 0;
     localparam MODEL_LATE = 1;
@@ -229,6 +230,8 @@ module bmrx_lane_slots_tb;
     integer later_base;
     integer phase_first;
     integer phase_base;
+    integer bound_first;
+    integer bound_base;
 
     // the entries after the first table's are in tables of their own
     function integer entry_word(input integer burst, input integer field);
@@ -237,8 +240,10 @@ module bmrx_lane_slots_tb;
                 entry_word = slot_words[ENTRY_BASE + ENTRY_WORDS * burst + field];
             else if (burst < phase_first)
                 entry_word = slot_words[later_base + ENTRY_WORDS * (burst - first_table) + field];
-            else
+            else if (burst < bound_first)
                 entry_word = slot_words[phase_base + ENTRY_WORDS * (burst - phase_first) + field];
+            else
+                entry_word = slot_words[bound_base + ENTRY_WORDS * (burst - bound_first) + field];
         end
     endfunction
 
@@ -300,14 +305,23 @@ module bmrx_lane_slots_tb;
         end
     endfunction
 
-    // level of the first preamble half in hundredths of a step, in the later table
+    // set in the bound table where 8 x R(p + 64) < 5 x R(p), so that the repeat check marks the burst late
+    function integer burst_marked(input integer burst);
+        reg [31:0] tags;
+        begin
+            tags = entry_word(burst, 7);
+            burst_marked = tags[28];
+        end
+    endfunction
+
+    // level of the first preamble half in hundredths of a step, in the later, phase and bound tables
     function integer burst_level(input integer burst);
         begin
             burst_level = entry_word(burst, 13);
         end
     endfunction
 
-    // frequency in 10^-6 turn per sample and carrier phase in mrad, in the phase table
+    // frequency in 10^-6 turn per sample and carrier phase in mrad, in the phase and bound tables
     function integer burst_frequency(input integer burst);
         begin
             burst_frequency = entry_word(burst, 14);
@@ -364,7 +378,10 @@ module bmrx_lane_slots_tb;
             later_base = slot_words[4];
             phase_first = slot_words[5];
             phase_base = slot_words[6];
-            if (bursts_in_file <= CLOCK_C || first_table != CLOCK_C || phase_first <= CLOCK_C || noise_count == 0
+            bound_first = slot_words[7];
+            bound_base = slot_words[8];
+            if (bursts_in_file <= CLOCK_C || first_table != CLOCK_C || phase_first <= CLOCK_C || bound_first <= phase_first
+                || bound_first > bursts_in_file || noise_count == 0
                 || burst_payload(EARLY_A) != 5 || burst_payload(CLOCK_C) != 8) begin
                 $display("BENCH FAIL tests/cases/lane_slots.hex not read, run from the project root");
                 verdict_given = 1;
@@ -1508,31 +1525,40 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
-    // A burst of the phase table alone in a full slot, with zero samples around it. From d = 2 on it
-    // must be received within one sample of d, with its payload as sent and written back. At d = 0 it
-    // is taken at its second preamble half, so it must fail as a late preamble with one beat in slot
-    // cycle p + 71, busy low in the cycle after it and nothing written back. Status bytes 1, 2, 3 and
-    // 6 must also equal the lane model's.
+    // A burst of the phase or bound table alone in a full slot, with zero samples around it. A burst of
+    // the phase table from d = 2 on must be received within one sample of d, with its payload as sent
+    // and written back. At d = 0 it is taken at its second preamble half, so it must fail as a late
+    // preamble with one beat in slot cycle p + 71, busy low in the cycle after it and nothing written
+    // back. A burst of the bound table at d = 63 or 64 sits at the repeat check's bound, and its entry
+    // tells which side: kept, it must be received at timing d, and marked, it must fail as a late
+    // preamble in slot cycle d + 62 + 71. Status bytes 1, 2, 3 and 6 must also equal the lane model's.
     localparam SEARCH_FIRST = 62;
     localparam WINDOW_LAST = 126;
     localparam REPEAT_BEAT = 71;
 
     task phase_burst(input integer burst);
         integer d;
+        integer bound;
         integer late;
+        integer tolerance;
         integer beat;
         integer metric;
         integer frequency;
         string name;
         begin
             d = burst_d(burst);
-            late = (d <= 1) ? 1 : 0;
+            bound = (burst_kind(burst) == KIND_BOUND) ? 1 : 0;
+            late = bound ? burst_marked(burst) : ((d <= 1) ? 1 : 0);
+            tolerance = bound ? 0 : 1;
             frequency = burst_frequency(burst);
             name = $sformatf("burst %0d at d = %0d, %0d.%02d steps, %s%0d.%0d x 10^-3 turn per sample, carrier phase %0d.%03d rad",
                              burst, d, burst_level(burst) / 100, burst_level(burst) % 100, (frequency < 0) ? "-" : "+",
                              ((frequency < 0) ? -frequency : frequency) / 1000,
                              (((frequency < 0) ? -frequency : frequency) % 1000) / 100, burst_phase(burst) / 1000,
                              burst_phase(burst) % 1000);
+            if (bound)
+                name = $sformatf("%s, falling to %0d%% at the second preamble half, %s by the repeat check", name,
+                                 burst_rise(burst), late ? "marked late" : "kept");
             if (model_outcome(burst) != (late ? MODEL_LATE : MODEL_RECEIVED)) begin
                 $display("ERROR bench: %s: the lane model's outcome in the file is %0d", name, model_outcome(burst));
                 errors = errors + 1;
@@ -1549,14 +1575,15 @@ module bmrx_lane_slots_tb;
                     received_timing = model_timing(burst);
                 end else begin
                     judge_received(name, model_timing(burst));
-                    if (received_timing < d - 1 || received_timing > d + 1) begin
+                    if (received_timing < d - tolerance || received_timing > d + tolerance) begin
                         $display("ERROR %s: received at timing %0d", name, received_timing);
                         errors = errors + 1;
                     end
                 end
             end else begin
                 if (fail_beats != 1 || payload_beats != 0 || beat < WINDOW_LAST - 1 + REPEAT_BEAT
-                    || beat > WINDOW_LAST + REPEAT_BEAT || beat != model_fail_cycle(burst)) begin
+                    || beat > WINDOW_LAST + REPEAT_BEAT || beat != model_fail_cycle(burst)
+                    || (bound && beat != d + SEARCH_FIRST + REPEAT_BEAT)) begin
                     $display("ERROR %s: %0d failure beats, the last in slot cycle %0d, and %0d payload beats, expected a late preamble failing in slot cycle %0d",
                              name, fail_beats, beat, payload_beats, model_fail_cycle(burst));
                     errors = errors + 1;
@@ -1599,24 +1626,30 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
-    // the phase table's bursts in the file's order, with zero samples between them
+    // the phase and bound tables' bursts in the file's order, with zero samples between them
     task test_repeat_phase;
         integer burst;
         integer played;
+        integer bound_played;
         begin
             watchdog_cycles = 60000;
             noise_on = 0;
             start_lanes;
             gate_open = 0;
             played = 0;
+            bound_played = 0;
             for (burst = 0; burst < bursts_in_file; burst = burst + 1) begin
                 if (burst_kind(burst) == KIND_PHASE) begin
                     phase_burst(burst);
                     played = played + 1;
+                end else if (burst_kind(burst) == KIND_BOUND) begin
+                    phase_burst(burst);
+                    bound_played = bound_played + 1;
                 end
             end
-            if (played == 0) begin
-                $display("ERROR bench: no burst of the phase table in tests/cases/lane_slots.hex");
+            if (played == 0 || bound_played == 0) begin
+                $display("ERROR bench: %0d bursts of the phase table and %0d of the bound table in tests/cases/lane_slots.hex",
+                         played, bound_played);
                 errors = errors + 1;
             end
         end
