@@ -220,10 +220,11 @@ module = "lane_burst_ctrl"
 text = ["if (abort) begin"]
 reason = "At the top a slot lasts at least 706 cycles, and a lane finds a burst only at a timing of at most 64 samples, whose first payload sample arrives by cycle 704 of the slot. A slot can end while the lane trains (top run late_burst), but never before that sample, so abort stays low. The lane bench ends slots early through its own slot_end."
 
-# leaf store accesses over the ring whose results must not carry the result before them, and setting bytes
-# that must keep their values while the other bytes of their lane are written
+# leaf store accesses over the ring whose results must not carry the result before them, setting bytes that
+# must keep their values while the other bytes of their lane are written, and bursts at the acquisition window's
+# ends in every lane, a second preamble half at d = 0 that must fail and a burst at d = 63 that must be received
 [[extra_bench]]
 top = "bmrx_access_tb"
 files = ["tb/extra/bmrx_access_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=access_order", "+test=setting_bytes"]
+plusargs = ["+test=access_order", "+test=setting_bytes", "+test=second_half"]

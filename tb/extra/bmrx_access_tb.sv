@@ -312,6 +312,141 @@ module bmrx_access_tb;
         end
     end
 
+    // bursts of the phase table of tests/cases/lane_slots.hex (tests/README.rst), with zero samples around them
+    localparam SLOT_WORDS = 65536;
+    localparam ENTRY_WORDS = 16;
+    localparam KIND_PHASE = 8;
+    localparam MODEL_RECEIVED = 0;
+    localparam MODEL_LATE = 1;
+    localparam ROUNDS = 2;
+
+    reg [31:0] slot_words [0:SLOT_WORDS-1];
+    integer phase_first;
+    integer phase_count;
+    integer phase_base;
+    integer slot_samples;
+
+    initial begin
+        slot_samples = 0;
+    end
+
+    task load_slots;
+        integer index;
+        begin
+            for (index = 0; index < SLOT_WORDS; index = index + 1)
+                slot_words[index] = 32'd0;
+            $readmemh("tests/cases/lane_slots.hex", slot_words);
+            phase_first = slot_words[5];
+            phase_base = slot_words[6];
+            phase_count = slot_words[7] - slot_words[5];
+            if (slot_words[0] == 0 || phase_base == 0 || phase_count <= 0 || slot_words[7] > slot_words[0]) begin
+                $display("BENCH FAIL tests/cases/lane_slots.hex not read, run from the project root");
+                $finish;
+            end
+        end
+    endtask
+
+    // fields 0 to 5: samples, sample count, payload nibbles, L, lead to the first preamble symbol, d
+    function integer phase_word(input integer burst, input integer field);
+        begin
+            phase_word = slot_words[phase_base + ENTRY_WORDS * burst + field];
+        end
+    endfunction
+
+    // ROUNDS slots a lane, slot r of lane k at entry ROUNDS k + r
+    integer slot_burst [0:LANES*ROUNDS-1];
+    integer slot_leaf [0:LANES*ROUNDS-1];
+    integer slot_at [0:LANES*ROUNDS-1];
+    integer block_at [0:LANES*ROUNDS-1];
+    integer fail_beats [0:LANES*ROUNDS-1];
+    integer fail_at [0:LANES*ROUNDS-1];
+    integer payload_beats [0:LANES*ROUNDS-1];
+    integer symbol_errors [0:LANES*ROUNDS-1];
+    integer flag_errors [0:LANES*ROUNDS-1];
+    integer leaf_errors [0:LANES*ROUNDS-1];
+    integer previous_at [0:LANES*ROUNDS-1];
+    integer last_at [0:LANES*ROUNDS-1];
+
+    task slots_clear;
+        integer entry;
+        begin
+            for (entry = 0; entry < LANES * ROUNDS; entry = entry + 1) begin
+                slot_at[entry] = -1;
+                block_at[entry] = -1;
+                fail_beats[entry] = 0;
+                fail_at[entry] = -1;
+                payload_beats[entry] = 0;
+                symbol_errors[entry] = 0;
+                flag_errors[entry] = 0;
+                leaf_errors[entry] = 0;
+                previous_at[entry] = -1;
+                last_at[entry] = -1;
+            end
+        end
+    endtask
+
+    task slot_sample(input integer lane, input integer now, output [23:0] word);
+        integer entry;
+        integer offset;
+        reg [31:0] value;
+        begin
+            word = 24'd0;
+            for (entry = ROUNDS * lane; entry < ROUNDS * (lane + 1); entry = entry + 1) begin
+                offset = now - block_at[entry];
+                if (slot_at[entry] >= 0 && offset >= 0 && offset < phase_word(slot_burst[entry], 1)) begin
+                    value = slot_words[phase_word(slot_burst[entry], 0) + offset];
+                    word = value[23:0];
+                end
+            end
+        end
+    endtask
+
+    // a beat belongs to the lane's latest slot that has started
+    task slot_beat(input integer lane, input integer now, input [3:0] data, input [5:0] leaf, input first,
+                   input last, input error);
+        integer entry;
+        integer slot;
+        integer index;
+        integer length;
+        reg [31:0] expected;
+        begin
+            slot = -1;
+            for (entry = ROUNDS * lane; entry < ROUNDS * (lane + 1); entry = entry + 1) begin
+                if (slot_at[entry] >= 0 && now > slot_at[entry])
+                    slot = entry;
+            end
+            if (slot < 0) begin
+                $display("ERROR lane %0d cycle %0d: beat with no slot (data %h leaf %0d first %b last %b error %b)",
+                         lane, now, data, leaf, first, last, error);
+                errors = errors + 1;
+            end else begin
+                if (leaf !== slot_leaf[slot][5:0])
+                    leaf_errors[slot] = leaf_errors[slot] + 1;
+                if (error === 1'b1) begin
+                    fail_beats[slot] = fail_beats[slot] + 1;
+                    fail_at[slot] = now;
+                    if (first !== 1'b1 || last !== 1'b1 || data !== 4'd0)
+                        flag_errors[slot] = flag_errors[slot] + 1;
+                end else begin
+                    index = payload_beats[slot];
+                    length = phase_word(slot_burst[slot], 3);
+                    payload_beats[slot] = payload_beats[slot] + 1;
+                    if (index < length) begin
+                        expected = slot_words[phase_word(slot_burst[slot], 2) + index];
+                        if (data !== expected[3:0])
+                            symbol_errors[slot] = symbol_errors[slot] + 1;
+                    end
+                    if (error !== 1'b0 || first !== (index == 0) || last !== (index == length - 1)
+                        || (index > 0 && now - previous_at[slot] != 2))
+                        flag_errors[slot] = flag_errors[slot] + 1;
+                    previous_at[slot] = now;
+                    if (last === 1'b1)
+                        last_at[slot] = now;
+                end
+            end
+        end
+    endtask
+
     // per cycle: outputs checked, then the next samples driven
     integer lane_index;
     reg [23:0] sample_word;
@@ -348,6 +483,9 @@ module bmrx_access_tb;
                 if (dsp_rst_n !== 1'b1 && cycle >= cut_cycle) begin
                     $display("ERROR lane %0d cycle %0d: symbol during dsp reset", lane_index, cycle);
                     errors = errors + 1;
+                end else if (slot_samples) begin
+                    slot_beat(lane_index, cycle, sym_data[4*lane_index +: 4], sym_leaf[6*lane_index +: 6],
+                              sym_first[lane_index], sym_last[lane_index], sym_error[lane_index]);
                 end else begin
                     check_beat(lane_index, cycle, sym_data[4*lane_index +: 4], sym_leaf[6*lane_index +: 6],
                                sym_first[lane_index], sym_last[lane_index], sym_error[lane_index]);
@@ -356,7 +494,10 @@ module bmrx_access_tb;
         end
 
         for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
-            next_sample(lane_index, cycle, sample_word);
+            if (slot_samples)
+                slot_sample(lane_index, cycle, sample_word);
+            else
+                next_sample(lane_index, cycle, sample_word);
             next_xi[6*lane_index +: 6] = sample_word[23:18];
             next_xq[6*lane_index +: 6] = sample_word[17:12];
             next_yi[6*lane_index +: 6] = sample_word[11:6];
@@ -522,21 +663,19 @@ module bmrx_access_tb;
         previous_word = 128'd0;
     end
 
-    task store_access(input integer lane, input [1:0] command, input [7:0] address, input [127:0] data,
-                      input [127:0] expected);
-        integer index;
+    // the access's own bytes of ACC_WDATA stay in the node, so a write that follows sends only the bytes that change
+    reg [127:0] wdata_sent;
+    integer wdata_known;
+
+    initial begin
+        wdata_sent = 128'd0;
+        wdata_known = 0;
+    end
+
+    task access_wait(input integer lane);
         integer tries;
         reg [7:0] value;
         begin
-            ring_add(0, 1, ACC_LANE, lane);
-            ring_add(0, 1, ACC_CMD, {6'd0, command});
-            ring_add(0, 1, ACC_ADDR, address);
-            if (command == ACCESS_WRITE) begin
-                for (index = 0; index < 16; index = index + 1)
-                    ring_add(0, 1, ACC_WDATA + index, data[8*index +: 8]);
-            end
-            ring_add(0, 1, ACC_GO, 8'h01);
-            ring_expect((command == ACCESS_WRITE) ? 20 : 4, 0);
             value = 8'h01;
             tries = 0;
             while (value[0] !== 1'b0 && tries < 40) begin
@@ -547,11 +686,37 @@ module bmrx_access_tb;
                 $display("ERROR leaf store access to lane %0d still busy", lane);
                 errors = errors + 1;
             end
+        end
+    endtask
+
+    // an access and all 16 bytes of its result, left in access_data
+    task store_run(input integer lane, input [1:0] command, input [7:0] address, input [127:0] data);
+        integer index;
+        begin
+            ring_add(0, 1, ACC_LANE, lane);
+            ring_add(0, 1, ACC_CMD, {6'd0, command});
+            ring_add(0, 1, ACC_ADDR, address);
+            if (command == ACCESS_WRITE) begin
+                for (index = 0; index < 16; index = index + 1)
+                    ring_add(0, 1, ACC_WDATA + index, data[8*index +: 8]);
+                wdata_sent = data;
+                wdata_known = 1;
+            end
+            ring_add(0, 1, ACC_GO, 8'h01);
+            ring_expect((command == ACCESS_WRITE) ? 20 : 4, 0);
+            access_wait(lane);
             for (index = 0; index < 16; index = index + 1)
                 ring_add(0, 0, ACC_RDATA + index, 8'h00);
             ring_expect(16, 0);
             for (index = 0; index < 16; index = index + 1)
                 access_data[8*index +: 8] = ring_value(index);
+        end
+    endtask
+
+    task store_access(input integer lane, input [1:0] command, input [7:0] address, input [127:0] data,
+                      input [127:0] expected);
+        begin
+            store_run(lane, command, address, data);
             if (access_data !== expected) begin
                 $display("ERROR lane %0d: command %0d at word %0d returned %h, expected %h", lane, command, address,
                          access_data, expected);
@@ -838,6 +1003,239 @@ module bmrx_access_tb;
         end
     endtask
 
+    // Bursts of the phase table on every lane, each in a full slot of a leaf whose flag is clear, so that it
+    // takes the default seed words that the file's outcomes assume. The burst at d = 0 keeps its first
+    // preamble half below the threshold while position 126 reaches it, and must fail as a late preamble by
+    // the repeat check. The burst at d = 63 that follows must be received at its own timing.
+    localparam HELD_LEAF = 5;
+    localparam WRITTEN_LEAF = 6;
+    localparam SEARCH_FIRST = 62;
+    localparam WINDOW_LAST = 126;
+    localparam REPEAT_BEAT = 71;
+    localparam LAST_PAYLOAD = 577;
+    localparam SYMBOL_LATENCY = (EQ_TAPS == 3) ? 48 : (EQ_TAPS == 6) ? 50 : 49;
+    localparam EDGE_D = 63;
+
+    // a beat in slot cycle c at the lane pins is read in cycle c + 2, after the top's output register
+    localparam PORT_DELAY = 2;
+
+    integer late_bursts [0:LANES-1];
+    integer edge_bursts [0:LANES-1];
+    integer late_count;
+    integer edge_count;
+
+    task pick_bursts;
+        integer burst;
+        reg [31:0] tags;
+        begin
+            late_count = 0;
+            edge_count = 0;
+            for (burst = 0; burst < phase_count; burst = burst + 1) begin
+                tags = phase_word(burst, 7);
+                if (tags[7:0] == KIND_PHASE && phase_word(burst, 5) == 0 && late_count < LANES) begin
+                    late_bursts[late_count] = burst;
+                    late_count = late_count + 1;
+                    if (phase_word(burst, 8) != MODEL_LATE || phase_word(burst, 10) != WINDOW_LAST + REPEAT_BEAT) begin
+                        $display("ERROR bench: burst %0d of the file at d = 0 has the lane model's outcome %0d in slot cycle %0d",
+                                 phase_first + burst, phase_word(burst, 8), phase_word(burst, 10));
+                        errors = errors + 1;
+                    end
+                end
+                if (tags[7:0] == KIND_PHASE && phase_word(burst, 5) == EDGE_D && edge_count < LANES) begin
+                    edge_bursts[edge_count] = burst;
+                    edge_count = edge_count + 1;
+                    if (phase_word(burst, 8) != MODEL_RECEIVED || phase_word(burst, 9) != EDGE_D) begin
+                        $display("ERROR bench: burst %0d of the file at d = %0d has the lane model's outcome %0d at timing %0d",
+                                 phase_first + burst, EDGE_D, phase_word(burst, 8), phase_word(burst, 9));
+                        errors = errors + 1;
+                    end
+                end
+            end
+            if (late_count == 0 || edge_count == 0) begin
+                $display("BENCH FAIL %0d bursts at d = 0 and %0d at d = %0d in the phase table of tests/cases/lane_slots.hex",
+                         late_count, edge_count, EDGE_D);
+                $finish;
+            end
+        end
+    endtask
+
+    task slot_grant(input integer lane, input integer round, input integer burst, input integer leaf,
+                    input integer start);
+        integer entry;
+        integer length;
+        begin
+            entry = ROUNDS * lane + round;
+            length = phase_word(burst, 3);
+            push_word(first_word(2'd0, lane[2:0], leaf[5:0], length[11:0], start), 0);
+            push_word(second_word(start), 0);
+            slot_burst[entry] = burst;
+            slot_leaf[entry] = leaf;
+            block_at[entry] = start - timebase_offset + phase_word(burst, 5) - phase_word(burst, 4);
+            slot_at[entry] = start - timebase_offset;
+        end
+    endtask
+
+    // each lane's own words for the entry of the held leaf, which differ only in byte 0
+    function [127:0] held_word(input integer lane, input integer word);
+        reg [31:0] state;
+        integer part;
+        reg [127:0] value;
+        begin
+            state = 32'h6A09_E667 + 977 * lane;
+            for (part = 0; part < 4; part = part + 1) begin
+                state = random_next(state);
+                value[32*part +: 32] = state;
+            end
+            value[7:0] = value[7:0] ^ word[7:0];
+            held_word = value;
+        end
+    endfunction
+
+    // a ring write sets no flag, so the leaf still takes the default seed
+    task held_write(input integer lane, input integer word);
+        reg [127:0] value;
+        integer index;
+        integer frames;
+        begin
+            value = held_word(lane, word);
+            ring_add(0, 1, ACC_LANE, lane);
+            ring_add(0, 1, ACC_CMD, {6'd0, ACCESS_WRITE});
+            ring_add(0, 1, ACC_ADDR, 4 * HELD_LEAF + word);
+            frames = 4;
+            for (index = 0; index < 16; index = index + 1) begin
+                if (!wdata_known || value[8*index +: 8] !== wdata_sent[8*index +: 8]) begin
+                    ring_add(0, 1, ACC_WDATA + index, value[8*index +: 8]);
+                    frames = frames + 1;
+                end
+            end
+            ring_add(0, 1, ACC_GO, 8'h01);
+            ring_expect(frames, 0);
+            wdata_sent = value;
+            wdata_known = 1;
+            access_wait(lane);
+        end
+    endtask
+
+    // the slot cycle at the lane pins of a beat read in cycle now, -1 for none
+    function integer slot_cycle(input integer entry, input integer now);
+        begin
+            slot_cycle = (now < 0) ? -1 : now - PORT_DELAY - slot_at[entry];
+        end
+    endfunction
+
+    task judge_late(input integer lane);
+        integer entry;
+        integer due;
+        begin
+            entry = ROUNDS * lane;
+            due = slot_at[entry] + WINDOW_LAST + REPEAT_BEAT + PORT_DELAY;
+            if (fail_beats[entry] != 1 || payload_beats[entry] != 0 || fail_at[entry] != due || flag_errors[entry] != 0
+                || leaf_errors[entry] != 0) begin
+                $display("ERROR lane %0d: burst %0d at d = 0 gave %0d failure beats, the last in slot cycle %0d, and %0d payload beats, %0d with wrong flags and %0d with a wrong leaf; expected a late preamble failing in slot cycle %0d",
+                         lane, phase_first + slot_burst[entry], fail_beats[entry], slot_cycle(entry, fail_at[entry]),
+                         payload_beats[entry], flag_errors[entry], leaf_errors[entry], WINDOW_LAST + REPEAT_BEAT);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task judge_edge(input integer lane);
+        integer entry;
+        integer length;
+        integer last_sample;
+        begin
+            entry = ROUNDS * lane + 1;
+            length = phase_word(slot_burst[entry], 3);
+            last_sample = slot_at[entry] + EDGE_D + SEARCH_FIRST + LAST_PAYLOAD + 2 * length;
+            if (fail_beats[entry] != 0 || payload_beats[entry] != length || symbol_errors[entry] != 0
+                || flag_errors[entry] != 0 || leaf_errors[entry] != 0) begin
+                $display("ERROR lane %0d: burst %0d at d = %0d gave %0d failure beats and %0d of %0d payload symbols, %0d wrong, %0d with wrong flags or spacing and %0d with a wrong leaf",
+                         lane, phase_first + slot_burst[entry], EDGE_D, fail_beats[entry], payload_beats[entry], length,
+                         symbol_errors[entry], flag_errors[entry], leaf_errors[entry]);
+                errors = errors + 1;
+            end else if (last_at[entry] != last_sample + SYMBOL_LATENCY + PORT_DELAY) begin
+                $display("ERROR lane %0d: burst %0d at d = %0d has sym_last %0d cycles after its last payload sample at timing %0d, expected %0d",
+                         lane, phase_first + slot_burst[entry], EDGE_D, last_at[entry] - PORT_DELAY - last_sample, EDGE_D,
+                         SYMBOL_LATENCY);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // word 3 of the written leaf: timing d, D + X the model's best metric, order set where X exceeds D
+    task check_state(input integer lane);
+        integer burst;
+        integer direct_metric;
+        integer cross_metric;
+        reg [127:0] state;
+        begin
+            burst = slot_burst[ROUNDS * lane + 1];
+            store_run(lane, ACCESS_READ, 4 * WRITTEN_LEAF + 3, 128'd0);
+            state = access_data;
+            direct_metric = state[47:32];
+            cross_metric = state[63:48];
+            if (state[127] !== 1'b1 || state[126:64] !== 63'd0 || state[31:25] !== 7'd0 || state[23] !== 1'b0
+                || state[22:16] !== EDGE_D || direct_metric + cross_metric != phase_word(burst, 11)
+                || state[24] !== (cross_metric > direct_metric)) begin
+                $display("ERROR lane %0d: word 3 of leaf %0d is %h after burst %0d, expected timing %0d and D + X %0d",
+                         lane, WRITTEN_LEAF, state, phase_first + burst, EDGE_D, phase_word(burst, 11));
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task test_second_half;
+        integer lane;
+        integer word;
+        integer start;
+        integer next;
+        integer done;
+        begin
+            watchdog_cycles = 150000;
+            load_slots;
+            pick_bursts;
+            slots_clear;
+            slot_samples = 1;
+            start_all;
+            align(32'h0E00_0000);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                for (word = 0; word < 4; word = word + 1)
+                    held_write(lane, word);
+
+            start = timebase_now(300);
+            done = start;
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                slot_grant(lane, 0, late_bursts[lane % late_count], HELD_LEAF, start + 3 * lane);
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                next = start + 3 * lane + slot_cycles(phase_word(late_bursts[lane % late_count], 3)) + GUARD_CYCLES;
+                slot_grant(lane, 1, edge_bursts[lane % edge_count], WRITTEN_LEAF, next);
+                next = next + slot_cycles(phase_word(edge_bursts[lane % edge_count], 3)) + GUARD_CYCLES;
+                if (next > done)
+                    done = next;
+            end
+            while (timebase_now(0) < done)
+                dsp_wait(1);
+
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                judge_late(lane);
+                judge_edge(lane);
+            end
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                store_access(lane, ACCESS_FLAGS, 8'h00, 128'd0, {64'd0, 64'd1 << WRITTEN_LEAF});
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                for (word = 0; word < 4; word = word + 1)
+                    store_access(lane, ACCESS_READ, 4 * HELD_LEAF + word, 128'd0, held_word(lane, word));
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                check_state(lane);
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                $display("lane %0d: burst %0d at d = 0 gave %0d failure beats (slot cycle %0d) and %0d payload beats, burst %0d at d = %0d gave %0d failure beats and %0d payload beats",
+                         lane, phase_first + slot_burst[ROUNDS * lane], fail_beats[ROUNDS * lane],
+                         slot_cycle(ROUNDS * lane, fail_at[ROUNDS * lane]), payload_beats[ROUNDS * lane],
+                         phase_first + slot_burst[ROUNDS * lane + 1], EDGE_D, fail_beats[ROUNDS * lane + 1],
+                         payload_beats[ROUNDS * lane + 1]);
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("test=%s", test))
             test = "access_order";
@@ -848,6 +1246,8 @@ module bmrx_access_tb;
             test_access_order;
         else if (test == "setting_bytes")
             test_setting_bytes;
+        else if (test == "second_half")
+            test_second_half;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;
