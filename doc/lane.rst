@@ -165,20 +165,19 @@ own timing.
 
 The repeat check does not use M, because the sum of the absolute real and
 imaginary parts of one correlation lies between 1 and 1.41 times its modulus,
-depending on its phase. A frequency
-offset turns every correlation between the two halves, by 45 degrees at 1/512
-turn per sample, so M(p + 64)/M(p) of a burst at d = 63 or 64 falls to about
-0.71 when the first half's correlations lie near 45 degrees, and lower near
-the threshold, where the rounding of the samples to 6 bits adds to it.
-With the larger part added, the sum lies between 2 and 2.24 times the
-modulus, so R follows the correlations' moduli within 12% at any phase. The lane model
-measures repeat ratios of 0.722 and more for bursts at d = 63 or 64 and at
-most 0.515 for the second half of a burst at d = 0 or 1 that no other rule
-marks (tables "repeat" and "phase" under "Arrivals after the window"). The
-bound of 5/8 therefore keeps margins of 1.16 and 1.21 on either side. The
-smallest ratio comes from a burst at the threshold's level (1.85 steps per
-component at d = 63, -4 x 10^-4 turn per sample, carrier phase 45 degrees).
-Over the same bursts M(p + 64)/M(p) falls to 0.639.
+depending on its phase. A frequency offset turns every correlation between the
+two halves, by 45 degrees at 1/512 turn per sample, so M(p + 64)/M(p) of a
+burst at d = 63 or 64 falls to about 0.71 when the first half's correlations
+lie near 45 degrees, and lower near the threshold, where the rounding of the
+samples to 6 bits adds to it. With the larger part added, the sum lies between
+2 and 2.24 times the modulus, so R follows the correlations' moduli within 12%
+at any phase. The lane model measures repeat ratios of 0.722 and more for
+bursts at d = 63 or 64 and at most 0.515 for the second half of a burst at d =
+0 or 1 that no other rule marks (tables "repeat" and "phase" under "Arrivals
+after the window"). The bound of 5/8 therefore keeps margins of 1.16 and 1.21
+on either side. The smallest ratio comes from a burst at the threshold's level
+(1.85 steps per component at d = 63, -4 x 10^-4 turn per sample, carrier phase
+45 degrees). Over the same bursts M(p + 64)/M(p) falls to 0.639.
 
 R is 16 bits wide, and both sides of the comparison are formed as 19-bit
 integers, so the comparison is exact.

@@ -27,10 +27,95 @@ commit, with an empty build folder. No tag marks them.
    * - 2.2
      - 74c318c (documents and records later on the main branch)
      - both levels from RTL, their sign-off, views and checks
+   * - 2.3
+     - 9dcea93 (documents and records later on the main branch)
+     - both levels from RTL, their sign-off, views and checks
 
 Release 1.1's patches were folded into the main branch's sources after
 9270e82, so the ECO flow, ``eco/`` and both releases' own sign-off
 configurations are no longer on the main branch.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with one fault of the lane mended at its cause,
+with a test that fails on 2.2 (``runs/021-release-2.3.rst``). The peak
+search's repeat check at the window's end compared M, whose part from each
+correlation moves by a factor of 1.41 with the correlation's phase, so a
+burst at d = 63 or 64 whose correlations turned by about 45 degrees between
+the preamble halves could be marked late. The check now compares the repeat
+metric R, which adds to M the larger of the absolute real and imaginary
+parts of each correlation and follows their moduli within 12%, with a bound
+of 5/8 (*Lane*, "Peak search").
+
+At the ports, such a burst is received at its own timing again, as release
+2.1 received it, and a burst at d = 0 or 1 taken at its second preamble half
+still fails as a late preamble in cycle 196 or 197 (*Interface*, "outcome
+by arrival"). Every other timing at the ports is 2.2's. The constraints and
+layout scripts are 2.2's. No ECO or metal change is made, so no script or
+patch of one is kept for this release.
+
+``make signoff`` from a clean checkout of commit 9dcea93 with an empty build
+folder at eight threads (2026-12-23, 09:36 to 11:05) built both levels to GDS
+and gave SIGNOFF PASS for the lane (27 checks, 09:39 to 09:48) and the top
+(29 checks, 09:48 to 10:27), in the functional and the shift mode at SS, TT and
+FF, then wrote the views, which pass their check, and ran the project's
+checks, which pass but for the ``tool:`` row below. The same command from
+commit 982b6bc (08:05 to 09:35) built the same layouts, DEF for DEF, and
+passed at both levels, but left a top mutant of the repeat comparison alive,
+which the access bench's ``second_half`` in 9dcea93 catches
+(``runs/021-release-2.3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.2
+     - 2.3
+   * - lane power, TT, ``test=bursts``
+     - 12.61 mW
+     - 12.53 mW (goal at most 14.6)
+   * - the top's own cells, TT, ``test=workload``
+     - 7.50 mW
+     - 7.48 mW (goal at most 13.0)
+   * - block, TT, ``test=workload``
+     - 125.45 mW
+     - 124.83 mW (goal at most 155)
+   * - cells, lane and the top's own (synthesis)
+     - 27,336 and 23,114
+     - 27,824 and 23,086
+   * - worst setup, lane and top
+     - +18.1 ps, +78.0 ps
+     - +15.0 ps, +99.4 ps
+   * - worst hold, lane and top
+     - +7.6 ps, +11.2 ps
+     - +8.3 ps, +5.2 ps
+   * - ``dsp_clk`` insertion at SS (flow)
+     - 568.3 ps
+     - 571.8 ps
+   * - ``dsp_clk`` skew across the domain at SS (flow)
+     - 71.8 ps
+     - 70.4 ps
+   * - lane utilization, placed and routed
+     - 57.45%, 59.03%
+     - 58.31%, 59.74%
+   * - flat timing, functional mode, setup (SS) and hold (FF) (sign-off's
+       extraction)
+     - +18.1 ps, +8.7 ps
+     - +15.0 ps, +5.2 ps
+   * - flat timing, shift mode, hold (sign-off's extraction)
+     - +8.7 ps (FF), +27.1 ps (SS)
+     - +8.9 ps (FF), +24.8 ps (SS)
+   * - ``COMMIT`` reads 0 after a commit, ``ring_clk`` cycles
+     - 6 (bound 10)
+     - 6 (bound 10)
+
+Open in release 2.3: the ``tool:`` row ``clock-skew-top`` (651.3 ps), the
+lane's routed utilization, the mutant survivors without a test or a full
+proof (among them the lane's stored sum of larger parts, whose proof is
+undecided), the slot bench's ``late_seed`` run, the six-tap payload misses
+of the slot bench's ``window_repeat`` (``tb/extra/README.rst``), and review
+row R5.
 
 Release 2.2
 -----------

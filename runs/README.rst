@@ -469,6 +469,66 @@ the run.
        checks; checks pass but the ``tool:`` row
      - lane 8,410.3, top 176,079.7
      - 020
+   * - 2026-12-23 07:34 both layouts of the mended lane in a scratch build
+       folder, the flow's own reports
+     - lane, top
+     - final, GDS, abstract
+     - +4.9 (lane), +102.5 (top)
+     - 0
+     - +9.1 (lane), +16.2 (top)
+     - 2,024 (lane), 31 (top), cleared by detailed routing
+     - 0 (router)
+     - lane 4,787 (60%), top 85,228
+     - 021
+   * - 2026-12-23 07:40 sign-off of the lane alone on that layout
+     - lane
+     - sign-off, 28 checks
+     - +15.0, sign-off
+     - 0
+     - +8.3, sign-off
+     -
+     - SIGNOFF FAIL bmrx_lane on ``record`` alone (wire length 3.1% under
+       2.2's record); a mutant of the new register survives
+     - lane 8,410.3
+     - 021
+   * - 2026-12-23 07:58 sign-off's ``slack`` and ``electrical`` on the top
+       of that layout
+     - top
+     - sign-off, 2 checks
+     - +99.4, sign-off
+     - 0
+     - +5.2, sign-off
+     -
+     - both pass (SIGNOFF PARTIAL, not a sign-off)
+     - top 176,079.7
+     - 021
+   * - 2026-12-23 08:05 make signoff for release 2.3, clean checkout of
+       982b6bc, empty build folder, to 09:35
+     - lane, top
+     - both layouts (DEF for DEF those of the scratch build), both
+       sign-offs, views, checks
+     - +15.0 (lane), +99.4 (top), sign-off
+     - 0
+     - +8.3 (lane), +5.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row; a top mutant of the repeat
+       comparison survives
+     - lane 8,410.3, top 176,079.7
+     - 021
+   * - 2026-12-23 09:36 make signoff for release 2.3, clean checkout of
+       9dcea93, empty build folder, to 11:05
+     - lane, top
+     - both layouts (DEF for DEF those of 982b6bc), both sign-offs, views,
+       checks
+     - +15.0 (lane), +99.4 (top), sign-off
+     - 0
+     - +8.3 (lane), +5.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row
+     - lane 8,410.3, top 176,079.7
+     - 021
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
