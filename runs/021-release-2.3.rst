@@ -254,4 +254,6 @@ same, the functional FF hold is +8.9 ps, and the other setup figures are
 
 ``make ci`` from clean clones with an empty build folder and an empty HOME
 passed at reduced width beside the release runs: 982b6bc in 8 min 37 s and
-9dcea93 in 7 min 38 s.
+9dcea93 in 7 min 38 s. ``.ci/run`` from a clean clone of 9f6c9ca, which adds to
+9dcea93 documents, run records, log excerpts and a mutant patch only, passed
+with an empty HOME in 5 min 18 s at full width with nothing else running.
