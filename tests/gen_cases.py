@@ -269,6 +269,15 @@ EXACT_SLOTS = [
 TOP_SLOTS = 11
 TOP_UNREAD = (5, 6)
 
+# The same slots at six taps, for the benches of a lane built with EQ_TAPS 6. A slot left out here is
+# not played, so the counters and stored seeds of the slots after it follow from the others. Its line
+# is written as zero, which keeps the slot numbers of lane_exact.hex.
+WIDE_EQ_TAPS = 6
+WIDE_LEFT_OUT = {
+    8: "the strong burst, seeded from the taps that the weak bursts of slots 5 to 7 left in leaf 56, has 17 of "
+       "its 64 payload symbols wrong in the model at six taps",
+}
+
 
 def exact_stimulus(entry, item, leaf, d, seeds, seed_delay, backwards, settings, noise_start, invalid):
     """Port values of one slot as the bench drives them in its exact run: the noise block restarts
@@ -307,21 +316,24 @@ def exact_stimulus(entry, item, leaf, d, seeds, seed_delay, backwards, settings,
     return stim
 
 
-def exact_cases(lanes):
+def exact_cases(lanes, eq_taps=BENCH_EQ_TAPS, left_out=()):
     """Each exact slot as one 768-bit word: the slot, then the lane status after it and the four
     writeback words that the lane model gives."""
-    default = [default_seed(index, BENCH_EQ_TAPS) for index in range(3)] + [0]
+    default = [default_seed(index, eq_taps) for index in range(3)] + [0]
     store = {}
     completed = 0
     failed = 0
     words = []
     for number, (data_lane, burst, leaf, d, stored, seed_delay, backwards, settings, noise_start,
                  invalid) in enumerate(EXACT_SLOTS):
+        if number in left_out:
+            words.append(0)
+            continue
         entry = lanes[data_lane]
         item = entry["bursts"][burst]
         seeds = store[leaf] if stored else default
         stim = exact_stimulus(entry, item, leaf, d, seeds, seed_delay, backwards, settings, noise_start, invalid)
-        model = lane_model.Lane(BENCH_EQ_TAPS)
+        model = lane_model.Lane(eq_taps)
         ports = model.run(stim)
         cycles = len(ports["sym_valid"])
         beats = [(ports["sym_data"][t], ports["sym_first"][t], ports["sym_last"][t], ports["sym_error"][t])
@@ -385,6 +397,13 @@ def write_cases(lanes, seed, snr_db, folder):
     with open(os.path.join(folder, "lane_exact.hex"), "w") as out:
         out.write(header(seed, snr_db, " with the lane model of release 1.1"))
         for word in exact_cases(lanes):
+            out.write("%0192x\n" % word)
+
+    with open(os.path.join(folder, "lane_exact_taps%d.hex" % WIDE_EQ_TAPS), "w") as out:
+        left_out = ", ".join(str(number) for number in sorted(WIDE_LEFT_OUT))
+        out.write(header(seed, snr_db, " with the lane model at EQ_TAPS %d, slot %s left out as zero" % (
+            WIDE_EQ_TAPS, left_out)))
+        for word in exact_cases(lanes, WIDE_EQ_TAPS, WIDE_LEFT_OUT):
             out.write("%0192x\n" % word)
 
     with open(os.path.join(folder, "index.txt"), "w") as out:
