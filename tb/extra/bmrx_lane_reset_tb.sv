@@ -777,6 +777,8 @@ module bmrx_lane_reset_tb;
                     ring_reset;
             end
             wait_outputs(3000);
+            if (action == NOTHING && entry[142])
+                check_late_beat(entry[71:64], start, entry[183:176]);
             if (action == DSP_RESET) begin
                 cut = cut + 1;
                 if (wb_bursts != written) begin
@@ -810,6 +812,23 @@ module bmrx_lane_reset_tb;
         end
     endtask
 
+    // A late preamble fails from cycle 135 on, and at the latest 7 cycles after the guard's last
+    // position p + 62, with p = timing + 62.
+    task check_late_beat(input integer d, input integer start, input integer timing);
+        integer last;
+        begin
+            last = (timing + 131 > MISSED_BEAT + 1) ? timing + 131 : MISSED_BEAT + 1;
+            if (fail_beat_cycle < 0) begin
+                $display("ERROR burst at d = %0d: no failure beat", d);
+                errors = errors + 1;
+            end else if (fail_beat_cycle < start + MISSED_BEAT + 2 || fail_beat_cycle > start + last + 1) begin
+                $display("ERROR burst at d = %0d: late preamble fails at slot cycle %0d, expected %0d to %0d (timing %0d)", d,
+                         fail_beat_cycle - start - 1, MISSED_BEAT + 1, last, timing);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
     task exact_run(input integer first, input integer last);
         integer slot;
         begin
@@ -823,7 +842,14 @@ module bmrx_lane_reset_tb;
         begin
             for (slot = 0; slot < EXACT_SLOTS; slot = slot + 1)
                 exact_slots[slot] = 768'd0;
-            $readmemh("tests/cases/lane_exact.hex", exact_slots);
+            if (EQ_TAPS == 3) begin
+                $readmemh("tests/cases/lane_exact.hex", exact_slots);
+            end else if (EQ_TAPS == 6) begin
+                $readmemh("tests/cases/lane_exact_taps6.hex", exact_slots);
+            end else begin
+                $display("ERROR bench: no exact slots for EQ_TAPS %0d", EQ_TAPS);
+                errors = errors + 1;
+            end
             start_lane;
             gate_open = 1;
             settings_now = CFG_DEFAULTS;
@@ -901,6 +927,25 @@ module bmrx_lane_reset_tb;
         end
     endtask
 
+    // Every slot of the file in its order, with no reset between them. A line of zeros is a slot that
+    // the file leaves out.
+    task test_exact_slots;
+        integer slot;
+        begin
+            watchdog_cycles = 90000;
+            exact_start;
+            for (slot = 0; slot < EXACT_SLOTS; slot = slot + 1) begin
+                if (exact_slots[slot][63:0] !== 64'd0)
+                    exact_slot(slot, NOTHING, 0);
+            end
+            if (compared == 0) begin
+                $display("ERROR bench: no exact slot read");
+                errors = errors + 1;
+            end
+            $display("%0d slots compared with the model", compared);
+        end
+    endtask
+
     // Missed preambles one slot after another, each ended a few cycles after its failure beat, until
     // the failed count has passed 256. The count must hold every one of them.
     localparam COUNT_SLOTS = 260;
@@ -973,6 +1018,8 @@ module bmrx_lane_reset_tb;
             test_ring_idle;
         else if (test == "fail_count")
             test_fail_count;
+        else if (test == "exact_slots")
+            test_exact_slots;
         else begin
             $display("ERROR unknown test %s", test);
             errors = errors + 1;
