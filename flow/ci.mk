@@ -58,8 +58,9 @@ ci-floorplan: lane-place
 ci-selftest:
 	bash scripts/selftest.sh
 
-# the slot bench on a lane and cases with six equalizer taps, where a training cut shows the LMS loop check's state;
-# sign-off's bench builds the lane with its default of three
+# the slot bench and the reset bench's exact slots on a lane and cases with six equalizer taps, where a training cut
+# shows the LMS loop check's state and the model's six-tap slots the LMS updates; sign-off builds the benches with the
+# lane's default of three
 ci-bench-wide:
 	python3 scripts/bench_wide.py --taps 6
 

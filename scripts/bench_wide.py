@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the lane slot bench on a copy of the lane and its cases built with more equalizer taps."""
+"""Runs the lane's extra benches on a copy of the lane and its cases built with more equalizer taps."""
 
 import argparse
 import json
@@ -8,6 +8,7 @@ import re
 import shlex
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -18,7 +19,8 @@ from report_table import print_table, run
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "bmrx_lane_slots_tb"
-RUNS = ["training_cut", "gated_end", "slot_clock", "second_half", "repeat_phase"]
+RUNS = [(BENCH, name) for name in ("training_cut", "gated_end", "slot_clock", "second_half", "repeat_phase")]
+RUNS.append(("bmrx_lane_reset_tb", "exact_slots"))
 
 
 def widened(text, pattern, taps, path):
@@ -48,18 +50,26 @@ def prepare(source, out_dir, taps):
         files.append(target)
     cases = source / "tb/bmrx_cases.svh"
     (tb_dir / cases.name).write_text(widened(cases.read_text(), r"(localparam EQ_TAPS = )3\b", taps, cases))
-    bench = source / f"tb/extra/{BENCH}.sv"
-    if not bench.exists():
-        raise ReadError(f"no bench {bench}")
-    return files, tb_dir, bench
+    return files, tb_dir
+
+
+def bench_files(source, bench):
+    # a bench is built from the files that sign-off lists for it, in their order
+    config = tomllib.loads((source / "signoff/bmrx_lane.toml").read_text())
+    for entry in config.get("extra_bench", []):
+        if entry["top"] == bench:
+            files = [source / name for name in entry["files"]]
+            missing = [path for path in files if not path.exists()]
+            if missing:
+                raise ReadError(f"no bench file {missing[0]}")
+            return files
+    raise ReadError(f"{bench} is not an extra bench of signoff/bmrx_lane.toml")
 
 
 def check(source, out_dir, taps, runs, timeout):
     out_dir.mkdir(parents=True, exist_ok=True)
-    files, tb_dir, bench = prepare(source, out_dir, taps)
+    files, tb_dir = prepare(source, out_dir, taps)
     models = cell_models.prepare(ROOT / "build/checks/cells")
-    file_list = out_dir / "files.f"
-    file_list.write_text("\n".join(str(path) for path in models + files + [bench]) + "\n")
     if not os.environ.get("SIM"):
         raise ReadError("SIM is not set: run through make, which takes the simulator from the tool layer")
     simulator = shlex.split(os.environ["SIM"])
@@ -67,8 +77,10 @@ def check(source, out_dir, taps, runs, timeout):
 
     faults = []
     rows = []
-    for name in runs:
-        command = simulator + flags + ["-f", str(file_list), "--top", BENCH, f"-I{tb_dir}", f"-I{source / 'tb'}",
+    for bench, name in runs:
+        file_list = out_dir / f"{bench}.f"
+        file_list.write_text("\n".join(str(path) for path in models + files + bench_files(source, bench)) + "\n")
+        command = simulator + flags + ["-f", str(file_list), "--top", bench, f"-I{tb_dir}", f"-I{source / 'tb'}",
                                        f"-I{source / 'tb/extra'}", f"+test={name}"]
         log_path = out_dir / f"{name}.log"
         try:
@@ -84,24 +96,35 @@ def check(source, out_dir, taps, runs, timeout):
         lines = [line for line in log.splitlines() if line.strip()]
         verdict = next((line for line in reversed(lines) if "BENCH PASS" in line or "BENCH FAIL" in line), "none")
         first_error = next((line for line in lines if "ERROR" in line or "Assertion" in line or "assert" in line), "-")
-        rows.append((name, code, verdict.strip(), first_error.strip()[:100]))
+        rows.append((bench, name, code, verdict.strip(), first_error.strip()[:100]))
         if code != 0 or "BENCH PASS" not in verdict:
-            faults.append(f"{name} at EQ_TAPS {taps}: exit {code}, verdict {verdict.strip()}, first error {first_error.strip()}; see {log_path}")
-    print_table(("run", "exit", "verdict", "first error"), rows)
+            faults.append(f"{bench} {name} at EQ_TAPS {taps}: exit {code}, verdict {verdict.strip()}, first error "
+                          f"{first_error.strip()}; see {log_path}")
+    print_table(("bench", "run", "exit", "verdict", "first error"), rows)
     return faults
+
+
+def chosen_runs(names, bench):
+    if not names:
+        return RUNS
+    listed = {name: top for top, name in RUNS}
+    return [(bench or listed.get(name, BENCH), name) for name in names]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=6)
     parser.add_argument("--source", default=str(ROOT), help="tree whose lane and bench are run (default this one)")
-    parser.add_argument("--run", action="append", help=f"bench runs (default {', '.join(RUNS)})")
+    parser.add_argument("--run", action="append",
+                        help=f"bench runs (default {', '.join(name for bench, name in RUNS)})")
+    parser.add_argument("--bench", help=f"bench of the runs given (default the one that runs them by default, else {BENCH})")
     parser.add_argument("--out", help="working folder (default build/checks/bench_wide)")
     parser.add_argument("--timeout", type=float, default=1200)
     args = parser.parse_args()
     out_dir = Path(args.out).resolve() if args.out else ROOT / "build/checks/bench_wide"
     return run(f"bench_eq_taps_{args.taps}",
-               lambda: check(Path(args.source).resolve(), out_dir, args.taps, args.run or RUNS, args.timeout))
+               lambda: check(Path(args.source).resolve(), out_dir, args.taps, chosen_runs(args.run, args.bench),
+                             args.timeout))
 
 
 if __name__ == "__main__":
