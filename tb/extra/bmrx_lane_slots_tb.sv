@@ -965,12 +965,15 @@ module bmrx_lane_slots_tb;
     localparam SLOT_RECEIVED = 1;
     localparam SLOT_UNDECIDED = 2;
 
+    // status byte 14 counts slots with a late seed word and holds at 255
+    localparam LATE_SEEDS_HELD = 255;
     integer late_seeds_total;
 
     task judge_status(input string name, input integer outcome);
         integer index;
         integer written;
         integer failed;
+        integer late_count;
         begin
             snapshot;
             for (index = 0; index < 16; index = index + 1) begin
@@ -991,9 +994,10 @@ module bmrx_lane_slots_tb;
                          written_total, failed_total);
                 errors = errors + 1;
             end
-            if (status_bytes[14] !== late_seeds_total || twin_status[14] !== late_seeds_total) begin
-                $display("ERROR %s: status byte 14 reads %0d and %0d, expected %0d slots with a late seed word", name,
-                         status_bytes[14], twin_status[14], late_seeds_total);
+            late_count = (late_seeds_total < LATE_SEEDS_HELD) ? late_seeds_total : LATE_SEEDS_HELD;
+            if (status_bytes[14] !== late_count || twin_status[14] !== late_count) begin
+                $display("ERROR %s: status byte 14 reads %0d and %0d, expected %0d after %0d slots with a late seed word",
+                         name, status_bytes[14], twin_status[14], late_count, late_seeds_total);
                 errors = errors + 1;
             end
             if (outcome == SLOT_RECEIVED && ((status_bytes[1] & 8'h67) !== 8'h03 || status_bytes[6] !== received_timing)) begin
@@ -1458,22 +1462,45 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
-    // Slot ended early whose seed word 3 comes in cycle 13, after the seed check of cycle 12. The
-    // lane must count it in byte 14 with its clock gated as with it running.
+    // Slot ended early whose seed word 3 comes in cycle 13, after the seed check. The lane must count
+    // it in byte 14 with its clock gated as with it running.
     localparam LATE_SEED = 13;
+    localparam SEED_CHECK = 13;
+    integer seed_checks_off;
 
-    task late_seed_slot(input integer ended_at, input integer seed_first);
-        string name;
+    // The seed-load assertion fires at the check of such a slot and would end the run, so the
+    // assertions of both burst controllers are switched off for the one clock edge that ends slot
+    // cycle 13. The sign-off's simulator ignores the scope and switches every assertion off for
+    // that edge.
+    task seed_check_off(input integer start);
         begin
-            name = $sformatf("slot ended in cycle %0d with seed words in cycles %0d, %0d, %0d and %0d", ended_at,
-                             seed_first, seed_first + 1, seed_first + 2, LATE_SEED);
-            schedule_slot(cycle + 40, CUT_A, 20, ended_at, EXPECT_ENDED);
+            while (cycle < start + SEED_CHECK)
+                dsp_wait(1);
+            $assertoff(0, dut.u_burst_ctrl, twin.u_burst_ctrl);
+            dsp_wait(1);
+            $asserton(0, dut.u_burst_ctrl, twin.u_burst_ctrl);
+            seed_checks_off = seed_checks_off + 1;
+            $display("slot at cycle %0d: seed-load check of both burst controllers off for the clock edge ending slot cycle %0d",
+                     start, SEED_CHECK);
+        end
+    endtask
+
+    task late_seed_slot(input integer ended_at, input integer seed_first, input integer judged);
+        string name;
+        integer start;
+        begin
+            name = $sformatf("late-seed slot %0d ended in cycle %0d with seed words in cycles %0d, %0d, %0d and %0d",
+                             late_seeds_total + 1, ended_at, seed_first, seed_first + 1, seed_first + 2, LATE_SEED);
+            start = cycle + 40;
+            schedule_slot(start, CUT_A, 20, ended_at, EXPECT_ENDED);
             set_seeds(seed_first, seed_first + 1, seed_first + 2, LATE_SEED);
+            seed_check_off(start);
             wait_slot_done;
             judge_ended(name);
             failed_total = failed_total + 1;
             late_seeds_total = late_seeds_total + 1;
-            judge_status(name, SLOT_UNDECIDED);
+            if (judged)
+                judge_status(name, SLOT_UNDECIDED);
         end
     endtask
 
@@ -1497,16 +1524,29 @@ module bmrx_lane_slots_tb;
         end
     endtask
 
-    // A late seed word also fires the seed-load assertion of *Lane*, "Seed load and writeback",
-    // which ends the run, so these slots are a run of their own.
+    // Two late-seed slots read one by one, then enough to fill byte 14, read at 255 and once more
+    // after one slot beyond it, and last a slot C with its seed words on time.
     task test_late_seed;
         begin
-            watchdog_cycles = 40000;
+            watchdog_cycles = 60000;
+            seed_checks_off = 0;
             start_lanes;
             gate_open = 0;
             clock_sequence(2, 3);
-            late_seed_slot(2, 3);
-            late_seed_slot(1, 10);
+            late_seed_slot(2, 3, 1);
+            late_seed_slot(1, 10, 1);
+            while (late_seeds_total < LATE_SEEDS_HELD - 1)
+                late_seed_slot((late_seeds_total % 2) ? 1 : 2, (late_seeds_total % 2) ? 10 : 3, 0);
+            late_seed_slot(2, 3, 1);
+            late_seed_slot(1, 10, 1);
+
+            schedule_slot(cycle + 40, CLOCK_C, 12, -1, EXPECT_RECEIVED);
+            wait_slot_done;
+            judge_received("slot C after the late-seed slots", 12);
+            written_total = written_total + 1;
+            judge_status("slot C after the late-seed slots", SLOT_RECEIVED);
+            $display("%0d late-seed slots, the seed-load check of both lanes off for %0d clock edges, one at each slot's seed check",
+                     late_seeds_total, seed_checks_off);
         end
     endtask
 
