@@ -88,11 +88,6 @@ text = ["if (scale[14]) begin", "else if (scale[13]) begin"]
 reason = "The best metric stays below 8192, so its bits 13 and 14 are never set. A correlator's |re| + |im| is at most 32 x 64 = 2048, because |I+Q| + |I-Q| of a 6-bit sample is at most 64, and the four correlators reach 8192 together only if one sample stream matched both preamble sequences at full scale."
 
 [[coverage.exclude]]
-module = "lane_burst_ctrl"
-text = ["if (seed_check && (seeds_seen < 3'd4) && (late_seeds != 8'hff)) begin"]
-reason = "A slot whose four seed words are not all in by cycle 12 fires the seed-load assertion in the same module, which fails the run, so no passing run can count a late seed."
-
-[[coverage.exclude]]
 module = "lane_derotator"
 text = ["default: cosine = 8'sd0;"]
 reason = "The quarter-wave table is read at rest (0 to 63) and at 64 - rest (1 to 64) of a 6-bit rest, so its 7-bit index never exceeds 64."
@@ -106,9 +101,10 @@ inc = ["tb"]
 plusargs = ["+test=dsp_idle", "+test=ring_idle", "+test=fail_count"]
 
 # slots after an early slot_end, with the lane clock gated as the top gates it, against a free-running twin; cuts in
-# training; bursts at d = 0 and 1 whose level rises at the second preamble half, and bursts at d = 63 and 64
+# training; bursts at d = 0 and 1 whose level rises at the second preamble half, and bursts at d = 63 and 64; slots
+# whose last seed word comes after the seed check, up to the late-seed count's limit of 255
 [[extra_bench]]
 top = "bmrx_lane_slots_tb"
 files = ["tb/extra/bmrx_lane_slots_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=gated_end", "+test=training_cut", "+test=window_repeat", "+test=slot_clock", "+test=second_half", "+test=repeat_phase"]
+plusargs = ["+test=gated_end", "+test=training_cut", "+test=window_repeat", "+test=slot_clock", "+test=second_half", "+test=repeat_phase", "+test=late_seed"]

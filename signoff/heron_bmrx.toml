@@ -208,7 +208,7 @@ reason = "The best metric stays below 8192, so its bits 13 and 14 are never set.
 [[coverage.exclude]]
 module = "lane_burst_ctrl"
 text = ["if (seed_check && (seeds_seen < 3'd4) && (late_seeds != 8'hff)) begin"]
-reason = "A slot whose four seed words are not all in by cycle 12 fires the seed-load assertion in the same module, which fails the run, so no passing run can count a late seed."
+reason = "The leaf store puts a slot's last seed word on the lane pins by cycle 7, so no run of the top's benches has a late seed word, and a run that had one would fail at the seed-load assertion in the same module. The lane's slot bench counts late seeds in its run late_seed, with the burst controllers' assertions switched off for the clock edge of each such slot's seed check."
 
 [[coverage.exclude]]
 module = "lane_derotator"
