@@ -19,7 +19,7 @@ from report_table import print_table, run
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "bmrx_lane_slots_tb"
-RUNS = [(BENCH, name) for name in ("training_cut", "gated_end", "slot_clock", "second_half", "repeat_phase")]
+RUNS = [(BENCH, name) for name in ("training_cut", "gated_end", "slot_clock", "second_half", "repeat_phase", "late_seed")]
 RUNS.append(("bmrx_lane_reset_tb", "exact_slots"))
 
 
