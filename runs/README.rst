@@ -529,6 +529,31 @@ the run.
        checks; checks pass but the ``tool:`` row
      - lane 8,410.3, top 176,079.7
      - 021
+   * - 2026-12-24 02:47 both layouts of 2.3's sources (commit c488853) on a
+       new machine, the flow's own reports
+     - lane, top
+     - final, GDS, abstract
+     - +4.9 (lane), +102.5 (top)
+     - 0
+     - +9.1 (lane), +16.2 (top)
+     - 2,531 (lane), 32 (top) tracks at the shift-mode repair, cleared by
+       detailed routing
+     - 0 (router)
+     - lane 4,787 (60%)
+     - 022
+   * - 2026-12-24 03:12 make signoff for release 2.3.1, clean checkout of
+       ec4096d, empty build folder, to 05:02
+     - lane, top
+     - both layouts (DEF for DEF those of the 02:47 build), both sign-offs,
+       views, checks
+     - +15.0 (lane), +99.4 (top), sign-off
+     - 0
+     - +8.3 (lane), +5.2 (top), sign-off
+     -
+     - SIGNOFF PASS bmrx_lane, 27 checks; SIGNOFF PASS heron_bmrx, 29
+       checks; checks pass but the ``tool:`` row
+     - lane 8,410.3, top 176,079.7
+     - 022
 
 Global-route overflow in the lane (680 cells, each one track over) was cleared
 by detailed routing, which ended with no violation. Figures marked
