@@ -152,7 +152,10 @@ file of 2.3, figure for figure.
 
 ``make ci CI_TOP_JOBS=3 CI_THREADS=2`` from a clean clone of ec4096d with an
 empty build folder and an empty HOME passed in 9 min 36 s beside the release
-run, with ``make ci-bench-wide`` passing all seven runs.
+run, with ``make ci-bench-wide`` passing all seven runs. ``.ci/run`` from a
+clean clone of c208bfd, which adds this record, the excerpts and documents,
+passed with an empty HOME in 8 min 9 s at full width with nothing else
+running.
 
 Not run or still open
 ---------------------
